@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, in independent reads by
+engineers who had no part in writing it. Each read worked concrete cases
+through the plan and reported only faults it could show with a failing case.
+The plan was fixed for each, and each fix has the test or run named below.
+Findings 13 to 16 come from a second read of the same kind. Bench runs are
+named by their plusargs (``test=NAME``) in the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 28
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - 1
+     - high
+     - With two levels a word, an isolated full 4x4 block's rate left 22 cycles
+       after its last word and a full 32x32's about 515, against 18, because
+       the lane took one level a cycle from a stream that delivered two.
+     - One level a word, block fields in bits 31:16 of the first word, and an
+       EOB word when eob is below N, so a stream runs at its lane's rate. The
+       latency plan spends 13 cycles.
+     - ``test=isolated`` prints ``rate_latency_cycles`` over full-size and
+       multi-block candidates on every lane size, held to 18 by a sign-off goal.
+   * - 2
+     - high
+     - ``idle`` from a drained slice stayed high one cycle after ``lane_hold``
+       while a lane took a new first word, so expansion wrote a cost table that
+       the lane was reading.
+     - ``idle`` is the registered hold and drained state together, and
+       expansion waits for it. Ingress also closes in the cycle the command is
+       taken.
+     - Assertion in ``rate_slice``: no cost-table write while a lane is busy.
+       ``test=expansion`` issues the command with first words arriving.
+   * - 3
+     - high
+     - A core reset with 16 tags open and a 32x32 block half sent left those
+       tags without a rate forever, and a source resuming mid-block had a level
+       read as block fields.
+     - A core reset ends every candidate without a rate, frees every tag, and
+       each stream restarts at a block's first word. Tables count as invalid
+       until an expansion.
+     - ``test=core_reset``: reset in mid-traffic, then an access in the first
+       cycle after it ends.
+   * - 4
+     - medium
+     - Expansion that stopped lanes at block boundaries let a candidate's luma
+       use frame A and its chroma frame B.
+     - Expansion runs only between candidates. Anything in ingress or any open
+       tag after the hold ends the command with PSLVERR, and nothing changes.
+     - ``test=expansion``: expansion between candidates changes the costs, and
+       in mid-traffic it is refused with every rate still right.
+   * - 5
+     - medium
+     - A 32x32 block of CAT6 levels at 16,450 costs about 869,000 eighths of a
+       bit, over a 19-bit block rate, which wrapped.
+     - Block rate of 23 bits and candidate rate of 26 bits, both saturating.
+     - ``test=maxlevels`` (a 32x32 block of the largest levels) and
+       ``test=saturate`` (a candidate that saturates).
+   * - 6
+     - medium
+     - A column-scan 4x4 block: VP9 takes the above neighbour twice where the
+       plan's above-and-left rule gave another context, and top-row and
+       left-column positions were wrong too.
+     - Neighbour pair by scan type and block edge, as VP9 defines it.
+     - ``test=neighbours``: column and row scans, block edges, neighbours coded
+       one and two cycles earlier.
+   * - 7
+     - medium
+     - Round-robin egress let one slice's later candidate leave before
+       another's that completed earlier, against "completion order".
+     - Egress order is free, and {slice, tag} names the candidate.
+     - The testbench matches rates by {slice, tag}. ``test=backpressure``
+       toggles ``rate_ready``.
+   * - 8
+     - high
+     - The slice budget had no output side, and the top timed slice outputs
+       from views that read hold about 23 ps better than flat timing, so about
+       580 slice-to-spine endpoints failed hold at FF in the flat run.
+     - The budget gives the earliest and latest change of every input and
+       output at SS and FF. Views are written one corner a session from an SDC
+       without ``set_driving_cell``, and the top repairs slice-output hold.
+     - Own flat timing at SS and FF with extracted parasitics, planned with the
+       first routed pass of both levels.
+   * - 9
+     - medium
+     - Slice spread 40, spine window 25 and pin mismatch 10 took 75 of the
+       100 ps of skew before OCV, and before the two levels' trees drift apart
+       at FF.
+     - Slice spread 30 with SRAM pins, pins within 10, spine sinks within 15 of
+       the slice mean (plan 70). Skew is measured over all sinks of both levels
+       at SS and FF.
+     - Own flat skew and insertion script at SS and FF, planned with the first
+       routed pass.
+   * - 10
+     - medium
+     - Hold demand at FF (SRAM inputs at 50 ps hold, boundary feeds, ports with
+       a minimum delay of 0, scan shift) came to 82 to 116% of the slice's 10%
+       allowance and 12 to 14% at the top.
+     - HB delay cells allowed for hold repair. Demand is counted by class at
+       the first routed pass of each level.
+     - Own hold-buffer area script per level, with the count by class in the
+       run record, planned with the first routed pass.
+   * - 11
+     - medium
+     - A slice sized at 53% from the first synthesis reached 57 to 61% once
+       scan, the tree and repair were in.
+     - Core sized from the expected routed area, corrected by the first routed
+       slice before the outline freezes.
+     - The floorplan check in CI on the placed slice, and the utilization
+       script on the routed slice.
+   * - 12
+     - medium
+     - With the M6 bands free across the spine, about 430 of its rows had no
+       path from M2 to the M7 grid.
+     - Vertical M5 straps in the spine, joined to M6 only outside the bands.
+     - Grid and IR checks at the top, and the band check of both levels.
+   * - 13
+     - high
+     - A sender that feeds two lanes in turn stops at lane 0's block boundary
+       under ``lane_hold`` while lane 3 waits for level 501 in mid-block. The
+       slice never reports ``idle``, the in-flight check never runs, and APB
+       and the streams hang until a reset.
+     - Ingress closes in the cycle the command is taken, and the wait for
+       ``idle`` is bounded at 64 cycles. A slice still busy then ends the
+       command with PSLVERR.
+     - ``test=expansion``: a sender paused in mid-block gets PSLVERR within the
+       bound.
+   * - 14
+     - high
+     - After a reset of ``pclk`` alone during an expansion, the old
+       acknowledge completed a new PROB_WRITE that the core never performed,
+       so later expansions used a stale probability.
+     - The core returns a busy level with its acknowledge. After its reset the
+       APB side raises no request until both are low, so the command from
+       before the reset finishes first and the new one then runs.
+     - ``test=apb_reset``: reset during an expansion and during a write, then a
+       write in the first cycle after, read back.
+   * - 15
+     - medium
+     - With eob of 1 on all four lanes a slice finishes two block rates a cycle
+       (four with eob of 0), but ``rate_sum`` took one, so lanes ran at half
+       speed and the latency limit broke.
+     - ``rate_sum`` takes all four lanes' block rates every cycle and adds
+       those with equal tags together. The slice's ``blk_ready`` is removed.
+     - ``test=eob_one``: blocks of eob 0 and 1 on every lane, with the lanes
+       taking a word every cycle.
+   * - 16
+     - medium
+     - An isolated candidate with all-zero chroma sent after its luma put up to
+       128 empty blocks on a lane after the last level, so the rate left about
+       141 cycles after it, against 18.
+     - Every empty block of a candidate is sent, on every lane, before its last
+       level. The rate does not depend on block order, because position 0's
+       context travels in the stream.
+     - Interface specification, section Candidates. ``test=isolated`` includes
+       candidates with empty blocks ahead of their last level.

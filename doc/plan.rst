@@ -1,0 +1,220 @@
+Bunchberry-RDO plan
+===================
+
+Bunchberry-RDO estimates the bits that VP9's token coder would spend on a
+quantized candidate block. Mode decision streams the blocks of each candidate
+into sixteen lanes, one for each transform size in each of four slices, and the
+estimator returns one rate per candidate. It runs at 1.188 GHz on ASAP7 and is
+built at two levels: the slice ``rate_slice``, hardened once and placed four
+times, and the top ``rate_est``, whose logic and memories sit in a north-south
+spine between the slices.
+
+What the design shows at its ports, the rate arithmetic and the register map
+are in the interface specification. This document covers the structure,
+clocking, floorplan and the sizes and margins behind them. The floorplans of
+the two levels are derived in the documents "Slice floorplan" and "Top
+floorplan".
+
+Names
+-----
+
+=========================================  ======================================
+Item                                       Name
+=========================================  ======================================
+Top level                                  ``rate_est``
+Slice level                                ``rate_slice``, placed as
+                                           ``u_slice_nw``, ``u_slice_sw``,
+                                           ``u_slice_ne``, ``u_slice_se``
+Core clock and reset                       ``clk`` at 1.188 GHz (841.75 ps),
+                                           ``rst_n``
+APB clock and reset                        ``pclk`` at 100 MHz, ``presetn``,
+                                           asynchronous to ``clk``
+Modes                                      ``func``, and ``shift`` (scan shift
+                                           with ``clk`` and ``pclk`` at 100 MHz)
+Sizing parameter                           ``LEVEL_FIFO_DEPTH`` of ``rate_slice``,
+                                           32 to 96 levels, 64 planned
+=========================================  ======================================
+
+Data flow
+---------
+
+Each stream enters a registered skid stage at the south pins, crosses one
+spine register stage, and reaches its slice's input register. A lane takes one
+word a cycle, looks up token costs in its own cost table and sums a block rate.
+Block rates leave the slice on ``blk_valid`` and ``blk_data`` and go to
+``rate_sum`` in the middle of the spine, which adds them by tag and sends each
+finished candidate through the egress register at the south end.
+
+The table path runs the other way. APB writes probability and Pareto words into
+the table store in the north of the spine, and an expansion command makes
+``cost_expand`` turn one frame of probabilities into cost words. These are
+written over ``tbl_we``, ``tbl_addr`` and ``tbl_data`` into the matching lane
+table of all four slices at once.
+
+Top units
+---------
+
+===============  =====  ========================================================
+Unit             Clock  Work
+===============  =====  ========================================================
+``apb_regs``     pclk   APB slave, STATUS, the 128-bit staging buffer, command
+                        request
+table crossing   both   four-phase request and acknowledge through ``sync_2ff``,
+                        with a busy level back so that an APB reset never pairs
+                        a new request with an old acknowledge
+``table_ctrl``   clk    command execution, the expansion hold and its checks
+``table_store``  clk    probability SRAM (256x128, two frames), Pareto SRAM
+                        (256x64)
+``cost_expand``  clk    one cost word a cycle, 576 words, behind a clock gate
+``ingress``      clk    skid stage and spine stage for each stream
+``rate_sum``     clk    per slice 16 accumulators by tag with pending lane masks,
+                        four block rates a cycle, round-robin egress
+resets           both   reset synchronisers and a registered reset tree
+===============  =====  ========================================================
+
+Lane
+----
+
+=====  ========================================================================
+Stage  Work
+=====  ========================================================================
+F      level buffer read, or its bypass when empty; block fields from the first
+       word
+P      scan position and band; the two neighbour positions; energy map read
+C      token and energy class; context with a bypass of the levels in flight;
+       cost address
+R      cost table read; extra-bit cost alongside
+A      token cost, MORE unless the previous token was ZERO, sign and extra
+       bits; on an EOB word the EOB cost
+S      block sum; the block rate leaves after the last word
+=====  ========================================================================
+
+The energy class depends on the level alone, so a neighbour coded one or two
+cycles earlier is a bypass and not a loop, and a lane takes a level every
+cycle. Both neighbours of a position come earlier in its block's scan, so the
+energy map needs no clearing between blocks.
+
+=========  ===================================  ===============================
+Lane       Level buffer                         Energy map
+=========  ===================================  ===============================
+4x4, 8x8   flops, ``LEVEL_FIFO_DEPTH`` levels   flops
+16x16      one two-port 128x64, 512 levels      flops, 256 x 3 bits
+32x32      two two-port 128x64, 1,024 levels    three two-port 32x46, banked by
+                                                column mod 3
+=========  ===================================  ===============================
+
+The 32x32 energy map is banked by column mod 3 so that the above and left reads
+of one position fall in different banks. Each lane has its own 256x128 cost
+table, so a slice holds ten SRAMs and the design 42 with the top's two.
+
+Latency
+-------
+
+A rate must leave at most 18 cycles after its candidate's last level. The plan
+spends 13 and leaves 5 for register stages that placement may ask for.
+
+==============================================  ======
+Step                                            Cycles
+==============================================  ======
+ingress skid stage                              1
+spine stage                                     1
+slice input register                            1
+EOB word that may follow the last level         1
+stage F                                         1
+stages P to S                                   5
+slice output register                           1
+accumulate in ``rate_sum``                      1
+egress register                                 1
+==============================================  ======
+
+The testbench measures the figure on isolated candidates of every lane size.
+
+Clocks
+------
+
+The slice's ``clk`` pin sits at the middle of its spine edge. One tree inside
+the slice feeds flops and SRAM clock pins together, with about 250 ps of
+insertion at SS and a spread of at most 30 ps, SRAM pins included.
+
+At the top a trunk runs from the south pin up the spine to the die's centre and
+splits into four equal branches to the slice pins, which lie symmetric about
+that point. A separate tree feeds the spine's flops and SRAMs and aims at the
+pin arrival plus the slice insertion. No path between spine and slice gets
+useful skew toward setup.
+
+Skew is the latest minus the earliest propagated arrival over every sink of
+both levels, in flat timing at SS and FF. The limit is 100 ps. The plan spends
+70: the slice spread of 30, a pin mismatch of 10, and a window of plus or minus
+15 ps for the spine's sinks around the slice mean. Insertion from the port is
+limited to 595 ps, and the plan expects 480 (230 of trunk and branch, 250 in
+the slice).
+
+Budgets across the boundary
+---------------------------
+
+Each slice budget gives, at SS and FF, the clock insertion and spread and the
+earliest and latest change at every input and output. The slice repairs hold on
+its inputs against it, and the top repairs hold on the slice outputs. The
+slice's timing views are written one corner a session from an SDC without
+``set_driving_cell``, because with several corners loaded the fast view takes
+the slow clock-to-output and hides hold misses at the top. Flat timing with
+extracted parasitics checks both levels together. Hold buffers stay under 10%
+of cell area at each level, and hold repair may use the kit's HB delay cells.
+
+Resets and scan
+---------------
+
+``rst_n`` asserts asynchronously and releases through a synchroniser in the
+top, then reaches the slices over a registered tree. ``presetn`` is handled
+alike in ``pclk``. All other flops reset synchronously, because ASAP7's scan
+flops have no reset pin, and the synchroniser flops stay off the chains.
+
+=========  ==========================================
+Chains     Registers
+=========  ==========================================
+0 to 2     top, ``clk``
+3          top, ``pclk``
+4 to 35    slice s on chains 4+8s to 11+8s
+=========  ==========================================
+
+Scan shift runs at 100 MHz with ``scan_en`` high, and clock gates take
+``scan_en`` as their test enable.
+
+Floorplan
+---------
+
+The slice is a rectangle 1.5 times as tall as wide at 53% utilization of the
+routed slice, counted as cells, taps and macros over the core. Its ports all
+lie on the east edge, grouped by lane, with ``clk`` at the middle. The four
+cost SRAMs stand in two columns with their pins facing east. A third of the M6
+tracks, in three horizontal bands each H/9 tall centred at H/6, H/2 and 5H/6,
+stays free of slice metal for the core's reconstruction bus. Slice signals
+route on M1 to M6, and the supply uses M1, M2, M5 and M6.
+
+The top die is (2W + S) by (2H + c), with a spine of width S of about 45 um
+and a channel c of 4 to 12 um between north and south slices. West slices are
+placed R0 and east slices MY, so every slice faces the spine. The south end of
+the spine holds the pins and the ingress and egress registers, the middle holds
+``rate_sum`` and the ``tbl_`` drivers, and the north half holds the table store
+and ``cost_expand``. The top routes to M7, with its supply on M5 to M9.
+
+Power
+-----
+
+Static IR drop is limited to 3% on each rail and shared as 1.5% for the slice
+and 1.5% for the top, because the drops of the two levels add. The analysis
+takes 3 mW for each 256x128 SRAM and 1.5 mW for each other SRAM.
+
+Sizes
+-----
+
+=============  ===============  ==================
+Level          Cells estimate   Cell limit
+=============  ===============  ==================
+``rate_slice`` 25,000           50,000
+``rate_est``   16,000 own       32,000
+=============  ===============  ==================
+
+``LEVEL_FIFO_DEPTH`` moves the slice's size most, and is set within 32 to 96 to
+come nearest the estimate. It changes no throughput, because a stream runs at
+its lane's rate and the buffer only absorbs a hold at block boundaries.
