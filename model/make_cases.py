@@ -1,0 +1,692 @@
+#!/usr/bin/env python3
+"""Writes every test case under tests/cases/ from fixed seeds.
+
+Each case gets its own probability and Pareto tables, sixteen streams of words
+with the candidate id of every word, and the expected rate words from the
+reference model. Run it from anywhere; it rewrites every case and the case
+list in tests/cases/README.rst.
+"""
+
+import argparse
+import os
+import random
+import shutil
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import rate_model as model
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES_DIR = os.path.join(ROOT, "tests", "cases")
+LATENCY = 18
+
+# eob kinds and the share of each in natural traffic
+EOB_MIX = (("empty", 10), ("short", 25), ("mid", 30), ("long", 25), ("full", 10))
+
+
+# tables
+
+def clip(value, low=1, high=255):
+    return max(low, min(high, int(round(value))))
+
+
+def set_byte(word, index, value):
+    return (word & ~(0xFF << (8 * index))) | ((value & 0xFF) << (8 * index))
+
+
+def natural_probabilities(rng, size, plane, reference, band, context):
+    lift = 10 * plane + 8 * reference - 4 * size
+    p0 = 232 - 22 * band - 9 * context + lift + rng.gauss(0, 12)
+    p1 = 212 - 16 * band - 21 * context + lift + rng.gauss(0, 12)
+    p2 = 172 - 8 * band - 17 * context + lift / 2 + rng.gauss(0, 12)
+    return clip(p0, 2, 254), clip(p1, 2, 254), clip(p2, 2, 254)
+
+
+def used_slots():
+    """Slots that a lane can read: band 0 has contexts 0 to 2 only."""
+    return [slot for slot in range(36) if slot >= 6 or slot < 3]
+
+
+def make_prob_table(rng, specials=12):
+    words = [rng.getrandbits(128) for _ in range(256)]
+    frame0 = {}
+    for size in range(4):
+        for plane in range(2):
+            for reference in range(2):
+                for slot in range(36):
+                    frame0[size, plane, reference, slot] = natural_probabilities(
+                        rng, size, plane, reference, slot // 6, slot % 6)
+
+    values = {}
+    for key, triple in frame0.items():
+        values[(0,) + key] = list(triple)
+        values[(1,) + key] = [clip(p + rng.gauss(0, 28), 2, 254) for p in triple]
+
+    # odd bytes: 0 (read as 1), 1 and 255
+    slots = used_slots()
+    for frame in range(2):
+        for count in range(specials):
+            size = count % 4
+            key = (frame, size, rng.randrange(2), rng.randrange(2), rng.choice(slots[3:15]))
+            values[key][rng.randrange(3)] = (0, 1, 255)[count % 3]
+
+    for (frame, size, plane, reference, slot), triple in values.items():
+        address = model.probability_address(frame, size, plane, reference, slot // 5)
+        for k, p in enumerate(triple):
+            words[address] = set_byte(words[address], 3 * (slot % 5) + k, p)
+    return words
+
+
+def make_pareto_table(rng):
+    words = []
+    for p2 in range(1, 256):
+        top = 0.55 * p2 + 100 + rng.gauss(0, 6)
+        row = [clip(top * (1 - 0.075 * k) + rng.gauss(0, 5)) for k in range(8)]
+        word = 0
+        for k, n in enumerate(row):
+            word = set_byte(word, k, n)
+        words.append(word)
+
+    # odd bytes: 0 (read as 1), 1 and 255
+    for count in range(9):
+        row = rng.randrange(255)
+        words[row] = set_byte(words[row], rng.randrange(8), (0, 1, 255)[count % 3])
+    words.append(rng.getrandbits(64))
+    return words
+
+
+def make_tables(seed):
+    rng = random.Random(seed)
+    return make_prob_table(rng), make_pareto_table(rng)
+
+
+# levels
+
+def natural_levels(rng, eob):
+    levels = []
+    for c in range(eob):
+        t = c / max(1, eob)
+        if rng.random() < 0.08 + 0.5 * t:
+            levels.append(0)
+            continue
+        mean = 1 + 7 * (1 - t) ** 2
+        mag = 1 + int(rng.expovariate(1 / mean))
+        roll = rng.random()
+        if roll < 0.004:
+            mag = rng.randint(67, model.MAX_LEVEL)
+        elif roll < 0.03:
+            mag = rng.randint(11, 300)
+        levels.append(mag if rng.random() < 0.5 else -mag)
+    if levels and levels[-1] == 0:
+        levels[-1] = rng.choice((1, -1, 1, 2, -3))
+    return levels
+
+
+CLASS_MAGNITUDES = ((0, 0), (1, 1), (2, 2), (3, 4), (5, 10), (11, 400))
+
+
+def dense_levels(rng, eob, zero_share=0.25):
+    """Levels that spread over every energy class, for context tests."""
+    levels = []
+    for _ in range(eob):
+        if rng.random() < zero_share:
+            levels.append(0)
+            continue
+        low, high = CLASS_MAGNITUDES[rng.randrange(1, 6)]
+        mag = rng.randint(low, high)
+        levels.append(mag if rng.random() < 0.5 else -mag)
+    if levels and levels[-1] == 0:
+        levels[-1] = rng.choice((1, -2, 5, -12))
+    return levels
+
+
+def pick_eob(rng, lane, kind):
+    size = model.SIZES[lane] ** 2
+    if kind == "empty":
+        return 0
+    if kind == "short":
+        return rng.randint(1, 4)
+    if kind == "mid":
+        return rng.randint(5, max(5, size // 3))
+    if kind == "long":
+        return rng.randint(size // 3 + 1, size - 1)
+    return size
+
+
+def pick_kind(rng, mix=EOB_MIX):
+    return rng.choices([kind for kind, _ in mix], [weight for _, weight in mix])[0]
+
+
+# blocks and cases
+
+class Block:
+    def __init__(self, levels, plane=0, reference=0, scan=0, ctx0=0):
+        self.levels = list(levels)
+        self.plane = plane
+        self.reference = reference
+        self.scan = scan
+        self.ctx0 = ctx0
+
+
+def random_block(rng, lane, kind, scan_choices=(0, 0, 1, 2), ctx_choices=(0, 1, 2)):
+    eob = pick_eob(rng, lane, kind)
+    return Block(natural_levels(rng, eob), rng.randrange(2), rng.randrange(2),
+                 rng.choice(scan_choices), rng.choice(ctx_choices))
+
+
+def empties_first(blocks):
+    return [b for b in blocks if not b.levels] + [b for b in blocks if b.levels]
+
+
+class Case:
+    def __init__(self, name, frame, tables, purpose, junk_seed=None, one_at_a_time=False):
+        self.name = name
+        self.frame = frame
+        self.prob, self.pareto = tables
+        self.purpose = purpose
+        self.junk = random.Random(junk_seed) if junk_seed is not None else None
+        self.one_at_a_time = one_at_a_time
+        self.streams = [[] for _ in range(model.STREAMS)]
+        self.cids = [[] for _ in range(model.STREAMS)]
+        self.candidates = []
+        self.clock = [[0] * model.LANES for _ in range(model.SLICES)]
+        self.tag_free = [[0] * 16 for _ in range(model.SLICES)]
+
+    def lane_clock(self, slice_index, lane):
+        return self.clock[slice_index][lane]
+
+    def add(self, slice_index, lanes, tag=None):
+        """Adds a candidate: lanes maps a lane to its blocks in order."""
+        lanes = {lane: blocks for lane, blocks in lanes.items() if blocks}
+        if not lanes:
+            raise ValueError("candidate without blocks")
+        mask = sum(1 << lane for lane in lanes)
+        if tag is None:
+            free = self.tag_free[slice_index]
+            tag = min(range(16), key=lambda t: (free[t], t))
+        cid = len(self.candidates)
+        self.candidates.append((slice_index, tag, mask))
+
+        end = 0
+        for lane, blocks in lanes.items():
+            stream = 4 * slice_index + lane
+            for index, block in enumerate(blocks):
+                words = self.block_words(lane, block, tag, mask, index == len(blocks) - 1)
+                self.streams[stream].extend(words)
+                self.cids[stream].extend([cid] * len(words))
+                self.clock[slice_index][lane] += len(words)
+            end = max(end, self.clock[slice_index][lane])
+        self.tag_free[slice_index][tag] = end + LATENCY
+        return cid
+
+    def block_words(self, lane, block, tag, mask, last):
+        size = model.SIZES[lane] ** 2
+        if len(block.levels) > size:
+            raise ValueError("too many levels for lane %d" % lane)
+        head = (block.ctx0 << 30) | (block.scan << 28) | (block.reference << 27) \
+            | (block.plane << 26) | (mask << 22) | (tag << 18) | (last << 17)
+        words = []
+        for level in block.levels:
+            words.append(self.upper(head, not words) | (level & 0xFFFF))
+        if len(block.levels) < size:
+            level_bits = self.junk.getrandbits(16) if self.junk else 0
+            words.append(self.upper(head, not words) | model.EOB_BIT | level_bits)
+        return words
+
+    def upper(self, head, first):
+        """Bits 31:17 of a word; they are read on a block's first word only."""
+        if first or self.junk is None:
+            return head
+        return self.junk.getrandbits(15) << 17
+
+    def expected(self, frame=None):
+        frame = self.frame if frame is None else frame
+        return model.case_rates(self.streams, self.cids, len(self.candidates),
+                                self.prob, self.pareto, frame)
+
+
+# schedule estimate
+
+def estimate_cycles(case):
+    """Cycles to play a case as the testbench does, with no gaps and rates
+    back LATENCY cycles after a candidate's last word."""
+    count = len(case.candidates)
+    before = [None] * count
+    if case.one_at_a_time:
+        before = [cid - 1 if cid else None for cid in range(count)]
+    else:
+        latest = {}
+        for cid, (slice_index, tag, _) in enumerate(case.candidates):
+            before[cid] = latest.get((slice_index, tag))
+            latest[slice_index, tag] = cid
+    left = [0] * count
+    for cids in case.cids:
+        for cid in cids:
+            left[cid] += 1
+    done = [None] * count
+    position = [0] * model.STREAMS
+    busy = [0] * model.STREAMS
+    cycle = 0
+    idle_cycles = 0
+    while any(position[s] < len(case.cids[s]) for s in range(model.STREAMS)):
+        moved = False
+        for s in range(model.STREAMS):
+            if position[s] >= len(case.cids[s]):
+                continue
+            cid = case.cids[s][position[s]]
+            waits = before[cid]
+            if waits is not None and (done[waits] is None or done[waits] > cycle):
+                continue
+            position[s] += 1
+            busy[s] += 1
+            moved = True
+            left[cid] -= 1
+            if not left[cid]:
+                done[cid] = cycle + LATENCY
+        idle_cycles = 0 if moved else idle_cycles + 1
+        if idle_cycles > 4 * LATENCY:
+            raise RuntimeError("%s: streams deadlock at cycle %d" % (case.name, cycle))
+        cycle += 1
+    return max(done) + 1
+
+
+# cases
+
+def case_smoke(tables):
+    rng = random.Random(101)
+    case = Case("smoke", 0, tables, "a handful of small candidates on a few streams")
+    case.add(0, {0: [Block([3, 0, -1])]})
+    case.add(0, {1: [Block([1, 2, 0, 0, -1], plane=1)]})
+    case.add(0, {0: [Block([2, -1], reference=1)], 1: [Block([], ctx0=1), Block([5, 1, 0, 1])]})
+    case.add(1, {2: [Block(natural_levels(rng, 12), scan=1, ctx0=2)]})
+    case.add(3, {3: [Block(natural_levels(rng, 20), plane=1, reference=1)]})
+    case.add(2, {0: [Block([])]})
+    case.add(2, {0: [Block([-7, 12, 0, 1], scan=2)], 2: [Block([1], ctx0=1)]})
+    return case
+
+
+def case_isolated(tables):
+    rng = random.Random(202)
+    case = Case("isolated", 0, tables,
+                "candidates sent one at a time, for the latency figure", one_at_a_time=True)
+    for slice_index in range(4):
+        for lane in range(4):
+            # full block, nonzero at the end
+            block = random_block(rng, lane, "full")
+            block.levels[-1] = rng.choice((1, -1, 3, -9))
+            case.add(slice_index, {lane: [block]})
+
+            # short and single-level blocks
+            case.add(slice_index, {lane: [random_block(rng, lane, "short")]})
+            case.add(slice_index, {lane: [Block([rng.choice((1, -1, 2))], ctx0=rng.randrange(3))]})
+
+            # several blocks on one lane, empty ones first
+            blocks = [random_block(rng, lane, kind) for kind in ("empty", "empty", "short", "mid", "mid")]
+            case.add(slice_index, {lane: empties_first(blocks)})
+
+        # blocks on all four lanes
+        case.add(slice_index, {lane: [random_block(rng, lane, rng.choice(("short", "mid")))]
+                               for lane in range(4)})
+        case.add(slice_index, {lane: empties_first([random_block(rng, lane, kind)
+                                                    for kind in ("empty", "mid", "long")])
+                               for lane in range(4)})
+        case.add(slice_index, {lane: [random_block(rng, lane, "full")] for lane in range(4)})
+
+        # all-zero chroma ahead of the luma
+        chroma = [Block([], plane=1, ctx0=rng.randrange(3)) for _ in range(6)]
+        case.add(slice_index, {0: chroma + [random_block(rng, 0, "mid")],
+                               2: [Block([], plane=1)] * 3 + [random_block(rng, 2, "long")]})
+
+        # lanes 1 and 3 only, and a candidate without any level
+        case.add(slice_index, {1: [random_block(rng, 1, "long")], 3: [random_block(rng, 3, "mid")]})
+        case.add(slice_index, {lane: [Block([])] * (lane + 1) for lane in range(4)})
+    return case
+
+
+def fill_natural(case, rng, target, window=48, lane_weights=(40, 25, 15, 20)):
+    """Keeps every lane of every slice busy up to target words."""
+    for slice_index in range(4):
+        while True:
+            clocks = case.clock[slice_index]
+            open_lanes = [lane for lane in range(4) if clocks[lane] < target]
+            if not open_lanes:
+                break
+            lowest = min(open_lanes, key=lambda lane: clocks[lane])
+            near = [lane for lane in open_lanes
+                    if lane != lowest and clocks[lane] <= clocks[lowest] + window]
+            width = rng.choices((1, 2, 3, 4), lane_weights)[0]
+            chosen = [lowest] + rng.sample(near, min(len(near), width - 1))
+            lanes = {}
+            for lane in chosen:
+                count = rng.choices((1, 2, 3, 4), (70, 18, 8, 4))[0]
+                lanes[lane] = empties_first([random_block(rng, lane, pick_kind(rng))
+                                             for _ in range(count)])
+            case.add(slice_index, lanes)
+
+
+def case_workload(tables):
+    rng = random.Random(303)
+    case = Case("workload", 0, tables, "all sixteen streams busy, mixed traffic, tags reused",
+                junk_seed=304)
+    fill_natural(case, rng, 6000)
+    return case
+
+
+def case_backpressure(tables):
+    rng = random.Random(404)
+    case = Case("backpressure", 1, tables, "shorter workload for egress back-pressure",
+                junk_seed=405)
+    fill_natural(case, rng, 2000)
+    return case
+
+
+def case_frames(tables):
+    rng = random.Random(505)
+    streams = Case("frame_a", 0, tables, "same streams as frame_b, rates from frame 0")
+    fill_natural(streams, rng, 700)
+    other = Case("frame_b", 1, tables, "same streams as frame_a, rates from frame 1")
+    other.streams, other.cids, other.candidates = streams.streams, streams.cids, streams.candidates
+    return streams, other
+
+
+def case_neighbours(tables):
+    rng = random.Random(606)
+    case = Case("neighbours", 1, tables,
+                "dense blocks, every scan and position-0 context, block edges")
+    for slice_index in range(4):
+        pending = {lane: [] for lane in range(4)}
+        for lane in range(4):
+            size = model.SIZES[lane] ** 2
+            pairs = [(scan, ctx0) for scan in range(4) for ctx0 in range(4)]
+            if lane == 3:
+                pairs = [(scan, (scan + slice_index) % 4) for scan in range(4)]
+            for scan, ctx0 in pairs:
+                eob = size if rng.random() < 0.6 else rng.randint(size // 2, size - 1)
+                pending[lane].append(Block(dense_levels(rng, eob), rng.randrange(2),
+                                           rng.randrange(2), scan, ctx0))
+
+            # short blocks put the EOB next to the first positions
+            for eob in range(1, 6):
+                pending[lane].append(Block(dense_levels(rng, eob, 0.4), rng.randrange(2),
+                                           rng.randrange(2), rng.randrange(4), rng.randrange(4)))
+            rng.shuffle(pending[lane])
+
+        # two blocks a candidate, on the lane that is furthest behind
+        while any(pending.values()):
+            lane = min((lane for lane in range(4) if pending[lane]),
+                       key=lambda lane: case.lane_clock(slice_index, lane))
+            blocks, pending[lane] = pending[lane][:2], pending[lane][2:]
+            case.add(slice_index, {lane: blocks})
+    return case
+
+
+def boundary_levels():
+    levels = []
+    for mag in (4, 5, 6, 7, 10, 11, 18, 19, 34, 35, 66, 67):
+        levels += [mag, -mag]
+    return levels
+
+
+LARGEST = (16450, -16450, 16451, -16451, 20000, -20000, 32767, -32768)
+
+
+def case_maxlevels(tables):
+    rng = random.Random(707)
+    case = Case("maxlevels", 0, tables,
+                "category boundaries, levels of 16,450 and above, a full 32x32 of the largest")
+    boundaries = boundary_levels() + [16449, -16449] + list(LARGEST) + [1, -1, 2, -2, 3, -3]
+    for slice_index in range(4):
+        for lane in range(4):
+            size = model.SIZES[lane] ** 2
+            blocks = []
+
+            # every boundary, in order and shuffled, with zeros between
+            mixed = list(boundaries)
+            rng.shuffle(mixed)
+            sequence = boundaries + mixed + [level for pair in zip(mixed, [0] * len(mixed))
+                                             for level in pair]
+            while sequence:
+                chunk, sequence = sequence[:size], sequence[size:]
+                if chunk[-1] == 0:
+                    chunk[-1] = 67
+                blocks.append(Block(chunk, rng.randrange(2), rng.randrange(2),
+                                    rng.randrange(3), rng.randrange(3)))
+            case.add(slice_index, {lane: blocks})
+
+            # a full block of the largest levels
+            largest = [rng.choice(LARGEST) for _ in range(size)]
+            case.add(slice_index, {lane: [Block(largest, rng.randrange(2), rng.randrange(2))]})
+    return case
+
+
+def saturating_lanes(length):
+    """Four lanes of exactly length words of the largest levels."""
+    lanes = {}
+    for lane in range(4):
+        size = model.SIZES[lane] ** 2
+        blocks = []
+        remainder = length % size
+        if remainder:
+            blocks.append(Block([16450, -16450] * ((remainder - 1) // 2) + [16450] * ((remainder - 1) % 2),
+                                plane=1, reference=1))
+        for index in range(length // size):
+            blocks.append(Block([(-1) ** k * 16450 for k in range(size)], plane=1, reference=1))
+        lanes[lane] = blocks
+    return lanes
+
+
+def saturate_tables(tables):
+    """Sets the chroma inter groups of frame 0 to 255, which makes every
+    token as dear as the tables allow."""
+    prob, pareto = list(tables[0]), list(tables[1])
+    for size in range(4):
+        for word in range(8):
+            address = model.probability_address(0, size, 1, 1, word)
+            for byte in range(15):
+                prob[address] = set_byte(prob[address], byte, 255)
+    pareto[254] = (1 << 64) - 1
+    return prob, pareto
+
+
+def case_saturate(tables):
+    tables = saturate_tables(tables)
+    plain = model.expand(tables[0], tables[1], 0)
+
+    # shortest length whose sum passes 2^26 - 1
+    def total(length):
+        lanes = saturating_lanes(length)
+        rates = 0
+        for lane, blocks in lanes.items():
+            for block in blocks:
+                rates += model.block_rate(block.levels, lane, 1, 1, 0, 0, plain[lane])
+        return rates
+
+    low, high = 1, 1 << 16
+    while low < high:
+        middle = (low + high) // 2
+        if total(middle) > model.CANDIDATE_RATE_MAX:
+            high = middle
+        else:
+            low = middle + 1
+    case = Case("saturate", 0, tables, "one candidate past the 26-bit rate, then the same tag again")
+    case.saturating_length = low
+    case.saturating_sum = total(low)
+    case.add(1, saturating_lanes(low), tag=5)
+
+    # the tag's accumulator must start again from zero
+    case.add(1, {0: [Block([1, -2, 0, 1])], 3: [Block([5, 0, 0, -1], plane=1, reference=1)]}, tag=5)
+    case.add(2, {2: [Block([3, 1, 1])]}, tag=5)
+    return case
+
+
+def case_eob_one(tables):
+    rng = random.Random(808)
+    case = Case("eob_one", 0, tables, "blocks of eob 0 and 1 back to back on every lane")
+
+    def small_block(eob):
+        levels = [rng.choice((1, -1, 2, -3, 7, -40, 300))] if eob else []
+        return Block(levels, rng.randrange(2), rng.randrange(2), rng.randrange(3), rng.randrange(3))
+
+    for slice_index in range(4):
+        while min(case.clock[slice_index]) < 300:
+            width = rng.choice((1, 2, 4, 4, 4))
+            lanes = sorted(rng.sample(range(4), width))
+            blocks = {}
+            for lane in lanes:
+                empties = rng.randint(0, 2)
+                ones = rng.randint(0 if empties else 1, 3)
+                blocks[lane] = [small_block(0) for _ in range(empties)] + \
+                    [small_block(1) for _ in range(ones)]
+            case.add(slice_index, blocks)
+    return case
+
+
+def case_fields(tables):
+    rng = random.Random(909)
+    case = Case("fields", 0, tables,
+                "scan 3, position-0 context 3, junk in ignored bits, a zero last level",
+                junk_seed=910)
+    for slice_index in range(4):
+        for lane in range(4):
+            for scan in range(4):
+                for ctx0 in range(4):
+                    eob = rng.choice((0, 1, 3, 9, 17))
+                    eob = min(eob, model.SIZES[lane] ** 2)
+                    levels = dense_levels(rng, eob)
+                    case.add(slice_index, {lane: [Block(levels, rng.randrange(2), rng.randrange(2),
+                                                        scan, ctx0)]})
+
+            # last level zero: an EOB after a ZERO
+            levels = natural_levels(rng, 6) + [0]
+            case.add(slice_index, {lane: [Block(levels, scan=rng.randrange(4))]})
+            case.add(slice_index, {lane: [Block([0])]})
+    return case
+
+
+# output
+
+def write_lines(path, values, digits):
+    with open(path, "w") as handle:
+        for value in values:
+            handle.write("%0*x\n" % (digits, value))
+
+
+def write_case(case, expected):
+    folder = os.path.join(CASES_DIR, case.name)
+    if os.path.isdir(folder):
+        shutil.rmtree(folder)
+    os.makedirs(folder)
+    write_lines(os.path.join(folder, "prob.hex"), case.prob, 32)
+    write_lines(os.path.join(folder, "pareto.hex"), case.pareto, 16)
+    counts = [len(case.candidates), case.frame] + [len(words) for words in case.streams]
+    write_lines(os.path.join(folder, "counts.hex"), counts, 8)
+    for s in range(model.STREAMS):
+        write_lines(os.path.join(folder, "stream_%d.hex" % s), case.streams[s] or [0], 8)
+        write_lines(os.path.join(folder, "cid_%d.hex" % s), case.cids[s] or [0], 4)
+    write_lines(os.path.join(folder, "expected.hex"), expected, 8)
+
+
+def case_summary(case, expected):
+    lengths = [len(words) for words in case.streams]
+    busy = [n for n in lengths if n]
+    rates = [word & model.CANDIDATE_RATE_MAX for word in expected]
+    return {
+        "name": case.name,
+        "frame": case.frame,
+        "candidates": len(case.candidates),
+        "streams": len(busy),
+        "min_words": min(busy),
+        "max_words": max(busy),
+        "words": sum(lengths),
+        "cycles": estimate_cycles(case),
+        "saturated": sum(rate == model.CANDIDATE_RATE_MAX for rate in rates),
+        "purpose": case.purpose,
+    }
+
+
+README_HEAD = """\
+Test cases
+==========
+
+These cases are generated by ``model/make_cases.py`` from fixed seeds, with
+the expected rates from the reference model in ``model/rate_model.py``. Do not
+edit them by hand. To regenerate every case, run this from the repository
+root::
+
+    python3 model/make_cases.py
+
+Each folder holds ``prob.hex``, ``pareto.hex``, ``counts.hex``,
+``stream_<s>.hex`` and ``cid_<s>.hex`` for s = 0 to 15, and ``expected.hex``,
+all for ``$readmemh``. Cycles are an estimate of the traffic when the
+testbench plays the case with no gaps and every rate back 18 cycles after its
+candidate's last word. The ``isolated`` case is estimated one candidate at a
+time. Words are per busy stream.
+
+"""
+
+
+def write_readme(summaries):
+    rows = [("Case", "Frame", "Candidates", "Busy streams", "Words", "Cycles", "Contents")]
+    for item in summaries:
+        words = "%d to %d" % (item["min_words"], item["max_words"])
+        if item["min_words"] == item["max_words"]:
+            words = str(item["min_words"])
+        rows.append(("``%s``" % item["name"], str(item["frame"]), str(item["candidates"]),
+                     str(item["streams"]), words, str(item["cycles"]), item["purpose"]))
+    widths = [max(len(row[k]) for row in rows) for k in range(len(rows[0]))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule]
+    for index, row in enumerate(rows):
+        lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+        if index == 0:
+            lines.append(rule)
+    lines.append(rule)
+    with open(os.path.join(CASES_DIR, "README.rst"), "w") as handle:
+        handle.write(README_HEAD)
+        handle.write("\n".join(lines) + "\n")
+
+
+BUILDERS = {
+    "smoke": case_smoke,
+    "isolated": case_isolated,
+    "workload": case_workload,
+    "neighbours": case_neighbours,
+    "maxlevels": case_maxlevels,
+    "saturate": case_saturate,
+    "frames": case_frames,
+    "backpressure": case_backpressure,
+    "eob_one": case_eob_one,
+    "fields": case_fields,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--only", nargs="*", help="build just these builders (README is left alone)")
+    options = parser.parse_args()
+
+    tables = make_tables(2024)
+    summaries = []
+    for builder_name, builder in BUILDERS.items():
+        if options.only and builder_name not in options.only:
+            continue
+        built = builder(tables)
+        for case in built if isinstance(built, tuple) else (built,):
+            expected = case.expected()
+            write_case(case, expected)
+            summary = case_summary(case, expected)
+            summaries.append(summary)
+            note = ""
+            if case.name == "saturate":
+                note = "  saturating length %d cycles, sum %d" % (case.saturating_length,
+                                                               case.saturating_sum)
+            print("%-13s M=%-5d words %5d to %5d  cycles %6d  saturated %d%s" % (
+                case.name, summary["candidates"], summary["min_words"], summary["max_words"],
+                summary["cycles"], summary["saturated"], note))
+    if not options.only:
+        write_readme(summaries)
+
+
+if __name__ == "__main__":
+    main()
