@@ -1,0 +1,35 @@
+# Tools of the flow and how each is called
+
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIVALENCE_TOOL := eqcheck
+PICTURE_TOOL := openroad
+
+SYNTH_THREADS ?= 4
+LAYOUT_THREADS ?= 4
+
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIBS := $(ASAP7)/lib/NLDM
+
+# Slow-corner cells for synthesis, in the thresholds of SYNTH_VTS, then the memories' typical views.
+# The first file sets the units, so the cells come before the memories.
+SYNTH_VTS ?= RVT LVT
+ss_cells = $(foreach vt,$(SYNTH_VTS),$(foreach group,AO INVBUF OA SIMPLE,$(firstword $(sort $(wildcard $(ASAP7_LIBS)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)))) $(ASAP7_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+memory_libs = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46,$(ASAP7_LIBS)/$(macro).lib)
+
+# $(call synthesize,top,folder,files,sdc,resets,parameters,black boxes,extra libraries)
+synthesize = mkdir -p $(2) && env SYNTH_TOP=$(1) SYNTH_DIR=$(abspath $(2)) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) \
+    SYNTH_RESETS="$(5)" SYNTH_PARAMETERS="$(6)" SYNTH_BLACKBOXES="$(7)" \
+    SYNTH_LIBS="$(ss_cells) $(memory_libs) $(8)" SYNTH_THREADS=$(SYNTH_THREADS) \
+    SDC_SCAN_FREE=1 $(SYNTH_TOOL) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -30 $(2)/synth.log; exit 1; }
+
+# $(call layout,script,folder,log name,environment)
+layout = env FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(abspath $(2)) THREADS=$(LAYOUT_THREADS) $(4) \
+    $(LAYOUT_TOOL) -exit $(1) > $(2)/$(3).log 2>&1 || { tail -30 $(2)/$(3).log; exit 1; }
+
+# $(call picture,script,folder,environment)
+picture = env QT_QPA_PLATFORM=offscreen FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(abspath $(2)) $(3) \
+    $(PICTURE_TOOL) -no_splash -exit $(1) > $(2)/picture.log 2>&1 || { tail -30 $(2)/picture.log; exit 1; }
+
+# $(call equivalence,top,folder,rtl files,netlist,stages,black boxes)
+equivalence = tools/equivalence.sh $(1) $(2) "$(3)" $(4) $(5) "$(6)" "$(ss_cells) $(memory_libs)"
