@@ -1,0 +1,21 @@
+{
+  "top": "rate_slice",
+  "files": [
+    "rtl/sram_256x128.sv",
+    "rtl/regfile_128x64.sv",
+    "rtl/regfile_32x46.sv",
+    "rtl/rate_lane.sv",
+    "rtl/rate_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.84175, "target_ns": 0.84175}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": null,
+  "spec": "doc/interface.rst",
+  "model": "model/rate_model.py",
+  "macros": ["fakeram_256x128", "fakeregfile_128x64", "fakeregfile_32x46"],
+  "platform": "asap7",
+  "flow": {"config": "flow/slice/settings.tcl", "sdc": ["flow/constraints/rate_slice.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

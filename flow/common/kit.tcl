@@ -1,0 +1,33 @@
+# ASAP7 views for both levels; CORNER picks SS (default) or FF Liberty
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner SS
+if {[info exists ::env(CORNER)]} {
+    set corner $::env(CORNER)
+}
+
+# technology and cells
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46} {
+    read_lef $platform/lef/$macro.lef
+}
+foreach lef [expr {[info exists ::env(EXTRA_LEFS)] ? $::env(EXTRA_LEFS) : {}}] {
+    read_lef $lef
+}
+
+# timing views
+foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+        read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*] 0]
+    }
+}
+# The memories have one typical view, which stands for both corners under a 10% derate.
+foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46} {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
+foreach lib [expr {[info exists ::env(EXTRA_LIBS)] ? $::env(EXTRA_LIBS) : {}}] {
+    read_liberty $lib
+}

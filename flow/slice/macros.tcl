@@ -1,0 +1,90 @@
+# Memory placement. Each memory is found by its master and takes its lane from its instance path.
+
+proc memories_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc lane_of {inst} {
+    if {![regexp {lane[^0-9./]*([0-3])} [$inst getName] -> lane]} {
+        error "no lane in the instance path [$inst getName]"
+    }
+    return $lane
+}
+
+# Places an instance with the lower left corner of its outline at x y.
+proc place_memory {inst x y orient} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    $inst setOrient $orient
+    $inst setLocation 0 0
+    set box [$inst getBBox]
+    $inst setLocation [expr {round($x * $dbu) - [$box xMin]}] [expr {round($y * $dbu) - [$box yMin]}]
+    $inst setPlacementStatus FIRM
+    puts [format "memory %-50s %-20s %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orient]
+}
+
+set cost_rams [memories_of fakeram_256x128]
+set buffers [memories_of fakeregfile_128x64]
+set energy_maps [memories_of fakeregfile_32x46]
+if {[llength $cost_rams] != 4 || [llength $buffers] != 3 || [llength $energy_maps] != 3} {
+    error "expected 4 cost tables, 3 level buffers and 3 energy maps, found [llength $cost_rams], [llength $buffers], [llength $energy_maps]"
+}
+
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set ram_width 16.72
+set ram_height 84.0
+set column_a $core_left
+set column_b [expr {$column_a + $ram_width + $column_gap}]
+
+if {$core_top - $core_bottom >= 2 * $ram_height + 2 * $macro_halo} {
+    # Two columns with their pins to the east, each standing on the south edge. Column B serves lanes 0
+    # and 1, column A lanes 2 and 3, the odd lane on top.
+    foreach inst $cost_rams {
+        set lane [lane_of $inst]
+        set x [expr {$lane < 2 ? $column_b : $column_a}]
+        set y [expr {$core_bottom + ($lane % 2) * $ram_height}]
+        place_memory $inst $x $y MY
+    }
+
+    # Level buffers and energy maps stand against the west face of column B with their pins to the
+    # west, lane 3's from the north edge down and lane 2's buffer at the south edge.
+    set x_regfile [expr {$column_b - $macro_halo}]
+    set y_north $core_top
+    foreach inst [concat $buffers $energy_maps] {
+        set master [$inst getMaster]
+        set width [expr {[$master getWidth] / double($dbu)}]
+        set height [expr {[$master getHeight] / double($dbu)}]
+        if {[lane_of $inst] == 3} {
+            set y_north [expr {$y_north - $height}]
+            place_memory $inst [expr {$x_regfile - $width}] $y_north R0
+            set y_north [expr {$y_north - $macro_halo}]
+        } else {
+            place_memory $inst [expr {$x_regfile - $width}] $core_bottom R0
+        }
+    }
+} else {
+    # A short slice takes the four cost tables in one row along the north edge, in pairs whose pins face
+    # each other across a channel, lanes 2 and 3 in the west pair.
+    set y [expr {$core_top - $ram_height}]
+    set x $core_left
+    foreach lane {2 3 0 1} orient {R0 MY R0 MY} gap [list $column_gap [expr {2 * $macro_halo}] $column_gap 0] {
+        foreach inst $cost_rams {
+            if {[lane_of $inst] == $lane} {
+                place_memory $inst $x $y $orient
+            }
+        }
+        set x [expr {$x + $ram_width + $gap}]
+    }
+    set x [expr {$core_left + 2 * $ram_width + $column_gap + 2 * $macro_halo}]
+    foreach inst [concat $buffers $energy_maps] {
+        set master [$inst getMaster]
+        set height [expr {[$master getHeight] / double($dbu)}]
+        place_memory $inst $x [expr {$y - $macro_halo - $height}] R0
+        set x [expr {$x + [$master getWidth] / double($dbu) + $macro_halo}]
+    }
+}

@@ -1,0 +1,12 @@
+# rate_slice outline and margins, derived in the floorplan document
+
+set die_width 123.012
+set die_height 185.04
+set core_margin 1.08
+set macro_halo 2.16
+set column_gap 35.0
+set pin_pitch 0.384
+set tap_distance 25
+set scan_chains 8
+set place_density 0.62
+set dont_use {DFFHQx4* DFFASR* DFFL* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}

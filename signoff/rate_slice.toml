@@ -1,0 +1,44 @@
+# rate_slice: sign-off configuration that follows the implementation
+include = "signoff/rate_slice.limits.toml"
+design = "designs/rate_slice.json"
+
+[files]
+synth = "build/rate_slice/synth.v"
+def = "build/rate_slice/6_final.def"
+gds = "build/rate_slice/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/rate_slice.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/rate_slice.sdc"]
+vars = { SDC_MODE = "shift" }
+
+# Port budget toward the spine registers of the top
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 12
+against = "mean"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/macros/fakeregfile_32x46.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and are stitched by location after a first placement"
