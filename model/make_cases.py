@@ -210,6 +210,8 @@ class Case:
 
         end = 0
         for lane, blocks in lanes.items():
+            if blocks != empties_first(blocks):
+                raise ValueError("%s: empty block after a level on lane %d" % (self.name, lane))
             stream = 4 * slice_index + lane
             for index, block in enumerate(blocks):
                 words = self.block_words(lane, block, tag, mask, index == len(blocks) - 1)
@@ -250,7 +252,8 @@ class Case:
 
 def estimate_cycles(case):
     """Cycles to play a case as the testbench does, with no gaps and rates
-    back LATENCY cycles after a candidate's last word."""
+    back LATENCY cycles after a candidate's last word, and the lowest share
+    of cycles with a word between a stream's first and last word."""
     count = len(case.candidates)
     before = [None] * count
     if case.one_at_a_time:
@@ -266,7 +269,8 @@ def estimate_cycles(case):
             left[cid] += 1
     done = [None] * count
     position = [0] * model.STREAMS
-    busy = [0] * model.STREAMS
+    first = [None] * model.STREAMS
+    last = [None] * model.STREAMS
     cycle = 0
     idle_cycles = 0
     while any(position[s] < len(case.cids[s]) for s in range(model.STREAMS)):
@@ -279,8 +283,10 @@ def estimate_cycles(case):
             if waits is not None and (done[waits] is None or done[waits] > cycle):
                 continue
             position[s] += 1
-            busy[s] += 1
             moved = True
+            if first[s] is None:
+                first[s] = cycle
+            last[s] = cycle
             left[cid] -= 1
             if not left[cid]:
                 done[cid] = cycle + LATENCY
@@ -288,7 +294,9 @@ def estimate_cycles(case):
         if idle_cycles > 4 * LATENCY:
             raise RuntimeError("%s: streams deadlock at cycle %d" % (case.name, cycle))
         cycle += 1
-    return max(done) + 1
+    shares = [len(case.cids[s]) / (last[s] - first[s] + 1)
+              for s in range(model.STREAMS) if case.cids[s]]
+    return max(done) + 1, min(shares)
 
 
 # cases
@@ -344,8 +352,27 @@ def case_isolated(tables):
     return case
 
 
-def fill_natural(case, rng, target, window=48, lane_weights=(40, 25, 15, 20)):
-    """Keeps every lane of every slice busy up to target words."""
+def blocks_until(rng, lane, room):
+    """Natural blocks that fill close to room words on one lane."""
+    size = model.SIZES[lane] ** 2
+    blocks = []
+    while room > 0 and len(blocks) < 64:
+        block = random_block(rng, lane, pick_kind(rng))
+        words = min(len(block.levels) + 1, size)
+        if words > room:
+            block.levels = natural_levels(rng, room - 1)
+            words = room
+        blocks.append(block)
+        room -= words
+    return empties_first(blocks)
+
+
+def fill_natural(case, rng, target, window=48, lane_weights=(55, 20, 10, 15), spread=200, duration=60):
+    """Keeps every lane of every slice busy up to target words.
+
+    A candidate on several lanes fills each of them up to a common end, so
+    the lanes stay close in time and reused tags seldom hold a stream back.
+    """
     for slice_index in range(4):
         while True:
             clocks = case.clock[slice_index]
@@ -353,15 +380,25 @@ def fill_natural(case, rng, target, window=48, lane_weights=(40, 25, 15, 20)):
             if not open_lanes:
                 break
             lowest = min(open_lanes, key=lambda lane: clocks[lane])
-            near = [lane for lane in open_lanes
-                    if lane != lowest and clocks[lane] <= clocks[lowest] + window]
             width = rng.choices((1, 2, 3, 4), lane_weights)[0]
-            chosen = [lowest] + rng.sample(near, min(len(near), width - 1))
-            lanes = {}
-            for lane in chosen:
+            if width == 4 and len(open_lanes) == 4 and max(clocks) - min(clocks) <= spread:
+                chosen = open_lanes
+            else:
+                near = [lane for lane in open_lanes
+                        if lane != lowest and clocks[lane] <= clocks[lowest] + window]
+                chosen = [lowest] + rng.sample(near, min(len(near), width - 1))
+
+            if len(chosen) == 1:
                 count = rng.choices((1, 2, 3, 4), (70, 18, 8, 4))[0]
-                lanes[lane] = empties_first([random_block(rng, lane, pick_kind(rng))
-                                             for _ in range(count)])
+                blocks = []
+                room = target - clocks[lowest]
+                while len(blocks) < count and room > 0:
+                    blocks.append(random_block(rng, lowest, pick_kind(rng)))
+                    room -= min(len(blocks[-1].levels) + 1, model.SIZES[lowest] ** 2)
+                lanes = {lowest: empties_first(blocks)}
+            else:
+                end = max(clocks[lane] for lane in chosen) + rng.randint(8, duration)
+                lanes = {lane: blocks_until(rng, lane, end - clocks[lane]) for lane in chosen}
             case.add(slice_index, lanes)
 
 
@@ -528,17 +565,24 @@ def case_eob_one(tables):
         levels = [rng.choice((1, -1, 2, -3, 7, -40, 300))] if eob else []
         return Block(levels, rng.randrange(2), rng.randrange(2), rng.randrange(3), rng.randrange(3))
 
+    def fill(room):
+        empties = rng.randint(0, 2)
+        if (room - empties) % 2:
+            empties += 1
+        empties = min(empties, room)
+        ones = (room - empties) // 2
+        return [small_block(0) for _ in range(empties)] + [small_block(1) for _ in range(ones)]
+
+    # lanes filled to a common end stay in step, so no lane waits for a tag
     for slice_index in range(4):
-        while min(case.clock[slice_index]) < 300:
-            width = rng.choice((1, 2, 4, 4, 4))
-            lanes = sorted(rng.sample(range(4), width))
-            blocks = {}
-            for lane in lanes:
-                empties = rng.randint(0, 2)
-                ones = rng.randint(0 if empties else 1, 3)
-                blocks[lane] = [small_block(0) for _ in range(empties)] + \
-                    [small_block(1) for _ in range(ones)]
-            case.add(slice_index, blocks)
+        clocks = case.clock[slice_index]
+        while min(clocks) < 300:
+            if rng.random() < 0.7:
+                end = max(clocks) + rng.randint(4, 14)
+                case.add(slice_index, {lane: fill(end - clocks[lane]) for lane in range(4)})
+            else:
+                lane = min(range(4), key=lambda lane: clocks[lane])
+                case.add(slice_index, {lane: fill(rng.randint(1, 6))})
     return case
 
 
@@ -548,16 +592,16 @@ def case_fields(tables):
                 "scan 3, position-0 context 3, junk in ignored bits, a zero last level",
                 junk_seed=910)
     for slice_index in range(4):
-        for lane in range(4):
-            for scan in range(4):
-                for ctx0 in range(4):
-                    eob = rng.choice((0, 1, 3, 9, 17))
-                    eob = min(eob, model.SIZES[lane] ** 2)
+        for scan in range(4):
+            for ctx0 in range(4):
+                for lane in range(4):
+                    eob = min(rng.choice((0, 1, 3, 9, 17)), model.SIZES[lane] ** 2)
                     levels = dense_levels(rng, eob)
                     case.add(slice_index, {lane: [Block(levels, rng.randrange(2), rng.randrange(2),
                                                         scan, ctx0)]})
 
-            # last level zero: an EOB after a ZERO
+        # last level zero: an EOB after a ZERO
+        for lane in range(4):
             levels = natural_levels(rng, 6) + [0]
             case.add(slice_index, {lane: [Block(levels, scan=rng.randrange(4))]})
             case.add(slice_index, {lane: [Block([0])]})
@@ -591,6 +635,7 @@ def case_summary(case, expected):
     lengths = [len(words) for words in case.streams]
     busy = [n for n in lengths if n]
     rates = [word & model.CANDIDATE_RATE_MAX for word in expected]
+    cycles, occupancy = estimate_cycles(case)
     return {
         "name": case.name,
         "frame": case.frame,
@@ -599,7 +644,8 @@ def case_summary(case, expected):
         "min_words": min(busy),
         "max_words": max(busy),
         "words": sum(lengths),
-        "cycles": estimate_cycles(case),
+        "cycles": cycles,
+        "occupancy": occupancy,
         "saturated": sum(rate == model.CANDIDATE_RATE_MAX for rate in rates),
         "purpose": case.purpose,
     }
@@ -618,22 +664,34 @@ root::
 
 Each folder holds ``prob.hex``, ``pareto.hex``, ``counts.hex``,
 ``stream_<s>.hex`` and ``cid_<s>.hex`` for s = 0 to 15, and ``expected.hex``,
-all for ``$readmemh``. Cycles are an estimate of the traffic when the
-testbench plays the case with no gaps and every rate back 18 cycles after its
-candidate's last word. The ``isolated`` case is estimated one candidate at a
-time. Words are per busy stream.
+all for ``$readmemh``. Every case uses the same tables except ``saturate``,
+whose chroma inter groups of frame 0 and the Pareto word for p2 = 255 hold
+255 everywhere, so that its candidate reaches the 26-bit limit in as few
+cycles as the four lanes allow. In ``workload``, ``backpressure`` and
+``fields`` the bits that a lane ignores (bits 31 to 17 after a block's first
+word, and the level of an EOB word) hold random values.
+
+Words are counted per busy stream. Cycles and busy share are estimates for
+the testbench playing the case with no gaps and every rate back 18 cycles
+after its candidate's last word, and ``isolated`` one candidate at a time.
+The busy share is the lowest share of cycles, over the streams, with a word
+taken between a stream's first and last word. Where it is 100%, no stream
+waits for a reused tag, so any lower figure in simulation comes from the
+design or the testbench.
 
 """
 
 
 def write_readme(summaries):
-    rows = [("Case", "Frame", "Candidates", "Busy streams", "Words", "Cycles", "Contents")]
+    rows = [("Case", "Frame", "Candidates", "Busy streams", "Words", "Cycles", "Busy share",
+             "Contents")]
     for item in summaries:
         words = "%d to %d" % (item["min_words"], item["max_words"])
         if item["min_words"] == item["max_words"]:
             words = str(item["min_words"])
         rows.append(("``%s``" % item["name"], str(item["frame"]), str(item["candidates"]),
-                     str(item["streams"]), words, str(item["cycles"]), item["purpose"]))
+                     str(item["streams"]), words, str(item["cycles"]),
+                     "%.1f%%" % (100 * item["occupancy"]), item["purpose"]))
     widths = [max(len(row[k]) for row in rows) for k in range(len(rows[0]))]
     rule = "  ".join("=" * width for width in widths)
     lines = [rule]
@@ -681,9 +739,9 @@ def main():
             if case.name == "saturate":
                 note = "  saturating length %d cycles, sum %d" % (case.saturating_length,
                                                                case.saturating_sum)
-            print("%-13s M=%-5d words %5d to %5d  cycles %6d  saturated %d%s" % (
+            print("%-13s M=%-5d words %5d to %5d  cycles %6d  occupancy %5.1f%%  saturated %d%s" % (
                 case.name, summary["candidates"], summary["min_words"], summary["max_words"],
-                summary["cycles"], summary["saturated"], note))
+                summary["cycles"], 100 * summary["occupancy"], summary["saturated"], note))
     if not options.only:
         write_readme(summaries)
 
