@@ -507,7 +507,7 @@ def saturating_lanes(length):
         if remainder:
             blocks.append(Block([16450, -16450] * ((remainder - 1) // 2) + [16450] * ((remainder - 1) % 2),
                                 plane=1, reference=1))
-        for index in range(length // size):
+        for _ in range(length // size):
             blocks.append(Block([(-1) ** k * 16450 for k in range(size)], plane=1, reference=1))
         lanes[lane] = blocks
     return lanes
