@@ -96,8 +96,9 @@ lane mask. A lane may carry several blocks of a candidate, and the last of them
 has bit 17 set. A candidate is complete when every lane in its mask has
 finished a block marked as its last. Blocks of different candidates may be in
 flight on different lanes at once, and a lane may carry blocks of several
-candidates one after another. A tag is reused only after its rate has left on
-``rate_data``.
+candidates one after another, never interleaved. A tag is reused only after its
+rate has left on ``rate_data``. The estimator does not check these rules, and
+the rates of streams that break them are not defined.
 
 Every block with an ``eob`` of 0 must be sent, on every lane, before the
 candidate's last level. The latency limit below counts from that level, and an
@@ -119,7 +120,8 @@ The candidate rate is the sum of its block rates, saturated. Rates leave in any
 order, and {slice, tag} names the candidate. A candidate's rate leaves at most
 18 ``clk`` cycles after its last level is transferred, counting the cycle of
 that transfer as cycle 0, when ``rate_ready`` is high and no other rate is
-waiting. Each stream takes one word every cycle while the estimator is in
+waiting. Where an empty block on another lane is transferred after that level,
+against the rule above, the count starts at that block's word instead. Each stream takes one word every cycle while the estimator is in
 service and the source keeps valid high.
 
 Block rate
