@@ -28,7 +28,7 @@ layout = env FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(abspath $(2)) THREADS=$(LAYOUT_
     $(LAYOUT_TOOL) -exit $(1) > $(2)/$(3).log 2>&1 || { tail -30 $(2)/$(3).log; exit 1; }
 
 # $(call picture,script,folder,environment)
-picture = env QT_QPA_PLATFORM=offscreen FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(abspath $(2)) $(3) \
+picture = env QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.3 FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(abspath $(2)) $(3) \
     $(PICTURE_TOOL) -no_splash -exit $(1) > $(2)/picture.log 2>&1 || { tail -30 $(2)/picture.log; exit 1; }
 
 # $(call equivalence,top,folder,rtl files,netlist,stages,black boxes)
