@@ -13,14 +13,9 @@ foreach lef [expr {[info exists ::env(EXTRA_LEFS)] ? $::env(EXTRA_LEFS) : {}}] {
 }
 read_def $::env(PICTURE_DEF)
 
-# cells and memories over the M5 and M6 supply, without signal wires
-gui::set_display_controls "Layers/*" visible false
-foreach layer {M5 M6} {
-    gui::set_display_controls "Layers/$layer" visible true
+# cells and memories under the M6 straps and bands
+set hidden {}
+foreach layer {M1 M2 M3 M4 M5 V1 V2 V3 V4 V5} {
+    lappend hidden -display_option [list Layers/$layer false]
 }
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible false
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::fit
-save_image -resolution 0.25 $::env(PICTURE_PNG)
+save_image -resolution $::env(PICTURE_RESOLUTION) {*}$hidden $::env(PICTURE_PNG)

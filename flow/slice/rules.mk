@@ -25,3 +25,35 @@ $(SLICE)/2_floorplan.odb: $(SLICE)/synth.v flow/slice/floorplan.tcl flow/slice/s
 
 $(SLICE)/3_place.odb: $(SLICE)/2_floorplan.odb flow/slice/place.tcl flow/common/scan_stitch.tcl
 	$(call layout,flow/slice/place.tcl,$(SLICE),3_place,$(slice_layout_env))
+
+# Views for the top, from the placed slice until the slice is routed. Each corner has a session of its
+# own, from the constraints without the driving cell.
+SLICE_VIEW_STAGE ?= 3_place
+slice_view_env = $(slice_layout_env) SDC_NO_DRIVER=1 VIEW_STAGE=$(SLICE_VIEW_STAGE)
+
+slice-views: $(SLICE)/views/rate_slice.lef $(SLICE)/views/rate_slice_ss.lib $(SLICE)/views/rate_slice_ff.lib
+
+$(SLICE)/views/rate_slice.lef $(SLICE)/views/rate_slice_ss.lib &: $(SLICE)/$(SLICE_VIEW_STAGE).odb flow/slice/views.tcl
+	$(call layout,flow/slice/views.tcl,$(SLICE),views_ss,$(slice_view_env) CORNER=SS)
+
+$(SLICE)/views/rate_slice_ff.lib: $(SLICE)/$(SLICE_VIEW_STAGE).odb flow/slice/views.tcl
+	$(call layout,flow/slice/views.tcl,$(SLICE),views_ff,$(slice_view_env) CORNER=FF)
+
+# picture of the placed slice
+slice-picture: runs/rate_slice_placed.png
+
+runs/rate_slice_placed.png: $(SLICE)/3_place.def flow/common/picture.tcl
+	$(call picture,flow/common/picture.tcl,$(SLICE),PICTURE_DEF=$(abspath $(SLICE))/3_place.def PICTURE_PNG=$(CURDIR)/$@)
+
+# equivalence of the placed netlist with the RTL
+slice-equivalence: $(SLICE)/3_place.odb
+	$(call equivalence,rate_slice,$(SLICE)/equivalence,$(slice_files),$(SLICE)/3_place.v,$(SLICE)/stages,)
+
+# constraints and taps of the placed slice, before routing
+slice-early: $(SLICE)/3_place.odb
+	signoff run signoff/rate_slice.toml --early $(SLICE)/3_place.def
+
+# floorplan and scan targets of the placed slice
+slice-check: $(SLICE)/3_place.odb
+	python3 scripts/check_floorplan.py --def $(SLICE)/3_place.def --chains $(SLICE)/scan_chains.txt \
+		--settings flow/slice/settings.tcl --layout-log $(SLICE)/3_place.log

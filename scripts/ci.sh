@@ -1,0 +1,46 @@
+#!/bin/bash
+# CI steps; each one fails the run
+set -euo pipefail
+
+export LC_ALL=C.UTF-8
+export HOME=${HOME:-$(mktemp -d)}
+CI_BUILD=build/ci
+mkdir -p "$CI_BUILD"
+
+step() {
+    echo
+    echo "=== $1"
+    shift
+    local start=$SECONDS
+    "$@"
+    echo "=== passed in $((SECONDS - start)) s"
+}
+
+# packages of the scripts; the flow's tools are installed on the machine
+install_packages() {
+    local missing=()
+    for package in make python3 git; do
+        dpkg -s "$package" > /dev/null 2>&1 || missing+=("$package")
+    done
+    if [ ${#missing[@]} -gt 0 ]; then
+        apt-get update -q
+        apt-get install -y -q --no-install-recommends "${missing[@]}"
+    fi
+    for tool in signoff gatesyn laypnr eqcheck openroad; do
+        command -v "$tool" > /dev/null || { echo "missing tool: $tool"; return 1; }
+    done
+}
+
+step "packages" install_packages
+step "sign-off lock" signoff lock
+step "design and bench" signoff run signoff/rate_est.toml --only lock,design,bench
+step "slice synthesis" make slice-synth SLICE=$CI_BUILD/rate_slice
+step "slice floorplan" make slice-floorplan SLICE=$CI_BUILD/rate_slice
+step "slice placement" make slice-place SLICE=$CI_BUILD/rate_slice
+step "slice equivalence" make slice-equivalence SLICE=$CI_BUILD/rate_slice
+step "slice early sign-off" make slice-early SLICE=$CI_BUILD/rate_slice
+step "top early sign-off" make top-early
+step "slice floorplan check" make slice-check SLICE=$CI_BUILD/rate_slice
+
+echo
+echo "CI passed"
