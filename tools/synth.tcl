@@ -9,6 +9,9 @@ set_thread_count $::env(SYNTH_THREADS)
 # libraries
 # DFFHQx4 has no scan twin, and the kit's scan flops have no reset pin, so synthesis keeps to DFFHQN.
 set dont_use {DFFHQx4* DFFASR* DFFL* DHL* DLL* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+if {[info exists ::env(SYNTH_DONT_USE)]} {
+    set dont_use $::env(SYNTH_DONT_USE)
+}
 read_liberty -dont_use $dont_use {*}$::env(SYNTH_LIBS)
 
 # design
