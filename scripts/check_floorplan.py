@@ -264,11 +264,11 @@ def main():
                 break
 
     # routing layers of the flow and of the layout
-    text = open(arguments.floorplan).read()
-    match = re.search(r"set_routing_layers\s+-signal\s+(M\d+)-(M\d+)", text)
     top_layer = limits["routing"]["top_layer"]
-    failures.check(match is not None and match.group(2) == top_layer,
-                   f"signal routing does not end on {top_layer} in {arguments.floorplan}")
+    layers = re.match(r"(M\d+)-(M\d+)$", settings.get("signal_layers", ""))
+    failures.check(layers is not None and layers.group(2) == top_layer, f"signal layers do not end on {top_layer}")
+    failures.check("set_routing_layers -signal $signal_layers" in open(arguments.floorplan).read(),
+                   f"{arguments.floorplan} does not route on the signal layers of the settings")
     failures.check(limits["routing"]["top_supply_layer"] == "M6" and "-pins M6" in open(
         os.path.join(os.path.dirname(arguments.floorplan), "pdn.tcl")).read(), "supply pins are not on M6")
     highest = max((int(layer[1:]) for layer in design["signal_layers"]), default=0)

@@ -38,8 +38,9 @@ step "slice synthesis" make slice-synth SLICE=$CI_BUILD/rate_slice
 step "slice floorplan" make slice-floorplan SLICE=$CI_BUILD/rate_slice
 step "slice placement" make slice-place SLICE=$CI_BUILD/rate_slice
 step "slice equivalence" make slice-equivalence SLICE=$CI_BUILD/rate_slice
+step "slice views" make slice-views SLICE=$CI_BUILD/rate_slice
 step "slice early sign-off" make slice-early SLICE=$CI_BUILD/rate_slice
-step "top early sign-off" make top-early
+step "top early sign-off" make top-early TOP=$CI_BUILD/rate_est SLICE_VIEWS=$CI_BUILD/rate_slice/views
 step "slice floorplan check" make slice-check SLICE=$CI_BUILD/rate_slice
 
 echo

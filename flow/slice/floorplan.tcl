@@ -31,7 +31,7 @@ foreach centre {0.16667 0.5 0.83333} {
 }
 
 # routing layers
-set_routing_layers -signal M2-M6 -clock M2-M6
+set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # taps, with rows cut back around the memories as their keep-out
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

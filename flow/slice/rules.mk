@@ -7,7 +7,7 @@ SLICE_PARAMETERS ?=
 slice_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SLICE_DESIGN))
 slice_layout_env = NETLIST=$(abspath $(SLICE))/synth.v SDC=$(CURDIR)/$(SLICE_SDC) SDC_SCAN_FREE=1
 
-.PHONY: slice-synth slice-floorplan slice-place slice-views slice-picture slice-equivalence slice-early slice-check slice
+.PHONY: slice-synth slice-floorplan slice-place slice-congestion slice-views slice-picture slice-equivalence slice-early slice-check slice
 
 slice: slice-place slice-views
 slice-synth: $(SLICE)/synth.v
@@ -25,6 +25,14 @@ $(SLICE)/2_floorplan.odb: $(SLICE)/synth.v flow/slice/floorplan.tcl flow/slice/s
 
 $(SLICE)/3_place.odb: $(SLICE)/2_floorplan.odb flow/slice/place.tcl flow/common/scan_stitch.tcl
 	$(call layout,flow/slice/place.tcl,$(SLICE),3_place,$(slice_layout_env))
+	python3 flow/common/paths_by_unit.py $(SLICE)/3_place_endpoints.rpt 50 > $(SLICE)/3_place_units.txt
+	python3 flow/common/cell_report.py $(SLICE)/3_place.v > $(SLICE)/3_place_cells.txt
+	grep -E '^(worst slack|tns|Design area)' $(SLICE)/3_place.log
+
+# global routing of the placement, for congestion
+slice-congestion: $(SLICE)/3_place.odb flow/slice/congestion.tcl
+	$(call layout,flow/slice/congestion.tcl,$(SLICE),3_congestion,$(slice_layout_env))
+	grep -E 'GRT-|overflow|worst slack|tns' $(SLICE)/3_congestion.log | tail -15
 
 # Views for the top, from the placed slice until the slice is routed. Each corner has a session of its
 # own, from the constraints without the driving cell.
@@ -56,4 +64,4 @@ slice-early: $(SLICE)/3_place.odb
 # floorplan and scan targets of the placed slice
 slice-check: $(SLICE)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(SLICE)/3_place.def --chains $(SLICE)/scan_chains.txt \
-		--settings flow/slice/settings.tcl --layout-log $(SLICE)/3_place.log
+		--settings flow/slice/settings.tcl

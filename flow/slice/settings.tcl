@@ -8,5 +8,6 @@ set column_gap 35.0
 set pin_pitch 0.384
 set tap_distance 25
 set scan_chains 8
+set signal_layers M2-M6
 set place_density 0.62
 set dont_use {DFFHQx4* DFFASR* DFFL* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
