@@ -28,8 +28,12 @@ layout = env FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(abspath $(2)) THREADS=$(LAYOUT_
     $(LAYOUT_TOOL) -exit $(1) > $(2)/$(3).log 2>&1 || { tail -30 $(2)/$(3).log; exit 1; }
 
 # $(call picture,script,folder,environment)
-picture = env QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.3 FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(abspath $(2)) $(3) \
+picture = env QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.2 FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(abspath $(2)) $(3) \
     $(PICTURE_TOOL) -no_splash -exit $(1) > $(2)/picture.log 2>&1 || { tail -30 $(2)/picture.log; exit 1; }
+
+# $(call shrink_picture,png,full png); a palette keeps a placed slice under 200 kB
+PNG_QUANTIZER := pngquant
+shrink_picture = $(PNG_QUANTIZER) --quality 40-80 --speed 1 --force --output $(1) $(2)
 
 # $(call equivalence,top,folder,rtl files,netlist,stages,black boxes)
 equivalence = tools/equivalence.sh $(1) $(2) "$(3)" $(4) $(5) "$(6)" "$(ss_cells) $(memory_libs)"
