@@ -51,7 +51,8 @@ $(SLICE)/views/rate_slice_ff.lib: $(SLICE)/$(SLICE_VIEW_STAGE).odb flow/slice/vi
 slice-picture: runs/rate_slice_placed.png
 
 runs/rate_slice_placed.png: $(SLICE)/3_place.def flow/common/picture.tcl
-	$(call picture,flow/common/picture.tcl,$(SLICE),PICTURE_DEF=$(abspath $(SLICE))/3_place.def PICTURE_PNG=$(CURDIR)/$@)
+	$(call picture,flow/common/picture.tcl,$(SLICE),PICTURE_DEF=$(abspath $(SLICE))/3_place.def PICTURE_PNG=$(abspath $(SLICE))/picture_full.png)
+	$(call shrink_picture,$@,$(SLICE)/picture_full.png)
 
 # equivalence of the placed netlist with the RTL
 slice-equivalence: $(SLICE)/3_place.odb
