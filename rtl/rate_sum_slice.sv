@@ -150,24 +150,30 @@ module rate_sum_slice (
         assign lead_clear[l] = 4'(clear_q) << l;
     end
 
-    // Tag accumulators
+    // Tag accumulators. A free tag's sum is zero, so that the first block
+    // needs no special case, and an overflow flag stands in for saturating
+    // every sum; the granted sum saturates on its way out.
     logic [TAGS-1:0] open_q;
+    logic [TAGS-1:0] over_q;
     logic [25:0]     acc_q  [TAGS];
     logic [3:0]      pend_q [TAGS];
     logic [TAGS-1:0] hit;
-    logic [25:0]     acc_next  [TAGS];
+    logic [TAGS-1:0] load;
+    logic [TAGS-1:0] keep;
+    logic [TAGS-1:0] taken;
+    logic [26:0]     total     [TAGS];
     logic [3:0]      pend_next [TAGS];
     logic [TAGS-1:0] complete;
     logic [TAGS-1:0] completing;
     logic [TAGS-1:0] waiting;
+
+    assign taken = grant & {TAGS{take}};
 
     always_comb begin
         for (int k = 0; k < TAGS; k++) begin
             logic [24:0] update_rate;
             logic [3:0]  update_mask;
             logic [3:0]  update_clear;
-            logic [25:0] base;
-            logic [26:0] total;
 
             update_rate = '0;
             update_mask = '0;
@@ -178,11 +184,12 @@ module rate_sum_slice (
                 update_clear |= lead_hit[l][k] ? lead_clear[l] : '0;
             end
             hit[k] = lead_hit[0][k] | lead_hit[1][k] | lead_hit[2][k] | lead_hit[3][k];
+            load[k] = rst_n & hit[k];
+            keep[k] = rst_n & ~hit[k] & ~taken[k];
+
+            total[k] = 27'(acc_q[k]) + 27'(update_rate);
 
             // A block for a free tag opens it with the block's lane mask
-            base = open_q[k] ? acc_q[k] : '0;
-            total = 27'(base) + 27'(update_rate);
-            acc_next[k] = total[26] ? 26'(RATE_MAX) : total[25:0];
             pend_next[k] = (open_q[k] ? pend_q[k] : update_mask) & ~update_clear;
 
             complete[k] = open_q[k] & (pend_q[k] == '0);
@@ -195,14 +202,21 @@ module rate_sum_slice (
         if (!rst_n) begin
             open_q <= '0;
         end else begin
-            open_q <= (open_q & ~(grant & {TAGS{take}})) | hit;
+            open_q <= (open_q & ~taken) | hit;
+        end
+    end
+
+    // Sums clear in reset and when their rate is taken
+    always_ff @(posedge clk) begin
+        for (int k = 0; k < TAGS; k++) begin
+            acc_q[k] <= (load[k] ? total[k][25:0] : '0) | (keep[k] ? acc_q[k] : '0);
+            over_q[k] <= (load[k] & (over_q[k] | total[k][26])) | (keep[k] & over_q[k]);
         end
     end
 
     always_ff @(posedge clk) begin
         for (int k = 0; k < TAGS; k++) begin
             if (hit[k]) begin
-                acc_q[k] <= acc_next[k];
                 pend_q[k] <= pend_next[k];
             end
         end
@@ -232,7 +246,7 @@ module rate_sum_slice (
     end
 
     always_comb begin
-        granted_rate = '0;
+        granted_rate = (grant & over_q) != '0 ? 26'(RATE_MAX) : '0;
         for (int k = 0; k < TAGS; k++) begin
             granted_rate |= grant[k] ? acc_q[k] : '0;
         end
