@@ -1,0 +1,180 @@
+// Level magnitudes waiting for a lane's stage F
+//
+// With MEMORIES at 0 the buffer is DEPTH flops. Otherwise it is one or two
+// 128x64 register files holding four levels a word, written one level at a
+// time through the mask. The word at the read pointer is fetched a cycle ahead
+// and held at the memory output, where the head is picked out of it. A fetch
+// never reads the word being written in the same cycle, and it only hands out
+// the levels that were written before it, so a partly filled word is fetched
+// again for the rest.
+
+module lane_level_buffer #(
+    parameter int DEPTH = 64,
+    parameter int MEMORIES = 0
+) (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        push,
+    input  logic [14:0] push_level,
+    input  logic        pop,
+    output logic        empty,
+    output logic        head_valid,
+    output logic [14:0] head_level,
+    output logic        room
+);
+
+    localparam int POINTER_BITS = $clog2(DEPTH);
+
+    logic [POINTER_BITS-1:0] write_pointer;
+    logic [POINTER_BITS-1:0] read_pointer;
+    logic [POINTER_BITS:0]   count;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            count <= '0;
+        end else begin
+            count <= count + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(pop);
+        end
+    end
+
+    assign empty = count == '0;
+
+    // Three free places cover the word in the slice's input register and the
+    // one that the registered ready lets in after it.
+    assign room = count <= (POINTER_BITS + 1)'(DEPTH - 3);
+
+    if (MEMORIES == 0) begin : g_flops
+
+        logic [14:0] levels [DEPTH];
+
+        function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer);
+            return (pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : pointer + 1'b1;
+        endfunction
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                write_pointer <= '0;
+                read_pointer <= '0;
+            end else begin
+                if (push) begin
+                    write_pointer <= advance(write_pointer);
+                end
+                if (pop) begin
+                    read_pointer <= advance(read_pointer);
+                end
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (push) begin
+                levels[write_pointer] <= push_level;
+            end
+        end
+
+        assign head_valid = !empty;
+        assign head_level = levels[read_pointer];
+
+    end else begin : g_memories
+
+        localparam int WORD_BITS = POINTER_BITS - 2;
+
+        logic [WORD_BITS-1:0]    write_word;
+        logic [POINTER_BITS-1:0] next_read;
+        logic [WORD_BITS-1:0]    next_word;
+        logic [2:0]              limit;
+        logic [2:0]              fetch_limit;
+        logic                    keep;
+        logic                    available;
+        logic                    fetch;
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                write_pointer <= '0;
+                read_pointer <= '0;
+            end else begin
+                write_pointer <= write_pointer + POINTER_BITS'(push);
+                read_pointer <= read_pointer + POINTER_BITS'(pop);
+            end
+        end
+
+        assign write_word = write_pointer[POINTER_BITS-1:2];
+        assign next_read = read_pointer + POINTER_BITS'(pop);
+        assign next_word = next_read[POINTER_BITS-1:2];
+
+        // head still inside the fetched levels after this cycle's pop
+        assign keep = head_valid
+                   && !(pop && (read_pointer[1:0] == 2'd3 || {1'b0, read_pointer[1:0]} + 3'd1 == limit));
+
+        assign available = (count > (POINTER_BITS + 1)'(1)) || (count == (POINTER_BITS + 1)'(1) && !pop);
+        assign fetch = !keep && available && !(push && write_word == next_word);
+
+        // Only the fields below the write pointer are written when it sits in
+        // the fetched word ahead of the read pointer.
+        assign fetch_limit = (write_word == next_word && write_pointer[1:0] > next_read[1:0])
+                           ? {1'b0, write_pointer[1:0]} : 3'd4;
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                head_valid <= 1'b0;
+            end else begin
+                head_valid <= fetch || keep;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (fetch) begin
+                limit <= fetch_limit;
+            end
+        end
+
+        // memories
+        logic [63:0] write_data;
+        logic [63:0] write_mask;
+        logic [63:0] read_data [MEMORIES];
+        logic [63:0] head_word;
+
+        assign write_data = {4{1'b0, push_level}};
+        assign write_mask = {49'd0, 15'h7fff} << (16 * write_pointer[1:0]);
+
+        for (genvar m = 0; m < MEMORIES; m++) begin : g_memory
+            logic selected_write;
+            logic selected_read;
+
+            if (MEMORIES == 1) begin : g_single
+                assign selected_write = 1'b1;
+                assign selected_read = 1'b1;
+            end else begin : g_pair
+                assign selected_write = write_word[WORD_BITS-1] == 1'(m);
+                assign selected_read = next_word[WORD_BITS-1] == 1'(m);
+            end
+
+            regfile_128x64 u_memory (
+                .clk          (clk),
+                .write        (push && selected_write),
+                .write_address(write_word[6:0]),
+                .write_data   (write_data),
+                .write_mask   (write_mask),
+                .read         (fetch && selected_read),
+                .read_address (next_word[6:0]),
+                .read_data    (read_data[m])
+            );
+        end
+
+        if (MEMORIES == 1) begin : g_one_output
+            assign head_word = read_data[0];
+        end else begin : g_two_outputs
+            logic bank;
+
+            always_ff @(posedge clk) begin
+                if (fetch) begin
+                    bank <= next_word[WORD_BITS-1];
+                end
+            end
+
+            assign head_word = read_data[bank];
+        end
+        assign head_level = head_word[16 * read_pointer[1:0] +: 15];
+
+    end
+
+endmodule
