@@ -78,24 +78,17 @@ module apb_regs (
     assign is_command = (index == 10'h008);
     assign opcode_valid = (apb_pwdata[2:0] != 3'd0) && (apb_pwdata[2:0] <= 3'd5);
 
-    // After an APB reset the core may still be finishing a command it took
-    // just before, and its busy takes two cycles to arrive, so we wait three
-    // cycles and then for busy and acknowledge both low before a request.
-    logic [1:0] settle;
-    logic       link_clear;
+    // After an APB reset the core may still be finishing a command that it
+    // took as the request fell, at most three clk cycles later. Its busy
+    // then reaches us before a new command leaves LINK, so busy and
+    // acknowledge both low means that no old answer can still arrive.
+    logic link_clear;
 
-    always_ff @(posedge pclk) begin
-        if (!presetn_sync) begin
-            settle <= 2'd0;
-        end else if (settle != 2'd3) begin
-            settle <= settle + 2'd1;
-        end
-    end
-
-    assign link_clear = (settle == 2'd3) && !acknowledge_seen && !busy_seen;
+    assign link_clear = !acknowledge_seen && !busy_seen;
 
     // Access sequence
     state_t     state;
+    logic       ready;
     logic [2:0] command_opcode;
     logic [7:0] command_address;
     logic       decode;
@@ -117,7 +110,7 @@ module apb_regs (
             state <= IDLE;
             request <= 1'b0;
             down_echo <= 1'b0;
-            apb_pready <= 1'b0;
+            ready <= 1'b0;
             apb_pslverr <= 1'b0;
             apb_prdata <= 32'd0;
         end else begin
@@ -128,7 +121,7 @@ module apb_regs (
                     if (command_start) begin
                         state <= LINK;
                     end else if (decode) begin
-                        apb_pready <= 1'b1;
+                        ready <= 1'b1;
                         apb_pslverr <= 1'b0;
                         apb_prdata <= 32'd0;
                         if (apb_pwrite) begin
@@ -149,7 +142,7 @@ module apb_regs (
                 // The fields settle one cycle before the request rises
                 LINK: begin
                     if (down_seen) begin
-                        apb_pready <= 1'b1;
+                        ready <= 1'b1;
                         apb_pslverr <= 1'b1;
                         apb_prdata <= 32'd0;
                         state <= REPLY;
@@ -164,7 +157,7 @@ module apb_regs (
                 WAIT: begin
                     if (acknowledge_seen || down_seen) begin
                         request <= 1'b0;
-                        apb_pready <= 1'b1;
+                        ready <= 1'b1;
                         apb_pslverr <= !acknowledge_seen || error;
                         apb_prdata <= 32'd0;
                         state <= REPLY;
@@ -173,7 +166,7 @@ module apb_regs (
 
                 REPLY: begin
                     if (apb_psel && apb_penable) begin
-                        apb_pready <= 1'b0;
+                        ready <= 1'b0;
                         apb_pslverr <= 1'b0;
                         state <= IDLE;
                     end
@@ -185,6 +178,10 @@ module apb_regs (
             endcase
         end
     end
+
+    // The reset synchroniser asserts at once, so pready falls with presetn
+    // instead of at the next edge.
+    assign apb_pready = ready & presetn_sync;
 
     // STAGE and CMD, no reset
     always_ff @(posedge pclk) begin
