@@ -90,14 +90,21 @@ module cost_expand (
 
     // max(p, 1) - 1 gives both the Pareto row of p2 and the inverted
     // argument of c1, since 256 - p = ~(p - 1). We take it before the
-    // register, because the lookup behind it is the deepest logic here.
+    // register, because the lookup behind it is the deepest logic here, and
+    // write it bit by bit so that no borrow ripples behind the SRAM.
+    function automatic logic [7:0] less_one(input logic [7:0] p);
+        for (int i = 0; i < 8; i++) begin
+            less_one[i] = p[i] ^ ((p & ((8'd1 << i) - 8'd1)) == 8'd0 && p != 8'd0);
+        end
+    endfunction
+
     logic [7:0] p0_less_next;
     logic [7:0] p1_less_next;
     logic [7:0] p2_less_next;
 
-    assign p0_less_next = (triple[7:0] == 8'd0) ? 8'd0 : triple[7:0] - 8'd1;
-    assign p1_less_next = (triple[15:8] == 8'd0) ? 8'd0 : triple[15:8] - 8'd1;
-    assign p2_less_next = (triple[23:16] == 8'd0) ? 8'd0 : triple[23:16] - 8'd1;
+    assign p0_less_next = less_one(triple[7:0]);
+    assign p1_less_next = less_one(triple[15:8]);
+    assign p2_less_next = less_one(triple[23:16]);
 
     // Stage 2: Pareto read, log lookups of p0, p1 and p2
     logic [7:0] p0;
@@ -161,7 +168,7 @@ module cost_expand (
     always_ff @(posedge clk) begin
         row <= pareto_data;
         for (int j = 0; j < 8; j++) begin
-            row_less[8*j +: 8] <= (pareto_data[8*j +: 8] == 8'd0) ? 8'd0 : pareto_data[8*j +: 8] - 8'd1;
+            row_less[8*j +: 8] <= less_one(pareto_data[8*j +: 8]);
         end
         cost_eob <= c0_p0;
         cost_more <= c1_p0;
@@ -292,7 +299,9 @@ module cost_expand (
     end
 
     always_ff @(posedge clk) begin
-        tbl_data <= {11'b0, costs};
+        tbl_data[116:0] <= costs;
     end
+
+    assign tbl_data[127:117] = '0;
 
 endmodule
