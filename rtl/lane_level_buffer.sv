@@ -1,6 +1,7 @@
 // Level magnitudes waiting for a lane's stage F
 //
-// With MEMORIES at 0 the buffer is DEPTH flops. Otherwise it is one or two
+// A level that arrives while the buffer is empty may bypass it straight into
+// stage F. With MEMORIES at 0 the buffer is DEPTH flops. Otherwise it is one or two
 // 128x64 register files holding four levels a word, written one level at a
 // time through the mask. The word at the read pointer is fetched a cycle ahead
 // and held at the memory output, where the head is picked out of it. A fetch
@@ -14,8 +15,9 @@ module lane_level_buffer #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        push,
-    input  logic [14:0] push_level,
+    input  logic        arrive,
+    input  logic        bypass,
+    input  logic [14:0] arrive_level,
     input  logic        pop,
     output logic        empty,
     output logic        head_valid,
@@ -28,12 +30,19 @@ module lane_level_buffer #(
     logic [POINTER_BITS-1:0] write_pointer;
     logic [POINTER_BITS-1:0] read_pointer;
     logic [POINTER_BITS:0]   count;
+    logic                    push;
+
+    assign push = arrive && !bypass;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             count <= '0;
         end else begin
-            count <= count + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(pop);
+            case ({push, pop})
+                2'b10: count <= count + 1'b1;
+                2'b01: count <= count - 1'b1;
+                default: count <= count;
+            endcase
         end
     end
 
@@ -67,7 +76,7 @@ module lane_level_buffer #(
 
         always_ff @(posedge clk) begin
             if (push) begin
-                levels[write_pointer] <= push_level;
+                levels[write_pointer] <= arrive_level;
             end
         end
 
@@ -79,39 +88,54 @@ module lane_level_buffer #(
         localparam int WORD_BITS = POINTER_BITS - 2;
 
         logic [WORD_BITS-1:0]    write_word;
-        logic [POINTER_BITS-1:0] next_read;
-        logic [WORD_BITS-1:0]    next_word;
+        logic [POINTER_BITS-1:0] following;
         logic [2:0]              limit;
-        logic [2:0]              fetch_limit;
         logic                    keep;
-        logic                    available;
         logic                    fetch;
+        logic [WORD_BITS-1:0]    fetch_word;
+        logic [2:0]              fetch_limit;
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 write_pointer <= '0;
                 read_pointer <= '0;
             end else begin
-                write_pointer <= write_pointer + POINTER_BITS'(push);
-                read_pointer <= read_pointer + POINTER_BITS'(pop);
+                if (push) begin
+                    write_pointer <= write_pointer + 1'b1;
+                end
+                if (pop) begin
+                    read_pointer <= following;
+                end
             end
         end
 
         assign write_word = write_pointer[POINTER_BITS-1:2];
-        assign next_read = read_pointer + POINTER_BITS'(pop);
-        assign next_word = next_read[POINTER_BITS-1:2];
+        assign following = read_pointer + 1'b1;
 
-        // head still inside the fetched levels after this cycle's pop
-        assign keep = head_valid
-                   && !(pop && (read_pointer[1:0] == 2'd3 || {1'b0, read_pointer[1:0]} + 3'd1 == limit));
+        // Fetch decisions with and without a pop, chosen by the pop at the end.
+        // Only fields below the write pointer are written when it sits in the
+        // fetched word ahead of the read pointer. While levels wait here,
+        // nothing bypasses, so an arriving level is a write.
+        function automatic logic [2:0] written_fields(input logic [POINTER_BITS-1:0] pointer);
+            return (write_word == pointer[POINTER_BITS-1:2] && write_pointer[1:0] > pointer[1:0])
+                 ? {1'b0, write_pointer[1:0]} : 3'd4;
+        endfunction
 
-        assign available = (count > (POINTER_BITS + 1)'(1)) || (count == (POINTER_BITS + 1)'(1) && !pop);
-        assign fetch = !keep && available && !(push && write_word == next_word);
+        logic stay_keep;
+        logic stay_fetch;
+        logic move_keep;
+        logic move_fetch;
 
-        // Only the fields below the write pointer are written when it sits in
-        // the fetched word ahead of the read pointer.
-        assign fetch_limit = (write_word == next_word && write_pointer[1:0] > next_read[1:0])
-                           ? {1'b0, write_pointer[1:0]} : 3'd4;
+        assign stay_keep = head_valid;
+        assign stay_fetch = !head_valid && count != '0 && !(arrive && write_word == read_pointer[POINTER_BITS-1:2]);
+        assign move_keep = head_valid && read_pointer[1:0] != 2'd3 && {1'b0, read_pointer[1:0]} + 3'd1 != limit;
+        assign move_fetch = !move_keep && count > (POINTER_BITS + 1)'(1)
+                         && !(arrive && write_word == following[POINTER_BITS-1:2]);
+
+        assign keep = pop ? move_keep : stay_keep;
+        assign fetch = pop ? move_fetch : stay_fetch;
+        assign fetch_word = pop ? following[POINTER_BITS-1:2] : read_pointer[POINTER_BITS-1:2];
+        assign fetch_limit = pop ? written_fields(following) : written_fields(read_pointer);
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
@@ -133,7 +157,7 @@ module lane_level_buffer #(
         logic [63:0] read_data [MEMORIES];
         logic [63:0] head_word;
 
-        assign write_data = {4{1'b0, push_level}};
+        assign write_data = {4{1'b0, arrive_level}};
         assign write_mask = {49'd0, 15'h7fff} << (16 * write_pointer[1:0]);
 
         for (genvar m = 0; m < MEMORIES; m++) begin : g_memory
@@ -145,7 +169,7 @@ module lane_level_buffer #(
                 assign selected_read = 1'b1;
             end else begin : g_pair
                 assign selected_write = write_word[WORD_BITS-1] == 1'(m);
-                assign selected_read = next_word[WORD_BITS-1] == 1'(m);
+                assign selected_read = fetch_word[WORD_BITS-1] == 1'(m);
             end
 
             regfile_128x64 u_memory (
@@ -155,7 +179,7 @@ module lane_level_buffer #(
                 .write_data   (write_data),
                 .write_mask   (write_mask),
                 .read         (fetch && selected_read),
-                .read_address (next_word[6:0]),
+                .read_address (fetch_word[6:0]),
                 .read_data    (read_data[m])
             );
         end
@@ -167,7 +191,7 @@ module lane_level_buffer #(
 
             always_ff @(posedge clk) begin
                 if (fetch) begin
-                    bank <= next_word[WORD_BITS-1];
+                    bank <= fetch_word[WORD_BITS-1];
                 end
             end
 

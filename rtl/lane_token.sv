@@ -29,19 +29,24 @@ module lane_token (
         if (token[5] || token[6]) energy = 3'd4;
     end
 
-    // category base
-    logic [14:0] base;
+    // The CAT6 subtraction runs beside the token decode, and the smaller
+    // categories need only the low six bits.
+    logic [13:0] large_extra;
+    logic [5:0]  small_base;
+    logic [5:0]  small_extra;
+
+    assign large_extra = 14'(magnitude - 15'd67);
 
     always_comb begin
-        base = 15'd0;
-        if (token[5]) base = 15'd5;
-        if (token[6]) base = 15'd7;
-        if (token[7]) base = 15'd11;
-        if (token[8]) base = 15'd19;
-        if (token[9]) base = 15'd35;
-        if (token[10]) base = 15'd67;
+        small_base = 6'd0;
+        if (token[5]) small_base = 6'd5;
+        if (token[6]) small_base = 6'd7;
+        if (token[7]) small_base = 6'd11;
+        if (token[8]) small_base = 6'd19;
+        if (token[9]) small_base = 6'd35;
     end
 
-    assign extra = 14'(magnitude - base);
+    assign small_extra = magnitude[5:0] - small_base;
+    assign extra = token[10] ? large_extra : {8'd0, small_extra};
 
 endmodule

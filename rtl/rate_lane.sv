@@ -101,6 +101,7 @@ module rate_lane #(
 
     // block queue
     fields_t               queue_fields [QUEUE_DEPTH];
+    logic                  queue_empty_block [QUEUE_DEPTH];
     logic                  queue_end [QUEUE_DEPTH];
     logic [INDEX_BITS-1:0] queue_eob [QUEUE_DEPTH];
     logic [1:0]            queue_head;
@@ -137,12 +138,8 @@ module rate_lane #(
     logic                  block_end_known;
     logic [INDEX_BITS-1:0] block_eob;
     logic                  mark_to_block;
-    logic                  current_end;
-    logic [INDEX_BITS-1:0] current_eob;
 
     assign mark_to_block = mark && !producer_queued;
-    assign current_end = block_end_known || mark_to_block;
-    assign current_eob = block_end_known ? block_eob : producer_count;
 
     // step choice
     logic [INDEX_BITS-1:0] index;
@@ -151,12 +148,11 @@ module rate_lane #(
     logic                  buffer_head_valid;
     logic [14:0]           buffer_head_level;
     logic                  buffer_room;
-    logic                  buffer_push;
     logic                  buffer_pop;
     logic                  starting;
     logic                  active;
-    logic                  end_known;
-    logic [INDEX_BITS-1:0] eob_count;
+    logic                  current_eob_step;
+    logic                  head_eob_step;
     logic                  level_ready;
     logic                  eob_step;
     logic                  level_step;
@@ -167,12 +163,16 @@ module rate_lane #(
     logic [1:0]            step_scan;
     logic [14:0]           step_magnitude;
 
+    // A queued block's end is known on arrival only when it has no level, and a
+    // block that starts is at index 0, so both EOB tests compare registers.
+    assign current_eob_step = block_end_known ? block_eob == index
+                                              : mark_to_block && producer_count == index;
+    assign head_eob_step = queue_empty ? eob_word : queue_empty_block[queue_head];
+
     assign starting = !in_block && !hold && (!queue_empty || first_word);
     assign active = in_block || starting;
-    assign end_known = in_block ? current_end : head_end;
-    assign eob_count = in_block ? current_eob : head_eob;
     assign level_ready = buffer_empty ? level_word : buffer_head_valid;
-    assign eob_step = active && end_known && eob_count == index;
+    assign eob_step = in_block ? current_eob_step : starting && head_eob_step;
     assign level_step = active && !eob_step && level_ready;
     assign step = eob_step || level_step;
     assign last_step = eob_step || (level_step && index == LAST_INDEX);
@@ -185,7 +185,6 @@ module rate_lane #(
     assign queue_pop = start && !queue_empty;
     assign queue_push = first_word && !(start && queue_empty);
     assign buffer_pop = level_step && !buffer_empty;
-    assign buffer_push = level_word && !(level_step && buffer_empty);
 
     // producer side
     always_ff @(posedge clk) begin
@@ -212,15 +211,24 @@ module rate_lane #(
             queue_tail <= '0;
             queue_count <= '0;
         end else begin
-            queue_head <= queue_head + 2'(queue_pop);
-            queue_tail <= queue_tail + 2'(queue_push);
-            queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
+            if (queue_pop) begin
+                queue_head <= queue_head + 1'b1;
+            end
+            if (queue_push) begin
+                queue_tail <= queue_tail + 1'b1;
+            end
+            case ({queue_push, queue_pop})
+                2'b10: queue_count <= queue_count + 1'b1;
+                2'b01: queue_count <= queue_count - 1'b1;
+                default: queue_count <= queue_count;
+            endcase
         end
     end
 
     always_ff @(posedge clk) begin
         if (queue_push) begin
             queue_fields[queue_tail] <= input_fields;
+            queue_empty_block[queue_tail] <= eob_word;
             queue_end[queue_tail] <= eob_word;
             queue_eob[queue_tail] <= '0;
         end
@@ -234,15 +242,16 @@ module rate_lane #(
         .DEPTH   (BUFFER_DEPTH),
         .MEMORIES(BUFFER_MEMORIES)
     ) u_level_buffer (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .push      (buffer_push),
-        .push_level(input_magnitude),
-        .pop       (buffer_pop),
-        .empty     (buffer_empty),
-        .head_valid(buffer_head_valid),
-        .head_level(buffer_head_level),
-        .room      (buffer_room)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .arrive      (level_word),
+        .bypass      (level_step && buffer_empty),
+        .arrive_level(input_magnitude),
+        .pop         (buffer_pop),
+        .empty       (buffer_empty),
+        .head_valid  (buffer_head_valid),
+        .head_level  (buffer_head_level),
+        .room        (buffer_room)
     );
 
     // Both buffers keep three places free, for the words still in flight
@@ -276,7 +285,7 @@ module rate_lane #(
             block_eob <= producer_count;
         end
         if (level_step) begin
-            previous_zero <= step_magnitude == 15'd0;
+            previous_zero <= buffer_empty ? input_level == 16'd0 : buffer_head_level == 15'd0;
         end
     end
 
@@ -329,21 +338,19 @@ module rate_lane #(
     end
 
     always_ff @(posedge clk) begin
-        if (step) begin
-            f_eob <= eob_step;
-            f_more <= level_step && (index == '0 || !previous_zero);
-            f_first <= index == '0;
-            f_last <= last_step;
-            f_magnitude <= step_magnitude;
-            f_top <= row == '0;
-            f_left_edge <= column == '0;
-            f_scan <= step_scan;
-            f_band <= band_of(index);
-            f_plane <= step_fields.plane;
-            f_reference <= step_fields.inter;
-            f_context0 <= (step_fields.context0 == 2'd3) ? 2'd2 : step_fields.context0;
-            f_label <= '{tag: step_fields.tag, mask: step_fields.mask, last: step_fields.last};
-        end
+        f_eob <= eob_step;
+        f_more <= level_step && (index == '0 || !previous_zero);
+        f_first <= index == '0;
+        f_last <= last_step;
+        f_magnitude <= step_magnitude;
+        f_top <= row == '0;
+        f_left_edge <= column == '0;
+        f_scan <= step_scan;
+        f_band <= band_of(index);
+        f_plane <= step_fields.plane;
+        f_reference <= step_fields.inter;
+        f_context0 <= (step_fields.context0 == 2'd3) ? 2'd2 : step_fields.context0;
+        f_label <= '{tag: step_fields.tag, mask: step_fields.mask, last: step_fields.last};
     end
 
     // stage P
@@ -401,23 +408,21 @@ module rate_lane #(
     // The first neighbour is the left one on the top row and in a row scan,
     // the second is the above one in the left column and in a column scan.
     always_ff @(posedge clk) begin
-        if (f_valid) begin
-            p_eob <= f_eob;
-            p_token <= f_eob ? 11'd0 : step_token;
-            p_more <= f_more;
-            p_first <= f_first;
-            p_last <= f_last;
-            p_above <= above_energy;
-            p_left <= left_energy;
-            p_a_left <= f_top || (!f_left_edge && f_scan == 2'd2);
-            p_b_above <= f_left_edge || (!f_top && f_scan == 2'd1);
-            p_band <= f_band;
-            p_extra <= step_extra;
-            p_plane <= f_plane;
-            p_reference <= f_reference;
-            p_context0 <= f_context0;
-            p_label <= f_label;
-        end
+        p_eob <= f_eob;
+        p_token <= f_eob ? 11'd0 : step_token;
+        p_more <= f_more;
+        p_first <= f_first;
+        p_last <= f_last;
+        p_above <= above_energy;
+        p_left <= left_energy;
+        p_a_left <= f_top || (!f_left_edge && f_scan == 2'd2);
+        p_b_above <= f_left_edge || (!f_top && f_scan == 2'd1);
+        p_band <= f_band;
+        p_extra <= step_extra;
+        p_plane <= f_plane;
+        p_reference <= f_reference;
+        p_context0 <= f_context0;
+        p_label <= f_label;
     end
 
     // stage C
@@ -475,17 +480,15 @@ module rate_lane #(
     end
 
     always_ff @(posedge clk) begin
-        if (p_valid) begin
-            c_eob <= p_eob;
-            c_token <= p_token;
-            c_more <= p_more;
-            c_first <= p_first;
-            c_last <= p_last;
-            c_tail_high <= tail_high;
-            c_tail_middle <= tail_middle;
-            c_tail_low <= tail_low;
-            c_label <= p_label;
-        end
+        c_eob <= p_eob;
+        c_token <= p_token;
+        c_more <= p_more;
+        c_first <= p_first;
+        c_last <= p_last;
+        c_tail_high <= tail_high;
+        c_tail_middle <= tail_middle;
+        c_tail_low <= tail_low;
+        c_label <= p_label;
     end
 
     // stage R
@@ -515,14 +518,12 @@ module rate_lane #(
     end
 
     always_ff @(posedge clk) begin
-        if (c_valid) begin
-            r_first <= c_first;
-            r_last <= c_last;
-            r_token_cost <= token_cost;
-            r_more_cost <= c_more ? cost_word[17:9] : 9'd0;
-            r_tail <= 10'(c_tail_high) + 10'(c_tail_middle) + 10'(c_tail_low);
-            r_label <= c_label;
-        end
+        r_first <= c_first;
+        r_last <= c_last;
+        r_token_cost <= token_cost;
+        r_more_cost <= c_more ? cost_word[17:9] : 9'd0;
+        r_tail <= 10'(c_tail_high) + 10'(c_tail_middle) + 10'(c_tail_low);
+        r_label <= c_label;
     end
 
     // stage A
@@ -541,12 +542,10 @@ module rate_lane #(
     end
 
     always_ff @(posedge clk) begin
-        if (r_valid) begin
-            a_first <= r_first;
-            a_last <= r_last;
-            a_cost <= STEP_BITS'(r_token_cost) + STEP_BITS'(r_more_cost) + STEP_BITS'(r_tail);
-            a_label <= r_label;
-        end
+        a_first <= r_first;
+        a_last <= r_last;
+        a_cost <= STEP_BITS'(r_token_cost) + STEP_BITS'(r_more_cost) + STEP_BITS'(r_tail);
+        a_label <= r_label;
     end
 
     // stage S
