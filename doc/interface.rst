@@ -312,11 +312,12 @@ An access ends with ``apb_pslverr`` high, and changes nothing, when
 
 - the address is not in the table, or a write goes to STATUS,
 - a command has opcode 0, 6 or 7,
-- a command starts while STATUS reads the core as in reset, or the core enters
-  reset before the command has finished,
+- a command starts while STATUS reads the core as in reset,
 - an EXPAND finds traffic in flight (see below).
 
-A read that ends in error returns 0.
+A read that ends in error returns 0. A command that is still waiting when the
+core enters reset also ends with PSLVERR. Its table write may already have been
+done in the core, so software writes the word again after the reset.
 
 Expansion command
 ~~~~~~~~~~~~~~~~~
