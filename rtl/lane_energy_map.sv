@@ -1,13 +1,11 @@
-// Energy classes of the positions already coded in a lane's current block
+// Energy classes of the positions already coded in a lane's block
 //
-// A step's position is captured when it leaves stage F, and in stage P the map
-// gives the classes above and to the left of it and stores the step's own
-// class. Up to 16x16 the map is flops, so a class stored in P is seen by the
-// next step's read. The 32x32 map is three register files banked by column
-// mod 3, one word per row and one 3-bit field per column div 3, so the above
-// and left reads always use different banks. Those reads are issued in stage
-// F, at the same edge as the previous step's write, so that write is
-// forwarded when it is the left neighbour.
+// Up to 16x16 the map is flops, written in stage P and read there by the next
+// step. The 32x32 map is three register files banked by column mod 3, one word
+// per row and a 3-bit field per column div 3, so the above and left reads use
+// different banks. Those reads are issued in stage F, at the edge where the
+// previous step writes, so that write is forwarded when it is the left
+// neighbour.
 
 module lane_energy_map #(
     parameter int SIZE_LOG2 = 2

@@ -1,13 +1,10 @@
 // Level magnitudes waiting for a lane's stage F
 //
-// A level that arrives while the buffer is empty may bypass it straight into
-// stage F. With MEMORIES at 0 the buffer is DEPTH flops. Otherwise it is one or two
-// 128x64 register files holding four levels a word, written one level at a
-// time through the mask. The word at the read pointer is fetched a cycle ahead
-// and held at the memory output, where the head is picked out of it. A fetch
-// never reads the word being written in the same cycle, and it only hands out
-// the levels that were written before it, so a partly filled word is fetched
-// again for the rest.
+// The buffer is DEPTH flops, or one or two 128x64 register files holding four
+// levels a word and written one level at a time through the mask. A register
+// file word is fetched a cycle ahead and held at the memory output. A fetch
+// never reads the word being written in that cycle and hands out only the
+// levels written before it, so a partly filled word is fetched again.
 
 module lane_level_buffer #(
     parameter int DEPTH = 64,
@@ -48,8 +45,6 @@ module lane_level_buffer #(
 
     assign empty = count == '0;
 
-    // Three free places cover the word in the slice's input register and the
-    // one that the registered ready lets in after it.
     assign room = count <= (POINTER_BITS + 1)'(DEPTH - 3);
 
     if (MEMORIES == 0) begin : g_flops
@@ -112,10 +107,10 @@ module lane_level_buffer #(
         assign write_word = write_pointer[POINTER_BITS-1:2];
         assign following = read_pointer + 1'b1;
 
-        // Fetch decisions with and without a pop, chosen by the pop at the end.
-        // Only fields below the write pointer are written when it sits in the
-        // fetched word ahead of the read pointer. While levels wait here,
-        // nothing bypasses, so an arriving level is a write.
+        // The fetch is worked out with and without a pop, and the pop picks one
+        // late. While levels wait here nothing bypasses, so an arriving level
+        // is a write.
+        // fields already written in the word of a pointer
         function automatic logic [2:0] written_fields(input logic [POINTER_BITS-1:0] pointer);
             return (write_word == pointer[POINTER_BITS-1:2] && write_pointer[1:0] > pointer[1:0])
                  ? {1'b0, write_pointer[1:0]} : 3'd4;

@@ -1,11 +1,10 @@
 // One lane of a slice: a stream of level words in, one rate per block out
 //
-// Words leave the input register for a level buffer and a small block queue,
-// or go straight on to stage F when nothing is waiting there. Stage F issues
-// one step a cycle, a level or a block's EOB, at the position the scan walker
-// gives. P reads the neighbours' energy classes, C forms the cost-table
-// address, R reads the lane's cost table, A adds the step's costs and S sums
-// the block, whose rate leaves through the output register after its last step.
+// Levels wait in a buffer and block fields in a small queue, unless stage F can
+// take them straight from the input register. F issues one step a cycle, a
+// level or a block's EOB, at the position the scan walker gives, and each step
+// runs through P (energy map), C (cost address), R (cost table), A (step cost)
+// and S (block sum). A block's rate leaves through the output register.
 
 module rate_lane #(
     parameter int SIZE_LOG2 = 2,
@@ -90,14 +89,14 @@ module rate_lane #(
     logic                  eob_word;
     logic                  level_word;
     logic                  block_end;
-    logic                  mark;
+    logic                  end_mark;
 
     assign input_fields = input_word[31:17];
     assign first_word = input_valid && expect_first;
     assign eob_word = input_valid && input_word[16];
     assign level_word = input_valid && !input_word[16];
     assign block_end = eob_word || (level_word && producer_count == LAST_INDEX);
-    assign mark = eob_word && !expect_first;
+    assign end_mark = eob_word && !expect_first;
 
     // block queue
     fields_t               queue_fields [QUEUE_DEPTH];
@@ -110,10 +109,10 @@ module rate_lane #(
     logic                  queue_empty;
     logic                  queue_push;
     logic                  queue_pop;
-    logic                  mark_to_queue;
+    logic                  queue_end_mark;
 
     assign queue_empty = queue_count == 3'd0;
-    assign mark_to_queue = mark && producer_queued;
+    assign queue_end_mark = end_mark && producer_queued;
 
     // next block, from the queue or straight from the input register
     fields_t               head_fields;
@@ -127,7 +126,7 @@ module rate_lane #(
             head_eob = '0;
         end else begin
             head_fields = queue_fields[queue_head];
-            head_end = queue_end[queue_head] || (mark_to_queue && queue_count == 3'd1);
+            head_end = queue_end[queue_head] || (queue_end_mark && queue_count == 3'd1);
             head_eob = queue_end[queue_head] ? queue_eob[queue_head] : producer_count;
         end
     end
@@ -137,9 +136,9 @@ module rate_lane #(
     fields_t               block;
     logic                  block_end_known;
     logic [INDEX_BITS-1:0] block_eob;
-    logic                  mark_to_block;
+    logic                  block_end_mark;
 
-    assign mark_to_block = mark && !producer_queued;
+    assign block_end_mark = end_mark && !producer_queued;
 
     // step choice
     logic [INDEX_BITS-1:0] index;
@@ -166,7 +165,7 @@ module rate_lane #(
     // A queued block's end is known on arrival only when it has no level, and a
     // block that starts is at index 0, so both EOB tests compare registers.
     assign current_eob_step = block_end_known ? block_eob == index
-                                              : mark_to_block && producer_count == index;
+                                              : block_end_mark && producer_count == index;
     assign head_eob_step = queue_empty ? eob_word : queue_empty_block[queue_head];
 
     assign starting = !in_block && !hold && (!queue_empty || first_word);
@@ -232,7 +231,7 @@ module rate_lane #(
             queue_end[queue_tail] <= eob_word;
             queue_eob[queue_tail] <= '0;
         end
-        if (mark_to_queue) begin
+        if (queue_end_mark) begin
             queue_end[queue_tail - 2'd1] <= 1'b1;
             queue_eob[queue_tail - 2'd1] <= producer_count;
         end
@@ -254,8 +253,8 @@ module rate_lane #(
         .room        (buffer_room)
     );
 
-    // Both buffers keep three places free, for the words still in flight
-    // behind the registered ready.
+    // Ready is a register, so both buffers keep room for the word in the input
+    // register, the one crossing the port and one more before ready falls.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             lvl_ready <= 1'b0;
@@ -280,7 +279,7 @@ module rate_lane #(
             block <= head_fields;
             block_end_known <= head_end;
             block_eob <= head_eob;
-        end else if (mark_to_block) begin
+        end else if (block_end_mark) begin
             block_end_known <= 1'b1;
             block_eob <= producer_count;
         end
@@ -447,8 +446,8 @@ module rate_lane #(
         .low   (tail_low)
     );
 
-    // The table is written only while the lane is idle, so the write port
-    // never meets a step.
+    // Tables are written only while the lane is idle, so a write never meets
+    // a step's read.
     logic [127:0] cost_word;
 
     sram_256x128 u_cost_table (
