@@ -45,6 +45,13 @@ PYTHON
 
 cp -r "$stages" "$work/in/stages"
 
+# Where the RTL leaves a value open (an x, or a read past an array's end), the netlist may take any value there.
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; then
+    golden_x=dont_care
+fi
+echo "golden_x: $golden_x"
+
 lib_list=$(printf "'%s', " $libs)
 cat > "$work/job.yaml" <<JOB
 input_paths:
@@ -54,7 +61,7 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${lib_list%, }]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: ['clk']
 constants: {scan_en: 0}

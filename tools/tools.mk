@@ -14,7 +14,8 @@ ASAP7_LIBS := $(ASAP7)/lib/NLDM
 # Slow-corner cells for synthesis, in the thresholds of SYNTH_VTS, then the memories' typical views.
 # The first file sets the units, so the cells come before the memories.
 SYNTH_VTS ?= RVT LVT
-ss_cells = $(foreach vt,$(SYNTH_VTS),$(foreach group,AO INVBUF OA SIMPLE,$(firstword $(sort $(wildcard $(ASAP7_LIBS)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)))) $(ASAP7_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+ss_cells_of = $(foreach vt,$(1),$(foreach group,AO INVBUF OA SIMPLE,$(firstword $(sort $(wildcard $(ASAP7_LIBS)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)))) $(ASAP7_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+ss_cells = $(call ss_cells_of,$(SYNTH_VTS))
 memory_libs = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46,$(ASAP7_LIBS)/$(macro).lib)
 
 # $(call synthesize,top,folder,files,sdc,resets,parameters,black boxes,extra libraries)
@@ -36,4 +37,5 @@ PNG_QUANTIZER := pngquant
 shrink_picture = $(PNG_QUANTIZER) --quality 40-80 --speed 1 --force --output $(1) $(2)
 
 # $(call equivalence,top,folder,rtl files,netlist,stages,black boxes)
-equivalence = tools/equivalence.sh $(1) $(2) "$(3)" $(4) $(5) "$(6)" "$(ss_cells) $(memory_libs)"
+# Layout may swap cells to any threshold, so the check reads all three.
+equivalence = tools/equivalence.sh $(1) $(2) "$(3)" $(4) $(5) "$(6)" "$(call ss_cells_of,RVT LVT SLVT) $(memory_libs)"
