@@ -4,18 +4,48 @@
     "rtl/sram_256x128.sv",
     "rtl/regfile_128x64.sv",
     "rtl/regfile_32x46.sv",
+    "rtl/lane_level_buffer.sv",
+    "rtl/lane_scan.sv",
+    "rtl/lane_token.sv",
+    "rtl/lane_energy_map.sv",
+    "rtl/lane_extra_cost.sv",
     "rtl/rate_lane.sv",
     "rtl/rate_slice.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.84175, "target_ns": 0.84175}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.84175,
+      "target_ns": 0.84175
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": null,
   "spec": "doc/interface.rst",
   "model": "model/rate_model.py",
-  "macros": ["fakeram_256x128", "fakeregfile_128x64", "fakeregfile_32x46"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/slice/settings.tcl", "sdc": ["flow/constraints/rate_slice.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/slice/settings.tcl",
+    "sdc": [
+      "flow/constraints/rate_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
