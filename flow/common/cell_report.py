@@ -21,18 +21,19 @@ def main(path):
             memories[master] += 1
             continue
         name, vt = match.groups()
+        if name.startswith(("TAPCELL", "FILLER", "DECAP")):
+            by_kind["physical"] += 1
+            continue
         by_vt[vt] += 1
         if name.startswith(("DFF", "SDF")):
             by_kind["flops"] += 1
-        elif name.startswith(("TAPCELL", "FILLER", "DECAP")):
-            by_kind["physical"] += 1
         elif name.startswith(("BUF", "HB")):
             by_kind["buffers"] += 1
         elif name.startswith("INV"):
             by_kind["inverters"] += 1
         else:
             by_kind["logic"] += 1
-    cells = sum(by_vt.values()) - by_kind["physical"]
+    cells = sum(by_vt.values())
     print(f"cells {cells}")
     for kind in ("flops", "logic", "inverters", "buffers", "physical"):
         print(f"{kind} {by_kind[kind]}")

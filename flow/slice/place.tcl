@@ -18,7 +18,7 @@ save_stage 3_1_global
 
 # port buffers and electrical repair; scan_en gets its buffer tree here
 estimate_parasitics -placement
-buffer_ports
+buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 repair_design
 detailed_placement
 
@@ -33,6 +33,8 @@ estimate_parasitics -placement
 report_design_area
 report_worst_slack -max -digits 1
 report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
 report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $::env(BUILD_DIR)/3_place_endpoints.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $::env(BUILD_DIR)/3_place_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators

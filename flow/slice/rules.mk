@@ -28,6 +28,7 @@ $(SLICE)/3_place.odb: $(SLICE)/2_floorplan.odb flow/slice/place.tcl flow/common/
 	python3 flow/common/paths_by_unit.py $(SLICE)/3_place_endpoints.rpt 50 > $(SLICE)/3_place_units.txt
 	python3 flow/common/cell_report.py $(SLICE)/3_place.v > $(SLICE)/3_place_cells.txt
 	grep -E '^(worst slack|tns|Design area)' $(SLICE)/3_place.log
+	cat $(SLICE)/3_place_cells.txt
 
 # global routing of the placement, for congestion
 slice-congestion: $(SLICE)/3_place.odb flow/slice/congestion.tcl
