@@ -1,10 +1,11 @@
 // Rate port register with a skid entry, so that rate_ready meets only local
-// logic and the ready toward rate_sum comes from a flop.
+// logic and the ready toward rate_sum comes from a flop. Its reset comes
+// straight from the port synchroniser, so rate_valid drops on the first edge
+// of a core reset.
 
 module egress (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        rst_n_early,
     input  logic        in_valid,
     input  logic [31:0] in_data,
     output logic        in_ready,
@@ -20,9 +21,7 @@ module egress (
     logic        push;
     logic        main_free;
 
-    // rst_n_early is the synchroniser output, ahead of the reset tree, so
-    // that rate_valid drops in the first cycle of a core reset.
-    assign rate_valid = main_valid_q & rst_n_early;
+    assign rate_valid = main_valid_q;
     assign rate_data = main_q;
 
     assign in_ready = !skid_valid_q;

@@ -26,22 +26,29 @@ module ingress_stage (
     logic        spine_free;
     logic        main_free;
 
-    // rst_n_early is the synchroniser output, ahead of the reset tree, so
-    // that no word is taken in the first cycle of a core reset.
-    assign lvl_ready = ready_q & rst_n_early;
-    assign accept = lvl_valid & lvl_ready;
+    assign lvl_ready = ready_q;
+    assign accept = lvl_valid & ready_q;
 
     assign spine_free = !spine_valid_q | slice_ready;
     assign main_free = !main_valid_q | spine_free;
 
+    // Ready drops on the first edge of a core reset: rst_n_early comes
+    // straight from the port synchroniser, ahead of the reset tree. It
+    // cannot gate the pin itself, which has to come from a flop.
+    always_ff @(posedge clk) begin
+        if (!rst_n || !rst_n_early) begin
+            ready_q <= 1'b0;
+        end else begin
+            ready_q <= streams_open & (main_free | (!skid_valid_q & !accept));
+        end
+    end
+
     // Pin stage
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            ready_q <= 1'b0;
             main_valid_q <= 1'b0;
             skid_valid_q <= 1'b0;
         end else begin
-            ready_q <= streams_open & (main_free | (!skid_valid_q & !accept));
             if (main_free) begin
                 main_valid_q <= skid_valid_q | accept;
                 skid_valid_q <= 1'b0;

@@ -37,17 +37,26 @@ module rate_est (
     // Resets
     localparam int BRANCH_INGRESS = 4;
     localparam int BRANCH_SUM = 5;
-    localparam int BRANCH_EGRESS = 6;
-    localparam int BRANCH_TABLE_BUS = 7;
+    localparam int BRANCH_TABLE_BUS = 6;
 
     logic       core_rst_n;
+    logic       port_rst_n;
     logic       apb_rst_n;
-    logic [7:0] branch_rst_n;
+    logic [6:0] branch_rst_n;
 
     reset_sync u_core_reset_sync (
         .clk        (clk),
         .rst_n_async(rst_n),
         .rst_n_sync (core_rst_n)
+    );
+
+    // The port registers take the core reset from a synchroniser of their
+    // own beside the south pins, so that lvl_ready and rate_valid fall on
+    // the first edge of a reset instead of after the tree.
+    reset_sync u_port_reset_sync (
+        .clk        (clk),
+        .rst_n_async(rst_n),
+        .rst_n_sync (port_rst_n)
     );
 
     reset_sync u_apb_reset_sync (
@@ -57,7 +66,7 @@ module rate_est (
     );
 
     reset_tree #(
-        .BRANCHES(8),
+        .BRANCHES(7),
         .STAGES  (2)
     ) u_reset_tree (
         .clk       (clk),
@@ -147,7 +156,7 @@ module rate_est (
     ingress u_ingress (
         .clk          (clk),
         .rst_n        (branch_rst_n[BRANCH_INGRESS]),
-        .rst_n_early  (core_rst_n),
+        .rst_n_early  (port_rst_n),
         .streams_open (streams_open),
         .lvl_valid    (lvl_valid),
         .lvl_data     (lvl_data),
@@ -252,8 +261,7 @@ module rate_est (
 
     egress u_egress (
         .clk        (clk),
-        .rst_n      (branch_rst_n[BRANCH_EGRESS]),
-        .rst_n_early(core_rst_n),
+        .rst_n      (port_rst_n),
         .in_valid   (sum_valid),
         .in_data    (sum_data),
         .in_ready   (sum_ready),

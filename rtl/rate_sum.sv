@@ -77,7 +77,7 @@ module rate_sum (
         for (int s = 0; s < 4; s++) begin
             grant_next[s] = chosen[s] ? pick[s] : '0;
             slice_next |= chosen[s] ? 2'(s) : '0;
-            tag_next |= encode16(grant_next[s]);
+            tag_next |= chosen[s] ? encode16(pick[s]) : '0;
         end
     end
 
