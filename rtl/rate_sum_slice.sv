@@ -222,9 +222,10 @@ module rate_sum_slice (
         end
     end
 
-    // Egress offer. The granted tag stays out of the next pick, because the
-    // parent only uses a new pick once the grant is taken; a tag completing
-    // in this cycle is offered at once, its sum lands with the grant.
+    // Egress offer. We leave the granted tag out of the pick, since a new
+    // pick is only used once that grant is taken. A tag completing in this
+    // cycle is offered at once: its sum is written on the edge that registers
+    // the grant.
     logic [TAGS-1:0] candidate;
     logic [TAGS-1:0] above_q;
     logic [TAGS-1:0] upper;
