@@ -343,7 +343,11 @@ Resets
 their own domain. Each domain sees the other's reset through a synchroniser.
 
 Core reset alone (``rst_n`` low)
-  While the core is in reset, ``lvl_ready`` and ``rate_valid`` are low. Every
+  The core enters reset at the first ``clk`` edge after ``rst_n`` falls, since
+  its registers reset synchronously behind the synchroniser. From the cycle
+  after that edge until the reset ends, ``lvl_ready`` and ``rate_valid`` are
+  low. A word or rate transferred on that first edge counts as in flight and is
+  dropped. Every
   candidate in flight ends without a rate, every tag is free, and each stream
   restarts at a block's first word. The lane tables count as invalid, so
   ``lvl_ready`` stays low after the reset until an expansion completes. The
