@@ -346,8 +346,8 @@ Core reset alone (``rst_n`` low)
   The core enters reset at the first ``clk`` edge after ``rst_n`` falls, since
   its registers reset synchronously behind the synchroniser. From the cycle
   after that edge until the reset ends, ``lvl_ready`` and ``rate_valid`` are
-  low. A word or rate transferred on that first edge counts as in flight and is
-  dropped. Every
+  low. A stream word transferred on that first edge is dropped with the rest in
+  flight, and a rate transferred on it is a true rate. Every
   candidate in flight ends without a rate, every tag is free, and each stream
   restarts at a block's first word. The lane tables count as invalid, so
   ``lvl_ready`` stays low after the reset until an expansion completes. The
