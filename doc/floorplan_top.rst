@@ -1,0 +1,172 @@
+Top floorplan
+=============
+
+The top ``rate_est`` places the four slices in the corners of the die and its
+own logic and memories in a north-south spine between them. Streams enter at
+the south end of the spine and run north to the slices' port edges, which all
+face the spine. Block rates come back into ``rate_sum`` in the middle, and
+finished rates leave again at the south end. The table store sits at the north
+end, from where ``cost_expand`` drives the table bus to all four slices.
+
+The outline follows from the slice's abstract, so the floorplan script reads
+the slice's width W and height H from its view and derives the rest. The
+figures below are for the slice outline of 123.012 by 185.04 um.
+
+Outline
+-------
+
+=======================  ===================  ==========
+Size                     Rule                 Value
+=======================  ===================  ==========
+Slice                    W by H               123.012 by 185.04 um
+Spine width S            ports, spine logic   48.6 um
+Channel c                rows and M4 tracks   5.76 um
+Die                      (2W + S) by (2H + c) 294.624 by 375.84 um
+Core                     the die              110,731 um2
+Macro halo               rows kept clear      2.16 um
+=======================  ===================  ==========
+
+The spine width is set by the ports. All 736 ports leave at the south end of
+the spine on M3, M5 and M7, and we keep one pin to every fourth track of its
+layer, so that each pin's wire can step aside onto a free track before it
+reaches its register. That gives 1/0.144 + 1/0.192 + 1/0.256 = 16.1 pins per
+micron of edge, or 45.8 um for 736 pins. The spine's M5 and M7 straps reach the
+edge and take another 19 places. At 48.6 um (900 sites) the edge has 760
+places, 3% more than the ports need.
+
+The same width suits the logic. The spine has 13,660 um2 of rows once the
+memories and halos are cut out, and the placed top fills 41% of it with
+5,500 um2 of cells. Scan is already in that figure. The clock tree, hold
+repair and the routed pass typically add 20 to 35%, which leaves the spine
+near 55%.
+
+The channel between the north and south slices is the least gap of at least
+4 um that keeps the die height on whole rows of 0.27 um and the north slices'
+M4 ports on the top's M4 tracks, whose pitch is 0.048 um. That gives 5.76 um,
+and the north slices stand at y = 190.8 um. The channel carries no logic. Rows
+keep the macro halo from every macro, and half the channel from the slices'
+north and south edges, so no row is left in it, and a placement blockage
+covers it beside the spine as well.
+
+Slices
+------
+
+The floorplan finds the slices by their master and takes each one's corner
+from its instance name. West slices stand unmirrored and east slices are
+mirrored about the vertical axis, so that every slice's port edge, with
+``clk`` at its middle, faces the spine. Placing the mirrored copies through
+the macro placer keeps their M4 ports on the top's tracks.
+
+==============  ===========  ============  ======================
+Slice           Orientation  Lower left    Ports face
+==============  ===========  ============  ======================
+``u_slice_sw``  R0           0, 0          east
+``u_slice_nw``  R0           0, 190.8      east
+``u_slice_se``  MY           171.612, 0    west
+``u_slice_ne``  MY           171.612, 190.8  west
+==============  ===========  ============  ======================
+
+The four ``clk`` ports lie symmetric about the point (147.312, 187.908) in the
+channel, 12 nm from the die's centre. The clock trunk from the south pin
+reaches that point before it splits into four equal branches.
+
+Spine
+-----
+
+From the south, the spine holds the ports and the ingress and egress
+registers, then ``rate_sum`` and the table bus registers opposite the slices'
+ports, and in the north half the table store and ``cost_expand``. Placement
+finds this order by itself from the connections, so the spine needs no
+regions or guides. Only the memories are placed by the script.
+
+The two table memories stand in one column in the middle of the spine's north
+end, the probability table on top, with their pins to the west. The column
+leaves 11.3 um of rows on each side for the logic that drives the north
+slices' ports. Both memories are found by master.
+
+==================  =================  ===================  ===========
+Memory              Master             Lower left           Pins face
+==================  =================  ===================  ===========
+probability table   fakeram_256x128    138.952, 289.44      west
+Pareto table        fakeram_256x64     138.952, 243.024     west
+==================  =================  ===================  ===========
+
+Ports
+-----
+
+Ports are placed after a first global placement without them, so that each
+pin lands near the logic it serves, and only on the spine's south edge. The
+other edges and the slices' stretches of the south edge are closed to pins.
+Pins avoid the tracks of the supply straps.
+
+Bands for the reconstruction bus
+--------------------------------
+
+Three horizontal bands in each slice row, each H/9 tall and centred at H/6,
+H/2 and 5H/6 of the row, stay free of M6 across the whole width of the die.
+The top blocks M6 in them for its signals and its grid alike.
+
+=====  ======================  ======================
+Band   South row (um)          North row (um)
+=====  ======================  ======================
+1      20.56 to 41.12          211.36 to 231.92
+2      82.24 to 102.80         273.04 to 293.60
+3      143.92 to 164.48        334.72 to 355.28
+=====  ======================  ======================
+
+Supply grid
+-----------
+
+The top's supply runs from M1 to M9, with its pins on the M9 straps. Signals
+route on M2 to M7.
+
+=====  ================  ================  ===============================
+Layer  Width (um)        Pitch (um)        Where
+=====  ================  ================  ===============================
+M1     0.018             every row         spine rows
+M2     0.018             every row         spine rows
+M5     0.12, in pairs    5.4               spine, full height
+M6     0.288, in pairs   5.4               spine, outside the bands
+M7     0.544, in pairs   10.8              whole die
+M8     1.6, in pairs     21.6              whole die
+M9     1.6, in pairs     21.6              whole die, pins
+=====  ================  ================  ===============================
+
+About a third of the spine's rows lie inside the bands, where there is no M6.
+Their rails reach the upper grid through the M5 straps, which run the full
+height of the spine and join M6 only above and below each band.
+
+The slices' supply pins are their M6 straps, which the top's M7 straps cross
+and join. The table memories have their supply rails on M4, so M5 straps every
+2.16 um cross them.
+
+The vias between M6 and M7 are placed with a cut pitch of 0.078 um, because
+the kit's rule keeps 0.045 um between the 0.032 um cuts and the grid
+generator's default packs them closer. Between M8 and M9 the cut pitch is
+0.114 um for the same reason. M8 and M9 have no resistance in the kit's
+technology file, so an IR analysis of our own needs them set to the
+extraction rules' values first.
+
+Taps and scan
+-------------
+
+Taps stand every 25 um along the rows, inside the 30 um that the kit allows.
+
+The top's own flops are scan flops, except the synchroniser stages and the
+reset synchronisers, which stay plain and off the chains. They are stitched
+by place after the first global placement. The ``clk`` flops are split by x
+into three columns of equal count, and each chain runs north on its column's
+west half and back south on its east half, so that both ends lie at the
+south pins. The ``pclk`` flops form chain 3, nearest first from the south
+edge. The slices' 32 chains pass straight from ``scan_in`` and to
+``scan_out``.
+
+=======  =====  =====
+Chain    Clock  Flops
+=======  =====  =====
+0        clk    2,059
+1        clk    2,059
+2        clk    2,060
+3        pclk   188
+4 to 35  clk    in the slices
+=======  =====  =====

@@ -1,0 +1,49 @@
+# rate_est supply grid
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# spine cells
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+# The M6 straps stop at the band obstructions, so the rows inside a band reach
+# the grid over the M5 straps, which join M6 above and below the band.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The default via arrays between M6 and M7 and between M8 and M9 pack their cuts
+# closer than the kit's cut spacing allows.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# slices: their pins are the M6 straps, which the M7 straps cross
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells {rate_slice}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+# table store: its M4 rails run east-west, so M5 straps cross them
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_.*} -halo 0.5
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+
+pdngen
+
+# Supply pins on M9 alone: the grid also leaves edge pins where M6 and M8 straps meet the die edge
+foreach net {VDD VSS} {
+    foreach bpin [[[ord::get_db_block] findBTerm $net] getBPins] {
+        set layers [lsort -unique [lmap box [$bpin getBoxes] { [$box getTechLayer] getName }]]
+        if {$layers ne "M9"} {
+            odb::dbBPin_destroy $bpin
+        }
+    }
+}

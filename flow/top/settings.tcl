@@ -1,0 +1,12 @@
+# rate_est outline and margins, derived in "Top floorplan"
+
+set spine_width 48.6
+set channel_least 4.0
+set row_nm 270
+set m4_pitch_nm 48
+set macro_halo 2.16
+set band_count 3
+set pin_tracks 4
+set tap_distance 25
+set clk_chains 3
+set place_density 0.6
