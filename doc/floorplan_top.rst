@@ -10,7 +10,7 @@ end, from where ``cost_expand`` drives the table bus to all four slices.
 
 The outline follows from the slice's abstract, so the floorplan script reads
 the slice's width W and height H from its view and derives the rest. The
-figures below are for the slice outline of 123.012 by 185.04 um.
+figures below are for the slice outline of 121.338 by 181.98 um.
 
 Outline
 -------
@@ -18,11 +18,11 @@ Outline
 =======================  ===================  ==========
 Size                     Rule                 Value
 =======================  ===================  ==========
-Slice                    W by H               123.012 by 185.04 um
+Slice                    W by H               121.338 by 181.98 um
 Spine width S            ports, spine logic   48.6 um
-Channel c                rows and M4 tracks   5.76 um
-Die                      (2W + S) by (2H + c) 294.624 by 375.84 um
-Core                     the die              110,731 um2
+Channel c                rows and M4 tracks   5.94 um
+Die                      (2W + S) by (2H + c) 291.276 by 369.9 um
+Core                     the die              107,743 um2
 Macro halo               rows kept clear      2.16 um
 =======================  ===================  ==========
 
@@ -34,7 +34,7 @@ micron of edge, or 45.8 um for 736 pins. The spine's M5 and M7 straps reach the
 edge and take another 19 places. At 48.6 um (900 sites) the edge has 760
 places, 3% more than the ports need.
 
-The same width suits the logic. The spine has 13,660 um2 of rows once the
+The same width suits the logic. The spine has 13,400 um2 of rows once the
 memories and halos are cut out, and the placed top fills 41% of it with
 5,500 um2 of cells. Scan is already in that figure. The clock tree, hold
 repair and the routed pass typically add 20 to 35%, which leaves the spine
@@ -42,8 +42,8 @@ near 55%.
 
 The channel between the north and south slices is the least gap of at least
 4 um that keeps the die height on whole rows of 0.27 um and the north slices'
-M4 ports on the top's M4 tracks, whose pitch is 0.048 um. That gives 5.76 um,
-and the north slices stand at y = 190.8 um. The channel carries no logic. Rows
+M4 ports on the top's M4 tracks, whose pitch is 0.048 um. That gives 5.94 um,
+and the north slices stand at y = 187.92 um. The channel carries no logic. Rows
 keep the macro halo from every macro, and half the channel from the slices'
 north and south edges, so no row is left in it, and a placement blockage
 covers it beside the spine as well.
@@ -61,13 +61,13 @@ the macro placer keeps their M4 ports on the top's tracks.
 Slice           Orientation  Lower left    Ports face
 ==============  ===========  ============  ======================
 ``u_slice_sw``  R0           0, 0          east
-``u_slice_nw``  R0           0, 190.8      east
-``u_slice_se``  MY           171.612, 0    west
-``u_slice_ne``  MY           171.612, 190.8  west
+``u_slice_nw``  R0           0, 187.92     east
+``u_slice_se``  MY           169.938, 0    west
+``u_slice_ne``  MY           169.938, 187.92  west
 ==============  ===========  ============  ======================
 
-The four ``clk`` ports lie symmetric about the point (147.312, 187.908) in the
-channel, 12 nm from the die's centre. The clock trunk from the south pin
+The four ``clk`` ports lie symmetric about the point (145.638, 184.932) in the
+channel, 18 nm from the die's centre. The clock trunk from the south pin
 reaches that point before it splits into four equal branches.
 
 Spine
@@ -87,8 +87,8 @@ slices' ports. Both memories are found by master.
 ==================  =================  ===================  ===========
 Memory              Master             Lower left           Pins face
 ==================  =================  ===================  ===========
-probability table   fakeram_256x128    138.952, 289.44      west
-Pareto table        fakeram_256x64     138.952, 243.024     west
+probability table   fakeram_256x128    137.278, 283.536     west
+Pareto table        fakeram_256x64     137.278, 237.072     west
 ==================  =================  ===================  ===========
 
 Ports
@@ -109,9 +109,9 @@ The top blocks M6 in them for its signals and its grid alike.
 =====  ======================  ======================
 Band   South row (um)          North row (um)
 =====  ======================  ======================
-1      20.56 to 41.12          211.36 to 231.92
-2      82.24 to 102.80         273.04 to 293.60
-3      143.92 to 164.48        334.72 to 355.28
+1      20.22 to 40.44          208.14 to 228.36
+2      80.88 to 101.10         268.80 to 289.02
+3      141.54 to 161.76        329.46 to 349.68
 =====  ======================  ======================
 
 Supply grid
@@ -161,12 +161,10 @@ south pins. The ``pclk`` flops form chain 3, nearest first from the south
 edge. The slices' 32 chains pass straight from ``scan_in`` and to
 ``scan_out``.
 
-=======  =====  =====
-Chain    Clock  Flops
-=======  =====  =====
-0        clk    2,059
-1        clk    2,059
-2        clk    2,060
-3        pclk   188
-4 to 35  clk    in the slices
-=======  =====  =====
+=======  =====  ==========================================
+Chain    Clock  Registers
+=======  =====  ==========================================
+0 to 2   clk    the top's clk flops, about 2,060 a chain
+3        pclk   the top's pclk flops, 188
+4 to 35  clk    slice s on chains 4 + 8s to 11 + 8s
+=======  =====  ==========================================

@@ -4,7 +4,8 @@ design = "designs/rate_est.json"
 patience = 3
 
 [vars]
-slice = "build/rate_slice"
+slice_views = "build/rate_slice/views"
+slice_gds = "build/rate_slice/final.gds"
 
 [files]
 synth = "build/rate_est/synth.v"
@@ -82,9 +83,9 @@ model = ["rtl/macros/fakeregfile_32x46.sv"]
 
 [[macro]]
 name = "rate_slice"
-lef = "$slice/views/rate_slice.lef"
-gds = "$slice/final.gds"
-lib = { slow = "$slice/views/rate_slice_ss.lib", typical = "$slice/views/rate_slice_tt.lib", fast = "$slice/views/rate_slice_ff.lib" }
+lef = "$slice_views/rate_slice.lef"
+gds = "$slice_gds"
+lib = { slow = "$slice_views/rate_slice_ss.lib", typical = "$slice_views/rate_slice_tt.lib", fast = "$slice_views/rate_slice_ff.lib" }
 
 # Resets
 [[crossing]]

@@ -11,7 +11,7 @@ top_layout_env = NETLIST=$(abspath $(TOP))/synth.v SDC=$(CURDIR)/$(TOP_SDC) SDC_
     EXTRA_LEFS=$(abspath $(TOP_SLICE_LEF)) EXTRA_LIBS=$(abspath $(TOP_SLICE_LIB))
 top_scripts = $(wildcard flow/top/*.tcl) $(wildcard flow/common/*.tcl)
 
-.PHONY: top top-synth top-floorplan top-place top-picture top-early
+.PHONY: top top-synth top-floorplan top-place top-congestion top-picture top-early
 
 top: top-place top-picture
 top-synth: $(TOP)/synth.v
@@ -43,4 +43,10 @@ runs/rate_est_placed.png: $(TOP)/3_place.odb flow/top/picture.tcl
 
 # Constraints and taps of the placed top, before routing
 top-early: $(TOP)/3_place.odb
-	signoff run signoff/rate_est.toml --early $(TOP)/3_place.def
+	signoff run signoff/rate_est.toml --early $(TOP)/3_place.def -D slice_views=$(SLICE_VIEWS)
+
+# Global routing of the placement, for congestion
+top-congestion: $(TOP)/3_place.odb flow/top/congestion.tcl
+	$(call layout,flow/top/congestion.tcl,$(TOP),3_congestion,$(top_layout_env))
+	python3 flow/common/paths_by_unit.py $(TOP)/3_congestion_endpoints.rpt 50 > $(TOP)/3_congestion_units.txt
+	grep -E 'GRT-|overflow|worst slack|tns' $(TOP)/3_congestion.log | tail -15
