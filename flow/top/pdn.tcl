@@ -38,12 +38,4 @@ add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 
-# Supply pins on M9 alone: the grid also leaves edge pins where M6 and M8 straps meet the die edge
-foreach net {VDD VSS} {
-    foreach bpin [[[ord::get_db_block] findBTerm $net] getBPins] {
-        set layers [lsort -unique [lmap box [$bpin getBoxes] { [$box getTechLayer] getName }]]
-        if {$layers ne "M9"} {
-            odb::dbBPin_destroy $bpin
-        }
-    }
-}
+source $::env(FLOW_DIR)/top/supply_pins.tcl

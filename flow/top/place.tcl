@@ -24,6 +24,7 @@ global_placement -skip_io -density $place_density
 place_pins -hor_layers M4 -ver_layers {M3 M5 M7} -min_distance $pin_tracks -min_distance_in_tracks \
     -exclude left:* -exclude right:* -exclude top:* \
     -exclude bottom:0-$spine_left -exclude bottom:$spine_right-$die_width
+source $::env(FLOW_DIR)/top/supply_pins.tcl
 
 source $::env(FLOW_DIR)/top/scan_stitch.tcl
 
@@ -49,5 +50,7 @@ report_tns -digits 1
 report_checks -path_delay max -group_path_count 400 -format end -digits 1 > $::env(BUILD_DIR)/3_place_endpoints.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $::env(BUILD_DIR)/3_place_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+check_power_grid -net VDD
+check_power_grid -net VSS
 write_verilog $::env(BUILD_DIR)/3_place.v
 save_stage 3_place
