@@ -15,16 +15,16 @@ figures below are for the slice outline of 121.338 by 181.98 um.
 Outline
 -------
 
-=======================  ===================  ==========
-Size                     Rule                 Value
-=======================  ===================  ==========
-Slice                    W by H               121.338 by 181.98 um
-Spine width S            ports, spine logic   48.6 um
-Channel c                rows and M4 tracks   5.94 um
-Die                      (2W + S) by (2H + c) 291.276 by 369.9 um
-Core                     the die              107,743 um2
-Macro halo               rows kept clear      2.16 um
-=======================  ===================  ==========
+=================  ====================  ========================
+Size               Rule                  Value
+=================  ====================  ========================
+Slice              W by H                121.338 by 181.98 um
+Spine width S      ports, spine logic    48.6 um
+Channel c          rows and M4 tracks    5.94 um
+Die                (2W + S) by (2H + c)  291.276 by 369.9 um
+Core               the die               107,743 um2
+Macro halo         rows kept clear       2.16 um
+=================  ====================  ========================
 
 The spine width is set by the ports. All 736 ports leave at the south end of
 the spine on M3, M5 and M7, and we keep one pin to every fourth track of its
@@ -57,14 +57,14 @@ mirrored about the vertical axis, so that every slice's port edge, with
 ``clk`` at its middle, faces the spine. Placing the mirrored copies through
 the macro placer keeps their M4 ports on the top's tracks.
 
-==============  ===========  ============  ======================
-Slice           Orientation  Lower left    Ports face
-==============  ===========  ============  ======================
-``u_slice_sw``  R0           0, 0          east
-``u_slice_nw``  R0           0, 187.92     east
-``u_slice_se``  MY           169.938, 0    west
+==============  ===========  ===============  ==========
+Slice           Orientation  Lower left (um)  Ports face
+==============  ===========  ===============  ==========
+``u_slice_sw``  R0           0, 0             east
+``u_slice_nw``  R0           0, 187.92        east
+``u_slice_se``  MY           169.938, 0       west
 ``u_slice_ne``  MY           169.938, 187.92  west
-==============  ===========  ============  ======================
+==============  ===========  ===============  ==========
 
 The four ``clk`` ports lie symmetric about the point (145.638, 184.932) in the
 channel, 18 nm from the die's centre. The clock trunk from the south pin
@@ -73,11 +73,30 @@ reaches that point before it splits into four equal branches.
 Spine
 -----
 
-From the south, the spine holds the ports and the ingress and egress
-registers, then ``rate_sum`` and the table bus registers opposite the slices'
-ports, and in the north half the table store and ``cost_expand``. Placement
-finds this order by itself from the connections, so the spine needs no
-regions or guides. Only the memories are placed by the script.
+From the south, the spine holds the ports and the ingress skid stages, then
+``rate_sum``, the ingress spine stages and the table bus registers opposite the
+slices' ports, and in the north half the table store, ``cost_expand``, the
+table control and the APB registers. Placement finds this order from the
+connections, so the spine needs no regions or guides, and only the memories
+are placed by the script. The placed top put each unit's cells at these
+heights, with the die 369.9 um tall.
+
+=====================  ======  =================  ==========
+Unit                   Cells   Middle 80% (um)    Median (um)
+=====================  ======  =================  ==========
+``ingress`` flops      1,601   17 to 257          159
+``rate_sum`` flops     3,488   63 to 213          132
+``egress`` flops       66      120 to 165         125
+table bus registers    151     221 to 304         270
+``cost_expand``        699     247 to 307         280
+table control          173     289 to 326         305
+APB registers          198     294 to 321         307
+=====================  ======  =================  ==========
+
+The egress registers settle beside ``rate_sum`` rather than at the pins,
+since their path to the rate ports keeps about 430 ps after the port budget.
+The APB registers stay with the table control in the north, where their 5 ns
+budget allows the long way to the pins.
 
 The two table memories stand in one column in the middle of the spine's north
 end, the probability table on top, with their pins to the west. The column
