@@ -2,3 +2,6 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area 
 rate_est-spine45,2026-12-21,rate_est,pin placement,,,,,,,,"736 ports found 708 places on a 45.0 um spine at every fourth track of M3/M5/M7; spine widened to 48.6 um (760 places)"
 rate_est-place1,2026-12-21,rate_est,placement,43.0,0.0,,0,,,37210,"slice 123.012x185.04, views of the placed slice; ideal clocks at SS; 36.3 ps after global routing"
 rate_est-place2,2026-12-21,rate_est,placement,41.5,0.0,,0,,5581,37667,"slice 121.338x181.98; ideal clocks at SS; 26.1 ps after global routing; early sign-off PARTIAL with all judged checks passing"
+rate_slice-depth,2026-12-21,rate_slice,synthesis,,,,,,3280,24677,"LEVEL_FIFO_DEPTH 32/64/96 gave 16875/20242/24677 cells; 96 comes nearest 25000; outline 121.338x181.98 sized from it (cell area after synthesis, Liberty, memories aside)"
+rate_slice-place64,2026-12-21,rate_slice,placement,44.0,0.0,27.8,0,,3534,21809,"RTL default depth 64; ideal clocks at SS; 29.9 ps after global routing; equivalence passed; early sign-off PARTIAL with every judged check passing"
+rate_slice-place96,2026-12-21,rate_slice,placement,43.5,0.0,27.6,0,,4176,26455,"depth 96 by parameter override; 51% utilization placed; 32.6 ps after global routing; SLVT 3.9% of cells"

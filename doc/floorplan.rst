@@ -1,0 +1,232 @@
+Slice floorplan
+===============
+
+The slice ``rate_slice`` is a rectangle of 121.338 by 181.98 um whose ports
+all lie on its east edge, the edge that faces the spine. Its four cost tables
+stand in two columns against the south edge with their pins to the east. Lanes
+2 and 3 sit between the columns with their level buffers and energy maps, and
+lanes 0 and 1 sit between the second column and the port edge, beside the port
+registers. Three horizontal bands of M6 stay free of slice metal for the core's
+reconstruction bus.
+
+The scripts under ``flow/slice`` build this from the synthesized netlist. They
+find every memory by its master and take its lane from its instance path, so a
+renamed instance or a new memory stops the floorplan instead of landing in the
+wrong place.
+
+Outline
+-------
+
+We size the core for 53% utilization of the routed slice, counted as cells,
+taps and memories over the core. The routed cell area is not known before
+routing, so we take the synthesized area and add 20 to 35% for scan, the clock
+tree and repair, and aim at the middle of that range. The sizes are for a level
+FIFO depth of 96, the depth that comes nearest to the planned 25,000 cells (see
+Cell count below).
+
+=====================================  ==============
+Item                                   Area (um2)
+=====================================  ==============
+Four fakeram_256x128, 16.72 by 84 um   5,617.9
+Three fakeregfile_128x64               842.7
+Three fakeregfile_32x46                306.4
+Cells after synthesis (LEF outlines)   3,470.7
+Growth to the routed slice, 27.5%      954.4
+Taps and end caps, 3,066 of them       89.4
+Expected routed slice                  11,281
+=====================================  ==============
+
+At 53% that asks for a core of 21,285 um2. With the height 1.5 times the width
+and a margin of 1.08 um (four rows) between die and core, the die comes to
+121.3 by 182.0 um. We round the core to whole rows and sites: 666 rows of 0.27
+um and 2,207 sites of 0.054 um give a core of 119.178 by 179.82 um (21,431 um2)
+inside a die of 121.338 by 181.98 um, whose aspect is 1.49978. The expected
+utilization is then 51.4% at 20% growth, 52.6% at 27.5% and 53.9% at 35%.
+
+The slice is taller than 175 um, so the cost tables take the two-column
+arrangement. ``flow/slice/macros.tcl`` also holds the arrangement for a shorter
+slice, with all four in one row along the north edge, but that case is not
+built.
+
+Memories
+--------
+
+Column A stands at the west edge of the core and column B 35 um east of it.
+Each column holds two cost tables stacked from the south edge, the even lane
+below and the odd lane on top, so that a column is 168 um tall and leaves 11.8
+um of rows above it. The tables are placed MY, which turns their M4 pins from
+the west edge to the east edge.
+
+=========================  ====================  =================  =======
+Memory                     Lane                  Lower left (um)    Orient
+=========================  ====================  =================  =======
+cost table                 0 (column B, south)   52.80, 1.08        MY
+cost table                 1 (column B, north)   52.80, 85.08       MY
+cost table                 2 (column A, south)   1.08, 1.08         MY
+cost table                 3 (column A, north)   1.08, 85.08        MY
+level buffer 128x64        2                     42.28, 1.08        R0
+level buffer 128x64        3                     42.28, 147.30      R0
+level buffer 128x64        3                     42.28, 111.54      R0
+energy map 32x46           3                     44.56, 92.58       R0
+energy map 32x46           3                     44.56, 73.62       R0
+energy map 32x46           3                     44.56, 54.66       R0
+=========================  ====================  =================  =======
+
+The register files stand against the west face of column B with their pins to
+the west, toward the lane logic in the channel. Lane 3 has five of them and
+takes them from the north edge down, and lane 2's level buffer sits at the
+south edge, next to lane 2's cost table in column A. Between column A's pins and
+the register files the channel keeps 22.6 um of rows for lanes 2 and 3. East of
+column B, 48.7 um of rows hold lanes 0 and 1, whose level FIFOs are flops, and
+the port registers.
+
+Every memory has a keep-out of 2.16 um (eight rows) on all sides, made by
+cutting the rows back around it. That keeps cells off the M4 pins, so that the
+router reaches every pin from the east, and leaves room for the memory's grid
+vias. Between two register files the gap is one keep-out wide, so the rows
+there are cut away.
+
+Pins
+----
+
+All 429 signal pins are on M4 on the east edge, 0.384 um apart (eight M4
+tracks), so that each pin wire has room to step aside before its port register.
+``clk`` sits at the middle of the edge, at y = 90.972 um. From the south the
+groups are:
+
+=====  =================================================================  ========
+Order  Pins                                                               Lowest y
+=====  =================================================================  ========
+1      lane 0: valid, ready, table write, level word, block rate          8.412
+2      lane 2: the same                                                   34.524
+3      ``tbl_data[63:0]``, ``tbl_addr[3:0]``                              60.636
+4      ``rst_n``, ``lane_hold``, ``scan_en``, ``scan_in``                 86.748
+5      ``clk``                                                            90.972
+6      ``idle``, ``scan_out``, ``tbl_addr[7:4]``, ``tbl_data[127:64]``    91.356
+7      lane 3: as lane 0                                                  120.924
+8      lane 1: as lane 0                                                  147.036
+=====  =================================================================  ========
+
+The table bus straddles the middle because it feeds all four cost tables, two
+north and two south of ``clk``. Each lane's group faces the half of the slice
+that holds its cost table.
+
+M6 bands
+--------
+
+The bands are routing blockages on M6 across the whole width. Each is H/9 =
+20.22 um tall, so together they take a third of the M6 tracks.
+
+====  ===========  =====================
+Band  Centre       Extent (um)
+====  ===========  =====================
+1     H/6          20.22 to 40.44
+2     H/2          80.88 to 101.10
+3     5H/6         141.54 to 161.76
+====  ===========  =====================
+
+Signals route on M2 to M6, with M1 left to the cells' own pins and rails.
+Inside a band a signal crosses on M5 or runs east-west on M4 and M2.
+
+Supply grid
+-----------
+
+The grid has rails on M1 and M2 along every row, VDD and VSS straps on M5 every
+5.4 um (0.12 um wide), and straps on M6 every 5.4 um (0.288 um wide). The M6
+straps are the slice's supply pins, where the top lands its own grid from
+above. pdngen cuts the M6 straps at the bands, so the rows under a band draw
+their current along M5 to the nearest M6 strap outside it, at most 10.1 um
+away. Over each memory a grid of its own puts M5 straps every 2.16 um across
+the memory's east-west M4 rails and joins them to M4 and M6.
+
+The budget is 1.5% of the supply for the slice, about 10 mV at 0.7 V. We take
+21 mW for the memories (3 mW for each cost table and 1.5 mW for each register
+file) and about as much again for the logic and clock, some 60 mA in all. A
+5.4 um wide column of a band draws about 0.3 mA, fed from both ends of its M5
+strap, which has 3.9 ohm/um at 0.12 um. Half the band's height then costs about
+3 mV, and the rails and the M6 straps, which the top feeds along their length,
+add less than that. The sign-off IR check gives the measured drop.
+
+Port budget
+-----------
+
+Every slice input is launched by a register in the spine and every output is
+captured by one. The wire between them crosses the spine and the channel, at
+most about 60 um, with a repeater. Budgets count from the mean clock arrival at
+the slice's registers.
+
+=====================  ========  ========  ===============================================
+Port group             Max (ps)  Min (ps)  What the other side needs
+=====================  ========  ========  ===============================================
+inputs, except clk     400       0         spine register clk to Q 80, repeater 25, 60 um 35
+outputs                400       0         60 um 35, repeater 25, spine register setup 40
+=====================  ========  ========  ===============================================
+
+The spine's side of an input needs about 140 ps at SS, 175 ps with the 5%
+derate and the 25 ps by which the spine's sinks may lead the slice mean. The
+slice's own side needs a port buffer, up to 60 um to its input register and the
+setup, about 125 ps. Of the 811.75 ps left after the setup uncertainty, a
+maximum input delay of 400 ps leaves the top 225 ps of spare and the slice
+about 290 ps. The output side is the same path turned round, and takes the
+same figure. The minimum delays of 0 say that no input changes before the mean
+clock arrival, so the slice repairs hold on its inputs against that, and the
+top repairs hold on the slice's outputs. The load is 12 fF (60 um at 0.17 fF/um
+and the spine register's pin) and the driver a BUFx2, the weakest repeater the
+top uses.
+
+Scan
+----
+
+After the floorplan every DFFHQN becomes the SDFH of the same drive and
+threshold, under its own name, with SE on ``scan_en``. After a first,
+wirelength-only global placement the scan flops are ordered in a serpentine
+over stripes 5.4 um tall and cut into eight chains of equal length (753 or
+754 flops at a depth of 96). SDFH stores the inverse of SI and has only QN, so
+every flop inverts. A chain of odd length ends in an inverter before its
+``scan_out``, so that every ``scan_out`` shows its ``scan_in`` after as many
+shifts as the chain is long. The chains are listed in order in the build's
+``scan_chains.txt``. Port buffering and electrical repair give ``scan_en`` a
+buffer tree.
+
+Cell count
+----------
+
+Synthesis at SS, with RVT and LVT cells, barred DFFHQx4 and registers kept as
+written, gives these counts for the level FIFO depths that the plan accepts.
+
+=====  ======  =====  ==========  ======================
+Depth  Cells   Flops  Area (um2)  SLVT
+=====  ======  =====  ==========  ======================
+32     16,875  4,096  8,981.0     none after synthesis
+64     20,242  5,062  9,484.4     none after synthesis
+96     24,677  6,028  10,047.3    none after synthesis
+=====  ======  =====  ==========  ======================
+
+The area is the Liberty area with the memories (6,767 um2). Each level of depth
+costs about 122 cells, so 25,000 would need a depth of 99. The nearest
+accepted depth is 96, and the outline above is sized for it.
+
+Placement
+---------
+
+Placement runs global placement for the scan order, then timing-driven global
+placement, port buffering and electrical repair, setup repair and detailed
+placement, all with ideal clocks at SS and the constraints of mode func with
+``scan_en`` left free. Every stage saves a database and a DEF in the build
+folder. Four threads and fixed seeds make each run repeat exactly.
+
+=====  ======  ======  =======  =========  ==========  =====================
+Depth  WNS     TNS     Hold     Overflow   SLVT cells  Utilization
+=====  ======  ======  =======  =========  ==========  =====================
+64     +44.0   0       +27.8    0          3.5%        48%
+96     +43.5   0       +27.6    0          3.9%        51%
+=====  ======  ======  =======  =========  ==========  =====================
+
+Slacks are in ps with ideal clocks and estimated wires, and overflow is that of
+a global route of the placement. ``scripts/check_floorplan.py`` holds the placed
+slice to the outline, utilization, keep-outs, bands, pin sides, memory
+orientation, routing layers and scan chains.
+
+The views that the top reads, ``rate_slice.lef`` and one Liberty file for SS
+and for FF, come from the placed slice until the slice is routed. Their clock
+is ideal and their wires estimated, so their figures are estimates.
