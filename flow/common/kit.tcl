@@ -1,4 +1,4 @@
-# ASAP7 views for both levels; CORNER picks SS (default) or FF Liberty
+# ASAP7 views for both levels; CORNER picks the Liberty corner, SS by default, TT or FF
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner SS

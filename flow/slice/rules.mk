@@ -40,10 +40,14 @@ slice-congestion: $(SLICE)/3_place.odb flow/slice/congestion.tcl
 SLICE_VIEW_STAGE ?= 3_place
 slice_view_env = $(slice_layout_env) SDC_NO_DRIVER=1 VIEW_STAGE=$(SLICE_VIEW_STAGE)
 
-slice-views: $(SLICE)/views/rate_slice.lef $(SLICE)/views/rate_slice_ss.lib $(SLICE)/views/rate_slice_ff.lib
+slice-views: $(SLICE)/views/rate_slice.lef $(SLICE)/views/rate_slice_ss.lib $(SLICE)/views/rate_slice_tt.lib \
+		$(SLICE)/views/rate_slice_ff.lib
 
 $(SLICE)/views/rate_slice.lef $(SLICE)/views/rate_slice_ss.lib &: $(SLICE)/$(SLICE_VIEW_STAGE).odb flow/slice/views.tcl
 	$(call layout,flow/slice/views.tcl,$(SLICE),views_ss,$(slice_view_env) CORNER=SS)
+
+$(SLICE)/views/rate_slice_tt.lib: $(SLICE)/$(SLICE_VIEW_STAGE).odb flow/slice/views.tcl
+	$(call layout,flow/slice/views.tcl,$(SLICE),views_tt,$(slice_view_env) CORNER=TT)
 
 $(SLICE)/views/rate_slice_ff.lib: $(SLICE)/$(SLICE_VIEW_STAGE).odb flow/slice/views.tcl
 	$(call layout,flow/slice/views.tcl,$(SLICE),views_ff,$(slice_view_env) CORNER=FF)
