@@ -54,3 +54,27 @@ The worst paths run from a lane's registered block rate through the
 equal-tag sums into a 26-bit accumulator, a ripple of full adders after the
 tag match. They meet the clock with about 40 ps at placement and 26 ps after
 global routing, before the clock tree and the slice's own insertion are in.
+
+Run with the slice's full set of views
+--------------------------------------
+
+Once the slice's rules wrote views at SS, TT and FF, the top was rebuilt from
+them and from the RTL of that time. The early sign-off then passed on the
+placed DEF and on the synthesized netlist alike, with no stand-in view.
+
+=====================================  ===============
+Figure                                 Value
+=====================================  ===============
+top's own cells after synthesis        33,403
+cells after placement, taps aside      37,621
+placed cell area                       5,531 um2
+worst setup slack, placed              +52.5 ps
+total negative slack, placed           0
+worst setup slack after global route   +13.1 ps
+global routing overflow                0
+=====================================  ===============
+
+Global routing left 0.4% of the die above what detailed routing can fill,
+all of it in the spine's rows next to the slices' port edges. The path that
+lost most on the way is the same accumulator path in ``rate_sum``, from a
+lane's registered rate at ``u_rate_sum.g_slice[1].u_sum.g_lead[0].rate_q``.

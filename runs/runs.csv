@@ -5,3 +5,4 @@ rate_est-place2,2026-12-21,rate_est,placement,41.5,0.0,,0,,5581,37667,"slice 121
 rate_slice-depth,2026-12-21,rate_slice,synthesis,,,,,,3280,24677,"LEVEL_FIFO_DEPTH 32/64/96 gave 16875/20242/24677 cells; 96 comes nearest 25000; outline 121.338x181.98 sized from it (cell area after synthesis, Liberty, memories aside)"
 rate_slice-place64,2026-12-21,rate_slice,placement,44.0,0.0,27.8,0,,3534,21809,"RTL default depth 64; ideal clocks at SS; 29.9 ps after global routing; equivalence passed; early sign-off PARTIAL with every judged check passing"
 rate_slice-place96,2026-12-21,rate_slice,placement,43.5,0.0,27.6,0,,4176,26455,"depth 96 by parameter override; 51% utilization placed; 32.6 ps after global routing; SLVT 3.9% of cells"
+rate_est-place3,2026-12-21,rate_est,placement,52.5,0.0,,0,,5531,37621,"slice views at SS TT FF from the slice's own rules; 13.1 ps after global routing; early sign-off PARTIAL on the placed DEF and on the netlist"
