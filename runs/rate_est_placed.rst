@@ -76,5 +76,11 @@ global routing overflow                0
 
 Global routing left 0.4% of the die above what detailed routing can fill,
 all of it in the spine's rows next to the slices' port edges. The path that
-lost most on the way is the same accumulator path in ``rate_sum``, from a
-lane's registered rate at ``u_rate_sum.g_slice[1].u_sum.g_lead[0].rate_q``.
+lost most on the way is in ``rate_sum`` of slice 1. It runs from the flag
+``same03_q``, which marks lanes 0 and 3 as carrying the same tag and fans out
+to 16 gates, through the full adders that sum the matching lanes' rates, into
+the lead lane's rate register ``g_lead[0].rate_q[23]``::
+
+    same03_q/QN     fanout 16    112.9 ps
+    three FAx1 stages            410 ps of the 751 ps arrival
+    slack                        +13.1 ps
