@@ -82,5 +82,5 @@ to 16 gates, through the full adders that sum the matching lanes' rates, into
 the lead lane's rate register ``g_lead[0].rate_q[23]``::
 
     same03_q/QN     fanout 16    112.9 ps
-    three FAx1 stages            410 ps of the 751 ps arrival
+    three full-adder stages      384 ps of the 751 ps arrival
     slack                        +13.1 ps
