@@ -169,7 +169,8 @@ extraction rules' values first.
 Taps and scan
 -------------
 
-Taps stand every 25 um along the rows, inside the 30 um that the kit allows.
+Tap cells stand in a checkerboard at a distance of 25 um, which keeps every
+cell within the 30 um of a tap that sign-off asks for on this kit.
 
 The top's own flops are scan flops, except the synchroniser stages and the
 reset synchronisers, which stay plain and off the chains. They are stitched
