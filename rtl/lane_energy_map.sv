@@ -103,7 +103,11 @@ module lane_energy_map #(
 
         always_comb begin
             write_mask = '0;
-            write_mask[3 * step_field +: 3] = 3'b111;
+            for (int f = 0; f < FIELDS; f++) begin
+                if (step_field == 4'(f)) begin
+                    write_mask[3 * f +: 3] = 3'b111;
+                end
+            end
         end
 
         logic [45:0] read_data [3];
@@ -136,14 +140,25 @@ module lane_energy_map #(
             written_energy <= energy;
         end
 
-        logic [45:0] above_word;
-        logic [45:0] left_word;
-        logic [2:0]  left_stored;
+        function automatic logic [2:0] class_at(input logic [1:0] bank, input logic [3:0] field,
+                                                input logic [45:0] bank0, input logic [45:0] bank1,
+                                                input logic [45:0] bank2);
+            logic [45:0] word;
+            logic [2:0]  result;
+            word = (bank == 2'd1) ? bank1 : (bank == 2'd2) ? bank2 : bank0;
+            result = '0;
+            for (int f = 0; f < FIELDS; f++) begin
+                if (field == 4'(f)) begin
+                    result = word[3 * f +: 3];
+                end
+            end
+            return result;
+        endfunction
 
-        assign above_word = read_data[step_bank];
-        assign left_word = read_data[left_bank_q];
-        assign above = above_word[3 * step_field +: 3];
-        assign left_stored = left_word[3 * left_field +: 3];
+        logic [2:0] left_stored;
+
+        assign above = class_at(step_bank, step_field, read_data[0], read_data[1], read_data[2]);
+        assign left_stored = class_at(left_bank_q, left_field, read_data[0], read_data[1], read_data[2]);
 
         assign left = (written && written_row == step_row && written_column == left_column)
                     ? written_energy : left_stored;

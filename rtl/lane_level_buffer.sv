@@ -76,7 +76,16 @@ module lane_level_buffer #(
         end
 
         assign head_valid = !empty;
-        assign head_level = levels[read_pointer];
+
+        // DEPTH need not be a power of two, so the head is picked entry by entry.
+        always_comb begin
+            head_level = '0;
+            for (int i = 0; i < DEPTH; i++) begin
+                if (read_pointer == POINTER_BITS'(i)) begin
+                    head_level = levels[i];
+                end
+            end
+        end
 
     end else begin : g_memories
 
@@ -110,10 +119,11 @@ module lane_level_buffer #(
         // The fetch is worked out with and without a pop, and the pop picks one
         // late. While levels wait here nothing bypasses, so an arriving level
         // is a write.
-        // fields already written in the word of a pointer
-        function automatic logic [2:0] written_fields(input logic [POINTER_BITS-1:0] pointer);
-            return (write_word == pointer[POINTER_BITS-1:2] && write_pointer[1:0] > pointer[1:0])
-                 ? {1'b0, write_pointer[1:0]} : 3'd4;
+        // fields already written in the word of a read pointer
+        function automatic logic [2:0] written_fields(input logic [POINTER_BITS-1:0] pointer,
+                                                      input logic [POINTER_BITS-1:0] written);
+            return (written[POINTER_BITS-1:2] == pointer[POINTER_BITS-1:2] && written[1:0] > pointer[1:0])
+                 ? {1'b0, written[1:0]} : 3'd4;
         endfunction
 
         logic stay_keep;
@@ -130,7 +140,8 @@ module lane_level_buffer #(
         assign keep = pop ? move_keep : stay_keep;
         assign fetch = pop ? move_fetch : stay_fetch;
         assign fetch_word = pop ? following[POINTER_BITS-1:2] : read_pointer[POINTER_BITS-1:2];
-        assign fetch_limit = pop ? written_fields(following) : written_fields(read_pointer);
+        assign fetch_limit = pop ? written_fields(following, write_pointer)
+                                 : written_fields(read_pointer, write_pointer);
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
