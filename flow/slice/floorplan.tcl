@@ -39,5 +39,8 @@ tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_mast
 
 source $::env(FLOW_DIR)/slice/pdn.tcl
 
+source $::env(FLOW_DIR)/common/checks.tcl
+check_supply $::env(BUILD_DIR)/2_floorplan_supply.rpt
+
 report_design_area
 save_stage 2_floorplan

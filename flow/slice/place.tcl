@@ -7,6 +7,7 @@ read_db $::env(BUILD_DIR)/2_floorplan.odb
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_dont_use $dont_use
+source $::env(FLOW_DIR)/common/checks.tcl
 
 # first placement, for the scan order
 global_placement -density $place_density -random_seed 1
@@ -14,6 +15,7 @@ source $::env(FLOW_DIR)/common/scan_stitch.tcl
 
 # timing-driven placement of the stitched netlist
 global_placement -timing_driven -density $place_density -random_seed 1
+check_constraints $::env(BUILD_DIR)/3_place_constraints.rpt
 save_stage 3_1_global
 
 # port buffers and electrical repair; scan_en gets its buffer tree here
@@ -26,7 +28,9 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 detailed_placement
-check_placement -verbose
+global_connect
+check_legal $::env(BUILD_DIR)/3_place_legal.rpt
+check_supply $::env(BUILD_DIR)/3_place_supply.rpt
 
 # reports
 estimate_parasitics -placement
