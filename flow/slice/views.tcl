@@ -13,13 +13,21 @@ write_timing_model -library_name rate_slice_[string tolower $corner] -cell_name 
     $views/rate_slice_[string tolower $corner].lib
 
 # Before routing the signal layers are still empty, so the abstract closes M1 to M6 over the whole slice,
-# as the routed slice will.
+# as the routed slice will, but for a strip along the east edge where the top reaches the M4 pins. The
+# threshold implants close over the whole slice too, which keeps the abstract small.
 if {$corner eq "SS"} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
+    set strip [expr {round(0.384 * [$block getDbUnitsPerMicron])}]
     foreach layer {M1 M2 M3 M4 M5 M6} {
+        set right [expr {$layer eq "M4" ? [$die xMax] - $strip : [$die xMax]}]
         odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-            [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+            [$die xMin] [$die yMin] $right [$die yMax]
     }
-    write_abstract_lef -bloat_occupied_layers $views/rate_slice.lef
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "IMPLANT"} {
+            odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+        }
+    }
+    write_abstract_lef $views/rate_slice.lef
 }
