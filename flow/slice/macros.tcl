@@ -17,8 +17,11 @@ proc lane_of {inst} {
     return $lane
 }
 
-# Places an instance with the lower left corner of its outline at x y.
+# Places an instance with the lower left corner of its outline at x y, moved onto the sites and rows.
 proc place_memory {inst x y orient} {
+    global core_left core_bottom
+    set x [expr {$core_left + 0.054 * round(($x - $core_left) / 0.054)}]
+    set y [expr {$core_bottom + 0.27 * round(($y - $core_bottom) / 0.27)}]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     $inst setOrient $orient
     $inst setLocation 0 0
@@ -35,6 +38,14 @@ if {[llength $cost_rams] != 4 || [llength $buffers] != 3 || [llength $energy_map
     error "expected 4 cost tables, 3 level buffers and 3 energy maps, found [llength $cost_rams], [llength $buffers], [llength $energy_maps]"
 }
 
+# Lengths rounded up to whole sites and rows, so that memories stacked at these pitches never overlap.
+proc on_sites {length} {
+    expr {0.054 * ceil($length / 0.054 - 1e-6)}
+}
+proc on_rows {length} {
+    expr {0.27 * ceil($length / 0.27 - 1e-6)}
+}
+
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set ram_width 16.72
 set ram_height 84.0
@@ -47,7 +58,7 @@ if {$core_top - $core_bottom >= 2 * $ram_height + 2 * $macro_halo} {
     foreach inst $cost_rams {
         set lane [lane_of $inst]
         set x [expr {$lane < 2 ? $column_b : $column_a}]
-        set y [expr {$core_bottom + ($lane % 2) * $ram_height}]
+        set y [expr {$core_bottom + ($lane % 2) * [on_rows $ram_height]}]
         place_memory $inst $x $y MY
     }
 
@@ -60,7 +71,7 @@ if {$core_top - $core_bottom >= 2 * $ram_height + 2 * $macro_halo} {
         set width [expr {[$master getWidth] / double($dbu)}]
         set height [expr {[$master getHeight] / double($dbu)}]
         if {[lane_of $inst] == 3} {
-            set y_north [expr {$y_north - $height}]
+            set y_north [expr {$y_north - [on_rows $height]}]
             place_memory $inst [expr {$x_regfile - $width}] $y_north R0
             set y_north [expr {$y_north - $macro_halo}]
         } else {
@@ -69,22 +80,26 @@ if {$core_top - $core_bottom >= 2 * $ram_height + 2 * $macro_halo} {
     }
 } else {
     # A short slice takes the four cost tables in one row along the north edge, in pairs whose pins face
-    # each other across a channel, lanes 2 and 3 in the west pair.
-    set y [expr {$core_top - $ram_height}]
+    # each other across a channel: lanes 2 and 3 to the west, lanes 0 and 1 to the east, with room for
+    # the port wires between the last table and the east edge. The register files stand in a row under
+    # the west pair with their pins to the west.
+    set east_room 12.0
+    set channel [on_sites [expr {($core_right - $core_left - 4 * [on_sites $ram_width] - $east_room) / 2.0}]]
+    set y [expr {$core_top - [on_rows $ram_height]}]
     set x $core_left
-    foreach lane {2 3 0 1} orient {R0 MY R0 MY} gap [list $column_gap [expr {2 * $macro_halo}] $column_gap 0] {
+    foreach lane {2 3 0 1} orient {MY R0 MY R0} gap [list $channel 0 $channel 0] {
         foreach inst $cost_rams {
             if {[lane_of $inst] == $lane} {
                 place_memory $inst $x $y $orient
             }
         }
-        set x [expr {$x + $ram_width + $gap}]
+        set x [expr {$x + [on_sites $ram_width] + $gap}]
     }
-    set x [expr {$core_left + 2 * $ram_width + $column_gap + 2 * $macro_halo}]
+    set x $core_left
     foreach inst [concat $buffers $energy_maps] {
         set master [$inst getMaster]
         set height [expr {[$master getHeight] / double($dbu)}]
-        place_memory $inst $x [expr {$y - $macro_halo - $height}] R0
-        set x [expr {$x + [$master getWidth] / double($dbu) + $macro_halo}]
+        place_memory $inst $x [expr {$y - $macro_halo - [on_rows $height]}] R0
+        set x [expr {$x + [on_sites [expr {[$master getWidth] / double($dbu)}]] + $macro_halo}]
     }
 }
