@@ -30,18 +30,18 @@ Item                                   Area (um2)
 Four fakeram_256x128, 16.72 by 84 um   5,617.9
 Three fakeregfile_128x64               842.7
 Three fakeregfile_32x46                306.4
-Cells after synthesis (LEF outlines)   3,470.7
-Growth to the routed slice, 27.5%      954.4
-Taps and end caps, 3,066 of them       89.4
-Expected routed slice                  11,281
+Cells after synthesis (LEF outlines)   3,438.1
+Growth to the routed slice, 27.5%      945.5
+Taps and end caps, 3,062 of them       89.3
+Expected routed slice                  11,240
 =====================================  ==============
 
-At 53% that asks for a core of 21,285 um2. With the height 1.5 times the width
+At 53% that asks for a core of 21,208 um2. With the height 1.5 times the width
 and a margin of 1.08 um (four rows) between die and core, the die comes to
 121.3 by 182.0 um. We round the core to whole rows and sites: 666 rows of 0.27
 um and 2,207 sites of 0.054 um give a core of 119.178 by 179.82 um (21,431 um2)
 inside a die of 121.338 by 181.98 um, whose aspect is 1.49978. The expected
-utilization is then 51.4% at 20% growth, 52.6% at 27.5% and 53.9% at 35%.
+utilization is then 51.3% at 20% growth, 52.4% at 27.5% and 53.6% at 35%.
 
 The slice is taller than 175 um, so the cost tables take the two-column
 arrangement. ``flow/slice/macros.tcl`` also holds the arrangement for a shorter
@@ -53,31 +53,33 @@ Memories
 
 Column A stands at the west edge of the core and column B 35 um east of it.
 Each column holds two cost tables stacked from the south edge, the even lane
-below and the odd lane on top, so that a column is 168 um tall and leaves 11.8
-um of rows above it. The tables are placed MY, which turns their M4 pins from
+below and the odd lane on top, so that a column is 168.24 um tall and leaves
+11.58 um of rows above it. Every memory stands on whole rows and sites, and
+memories stacked in a column are spaced by their heights rounded up to whole
+rows. The tables are placed MY, which turns their M4 pins from
 the west edge to the east edge.
 
 =========================  ====================  =================  =======
 Memory                     Lane                  Lower left (um)    Orient
 =========================  ====================  =================  =======
-cost table                 0 (column B, south)   52.80, 1.08        MY
-cost table                 1 (column B, north)   52.80, 85.08       MY
+cost table                 0 (column B, south)   52.812, 1.08       MY
+cost table                 1 (column B, north)   52.812, 85.32      MY
 cost table                 2 (column A, south)   1.08, 1.08         MY
-cost table                 3 (column A, north)   1.08, 85.08        MY
-level buffer 128x64        2                     42.28, 1.08        R0
-level buffer 128x64        3                     42.28, 147.30      R0
-level buffer 128x64        3                     42.28, 111.54      R0
-energy map 32x46           3                     44.56, 92.58       R0
-energy map 32x46           3                     44.56, 73.62       R0
-energy map 32x46           3                     44.56, 54.66       R0
+cost table                 3 (column A, north)   1.08, 85.32        MY
+level buffer 128x64        2                     42.282, 1.08       R0
+level buffer 128x64        3                     42.282, 147.15     R0
+level buffer 128x64        3                     42.282, 111.24     R0
+energy map 32x46           3                     44.55, 92.07       R0
+energy map 32x46           3                     44.55, 72.90       R0
+energy map 32x46           3                     44.55, 53.73       R0
 =========================  ====================  =================  =======
 
 The register files stand against the west face of column B with their pins to
 the west, toward the lane logic in the channel. Lane 3 has five of them and
 takes them from the north edge down, and lane 2's level buffer sits at the
 south edge, next to lane 2's cost table in column A. Between column A's pins and
-the register files the channel keeps 22.6 um of rows for lanes 2 and 3. East of
-column B, 48.7 um of rows hold lanes 0 and 1, whose level FIFOs are flops, and
+the register files the channel keeps 20.2 um of rows for lanes 2 and 3. East of
+column B, 48.6 um of rows hold lanes 0 and 1, whose level FIFOs are flops, and
 the port registers.
 
 Every memory has a keep-out of 2.16 um (eight rows) on all sides, made by
@@ -197,13 +199,13 @@ written, gives these counts for the level FIFO depths that the plan accepts.
 =====  ======  =====  ==========  ======================
 Depth  Cells   Flops  Area (um2)  SLVT
 =====  ======  =====  ==========  ======================
-32     16,875  4,096  8,981.0     none after synthesis
-64     20,242  5,062  9,484.4     none after synthesis
-96     24,677  6,028  10,047.3    none after synthesis
+32     16,640  4,096  8,959.3     none after synthesis
+64     20,221  5,062  9,476.2     none after synthesis
+96     23,738  6,028  10,014.7    none after synthesis
 =====  ======  =====  ==========  ======================
 
 The area is the Liberty area with the memories (6,767 um2). Each level of depth
-costs about 122 cells, so 25,000 would need a depth of 99. The nearest
+costs about 111 cells, so 25,000 would need a depth of 107. The nearest
 accepted depth is 96, and the outline above is sized for it.
 
 Placement
@@ -218,8 +220,8 @@ folder. Four threads and fixed seeds make each run repeat exactly.
 =====  ======  ======  =======  =========  ==========  =====================
 Depth  WNS     TNS     Hold     Overflow   SLVT cells  Utilization
 =====  ======  ======  =======  =========  ==========  =====================
-64     +44.0   0       +27.8    0          3.5%        48%
-96     +43.5   0       +27.6    0          3.9%        51%
+64     +41.8   0       +27.7    0          3.1%        48%
+96     +57.6   0       +27.7    0          4.3%        51%
 =====  ======  ======  =======  =========  ==========  =====================
 
 Slacks are in ps with ideal clocks and estimated wires, and overflow is that of

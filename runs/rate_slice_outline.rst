@@ -24,7 +24,9 @@ Depth  Cells   Flops  Area, Liberty     Cells, LEF outlines
    depth.
 
 Synthesis met the clock by its own layout estimate at every depth ("the clock
-of 842 ps is met with 0 ps to spare" at 96). Every level of depth costs about
+of 842 ps is met with 0 ps to spare" at 96). After the lane's later fixes the
+counts were 16,640, 20,221 and 23,738, about 111 cells a level, and 96 stays
+the nearest accepted depth. Every level of depth costs about
 122 cells, so 25,000 cells would need a depth of 99. We take 96, the largest
 accepted depth, and leave the change of the RTL's default to its owner.
 

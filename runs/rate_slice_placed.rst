@@ -16,40 +16,45 @@ to placed DEF on four threads, and repeats exactly.
 Figures
 -------
 
-========================================  ===========  ===========
-Figure                                    Depth 64     Depth 96
-========================================  ===========  ===========
-cells after placement, taps aside         21,809       26,455
-flops, all scan                           5,062        6,028
-placed cell area, memories aside          3,534 um2    4,176 um2
-utilization, memories and taps included   48%          51%
-SLVT share of cells                       3.5%         3.9%
-worst setup slack, placed                 +44.0 ps     +43.5 ps
-total negative slack                      0            0
-worst hold slack, ideal clocks            +27.8 ps     +27.6 ps
-worst setup slack after global route      +29.9 ps     +32.6 ps
-global routing overflow                   0            0
-scan chain length                         632 to 633   753 to 754
-========================================  ===========  ===========
+The first pair of runs used the lane as first committed. The second pair
+followed the lane's later fixes (memory selects kept in range, the table write
+assertion) and put every memory on whole sites and rows.
 
-Worst endpoints by unit at depth 96
------------------------------------
+========================================  ==========  ==========  ==========  ==========
+Figure                                    64, first   96, first   64, second  96, second
+========================================  ==========  ==========  ==========  ==========
+cells after synthesis                     20,242      24,677      20,221      23,738
+cells after placement, taps aside         21,809      26,455      21,816      25,494
+placed cell area, memories aside (um2)    3,534       4,176       3,529       4,146
+utilization, memories and taps included   48%         51%         48%         51%
+SLVT share of cells                       3.5%        3.9%        3.1%        4.3%
+worst setup slack, placed (ps)            +44.0       +43.5       +41.8       +57.6
+total negative slack                      0           0           0           0
+worst hold slack, ideal clocks (ps)       +27.8       +27.6       +27.7       +27.7
+setup slack after global route (ps)       +29.9       +32.6       +40.3       +43.5
+global routing overflow                   0           0           0           0
+scan chain length                         632 to 633  753 to 754  632 to 633  753 to 754
+========================================  ==========  ==========  ==========  ==========
+
+Worst endpoints by unit, second run at depth 96
+-----------------------------------------------
 
 ==========================  ========  ===================================================
 Unit                        Slack ps  Endpoint
 ==========================  ========  ===================================================
-lane 1 level buffer         43.5      ``u_lane1.u_level_buffer.g_flops.levels[25][3]``
-lane 1                      45.9      ``u_lane1.previous_zero``
-lane 0                      48.1      ``u_lane0.previous_zero``
-lane 2 level buffer         55.9      ``u_lane2.u_level_buffer.count[9]``
-lane 3 energy map           63.1      bank 0 register file pins
-lane 2                      66.8      ``u_lane2.sum[18]``
+lane 1                      57.6      ``u_lane1.previous_zero``
+lane 1 scan walker          70.8      ``u_lane1.u_scan.row[1]``
+lane 2                      71.0      ``u_lane2.block_eob[1]``
+lane 3                      75.0      ``u_lane3.previous_zero``
+lane 0                      76.0      ``u_lane0.previous_zero``
+lane 2 level buffer         88.1      ``u_lane2.u_level_buffer.count[6]``
 ==========================  ========  ===================================================
 
-The worst path runs from the lane 1 input word through the FIFO's write
-decode, whose enable fans out to 16 and 18 loads behind two rebuffers, into one
-level register. It meets with 43.5 ps, so the RTL needs no change for
-placement.
+The worst path starts at lane 1's level buffer read pointer, whose decode
+drives 67 loads through an OR2x6 and two rebuffers into the FIFO's read
+multiplexer, and ends at ``previous_zero``. It meets with 57.6 ps, so the RTL
+needs no change for placement. The read-pointer decode is the first place to
+look if the lane grows.
 
 Checks
 ------

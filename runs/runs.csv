@@ -6,3 +6,5 @@ rate_slice-depth,2026-12-21,rate_slice,synthesis,,,,,,3280,24677,"LEVEL_FIFO_DEP
 rate_slice-place64,2026-12-21,rate_slice,placement,44.0,0.0,27.8,0,,3534,21809,"RTL default depth 64; ideal clocks at SS; 29.9 ps after global routing; equivalence passed; early sign-off PARTIAL with every judged check passing"
 rate_slice-place96,2026-12-21,rate_slice,placement,43.5,0.0,27.6,0,,4176,26455,"depth 96 by parameter override; 51% utilization placed; 32.6 ps after global routing; SLVT 3.9% of cells"
 rate_est-place3,2026-12-21,rate_est,placement,52.5,0.0,,0,,5531,37621,"slice views at SS TT FF from the slice's own rules; 13.1 ps after global routing; early sign-off PARTIAL on the placed DEF and on the netlist"
+rate_slice-place64b,2026-12-21,rate_slice,placement,41.8,0.0,27.7,0,,3529,21816,"lane RTL of c3cad69 and memories on whole sites and rows; depth 64; 40.3 ps after global routing; equivalence passed"
+rate_slice-place96b,2026-12-21,rate_slice,placement,57.6,0.0,27.7,0,,4146,25494,"same at depth 96 by override (23738 cells after synthesis); 43.5 ps after global routing; SLVT 4.3% of cells"
