@@ -220,12 +220,14 @@ folder. Four threads and fixed seeds make each run repeat exactly.
 =====  ======  ======  =======  =========  ==========  =====================
 Depth  WNS     TNS     Hold     Overflow   SLVT cells  Utilization
 =====  ======  ======  =======  =========  ==========  =====================
-64     +41.8   0       +27.7    0          3.1%        48%
-96     +57.6   0       +27.7    0          4.3%        51%
+64     +53.1   0       +27.4    0          3.2%        48%
+96     +33.7   0       +26.1    0          4.1%        51%
 =====  ======  ======  =======  =========  ==========  =====================
 
 Slacks are in ps with ideal clocks and estimated wires, and overflow is that of
-a global route of the placement. ``scripts/check_floorplan.py`` holds the placed
+a global route of the placement. A run repeats exactly, but small changes to
+the netlist or the grid move the worst slack by up to 25 ps: over the runs
+recorded under runs it lay between +33.7 and +57.6 ps at depth 96. ``scripts/check_floorplan.py`` holds the placed
 slice to the outline, utilization, keep-outs, bands, pin sides, memory
 orientation, routing layers and scan chains.
 

@@ -56,6 +56,17 @@ multiplexer, and ends at ``previous_zero``. It meets with 57.6 ps, so the RTL
 needs no change for placement. The read-pointer decode is the first place to
 look if the lane grows.
 
+Repeats
+-------
+
+A run repeats exactly from the same inputs. Computing the band edges exactly
+instead of from rounded fractions moved one band edge by 1 nm, and that alone
+moved the worst slack from +41.8 to +53.1 ps at depth 64 and from +57.6 to
++33.7 ps at depth 96, with lane 0's ``previous_zero`` the worst endpoint in
+the latter. Global routing stayed without overflow. The spread of about 25 ps
+is the noise of placement and repair, and all runs keep well clear of the
+bar of -42 ps.
+
 Checks
 ------
 

@@ -23,8 +23,8 @@ source $::env(FLOW_DIR)/slice/pins.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set m6 [[ord::get_db_tech] findLayer M6]
-foreach centre {0.16667 0.5 0.83333} {
-    set middle [expr {$centre * $die_height}]
+foreach sixths {1 3 5} {
+    set middle [expr {$sixths * $die_height / 6.0}]
     set half [expr {$die_height / 18.0}]
     odb::dbObstruction_create $block $m6 0 [expr {round(($middle - $half) * $dbu)}] \
         [expr {round($die_width * $dbu)}] [expr {round(($middle + $half) * $dbu)}]

@@ -20,10 +20,12 @@ $(SLICE)/synth.v: $(SLICE_DESIGN) $(slice_files) $(SLICE_SDC) tools/synth.tcl
 	cat $(SLICE)/synth_cells.txt
 
 $(SLICE)/2_floorplan.odb: $(SLICE)/synth.v flow/slice/floorplan.tcl flow/slice/settings.tcl flow/slice/macros.tcl \
-		flow/slice/pins.tcl flow/slice/pdn.tcl flow/common/scan_swap.tcl flow/common/kit.tcl flow/common/stage.tcl
+		flow/slice/pins.tcl flow/slice/pdn.tcl flow/common/scan_swap.tcl flow/common/checks.tcl flow/common/kit.tcl \
+		flow/common/stage.tcl
 	$(call layout,flow/slice/floorplan.tcl,$(SLICE),2_floorplan,$(slice_layout_env))
 
-$(SLICE)/3_place.odb: $(SLICE)/2_floorplan.odb flow/slice/place.tcl flow/common/scan_stitch.tcl
+$(SLICE)/3_place.odb: $(SLICE)/2_floorplan.odb flow/slice/place.tcl flow/slice/settings.tcl flow/common/scan_stitch.tcl \
+		flow/common/checks.tcl
 	$(call layout,flow/slice/place.tcl,$(SLICE),3_place,$(slice_layout_env))
 	python3 flow/common/paths_by_unit.py $(SLICE)/3_place_endpoints.rpt 50 > $(SLICE)/3_place_units.txt
 	python3 flow/common/cell_report.py $(SLICE)/3_place.v > $(SLICE)/3_place_cells.txt
