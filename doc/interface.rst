@@ -401,7 +401,6 @@ Port           Dir  Width  Use
 ``lvl_ready``  out  4      lane word ready
 ``blk_valid``  out  4      block rate valid
 ``blk_data``   out  128    block rates, lane l in bits 32l+31 to 32l
-``blk_ready``  in   4      block rate taken
 ``tbl_we``     in   4      cost table write, one bit per lane
 ``tbl_addr``   in   8      cost table address
 ``tbl_data``   in   128    cost table word
@@ -412,10 +411,11 @@ Port           Dir  Width  Use
 ``scan_out``   out  8      scan chain outputs
 =============  ===  =====  =====================================================
 
-A block rate is {tag[3:0], lane mask[3:0], last, rate[22:0]}. The top holds
-``blk_ready`` high whenever it is out of reset, because ``rate_sum`` keeps an
-accumulator for every tag and takes all four lanes' block rates every cycle.
+A block rate is {tag[3:0], lane mask[3:0], last, rate[22:0]}, and
+``blk_valid`` is high for one cycle per block. Block rates have no ready,
+because ``rate_sum`` keeps an accumulator for every tag and takes all four
+lanes' block rates every cycle.
 
-The slice ports follow the same valid/ready rule as the top's streams. Because
+The lane streams follow the same valid/ready rule as the top's streams. Because
 the slice registers its inputs, its ``lvl_ready`` leaves room in the lane for
 the word that the input register still holds.
