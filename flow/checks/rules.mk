@@ -1,0 +1,146 @@
+# Own checks: flat timing, scan shift, reset values, layout targets and the summed IR drop
+
+include tools/checks.mk
+
+CHECKS ?= build/checks
+CHECKS_THREADS ?= 4
+CHECKS_TIMEOUT ?= 1800
+SIGNOFF_OUT ?= build/signoff
+
+# The checks judge the routed levels, as sign-off exports them. CHECK_STAGE=placed takes the placed
+# databases instead, while the levels are not routed.
+CHECK_STAGE ?= routed
+check_slice = $(or $(SLICE),build/rate_slice)
+check_top = $(or $(TOP),build/rate_est)
+check_slice_lef = $(or $(SLICE_VIEWS),build/rate_slice/views)/rate_slice.lef
+ifeq ($(CHECK_STAGE),placed)
+check_slice_def = $(check_slice)/3_place.def
+check_top_def = $(check_top)/3_place.def
+check_slice_netlist = $(check_slice)/3_place.v
+check_top_netlist = $(check_top)/3_place.v
+else
+check_slice_def = $(check_slice)/6_final.def
+check_top_def = $(check_top)/final.def
+check_slice_netlist = $(SIGNOFF_OUT)/rate_slice/layout/final.v
+check_top_netlist = $(SIGNOFF_OUT)/rate_est/layout/final.v
+endif
+
+# $(call check_run,log,command): runs one check, shows its figures and verdict, and fails unless it
+# passed. A crash or a time-out leaves no verdict, and fails too.
+check_run = echo "== $(1)" && mkdir -p $(dir $(1)) && { timeout $(CHECKS_TIMEOUT) $(2) > $(1) 2>&1; status=$$?; \
+    grep -E '^(FIGURE|NOTE|FAIL) |^CHECK (PASS|FAIL)$$' $(1); \
+    if [ $$status -ne 0 ] || ! grep -qx 'CHECK PASS' $(1); then \
+        grep -qE '^CHECK (PASS|FAIL)$$' $(1) || { tail -20 $(1); echo "CHECK FAIL (exit $$status, no verdict)"; }; \
+        exit 1; fi; }
+
+# $(call expect_fail,log,command): the same check on a bad input must fail
+expect_fail = if ( $(call check_run,$(1),$(2)) ); then echo "$(1): a bad input passed"; exit 1; \
+    else echo "$(1): failed as it should"; fi
+
+.PHONY: own-checks check-flat-ss check-flat-ff flat-estimate check-scan check-scan-slice check-scan-top \
+    check-reset-x check-reset-x-rtl check-reset-x-netlist check-layout check-layout-slice check-layout-top \
+    check-ir check-bad-inputs
+
+own-checks: check-flat-ss check-flat-ff check-scan check-reset-x check-layout check-ir
+
+# Flat timing: both netlists linked flat, the slice's parasitics read once for each copy. With
+# FLAT_PARASITICS=estimate the wires of each placed level are estimated from its DEF, and the run
+# says so.
+FLAT_PARASITICS ?= extracted
+flat = $(CHECKS)/flat
+ifeq ($(FLAT_PARASITICS),estimate)
+flat_top_netlist = $(flat)/estimate/rate_est.v
+flat_slice_netlist = $(flat)/estimate/rate_slice.v
+flat_top_spef = $(flat)/estimate/rate_est.spef
+flat_slice_spef = $(flat)/estimate/rate_slice.spef
+flat_needs = flat-estimate
+else
+flat_top_netlist = $(SIGNOFF_OUT)/rate_est/layout/final.v
+flat_slice_netlist = $(SIGNOFF_OUT)/rate_slice/layout/final.v
+flat_top_spef = $(SIGNOFF_OUT)/rate_est/parasitics/$(1).spef
+flat_slice_spef = $(SIGNOFF_OUT)/rate_slice/parasitics/$(1).spef
+flat_needs =
+endif
+
+# $(call flat_timing,corner)
+flat_timing = $(call check_run,$(flat)/$(1)/check.log,env FLOW_HOME=$(FLOW_HOME) THREADS=$(CHECKS_THREADS) \
+    CORNER=$(1) PARASITICS=$(FLAT_PARASITICS) TOP_NETLIST=$(flat_top_netlist) SLICE_NETLIST=$(flat_slice_netlist) \
+    TOP_SPEF=$(call flat_top_spef,$(1)) SLICE_SPEF=$(call flat_slice_spef,$(1)) SDC=flow/constraints/rate_est.sdc \
+    BUDGET=flow/budgets/rate_slice_$(1).budget REPORT_DIR=$(flat)/$(1) $(CHECKS_TIMER) scripts/flat_timing.tcl)
+
+check-flat-ss: $(flat_needs)
+	@$(call flat_timing,SS)
+
+check-flat-ff: $(flat_needs)
+	@$(call flat_timing,FF)
+
+# placed wires of each level, with the netlist of the same DEF
+flat-estimate:
+	mkdir -p $(flat)/estimate
+	env FLOW_HOME=$(FLOW_HOME) FLAT_STEP=estimate LEVEL_DEF=$(check_slice)/3_place.def \
+	    SPEF_OUT=$(flat)/estimate/rate_slice.spef NETLIST_OUT=$(flat)/estimate/rate_slice.v \
+	    $(CHECKS_TIMER) scripts/flat_timing.tcl > $(flat)/estimate/rate_slice.log 2>&1 || { tail -20 $(flat)/estimate/rate_slice.log; exit 1; }
+	env FLOW_HOME=$(FLOW_HOME) FLAT_STEP=estimate LEVEL_DEF=$(check_top)/3_place.def EXTRA_LEFS=$(check_slice_lef) \
+	    SPEF_OUT=$(flat)/estimate/rate_est.spef NETLIST_OUT=$(flat)/estimate/rate_est.v \
+	    $(CHECKS_TIMER) scripts/flat_timing.tcl > $(flat)/estimate/rate_est.log 2>&1 || { tail -20 $(flat)/estimate/rate_est.log; exit 1; }
+
+# Scan shift through every chain; the top's slice chains run through the slice netlist.
+scan_shift = python3 scripts/scan_shift.py --simulator "$(CHECKS_SIMULATOR)" --slice-chains $(check_slice)/scan_chains.txt
+
+check-scan: check-scan-slice check-scan-top
+
+check-scan-slice:
+	@$(call check_run,$(CHECKS)/scan/rate_slice/check.log,$(scan_shift) --level rate_slice \
+	    --netlist $(check_slice_netlist) --build $(CHECKS)/scan/rate_slice)
+
+check-scan-top:
+	@$(call check_run,$(CHECKS)/scan/rate_est/check.log,$(scan_shift) --level rate_est \
+	    --netlist $(check_top_netlist) --slice-netlist $(check_slice_netlist) --build $(CHECKS)/scan/rate_est)
+
+# Control outputs after both resets, on the RTL and on the synthesized netlists
+reset_xcheck = python3 scripts/reset_xcheck.py --simulator "$(CHECKS_SIMULATOR)"
+
+check-reset-x: check-reset-x-rtl check-reset-x-netlist
+
+check-reset-x-rtl:
+	@$(call check_run,$(CHECKS)/reset_x/rtl/check.log,$(reset_xcheck) --view rtl --build $(CHECKS)/reset_x/rtl)
+
+check-reset-x-netlist:
+	@$(call check_run,$(CHECKS)/reset_x/netlist/check.log,$(reset_xcheck) --view netlist \
+	    --netlist $(check_top)/synth.v --slice-netlist $(check_slice)/synth.v --build $(CHECKS)/reset_x/netlist)
+
+# Layout targets of each level
+check-layout: check-layout-slice check-layout-top
+
+check-layout-slice:
+	@$(call check_run,$(CHECKS)/layout/rate_slice.log,python3 scripts/layout_targets.py --level rate_slice \
+	    --stage $(CHECK_STAGE) --def $(check_slice_def))
+
+check-layout-top:
+	@$(call check_run,$(CHECKS)/layout/rate_est.log,python3 scripts/layout_targets.py --level rate_est \
+	    --stage $(CHECK_STAGE) --def $(check_top_def) --lef $(check_slice_lef) --slice-def $(check_slice_def))
+
+# IR drop of both levels, from their sign-off runs
+check-ir:
+	@$(call check_run,$(CHECKS)/ir/check.log,python3 scripts/ir_sum.py \
+	    --slice-report $(SIGNOFF_OUT)/rate_slice/report.json --top-report $(SIGNOFF_OUT)/rate_est/report.json)
+
+# Each check once on a bad input, which it must fail. The reset check gets a slice whose idle flop
+# keeps its value through reset.
+bad = $(CHECKS)/bad
+check-bad-inputs:
+	mkdir -p $(bad)
+	@$(call expect_fail,$(bad)/flat.log,env FLOW_HOME=$(FLOW_HOME) THREADS=$(CHECKS_THREADS) CORNER=SS \
+	    PARASITICS=extracted TOP_NETLIST=$(check_top)/3_place.v SLICE_NETLIST=$(check_slice)/3_place.v \
+	    TOP_SPEF=$(bad)/no_such.spef SLICE_SPEF=$(bad)/no_such.spef SDC=flow/constraints/rate_est.sdc \
+	    BUDGET=flow/budgets/rate_slice_SS.budget REPORT_DIR=$(bad)/flat $(CHECKS_TIMER) scripts/flat_timing.tcl)
+	@$(call expect_fail,$(bad)/scan.log,$(scan_shift) --level rate_slice --netlist tests/cases/checks/scan_broken.v \
+	    --slice-chains tests/cases/checks/scan_broken_chains.txt --build $(bad)/scan)
+	sed 's/idle <= 1.b0;/idle <= idle;/' rtl/rate_slice.sv > $(bad)/rate_slice.sv
+	! cmp -s rtl/rate_slice.sv $(bad)/rate_slice.sv
+	@$(call expect_fail,$(bad)/reset_x.log,$(reset_xcheck) --view rtl --swap rtl/rate_slice.sv=$(bad)/rate_slice.sv \
+	    --build $(bad)/reset_x)
+	@$(call expect_fail,$(bad)/layout.log,python3 scripts/layout_targets.py --level rate_slice --stage routed \
+	    --def tests/cases/checks/layout_bad_slice.def)
+	@$(call expect_fail,$(bad)/ir.log,python3 scripts/ir_sum.py --slice-report tests/cases/checks/ir_over/rate_slice.json \
+	    --top-report tests/cases/checks/ir_over/rate_est.json)
