@@ -33,9 +33,11 @@ check_run = echo "== $(1)" && mkdir -p $(dir $(1)) && { timeout $(CHECKS_TIMEOUT
         grep -qE '^CHECK (PASS|FAIL)$$' $(1) || { tail -20 $(1); echo "CHECK FAIL (exit $$status, no verdict)"; }; \
         exit 1; fi; }
 
-# $(call expect_fail,log,command): the same check on a bad input must fail
+# $(call expect_fail,log,command): the same check on a bad input must fail with a verdict of its own,
+# not by a crash
 expect_fail = if ( $(call check_run,$(1),$(2)) ); then echo "$(1): a bad input passed"; exit 1; \
-    else echo "$(1): failed as it should"; fi
+    elif grep -qx 'CHECK FAIL' $(1); then echo "$(1): failed as it should"; \
+    else echo "$(1): ended without a verdict"; exit 1; fi
 
 .PHONY: own-checks check-flat-ss check-flat-ff flat-estimate check-scan check-scan-slice check-scan-top \
     check-reset-x check-reset-x-rtl check-reset-x-netlist check-layout check-layout-slice check-layout-top \
@@ -47,12 +49,12 @@ own-checks: check-flat-ss check-flat-ff check-scan check-reset-x check-layout ch
 # FLAT_PARASITICS=estimate the wires of each placed level are estimated from its DEF, and the run
 # says so.
 FLAT_PARASITICS ?= extracted
-flat = $(CHECKS)/flat
+checks_flat = $(CHECKS)/flat
 ifeq ($(FLAT_PARASITICS),estimate)
-flat_top_netlist = $(flat)/estimate/rate_est.v
-flat_slice_netlist = $(flat)/estimate/rate_slice.v
-flat_top_spef = $(flat)/estimate/rate_est.spef
-flat_slice_spef = $(flat)/estimate/rate_slice.spef
+flat_top_netlist = $(checks_flat)/estimate/rate_est.v
+flat_slice_netlist = $(checks_flat)/estimate/rate_slice.v
+flat_top_spef = $(checks_flat)/estimate/rate_est.spef
+flat_slice_spef = $(checks_flat)/estimate/rate_slice.spef
 flat_needs = flat-estimate
 else
 flat_top_netlist = $(SIGNOFF_OUT)/rate_est/layout/final.v
@@ -63,10 +65,10 @@ flat_needs =
 endif
 
 # $(call flat_timing,corner)
-flat_timing = $(call check_run,$(flat)/$(1)/check.log,env FLOW_HOME=$(FLOW_HOME) THREADS=$(CHECKS_THREADS) \
+flat_timing = $(call check_run,$(checks_flat)/$(1)/check.log,env FLOW_HOME=$(FLOW_HOME) THREADS=$(CHECKS_THREADS) \
     CORNER=$(1) PARASITICS=$(FLAT_PARASITICS) TOP_NETLIST=$(flat_top_netlist) SLICE_NETLIST=$(flat_slice_netlist) \
     TOP_SPEF=$(call flat_top_spef,$(1)) SLICE_SPEF=$(call flat_slice_spef,$(1)) SDC=flow/constraints/rate_est.sdc \
-    BUDGET=flow/budgets/rate_slice_$(1).budget REPORT_DIR=$(flat)/$(1) $(CHECKS_TIMER) scripts/flat_timing.tcl)
+    BUDGET=flow/budgets/rate_slice_$(1).budget REPORT_DIR=$(checks_flat)/$(1) $(CHECKS_TIMER) scripts/flat_timing.tcl)
 
 check-flat-ss: $(flat_needs)
 	@$(call flat_timing,SS)
@@ -76,13 +78,13 @@ check-flat-ff: $(flat_needs)
 
 # placed wires of each level, with the netlist of the same DEF
 flat-estimate:
-	mkdir -p $(flat)/estimate
+	mkdir -p $(checks_flat)/estimate
 	env FLOW_HOME=$(FLOW_HOME) FLAT_STEP=estimate LEVEL_DEF=$(check_slice)/3_place.def \
-	    SPEF_OUT=$(flat)/estimate/rate_slice.spef NETLIST_OUT=$(flat)/estimate/rate_slice.v \
-	    $(CHECKS_TIMER) scripts/flat_timing.tcl > $(flat)/estimate/rate_slice.log 2>&1 || { tail -20 $(flat)/estimate/rate_slice.log; exit 1; }
+	    SPEF_OUT=$(checks_flat)/estimate/rate_slice.spef NETLIST_OUT=$(checks_flat)/estimate/rate_slice.v \
+	    $(CHECKS_TIMER) scripts/flat_timing.tcl > $(checks_flat)/estimate/rate_slice.log 2>&1 || { tail -20 $(checks_flat)/estimate/rate_slice.log; exit 1; }
 	env FLOW_HOME=$(FLOW_HOME) FLAT_STEP=estimate LEVEL_DEF=$(check_top)/3_place.def EXTRA_LEFS=$(check_slice_lef) \
-	    SPEF_OUT=$(flat)/estimate/rate_est.spef NETLIST_OUT=$(flat)/estimate/rate_est.v \
-	    $(CHECKS_TIMER) scripts/flat_timing.tcl > $(flat)/estimate/rate_est.log 2>&1 || { tail -20 $(flat)/estimate/rate_est.log; exit 1; }
+	    SPEF_OUT=$(checks_flat)/estimate/rate_est.spef NETLIST_OUT=$(checks_flat)/estimate/rate_est.v \
+	    $(CHECKS_TIMER) scripts/flat_timing.tcl > $(checks_flat)/estimate/rate_est.log 2>&1 || { tail -20 $(checks_flat)/estimate/rate_est.log; exit 1; }
 
 # Scan shift through every chain; the top's slice chains run through the slice netlist.
 scan_shift = python3 scripts/scan_shift.py --simulator "$(CHECKS_SIMULATOR)" --slice-chains $(check_slice)/scan_chains.txt
@@ -127,20 +129,20 @@ check-ir:
 
 # Each check once on a bad input, which it must fail. The reset check gets a slice whose idle flop
 # keeps its value through reset.
-bad = $(CHECKS)/bad
+checks_bad = $(CHECKS)/bad
 check-bad-inputs:
-	mkdir -p $(bad)
-	@$(call expect_fail,$(bad)/flat.log,env FLOW_HOME=$(FLOW_HOME) THREADS=$(CHECKS_THREADS) CORNER=SS \
+	mkdir -p $(checks_bad)
+	@$(call expect_fail,$(checks_bad)/flat.log,env FLOW_HOME=$(FLOW_HOME) THREADS=$(CHECKS_THREADS) CORNER=SS \
 	    PARASITICS=extracted TOP_NETLIST=$(check_top)/3_place.v SLICE_NETLIST=$(check_slice)/3_place.v \
-	    TOP_SPEF=$(bad)/no_such.spef SLICE_SPEF=$(bad)/no_such.spef SDC=flow/constraints/rate_est.sdc \
-	    BUDGET=flow/budgets/rate_slice_SS.budget REPORT_DIR=$(bad)/flat $(CHECKS_TIMER) scripts/flat_timing.tcl)
-	@$(call expect_fail,$(bad)/scan.log,$(scan_shift) --level rate_slice --netlist tests/cases/checks/scan_broken.v \
-	    --slice-chains tests/cases/checks/scan_broken_chains.txt --build $(bad)/scan)
-	sed 's/idle <= 1.b0;/idle <= idle;/' rtl/rate_slice.sv > $(bad)/rate_slice.sv
-	! cmp -s rtl/rate_slice.sv $(bad)/rate_slice.sv
-	@$(call expect_fail,$(bad)/reset_x.log,$(reset_xcheck) --view rtl --swap rtl/rate_slice.sv=$(bad)/rate_slice.sv \
-	    --build $(bad)/reset_x)
-	@$(call expect_fail,$(bad)/layout.log,python3 scripts/layout_targets.py --level rate_slice --stage routed \
+	    TOP_SPEF=$(checks_bad)/no_such.spef SLICE_SPEF=$(checks_bad)/no_such.spef SDC=flow/constraints/rate_est.sdc \
+	    BUDGET=flow/budgets/rate_slice_SS.budget REPORT_DIR=$(checks_bad)/flat $(CHECKS_TIMER) scripts/flat_timing.tcl)
+	@$(call expect_fail,$(checks_bad)/scan.log,$(scan_shift) --level rate_slice --netlist tests/cases/checks/scan_broken.v \
+	    --slice-chains tests/cases/checks/scan_broken_chains.txt --build $(checks_bad)/scan)
+	sed 's/idle <= 1.b0;/idle <= idle;/' rtl/rate_slice.sv > $(checks_bad)/rate_slice.sv
+	! cmp -s rtl/rate_slice.sv $(checks_bad)/rate_slice.sv
+	@$(call expect_fail,$(checks_bad)/reset_x.log,$(reset_xcheck) --view rtl --swap rtl/rate_slice.sv=$(checks_bad)/rate_slice.sv \
+	    --build $(checks_bad)/reset_x)
+	@$(call expect_fail,$(checks_bad)/layout.log,python3 scripts/layout_targets.py --level rate_slice --stage routed \
 	    --def tests/cases/checks/layout_bad_slice.def)
-	@$(call expect_fail,$(bad)/ir.log,python3 scripts/ir_sum.py --slice-report tests/cases/checks/ir_over/rate_slice.json \
+	@$(call expect_fail,$(checks_bad)/ir.log,python3 scripts/ir_sum.py --slice-report tests/cases/checks/ir_over/rate_slice.json \
 	    --top-report tests/cases/checks/ir_over/rate_est.json)
