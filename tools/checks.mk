@@ -4,4 +4,4 @@
 CHECKS_TIMER := laypnr -exit
 
 # four-state simulation; {files} is the file list and {top} the testbench
-CHECKS_SIMULATOR := poppy sim -nospecify --threads 4 -f {files} --top {top}
+CHECKS_SIMULATOR := poppy sim -nospecify --threads 4 --build-threads 4 -f {files} --top {top}
