@@ -79,10 +79,10 @@ check-flat-ff: $(flat_needs)
 # placed wires of each level, with the netlist of the same DEF
 flat-estimate:
 	mkdir -p $(checks_flat)/estimate
-	env FLOW_HOME=$(FLOW_HOME) FLAT_STEP=estimate LEVEL_DEF=$(check_slice)/3_place.def \
+	timeout $(CHECKS_TIMEOUT) env FLOW_HOME=$(FLOW_HOME) FLAT_STEP=estimate LEVEL_DEF=$(check_slice)/3_place.def \
 	    SPEF_OUT=$(checks_flat)/estimate/rate_slice.spef NETLIST_OUT=$(checks_flat)/estimate/rate_slice.v \
 	    $(CHECKS_TIMER) scripts/flat_timing.tcl > $(checks_flat)/estimate/rate_slice.log 2>&1 || { tail -20 $(checks_flat)/estimate/rate_slice.log; exit 1; }
-	env FLOW_HOME=$(FLOW_HOME) FLAT_STEP=estimate LEVEL_DEF=$(check_top)/3_place.def EXTRA_LEFS=$(check_slice_lef) \
+	timeout $(CHECKS_TIMEOUT) env FLOW_HOME=$(FLOW_HOME) FLAT_STEP=estimate LEVEL_DEF=$(check_top)/3_place.def EXTRA_LEFS=$(check_slice_lef) \
 	    SPEF_OUT=$(checks_flat)/estimate/rate_est.spef NETLIST_OUT=$(checks_flat)/estimate/rate_est.v \
 	    $(CHECKS_TIMER) scripts/flat_timing.tcl > $(checks_flat)/estimate/rate_est.log 2>&1 || { tail -20 $(checks_flat)/estimate/rate_est.log; exit 1; }
 
