@@ -174,19 +174,25 @@ def orient_box(box, width, height, orient):
     return min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)
 
 
-def route_shapes(words, units, layers, vias, default_width=None):
-    """Shapes of one wiring statement: the words after ROUTED, FIXED, COVER or NEW, for regular and special nets."""
+def route_shapes(words, units, layers, vias, rule=None):
+    """Shapes of one wiring statement: the words after ROUTED, FIXED, COVER or NEW, for regular and special nets.
+    A regular net's wires take their width from its non-default rule, if it has one, or from the layer."""
+    rule = rule or {}
+
+    def default_width(name):
+        return rule.get(name, layers.get(name, {}).get("width", 0.0))
+
     shapes = []
     if not words:
         return shapes
     layer = words[0]
     index = 1
-    width = None
-    if index < len(words) and re.fullmatch(r"-?\d+", words[index]):
+    special = index < len(words) and re.fullmatch(r"-?\d+", words[index]) is not None
+    if special:
         width = float(words[index]) / units
         index += 1
-    if width is None or (width == 0 and default_width is not None):
-        width = default_width if default_width is not None else layers.get(layer, {}).get("width", 0.0)
+    else:
+        width = default_width(layer)
     previous = None
     while index < len(words):
         word = words[index]
@@ -228,7 +234,7 @@ def route_shapes(words, units, layers, vias, default_width=None):
             others = [name for name in via_layers if name != layer]
             if others:
                 layer = others[0]
-                width = layers.get(layer, {}).get("width", 0.0) if default_width is None else width
+                width = width if special else default_width(layer)
             index += 1
         elif re.fullmatch(r"-?\d+", word) or word in ("N", "S", "E", "W", "FN", "FS", "FE", "FW"):
             index += 1
@@ -347,6 +353,14 @@ def read_def(path, masters, layers, lef_vias, sites):
                     shapes.append((layer, float(x) / units + x1, float(y) / units + y1, float(x) / units + x2,
                                    float(y) / units + y2, f"supply {net}"))
 
+    # non-default rules: wire width by layer
+    rules = {}
+    for statement in (section(text, "NONDEFAULTRULES") or "").split(";"):
+        match = re.match(r"\s*-\s+(\S+)(.*)", statement, re.S)
+        if match:
+            rules[match.group(1)] = {layer: float(width) / units for layer, width in
+                                     re.findall(r"\+\s+LAYER\s+(\S+)\s+WIDTH\s+(\d+)", match.group(2))}
+
     # signal nets: connections and wiring
     body = section(text, "NETS")
     if body is None:
@@ -365,8 +379,11 @@ def read_def(path, masters, layers, lef_vias, sites):
         wiring = split_wiring(rest)
         if wiring:
             routed += 1
+        rule = re.search(r"\+\s+NONDEFAULTRULE\s+(\S+)", rest)
+        if rule and rule.group(1) not in rules:
+            raise CheckError(f"net {net} takes rule {rule.group(1)}, which the DEF does not define")
         for words in wiring:
-            for shape in route_shapes(words, units, layers, vias):
+            for shape in route_shapes(words, units, layers, vias, rules[rule.group(1)] if rule else None):
                 shapes.append((*shape, f"net {net}"))
     design["nets"] = nets
     design["routed_nets"] = routed
