@@ -87,17 +87,18 @@ flat-estimate:
 	    $(CHECKS_TIMER) scripts/flat_timing.tcl > $(checks_flat)/estimate/rate_est.log 2>&1 || { tail -20 $(checks_flat)/estimate/rate_est.log; exit 1; }
 
 # Scan shift through every chain; the top's slice chains run through the slice netlist.
-scan_shift = python3 scripts/scan_shift.py --simulator "$(CHECKS_SIMULATOR)" --slice-chains $(check_slice)/scan_chains.txt
+scan_shift = python3 scripts/scan_shift.py --simulator "$(CHECKS_SIMULATOR)"
 
 check-scan: check-scan-slice check-scan-top
 
 check-scan-slice:
 	@$(call check_run,$(CHECKS)/scan/rate_slice/check.log,$(scan_shift) --level rate_slice \
-	    --netlist $(check_slice_netlist) --build $(CHECKS)/scan/rate_slice)
+	    --netlist $(check_slice_netlist) --slice-chains $(check_slice)/scan_chains.txt --build $(CHECKS)/scan/rate_slice)
 
 check-scan-top:
 	@$(call check_run,$(CHECKS)/scan/rate_est/check.log,$(scan_shift) --level rate_est \
-	    --netlist $(check_top_netlist) --slice-netlist $(check_slice_netlist) --build $(CHECKS)/scan/rate_est)
+	    --netlist $(check_top_netlist) --slice-netlist $(check_slice_netlist) \
+	    --slice-chains $(check_slice)/scan_chains.txt --build $(CHECKS)/scan/rate_est)
 
 # Control outputs after both resets, on the RTL and on the synthesized netlists
 reset_xcheck = python3 scripts/reset_xcheck.py --simulator "$(CHECKS_SIMULATOR)"
