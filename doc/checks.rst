@@ -86,8 +86,11 @@ corners on a trial clock tree of the placed slice. It is an estimate until the
 routed slice gives its own.
 
 ``FLAT_PARASITICS=estimate`` serves until both levels are routed. The wires of
-each placed level are then estimated from its DEF and written as SPEF, with a
-netlist written from the same DEF so that the two agree. The run prints
+each level are then estimated from its DEF and written as SPEF, with a netlist
+written from the same DEF so that the two agree. The DEF is the placement by
+default, and ``FLAT_SLICE_STAGE`` and ``FLAT_TOP_STAGE`` name a later stage
+(``4_cts``, say). ``FLAT_TREE=1`` tells the constraints that the trees are
+built, so that port delays count from the mean clock arrival. The run prints
 ``FIGURE parasitics estimate`` and a note that every figure is an estimate.
 Without that setting the extracted SPEF is required, and a missing one fails.
 Memory timing rests on the kit's single typical view under a 10% derate, so

@@ -98,7 +98,8 @@ read_verilog $::env(SLICE_NETLIST)
 link_design rate_est
 
 # The constraints' port budgets count from the mean clock arrival once a tree is built.
-set ::clock_tree_built [expr {$parasitics eq "extracted"}]
+set ::clock_tree_built $::env(TREE_BUILT)
+figure clock_tree_built $::clock_tree_built
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 

@@ -46,9 +46,13 @@ expect_fail = if ( $(call check_run,$(1),$(2)) ); then echo "$(1): a bad input p
 own-checks: check-flat-ss check-flat-ff check-scan check-reset-x check-layout check-ir
 
 # Flat timing: both netlists linked flat, the slice's parasitics read once for each copy. With
-# FLAT_PARASITICS=estimate the wires of each placed level are estimated from its DEF, and the run
-# says so.
+# FLAT_PARASITICS=estimate the wires of each level are estimated from the DEF of the stage that
+# FLAT_SLICE_STAGE and FLAT_TOP_STAGE name, and the run says so. FLAT_TREE=1 tells the constraints
+# that the clock trees are built.
 FLAT_PARASITICS ?= extracted
+FLAT_SLICE_STAGE ?= 3_place
+FLAT_TOP_STAGE ?= 3_place
+FLAT_TREE ?= $(if $(filter estimate,$(FLAT_PARASITICS)),0,1)
 checks_flat = $(CHECKS)/flat
 ifeq ($(FLAT_PARASITICS),estimate)
 flat_top_netlist = $(checks_flat)/estimate/rate_est.v
@@ -66,7 +70,7 @@ endif
 
 # $(call flat_timing,corner)
 flat_timing = $(call check_run,$(checks_flat)/$(1)/check.log,env FLOW_HOME=$(FLOW_HOME) THREADS=$(CHECKS_THREADS) \
-    CORNER=$(1) PARASITICS=$(FLAT_PARASITICS) TOP_NETLIST=$(flat_top_netlist) SLICE_NETLIST=$(flat_slice_netlist) \
+    CORNER=$(1) PARASITICS=$(FLAT_PARASITICS) TREE_BUILT=$(FLAT_TREE) TOP_NETLIST=$(flat_top_netlist) SLICE_NETLIST=$(flat_slice_netlist) \
     TOP_SPEF=$(call flat_top_spef,$(1)) SLICE_SPEF=$(call flat_slice_spef,$(1)) SDC=flow/constraints/rate_est.sdc \
     BUDGET=flow/budgets/rate_slice_$(1).budget REPORT_DIR=$(checks_flat)/$(1) $(CHECKS_TIMER) scripts/flat_timing.tcl)
 
@@ -76,13 +80,13 @@ check-flat-ss: $(flat_needs)
 check-flat-ff: $(flat_needs)
 	@$(call flat_timing,FF)
 
-# placed wires of each level, with the netlist of the same DEF
+# estimated wires of each level, with the netlist of the same DEF
 flat-estimate:
 	mkdir -p $(checks_flat)/estimate
-	timeout $(CHECKS_TIMEOUT) env FLOW_HOME=$(FLOW_HOME) FLAT_STEP=estimate LEVEL_DEF=$(check_slice)/3_place.def \
+	timeout $(CHECKS_TIMEOUT) env FLOW_HOME=$(FLOW_HOME) FLAT_STEP=estimate LEVEL_DEF=$(check_slice)/$(FLAT_SLICE_STAGE).def \
 	    SPEF_OUT=$(checks_flat)/estimate/rate_slice.spef NETLIST_OUT=$(checks_flat)/estimate/rate_slice.v \
 	    $(CHECKS_TIMER) scripts/flat_timing.tcl > $(checks_flat)/estimate/rate_slice.log 2>&1 || { tail -20 $(checks_flat)/estimate/rate_slice.log; exit 1; }
-	timeout $(CHECKS_TIMEOUT) env FLOW_HOME=$(FLOW_HOME) FLAT_STEP=estimate LEVEL_DEF=$(check_top)/3_place.def EXTRA_LEFS=$(check_slice_lef) \
+	timeout $(CHECKS_TIMEOUT) env FLOW_HOME=$(FLOW_HOME) FLAT_STEP=estimate LEVEL_DEF=$(check_top)/$(FLAT_TOP_STAGE).def EXTRA_LEFS=$(check_slice_lef) \
 	    SPEF_OUT=$(checks_flat)/estimate/rate_est.spef NETLIST_OUT=$(checks_flat)/estimate/rate_est.v \
 	    $(CHECKS_TIMER) scripts/flat_timing.tcl > $(checks_flat)/estimate/rate_est.log 2>&1 || { tail -20 $(checks_flat)/estimate/rate_est.log; exit 1; }
 
@@ -134,7 +138,7 @@ checks_bad = $(CHECKS)/bad
 check-bad-inputs:
 	mkdir -p $(checks_bad)
 	@$(call expect_fail,$(checks_bad)/flat.log,env FLOW_HOME=$(FLOW_HOME) THREADS=$(CHECKS_THREADS) CORNER=SS \
-	    PARASITICS=extracted TOP_NETLIST=$(check_top)/3_place.v SLICE_NETLIST=$(check_slice)/3_place.v \
+	    PARASITICS=extracted TREE_BUILT=1 TOP_NETLIST=$(check_top)/3_place.v SLICE_NETLIST=$(check_slice)/3_place.v \
 	    TOP_SPEF=$(checks_bad)/no_such.spef SLICE_SPEF=$(checks_bad)/no_such.spef SDC=flow/constraints/rate_est.sdc \
 	    BUDGET=flow/budgets/rate_slice_SS.budget REPORT_DIR=$(checks_bad)/flat $(CHECKS_TIMER) scripts/flat_timing.tcl)
 	@$(call expect_fail,$(checks_bad)/scan.log,$(scan_shift) --level rate_slice --netlist tests/cases/checks/scan_broken.v \
