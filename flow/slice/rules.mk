@@ -7,7 +7,7 @@ SLICE_PARAMETERS ?=
 slice_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SLICE_DESIGN))
 slice_layout_env = NETLIST=$(abspath $(SLICE))/synth.v SDC=$(CURDIR)/$(SLICE_SDC) SDC_SCAN_FREE=1
 
-.PHONY: slice-synth slice-floorplan slice-place slice-congestion slice-views slice-picture slice-equivalence slice-early slice-check slice
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-congestion slice-views slice-picture slice-equivalence slice-early slice-check slice
 
 slice: slice-place slice-views
 slice-synth: $(SLICE)/synth.v
@@ -31,6 +31,16 @@ $(SLICE)/3_place.odb: $(SLICE)/2_floorplan.odb flow/slice/place.tcl flow/slice/s
 	python3 flow/common/cell_report.py $(SLICE)/3_place.v > $(SLICE)/3_place_cells.txt
 	grep -E '^(worst slack|tns|Design area)' $(SLICE)/3_place.log
 	cat $(SLICE)/3_place_cells.txt
+
+# Clock tree and repair with the slow and fast corners loaded together, so that hold is repaired where
+# it is tightest.
+slice_repair_env = $(slice_layout_env) CORNERS="SS FF"
+slice-cts: $(SLICE)/4_cts.odb
+
+$(SLICE)/4_cts.odb: $(SLICE)/3_place.odb flow/slice/cts.tcl flow/slice/settings.tcl flow/common/clock_root.tcl \
+		flow/common/clock_report.tcl flow/common/hold_report.tcl flow/common/checks.tcl flow/common/kit.tcl
+	$(call layout,flow/slice/cts.tcl,$(SLICE),4_cts,$(slice_repair_env))
+	grep -E '^(clock|hold buffers|slack|worst slack|tns|Design area)' $(SLICE)/4_cts.log
 
 # global routing of the placement, for congestion
 slice-congestion: $(SLICE)/3_place.odb flow/slice/congestion.tcl

@@ -11,3 +11,14 @@ set scan_chains 8
 set signal_layers M2-M6
 set place_density 0.62
 set dont_use {DFFHQx4* DFFASR* DFFL* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# clock tree
+set clock_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_insertion 250
+set clock_skew 20
+
+# hold repair
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set hold_margin 10
