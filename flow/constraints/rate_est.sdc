@@ -99,3 +99,10 @@ set_max_delay -ignore_clock_latency 841.75 -from [get_clocks clk] -to [get_clock
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay -ignore_clock_latency 841.75 -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# Scan enable in the layout flow
+# The flow leaves scan_en free, and its paths into pclk's flops would then be held to the crossing bound
+# against clk's latency. Both sign-off modes hold scan_en still by case analysis, so they have no such path.
+if {[info exists ::env(SDC_SCAN_FREE)]} {
+    set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
+}

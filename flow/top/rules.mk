@@ -1,23 +1,57 @@
-# rate_est: synthesis with the slices as black boxes, floorplan, placement, picture and early sign-off
+# rate_est: synthesis with the slices as black boxes, floorplan, placement, clock tree, routing, GDS and sign-off
 
 TOP ?= build/rate_est
 TOP_DESIGN := designs/rate_est.json
 TOP_SDC := flow/constraints/rate_est.sdc
-SLICE_VIEWS ?= build/rate_slice/views
-TOP_SLICE_LEF ?= $(SLICE_VIEWS)/rate_slice.lef
-TOP_SLICE_LIB ?= $(SLICE_VIEWS)/rate_slice_ss.lib
 top_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
-top_layout_env = NETLIST=$(abspath $(TOP))/synth.v SDC=$(CURDIR)/$(TOP_SDC) SDC_SCAN_FREE=1 \
-    EXTRA_LEFS=$(abspath $(TOP_SLICE_LEF)) EXTRA_LIBS=$(abspath $(TOP_SLICE_LIB))
 top_scripts = $(wildcard flow/top/*.tcl) $(wildcard flow/common/*.tcl)
 
-.PHONY: top top-synth top-floorplan top-place top-congestion top-picture top-early
+# The slice's views and GDS come from the slice's own build, which we only read. The layout works
+# from its own copies, so that no rule here rebuilds the slice.
+SLICE_VIEWS ?= build/rate_slice/views
+SLICE_GDS ?= build/rate_slice/final.gds
+TOP_VIEWS := $(TOP)/slice_views
+TOP_SLICE_LEF := $(TOP_VIEWS)/rate_slice.lef
+TOP_SLICE_LIB := $(TOP_VIEWS)/rate_slice_ss.lib
+top_slice_libs = $(foreach corner,ss tt ff,$(TOP_VIEWS)/budget_$(corner).lib)
 
-top: top-place top-picture
+# Slice budget at each corner: clock insertion least, mean and most, and the earliest output change
+# after the slice's clock, in ps. TT lies between the budget's SS and FF.
+slice_budget_ss := --insertion 230 250 270 --output-after 10
+slice_budget_tt := --insertion 170 190 210 --output-after 10
+slice_budget_ff := --insertion 125 145 165 --output-after 10
+slice_ideal = $(if $(wildcard $(SLICE_VIEWS)/ROUTED),,--ideal-clock)
+
+top_layout_env = NETLIST=$(abspath $(TOP))/synth.v SDC=$(CURDIR)/$(TOP_SDC) SDC_SCAN_FREE=1 \
+    EXTRA_LEFS=$(abspath $(TOP_SLICE_LEF)) EXTRA_LIBS=$(abspath $(TOP_SLICE_LIB)) SLICE_VIEWS=$(abspath $(TOP_VIEWS))
+
+.PHONY: top top-synth top-floorplan top-place top-congestion top-picture top-early top-follow-slice \
+    top-cts top-route top-final top-gds top-routed-picture top-timing top-layout top-signoff
+
+top: top-gds top-routed-picture
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb
 top-picture: runs/rate_est_placed.png
+top-cts: $(TOP)/4_cts.odb
+top-route: $(TOP)/5_route.odb
+top-final: $(TOP)/final.def
+top-gds: $(TOP)/final.gds
+top-routed-picture: runs/rate_est_routed.png
+top-follow-slice: ;
+
+# Copies of the slice's views: a copy changes only when the slice's view does. Synthesis and
+# placement, with ideal clocks, read the slow view as it is. From the clock tree on, the timing
+# views follow the slice budget ("Slice budget"), and until the slice is routed they also carry
+# the budget's clock insertion, which a view with an ideal clock leaves out.
+$(TOP_VIEWS)/rate_slice.lef $(TOP_VIEWS)/rate_slice_ss.lib: $(TOP_VIEWS)/%: top-follow-slice
+	mkdir -p $(@D)
+	cmp -s $(SLICE_VIEWS)/$* $@ || cp $(SLICE_VIEWS)/$* $@
+
+$(TOP_VIEWS)/budget_%.lib: top-follow-slice flow/top/slice_view.py
+	mkdir -p $(@D)
+	python3 flow/top/slice_view.py $(SLICE_VIEWS)/rate_slice_$*.lib $@.new $(slice_budget_$*) $(slice_ideal)
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The slices stay black boxes, timed by their slow view. The reset synchronisers
 # need the kit's flop with clear, which the slice bars.
@@ -50,3 +84,39 @@ top-congestion: $(TOP)/3_place.odb flow/top/congestion.tcl
 	$(call layout,flow/top/congestion.tcl,$(TOP),3_congestion,$(top_layout_env))
 	python3 flow/common/paths_by_unit.py $(TOP)/3_congestion_endpoints.rpt 50 > $(TOP)/3_congestion_units.txt
 	grep -E 'GRT-|overflow|worst slack|tns' $(TOP)/3_congestion.log | tail -15
+
+# Clock trunk and trees, then setup and hold repair at SS and FF
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(top_slice_libs) $(top_scripts)
+	$(call layout,flow/top/cts.tcl,$(TOP),4_cts,$(top_layout_env))
+	grep -E '^(clock|hold buffers|worst slack|tns|Design area)' $(TOP)/4_cts.log
+
+# Global and detailed routing, fill
+$(TOP)/5_route.odb: $(TOP)/4_cts.odb $(top_slice_libs) $(top_scripts)
+	$(call layout,flow/top/route.tcl,$(TOP),5_route,$(top_layout_env))
+	grep -E '^(clock|worst slack|tns|overflow|violations|Design area)' $(TOP)/5_route.log
+
+# Last repairs on the routed top, and the files that sign-off reads
+$(TOP)/final.def: $(TOP)/5_route.odb $(top_slice_libs) $(top_scripts)
+	$(call layout,flow/top/final.tcl,$(TOP),6_final,$(top_layout_env))
+	python3 flow/common/cell_report.py $(TOP)/final.v > $(TOP)/final_cells.txt
+	grep -E '^(clock|worst slack|tns|violations|Design area)' $(TOP)/6_final.log
+
+# The slice's GDS goes in as it is, once the slice is routed.
+$(TOP)/final.gds: $(TOP)/final.def flow/top/merge_gds.py
+	$(PYTHON_EXE) flow/top/merge_gds.py --def $(TOP)/final.def --slice-lef $(TOP_SLICE_LEF) \
+	    --slice-gds $(SLICE_GDS) --out $@ > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
+
+runs/rate_est_routed.png: $(TOP)/final.def flow/top/picture.tcl
+	$(call picture,flow/top/picture.tcl,$(TOP),PICTURE_DEF=$(abspath $(TOP))/final.def \
+	    PICTURE_PNG=$(abspath $(TOP))/routed_full.png EXTRA_LEFS=$(abspath $(TOP_SLICE_LEF)))
+	$(call shrink_picture,$@,$(TOP)/routed_full.png)
+
+# Sign-off: the timing and layout groups while working, each in its own folder, and the whole run
+top-timing: $(TOP)/final.gds
+	signoff run signoff/rate_est.toml --only timing --out build/signoff/rate_est_timing
+
+top-layout: $(TOP)/final.gds
+	signoff run signoff/rate_est.toml --only layout --out build/signoff/rate_est_layout
+
+top-signoff: $(TOP)/final.gds
+	signoff run signoff/rate_est.toml

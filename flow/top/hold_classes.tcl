@@ -1,0 +1,108 @@
+# Hold cells by what they serve: memory inputs, the slice boundary, the top's ports, scan shift, the rest
+
+proc cell_area {inst} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}
+}
+
+# The far ends of a chain of hold cells: the pins it loads, and the pin or port that drives it
+proc hold_chain_ends {inst added} {
+    set loads {}
+    set work [list [[$inst findITerm Y] getNet]]
+    while {[llength $work]} {
+        set work [lassign $work net]
+        foreach bterm [$net getBTerms] {
+            lappend loads port
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {[dict exists $added [$load getName]] || [regexp {^BUF} [[$load getMaster] getName]]} {
+                lappend work [[$load findITerm Y] getNet]
+            } else {
+                lappend loads $iterm
+            }
+        }
+    }
+    set source ""
+    set net [[$inst findITerm A] getNet]
+    for {set depth 0} {$depth < 100} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            set source port
+            break
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "" || !([dict exists $added [[$driver getInst] getName]]
+                || [regexp {^BUF} [[[$driver getInst] getMaster] getName]])} {
+            set source $driver
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    list $loads $source
+}
+
+proc report_hold_buffers {before report} {
+    set block [ord::get_db_block]
+    set known [dict create]
+    foreach name $before {
+        dict set known $name 1
+    }
+    set added [dict create]
+    foreach inst [$block getInsts] {
+        if {![dict exists $known [$inst getName]] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            dict set added [$inst getName] $inst
+        }
+    }
+    set classes {memory_inputs slice_boundary top_ports scan_shift other}
+    foreach class $classes {
+        set count($class) 0
+        set area($class) 0.0
+    }
+    set out [open $report w]
+    dict for {name inst} $added {
+        lassign [hold_chain_ends $inst $added] loads source
+        set class other
+        foreach load $loads {
+            if {$load eq "port"} {
+                set class top_ports
+            } elseif {[string match fakeram* [[[$load getInst] getMaster] getName]]} {
+                set class memory_inputs
+            } elseif {[[[$load getInst] getMaster] getName] eq "rate_slice"} {
+                set class slice_boundary
+            } elseif {[[$load getMTerm] getName] eq "SI"} {
+                set class scan_shift
+            }
+        }
+        if {$class eq "other"} {
+            if {$source eq "port"} {
+                set class top_ports
+            } elseif {$source ne "" && [[[$source getInst] getMaster] getName] eq "rate_slice"} {
+                set class slice_boundary
+            }
+        }
+        incr count($class)
+        set area($class) [expr {$area($class) + [cell_area $inst]}]
+        puts $out "$class $name [[$inst getMaster] getName]"
+    }
+    close $out
+
+    set total 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] && ![string match TAPCELL* [$master getName]] && ![string match FILLER* [$master getName]]} {
+            set total [expr {$total + [cell_area $inst]}]
+        }
+    }
+    set hold_area 0.0
+    foreach class $classes {
+        puts [format "hold buffers %-15s %5d  %8.1f um2" $class $count($class) $area($class)]
+        set hold_area [expr {$hold_area + $area($class)}]
+    }
+    puts [format "hold buffers all             %5d  %8.1f um2, %.1f%% of %.1f um2 of cells" \
+        [dict size $added] $hold_area [expr {100.0 * $hold_area / $total}] $total]
+}
