@@ -26,8 +26,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# slices: their pins are the M6 straps, which the M7 straps cross
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells {rate_slice}
+# Slices: their pins are the M6 straps, which the M7 straps cross. The halo keeps the spine's M6 straps
+# a spacing clear of the slices' M6, which they would otherwise end 54 nm from.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells {rate_slice} -halo 0.2
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 # table store: its M4 rails run east-west, so M5 straps cross them

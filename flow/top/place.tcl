@@ -20,10 +20,13 @@ set spine_right [tcl::mathfunc::max {*}[lmap inst $slices { expr {[[$inst getBBo
 # A first placement without ports tells where each port's logic sits.
 global_placement -skip_io -density $place_density
 
-# Every port at the south end of the spine, on the vertical layers up to M7
+# Every port at the south end of the spine, on the vertical layers up to M7. Pins keep clear of the
+# slices' corners, since a via on the last track inside the spine reaches into a slice's M6.
+set pins_left [expr {$spine_left + $pin_margin}]
+set pins_right [expr {$spine_right - $pin_margin}]
 place_pins -hor_layers M4 -ver_layers {M3 M5 M7} -min_distance $pin_tracks -min_distance_in_tracks \
     -exclude left:* -exclude right:* -exclude top:* \
-    -exclude bottom:0-$spine_left -exclude bottom:$spine_right-$die_width
+    -exclude bottom:0-$pins_left -exclude bottom:$pins_right-$die_width
 source $::env(FLOW_DIR)/top/supply_pins.tcl
 
 source $::env(FLOW_DIR)/top/scan_stitch.tcl

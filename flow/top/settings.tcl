@@ -7,6 +7,7 @@ set m4_pitch_nm 48
 set macro_halo 2.16
 set band_count 3
 set pin_tracks 4
+set pin_margin 0.3
 set tap_distance 25
 set clk_chains 3
 set place_density 0.6
