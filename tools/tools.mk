@@ -39,3 +39,18 @@ shrink_picture = $(PNG_QUANTIZER) --quality 40-80 --speed 1 --force --output $(1
 # $(call equivalence,top,folder,rtl files,netlist,stages,black boxes)
 # Layout may swap cells to any threshold, so the check reads all three.
 equivalence = tools/equivalence.sh $(1) $(2) "$(3)" $(4) $(5) "$(6)" "$(call ss_cells_of,RVT LVT SLVT) $(memory_libs)"
+
+# Views of the kit for the GDS merge: technology, cells of every threshold, memories
+asap7_lefs = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46,$(ASAP7)/lef/$(macro).lef)
+asap7_cell_gds = $(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# $(call merge_gds,top,def,gds,work folder,lef files,cell gds files,cells allowed empty)
+# The technology file is a run-time copy of the platform's with these LEFs, counted from the DEF's folder,
+# where the merge looks for them.
+GDS_TOOL := klayout
+merge_gds = mkdir -p $(4) && python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+    --output $(abspath $(4))/merge.lyt --lef-files $(5) --reference-dir $(abspath $(dir $(2))) > $(4)/merge.log 2>&1 && \
+    env GDS_ALLOW_EMPTY='$(7)' $(GDS_TOOL) -zz -rd design_name=$(1) -rd in_def=$(abspath $(2)) -rd in_files="$(6)" \
+    -rd seal_file= -rd out_file=$(abspath $(3)) -rd tech_file=$(abspath $(4))/merge.lyt -rd layer_map= \
+    -r $(FLOW_HOME)/util/def2stream.py >> $(4)/merge.log 2>&1 || { tail -20 $(4)/merge.log; exit 1; }
