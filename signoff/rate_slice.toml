@@ -42,3 +42,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and are stitched by location after a first placement"
+
+[[allow]]
+what = "unread_input"
+names = ["lvl_data[124]", "lvl_data[125]"]
+reason = "lane 3 takes 32x32 blocks, which have the default scan alone, so it never reads the scan field in bits 29:28 of its stream word"

@@ -24,7 +24,9 @@ proc flop_clock_pins {clock} {
 
 # Early and late arrival of the rising edge at a pin, in ps.
 proc rise_arrival {pin scene} {
-    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    global corners
+    set options [expr {[llength $corners] > 1 ? [list -scene $scene] : {}}]
+    with_output_to_variable text [list report_arrival {*}$options -digits 3 $pin]
     if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
         error "no rising clock arrival at [get_full_name $pin]"
     }
@@ -40,6 +42,7 @@ proc report_clock_arrivals {clock stem} {
         puts $table "sink\tkind\tearly_ps\tlate_ps"
         set late {}
         set early {}
+        set middle {}
         set memory_late {}
         foreach pin $sinks {
             lassign [rise_arrival $pin $scene] e l
@@ -47,12 +50,13 @@ proc report_clock_arrivals {clock stem} {
             puts $table [format "%s\t%s\t%.1f\t%.1f" [get_full_name $pin] $kind $e $l]
             lappend late $l
             lappend early $e
+            lappend middle [expr {($e + $l) / 2.0}]
             if {$kind eq "memory"} {
                 lappend memory_late $l
             }
         }
         close $table
-        foreach side {late early} {
+        foreach side {middle late early} {
             set values [set $side]
             set least [tcl::mathfunc::min {*}$values]
             set most [tcl::mathfunc::max {*}$values]
@@ -67,7 +71,8 @@ proc report_clock_arrivals {clock stem} {
     }
 }
 
-# Mean late arrival at the flops, at the first corner unless another is named, in ps.
+# Mean arrival at the flops, midway between early and late as the port budgets count it, at the first
+# corner unless another is named, in ps.
 proc flop_clock_mean {clock {scene ""}} {
     global corners
     if {$scene eq ""} {
@@ -76,7 +81,8 @@ proc flop_clock_mean {clock {scene ""}} {
     set flops [flop_clock_pins $clock]
     set sum 0.0
     foreach pin $flops {
-        set sum [expr {$sum + [lindex [rise_arrival $pin $scene] 1]}]
+        lassign [rise_arrival $pin $scene] early late
+        set sum [expr {$sum + ($early + $late) / 2.0}]
     }
     expr {$sum / [llength $flops]}
 }

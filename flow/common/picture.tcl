@@ -13,9 +13,13 @@ foreach lef [expr {[info exists ::env(EXTRA_LEFS)] ? $::env(EXTRA_LEFS) : {}}] {
 }
 read_def $::env(PICTURE_DEF)
 
-# cells and memories under the M6 straps and bands
+# cells and memories under the M6 straps and bands, or the layers that PICTURE_HIDDEN names
 set hidden {}
-foreach layer {M1 M2 M3 M4 M5 V1 V2 V3 V4 V5} {
+set layers {M1 M2 M3 M4 M5 V1 V2 V3 V4 V5}
+if {[info exists ::env(PICTURE_HIDDEN)]} {
+    set layers $::env(PICTURE_HIDDEN)
+}
+foreach layer $layers {
     lappend hidden -display_option [list Layers/$layer false]
 }
 save_image -resolution $::env(PICTURE_RESOLUTION) {*}$hidden $::env(PICTURE_PNG)

@@ -17,8 +17,10 @@ proc lane_of {inst} {
     return $lane
 }
 
-# Places an instance with the lower left corner of its outline at x y, moved onto the sites and rows.
-proc place_memory {inst x y orient} {
+# Places an instance with the lower left corner of its outline at x y, moved onto the sites and rows, and
+# then by whole rows (up, or down for a step of -1) until its M4 pins lie on M4 tracks. Rows of 0.27 um
+# step through the 0.048 um track pitch in eight rows, so a memory moves 1.89 um at most.
+proc place_memory {inst x y orient {step 1}} {
     global core_left core_bottom
     set x [expr {$core_left + 0.054 * round(($x - $core_left) / 0.054)}]
     set y [expr {$core_bottom + 0.27 * round(($y - $core_bottom) / 0.27)}]
@@ -26,9 +28,42 @@ proc place_memory {inst x y orient} {
     $inst setOrient $orient
     $inst setLocation 0 0
     set box [$inst getBBox]
+    set pin_y [m4_pin_offset $inst]
+    set track [[[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+    set rows 0
+    while {1} {
+        set moved [expr {$y + $step * 0.27 * $rows}]
+        set offset [expr {(round($moved * $dbu) - [$box yMin] + $pin_y - [lindex $track 0]) % ([lindex $track 1] - [lindex $track 0])}]
+        if {$offset == 0} {
+            break
+        }
+        incr rows
+        if {$rows == 8} {
+            error "no row puts the M4 pins of [$inst getName] on M4 tracks"
+        }
+    }
+    set y $moved
     $inst setLocation [expr {round($x * $dbu) - [$box xMin]}] [expr {round($y * $dbu) - [$box yMin]}]
     $inst setPlacementStatus FIRM
     puts [format "memory %-50s %-20s %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orient]
+}
+
+# Height of the centre of the first M4 signal pin above the instance's origin, as oriented.
+proc m4_pin_offset {inst} {
+    foreach pin [$inst getITerms] {
+        if {[[$pin getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach mpin [[$pin getMTerm] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[[$shape getTechLayer] getName] eq "M4"} {
+                    lassign [$pin getAvgXY] found x y
+                    return $y
+                }
+            }
+        }
+    }
+    error "[$inst getName] has no M4 signal pin"
 }
 
 set cost_rams [memories_of fakeram_256x128]
@@ -72,7 +107,7 @@ if {$core_top - $core_bottom >= 2 * $ram_height + 2 * $macro_halo} {
         set height [expr {[$master getHeight] / double($dbu)}]
         if {[lane_of $inst] == 3} {
             set y_north [expr {$y_north - [on_rows $height]}]
-            place_memory $inst [expr {$x_regfile - $width}] $y_north R0
+            place_memory $inst [expr {$x_regfile - $width}] $y_north R0 -1
             set y_north [expr {$y_north - $macro_halo}]
         } else {
             place_memory $inst [expr {$x_regfile - $width}] $core_bottom R0

@@ -4,12 +4,13 @@ SLICE ?= build/rate_slice
 SLICE_DESIGN := designs/rate_slice.json
 SLICE_SDC := flow/constraints/rate_slice.sdc
 SLICE_PARAMETERS ?=
+comma := ,
 slice_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SLICE_DESIGN))
 slice_layout_env = NETLIST=$(abspath $(SLICE))/synth.v SDC=$(CURDIR)/$(SLICE_SDC) SDC_SCAN_FREE=1
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-congestion slice-views slice-picture slice-equivalence slice-early slice-check slice
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-timing slice-gds slice-budget slice-signoff slice-congestion slice-views slice-picture slice-routed-picture slice-equivalence slice-early slice-check slice
 
-slice: slice-place slice-views
+slice: slice-gds slice-views slice-budget
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/2_floorplan.odb
 slice-place: $(SLICE)/3_place.odb
@@ -42,27 +43,78 @@ $(SLICE)/4_cts.odb: $(SLICE)/3_place.odb flow/slice/cts.tcl flow/slice/settings.
 	$(call layout,flow/slice/cts.tcl,$(SLICE),4_cts,$(slice_repair_env))
 	grep -E '^(clock|hold buffers|slack|worst slack|tns|Design area)' $(SLICE)/4_cts.log
 
+# Global routing, judged before detailed routing: it stops on overflow.
+slice-grt: $(SLICE)/5_1_grt.odb
+
+$(SLICE)/5_1_grt.odb: $(SLICE)/4_cts.odb flow/slice/global_route.tcl flow/slice/settings.tcl flow/common/clock_report.tcl
+	$(call layout,flow/slice/global_route.tcl,$(SLICE),5_1_grt,$(slice_repair_env))
+	grep -E '^(clock clk|slack|worst slack|tns|antenna|Design area)|GRT-0096|^Total|GRT-9011' $(SLICE)/5_1_grt.log
+
+# Detailed routing to no router violation, then fill; 6_final is what sign-off reads.
+slice-route: $(SLICE)/6_final.odb
+
+$(SLICE)/6_final.odb: $(SLICE)/5_1_grt.odb flow/slice/route.tcl flow/slice/settings.tcl flow/common/clock_report.tcl
+	$(call layout,flow/slice/route.tcl,$(SLICE),5_2_route,$(slice_repair_env))
+	grep -E '^(router violations|clock clk|slack|worst slack|tns|Design area)' $(SLICE)/5_2_route.log
+
 # global routing of the placement, for congestion
 slice-congestion: $(SLICE)/3_place.odb flow/slice/congestion.tcl
 	$(call layout,flow/slice/congestion.tcl,$(SLICE),3_congestion,$(slice_layout_env))
 	grep -E 'GRT-|overflow|worst slack|tns' $(SLICE)/3_congestion.log | tail -15
 
-# Views for the top, from the placed slice until the slice is routed. Each corner has a session of its
-# own, from the constraints without the driving cell.
-SLICE_VIEW_STAGE ?= 3_place
-slice_view_env = $(slice_layout_env) SDC_NO_DRIVER=1 VIEW_STAGE=$(SLICE_VIEW_STAGE)
+# Timing of the routed slice on extracted wires, with its SPEF for the views and the budget
+slice-timing: $(SLICE)/6_final.spef
 
-slice-views: $(SLICE)/views/rate_slice.lef $(SLICE)/views/rate_slice_ss.lib $(SLICE)/views/rate_slice_tt.lib \
-		$(SLICE)/views/rate_slice_ff.lib
+$(SLICE)/6_final.spef: $(SLICE)/6_final.odb flow/slice/timing.tcl flow/common/clock_report.tcl
+	$(call layout,flow/slice/timing.tcl,$(SLICE),6_timing,$(slice_repair_env))
+	grep -E '^(clock clk|slack|worst slack|tns)' $(SLICE)/6_timing.log
 
-$(SLICE)/views/rate_slice.lef $(SLICE)/views/rate_slice_ss.lib &: $(SLICE)/$(SLICE_VIEW_STAGE).odb flow/slice/views.tcl
+# GDS of the routed slice. The memories have LEF views only and stay empty cells, so the merge allows
+# every fake memory, register files included.
+slice-gds: $(SLICE)/6_final.gds
+
+$(SLICE)/6_final.gds: $(SLICE)/6_final.odb
+	$(call merge_gds,rate_slice,$(SLICE)/6_final.def,$@,$(SLICE)/gds,$(asap7_lefs),$(asap7_cell_gds),fake.*)
+
+# Views for the top, each corner in a session of its own, from the constraints without the driving
+# cell. They come from the routed slice on its extracted wires. CI builds the flow through placement
+# only, so its views come from the placed slice, as the top's early checks need.
+SLICE_VIEW_STAGE ?= $(if $(CI),3_place,6_final)
+slice_view_spef = $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),$(SLICE)/6_final.spef)
+slice_view_env = $(slice_layout_env) SDC_NO_DRIVER=1 VIEW_STAGE=$(SLICE_VIEW_STAGE) \
+    $(if $(slice_view_spef),VIEW_SPEF=$(abspath $(slice_view_spef)))
+slice_views = $(SLICE)/views/rate_slice.lef $(SLICE)/views/rate_slice_ss.lib $(SLICE)/views/rate_slice_tt.lib \
+    $(SLICE)/views/rate_slice_ff.lib
+
+slice-views: $(slice_views) $(if $(slice_view_spef),$(SLICE)/views/ROUTED)
+
+$(SLICE)/views/rate_slice.lef $(SLICE)/views/rate_slice_ss.lib &: $(SLICE)/$(SLICE_VIEW_STAGE).odb $(slice_view_spef) \
+		flow/slice/views.tcl
 	$(call layout,flow/slice/views.tcl,$(SLICE),views_ss,$(slice_view_env) CORNER=SS)
 
-$(SLICE)/views/rate_slice_tt.lib: $(SLICE)/$(SLICE_VIEW_STAGE).odb flow/slice/views.tcl
+$(SLICE)/views/rate_slice_tt.lib: $(SLICE)/$(SLICE_VIEW_STAGE).odb $(slice_view_spef) flow/slice/views.tcl
 	$(call layout,flow/slice/views.tcl,$(SLICE),views_tt,$(slice_view_env) CORNER=TT)
 
-$(SLICE)/views/rate_slice_ff.lib: $(SLICE)/$(SLICE_VIEW_STAGE).odb flow/slice/views.tcl
+$(SLICE)/views/rate_slice_ff.lib: $(SLICE)/$(SLICE_VIEW_STAGE).odb $(slice_view_spef) flow/slice/views.tcl
 	$(call layout,flow/slice/views.tcl,$(SLICE),views_ff,$(slice_view_env) CORNER=FF)
+
+# tells the top that the views now come from the routed slice, and from which commit
+$(SLICE)/views/ROUTED: $(slice_views)
+	{ date -u '+%Y-%m-%d %H:%M UTC'; git rev-parse HEAD; } > $@
+
+# The slice's budget at SS and FF, measured on the routed slice: clock insertion and spread, and the
+# window of every port group.
+slice-budget: $(SLICE)/budget_SS.txt $(SLICE)/budget_FF.txt
+
+$(SLICE)/budget_%.txt: $(SLICE)/6_final.spef flow/slice/budget.tcl flow/common/clock_report.tcl
+	$(call layout,flow/slice/budget.tcl,$(SLICE),budget_$*,$(slice_layout_env) CORNER=$* BUDGET_OUT=$(abspath $@))
+	cat $@
+
+# Sign-off of the routed slice, whole; SIGNOFF_ONLY runs some groups into a folder of their own.
+SIGNOFF_ONLY ?=
+slice-signoff: $(SLICE)/6_final.gds
+	signoff run signoff/rate_slice.toml -j 4 $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY) \
+		--out build/signoff/rate_slice-$(subst $(comma),-,$(SIGNOFF_ONLY)))
 
 # picture of the placed slice
 slice-picture: runs/rate_slice_placed.png
@@ -70,6 +122,14 @@ slice-picture: runs/rate_slice_placed.png
 runs/rate_slice_placed.png: $(SLICE)/3_place.def flow/common/picture.tcl
 	$(call picture,flow/common/picture.tcl,$(SLICE),PICTURE_DEF=$(abspath $(SLICE))/3_place.def PICTURE_PNG=$(abspath $(SLICE))/picture_full.png)
 	$(call shrink_picture,$@,$(SLICE)/picture_full.png)
+
+# picture of the routed slice, its upper signal layers over the cells
+slice-routed-picture: runs/rate_slice_routed.png
+
+runs/rate_slice_routed.png: $(SLICE)/6_final.odb flow/common/picture.tcl
+	$(call picture,flow/common/picture.tcl,$(SLICE),PICTURE_DEF=$(abspath $(SLICE))/6_final.def \
+		PICTURE_PNG=$(abspath $(SLICE))/routed_full.png PICTURE_HIDDEN="M1 M2 M3 V1 V2")
+	$(call shrink_picture,$@,$(SLICE)/routed_full.png)
 
 # equivalence of the placed netlist with the RTL
 slice-equivalence: $(SLICE)/3_place.odb

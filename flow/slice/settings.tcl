@@ -16,9 +16,15 @@ set dont_use {DFFHQx4* DFFASR* DFFL* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 set clock_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
-set clock_insertion 250
+# The plan's 250 ps at SS, on the routed tree. The placement's estimate reads the tree 15 ps slower.
+set clock_insertion 265
 set clock_skew 20
 
-# hold repair
+# Hold repair on estimated wires aims 20 ps past the fast corner's need. Extraction read the port
+# inputs' hold 6 ps tighter than the estimate, and flat timing of a block reads it 4 to 6 ps tighter again.
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-set hold_margin 10
+set hold_margin 20
+
+# routing
+set routing_adjustment 0.25
+set fillers {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}

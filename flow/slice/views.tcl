@@ -3,17 +3,30 @@
 source $::env(FLOW_DIR)/common/stage.tcl
 
 read_db $::env(BUILD_DIR)/$::env(VIEW_STAGE).odb
-read_sdc $::env(SDC)
 source $platform/setRC.tcl
-estimate_parasitics -placement
+
+# A routed slice has its tree and extracted wires. The constraints are read again once the wires are in,
+# so that the port budgets count from the register nearest the mean of the routed tree, and the wires
+# again after them, since a load set after the parasitics is timed wrongly until they are read anew.
+if {[info exists ::env(VIEW_SPEF)]} {
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+    read_spef $::env(VIEW_SPEF)
+    read_sdc $::env(SDC)
+    read_spef $::env(VIEW_SPEF)
+} else {
+    read_sdc $::env(SDC)
+    estimate_parasitics -placement
+}
 
 set views $::env(BUILD_DIR)/views
 file mkdir $views
 write_timing_model -library_name rate_slice_[string tolower $corner] -cell_name rate_slice \
     $views/rate_slice_[string tolower $corner].lib
 
-# Before routing the signal layers are still empty, so the abstract closes M1 to M6 over the whole slice,
-# as the routed slice will, but for a strip along the east edge where the top reaches the M4 pins. The
+# The abstract closes M1 to M6 over the whole slice, but for a strip along the east edge where the top
+# reaches the M4 pins, before routing and after alike, so that the top sees one outline throughout. The
 # threshold implants close over the whole slice too, which keeps the abstract small.
 if {$corner eq "SS"} {
     set block [ord::get_db_block]
