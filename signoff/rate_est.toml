@@ -5,7 +5,7 @@ patience = 3
 
 [vars]
 slice_views = "build/rate_slice/views"
-slice_gds = "build/rate_slice/final.gds"
+slice_gds = "build/rate_slice/6_final.gds"
 
 [files]
 synth = "build/rate_est/synth.v"

@@ -1,7 +1,42 @@
 # Clock arrivals at every sink of both levels, at SS and FF. A slice's registers are its clk pin's arrival
 # plus the insertion of its budget, and the spine's sinks should meet that.
 
-set slice_insertion {ss 250.0 ff 145.0}
+# The slice's insertion at a corner, midway between the least and most tree paths of its view: the
+# budget's figures while the slice is placed, its own once it is routed. A routed view gives them by the
+# slew at the clk pin, and the branch drivers give the pins about 20 ps.
+proc view_insertion {corner {slew 20.0}} {
+    set file [open $::env(SLICE_VIEWS)/budget/rate_slice_$corner.lib]
+    set text [read $file]
+    close $file
+    set values {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set pattern [format {timing_type : %s;\s*cell_rise\((\w+)\) \{\s*values\("([-\d.,]+)"} $kind]
+        if {![regexp $pattern $text -> template table]} {
+            error "the slice's $corner view has no $kind"
+        }
+        set table [split $table ,]
+        if {$template eq "scalar"} {
+            lappend values [lindex $table 0]
+            continue
+        }
+        set pattern [format {lu_table_template\(%s\) \{[^\}]*index_1\("([-\d.,]+)"} $template]
+        regexp $pattern $text -> index
+        set index [split $index ,]
+        set value [lindex $table end]
+        for {set at 1} {$at < [llength $index]} {incr at} {
+            if {$slew <= [lindex $index $at]} {
+                set low [lindex $index $at-1]
+                set share [expr {($slew - $low) / ([lindex $index $at] - $low)}]
+                set value [expr {[lindex $table $at-1] + $share * ([lindex $table $at] - [lindex $table $at-1])}]
+                break
+            }
+        }
+        lappend values $value
+    }
+    expr {([lindex $values 0] + [lindex $values 1]) / 2.0}
+}
+set slice_insertion [dict create ss [view_insertion ss] ff [view_insertion ff]]
+puts "slice insertion [dict get $slice_insertion ss] ps at SS, [dict get $slice_insertion ff] ps at FF"
 
 # {early late} of the rising clock at a pin
 proc clock_arrival {pin corner} {

@@ -15,7 +15,7 @@ foreach corner {ss ff} {
     foreach macro {fakeram_256x128 fakeram_256x64} {
         read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
     }
-    read_liberty -corner $corner $::env(SLICE_VIEWS)/budget_$corner.lib
+    read_liberty -corner $corner $::env(SLICE_VIEWS)/budget/rate_slice_$corner.lib
 }
 
 proc save_stage {name} {

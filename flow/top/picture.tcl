@@ -1,4 +1,4 @@
-# Picture of the placed top: slices, memories and spine cells, with the grid hidden
+# Picture of the top: slices, memories and spine cells, with the layers of PICTURE_LAYERS
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -13,8 +13,12 @@ foreach lef $::env(EXTRA_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
+# PICTURE_LAYERS names the layers to show; none by default
+set shown [expr {[info exists ::env(PICTURE_LAYERS)] ? $::env(PICTURE_LAYERS) : {}}]
 set hidden {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
-    lappend hidden -display_option [list Layers/$layer false]
+    if {$layer ni $shown} {
+        lappend hidden -display_option [list Layers/$layer false]
+    }
 }
 save_image -resolution $::env(PICTURE_RESOLUTION) {*}$hidden $::env(PICTURE_PNG)

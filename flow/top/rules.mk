@@ -4,16 +4,17 @@ TOP ?= build/rate_est
 TOP_DESIGN := designs/rate_est.json
 TOP_SDC := flow/constraints/rate_est.sdc
 top_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
-top_scripts = $(wildcard flow/top/*.tcl) $(wildcard flow/common/*.tcl)
+top_common = flow/common/stage.tcl flow/common/kit.tcl flow/top/settings.tcl
+top_late = flow/top/corners.tcl flow/top/clock_report.tcl flow/top/hold_classes.tcl
 
 # The slice's views and GDS come from the slice's own build, which we only read. The layout works
 # from its own copies, so that no rule here rebuilds the slice.
 SLICE_VIEWS ?= build/rate_slice/views
-SLICE_GDS ?= build/rate_slice/final.gds
+SLICE_GDS ?= build/rate_slice/6_final.gds
 TOP_VIEWS := $(TOP)/slice_views
 TOP_SLICE_LEF := $(TOP_VIEWS)/rate_slice.lef
 TOP_SLICE_LIB := $(TOP_VIEWS)/rate_slice_ss.lib
-top_slice_libs = $(foreach corner,ss tt ff,$(TOP_VIEWS)/budget_$(corner).lib)
+top_slice_libs = $(foreach corner,ss tt ff,$(TOP_VIEWS)/budget/rate_slice_$(corner).lib)
 
 # Slice budget at each corner: clock insertion least, mean and most, and the earliest output change
 # after the slice's clock, in ps. TT lies between the budget's SS and FF.
@@ -26,7 +27,8 @@ top_layout_env = NETLIST=$(abspath $(TOP))/synth.v SDC=$(CURDIR)/$(TOP_SDC) SDC_
     EXTRA_LEFS=$(abspath $(TOP_SLICE_LEF)) EXTRA_LIBS=$(abspath $(TOP_SLICE_LIB)) SLICE_VIEWS=$(abspath $(TOP_VIEWS))
 
 .PHONY: top top-synth top-floorplan top-place top-congestion top-picture top-early top-follow-slice \
-    top-cts top-route top-final top-gds top-routed-picture top-timing top-layout top-signoff
+    top-cts top-route top-final top-gds top-routed-picture top-timing top-budget-timing top-layout \
+    top-signoff
 
 top: top-gds top-routed-picture
 top-synth: $(TOP)/synth.v
@@ -48,10 +50,15 @@ $(TOP_VIEWS)/rate_slice.lef $(TOP_VIEWS)/rate_slice_ss.lib: $(TOP_VIEWS)/%: top-
 	mkdir -p $(@D)
 	cmp -s $(SLICE_VIEWS)/$* $@ || cp $(SLICE_VIEWS)/$* $@
 
-$(TOP_VIEWS)/budget_%.lib: top-follow-slice flow/top/slice_view.py
+$(TOP_VIEWS)/budget/rate_slice_%.lib: top-follow-slice flow/top/slice_view.py
 	mkdir -p $(@D)
 	python3 flow/top/slice_view.py $(SLICE_VIEWS)/rate_slice_$*.lib $@.new $(slice_budget_$*) $(slice_ideal)
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The budget views with the slice's abstract, for a sign-off estimate of the top alone
+$(TOP_VIEWS)/budget/rate_slice.lef: $(TOP_VIEWS)/rate_slice.lef
+	mkdir -p $(@D)
+	cp $< $@
 
 # The slices stay black boxes, timed by their slow view. The reset synchronisers
 # need the kit's flop with clear, which the slice bars.
@@ -61,10 +68,12 @@ $(TOP)/synth.v: $(TOP_DESIGN) $(top_files) $(TOP_SDC) $(TOP_SLICE_LIB) tools/syn
 	python3 flow/common/cell_report.py $(TOP)/synth.v > $(TOP)/synth_cells.txt
 	cat $(TOP)/synth_cells.txt
 
-$(TOP)/2_floorplan.odb: $(TOP)/synth.v $(TOP_SLICE_LEF) $(top_scripts)
+$(TOP)/2_floorplan.odb: $(TOP)/synth.v $(TOP_SLICE_LEF) $(top_common) flow/top/floorplan.tcl flow/top/macros.tcl \
+		flow/top/pdn.tcl flow/top/supply_pins.tcl flow/top/scan_swap.tcl
 	$(call layout,flow/top/floorplan.tcl,$(TOP),2_floorplan,$(top_layout_env))
 
-$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(top_scripts)
+$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(top_common) flow/top/place.tcl flow/top/supply_pins.tcl \
+		flow/top/scan_stitch.tcl
 	$(call layout,flow/top/place.tcl,$(TOP),3_place,$(top_layout_env))
 	python3 flow/common/paths_by_unit.py $(TOP)/3_place_endpoints.rpt 50 > $(TOP)/3_place_units.txt
 	python3 flow/common/cell_report.py $(TOP)/3_place.v > $(TOP)/3_place_cells.txt
@@ -86,17 +95,18 @@ top-congestion: $(TOP)/3_place.odb flow/top/congestion.tcl
 	grep -E 'GRT-|overflow|worst slack|tns' $(TOP)/3_congestion.log | tail -15
 
 # Clock trunk and trees, then setup and hold repair at SS and FF
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(top_slice_libs) $(top_scripts)
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(top_slice_libs) $(top_late) flow/top/settings.tcl flow/top/cts.tcl \
+		flow/top/clock_trunk.tcl
 	$(call layout,flow/top/cts.tcl,$(TOP),4_cts,$(top_layout_env))
 	grep -E '^(clock|hold buffers|worst slack|tns|Design area)' $(TOP)/4_cts.log
 
 # Global and detailed routing, fill
-$(TOP)/5_route.odb: $(TOP)/4_cts.odb $(top_slice_libs) $(top_scripts)
+$(TOP)/5_route.odb: $(TOP)/4_cts.odb $(top_slice_libs) $(top_late) flow/top/route.tcl
 	$(call layout,flow/top/route.tcl,$(TOP),5_route,$(top_layout_env))
 	grep -E '^(clock|worst slack|tns|overflow|violations|Design area)' $(TOP)/5_route.log
 
 # Last repairs on the routed top, and the files that sign-off reads
-$(TOP)/final.def: $(TOP)/5_route.odb $(top_slice_libs) $(top_scripts)
+$(TOP)/final.def: $(TOP)/5_route.odb $(top_slice_libs) $(top_late) flow/top/final.tcl
 	$(call layout,flow/top/final.tcl,$(TOP),6_final,$(top_layout_env))
 	python3 flow/common/cell_report.py $(TOP)/final.v > $(TOP)/final_cells.txt
 	grep -E '^(clock|worst slack|tns|violations|Design area)' $(TOP)/6_final.log
@@ -108,12 +118,18 @@ $(TOP)/final.gds: $(TOP)/final.def flow/top/merge_gds.py
 
 runs/rate_est_routed.png: $(TOP)/final.def flow/top/picture.tcl
 	$(call picture,flow/top/picture.tcl,$(TOP),PICTURE_DEF=$(abspath $(TOP))/final.def \
-	    PICTURE_PNG=$(abspath $(TOP))/routed_full.png EXTRA_LEFS=$(abspath $(TOP_SLICE_LEF)))
+	    PICTURE_PNG=$(abspath $(TOP))/routed_full.png EXTRA_LEFS=$(abspath $(TOP_SLICE_LEF)) \
+	    PICTURE_LAYERS="M2 M3 M4 M5 M6 M7")
 	$(call shrink_picture,$@,$(TOP)/routed_full.png)
 
-# Sign-off: the timing and layout groups while working, each in its own folder, and the whole run
+# Sign-off: the timing and layout groups while working, each in its own folder, and the whole run.
+# top-budget-timing times the top against the slice budget, for as long as the slice's views are estimates.
 top-timing: $(TOP)/final.gds
 	signoff run signoff/rate_est.toml --only timing --out build/signoff/rate_est_timing
+
+top-budget-timing: $(TOP)/final.gds $(TOP_VIEWS)/budget/rate_slice.lef
+	signoff run signoff/rate_est.toml --only timing --out build/signoff/rate_est_budget \
+	    -D slice_views=$(TOP_VIEWS)/budget
 
 top-layout: $(TOP)/final.gds
 	signoff run signoff/rate_est.toml --only layout --out build/signoff/rate_est_layout
