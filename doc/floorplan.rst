@@ -53,25 +53,30 @@ Memories
 
 Column A stands at the west edge of the core and column B 35 um east of it.
 Each column holds two cost tables stacked from the south edge, the even lane
-below and the odd lane on top, so that a column is 168.24 um tall and leaves
-11.58 um of rows above it. Every memory stands on whole rows and sites, and
-memories stacked in a column are spaced by their heights rounded up to whole
-rows. The tables are placed MY, which turns their M4 pins from
-the west edge to the east edge.
+below and the odd lane on top, and leaves about 10 um of rows above it. Every
+memory stands on whole rows and sites, and memories stacked in a column are
+spaced by their heights rounded up to whole rows. The tables are placed MY,
+which turns their M4 pins from the west edge to the east edge.
+
+The router reaches a memory pin only where the pin lies on an M4 track. Rows
+of 0.27 um step through the M4 pitch of 0.048 um once in eight rows, so each
+memory then moves by whole rows until its pins are on track, up for those
+standing on the south edge and down for those hanging from the north edge.
+That moves a memory by 1.89 um at most, less than its keep-out.
 
 =========================  ====================  =================  =======
 Memory                     Lane                  Lower left (um)    Orient
 =========================  ====================  =================  =======
-cost table                 0 (column B, south)   52.812, 1.08       MY
-cost table                 1 (column B, north)   52.812, 85.32      MY
-cost table                 2 (column A, south)   1.08, 1.08         MY
-cost table                 3 (column A, north)   1.08, 85.32        MY
-level buffer 128x64        2                     42.282, 1.08       R0
-level buffer 128x64        3                     42.282, 147.15     R0
-level buffer 128x64        3                     42.282, 111.24     R0
-energy map 32x46           3                     44.55, 92.07       R0
-energy map 32x46           3                     44.55, 72.90       R0
-energy map 32x46           3                     44.55, 53.73       R0
+cost table                 0 (column B, south)   52.812, 2.16       MY
+cost table                 1 (column B, north)   52.812, 86.40      MY
+cost table                 2 (column A, south)   1.08, 2.16         MY
+cost table                 3 (column A, north)   1.08, 86.40        MY
+level buffer 128x64        2                     42.282, 2.16       R0
+level buffer 128x64        3                     42.282, 146.88     R0
+level buffer 128x64        3                     42.282, 110.16     R0
+energy map 32x46           3                     44.55, 90.72       R0
+energy map 32x46           3                     44.55, 71.28       R0
+energy map 32x46           3                     44.55, 51.84       R0
 =========================  ====================  =================  =======
 
 The register files stand against the west face of column B with their pins to
@@ -231,6 +236,56 @@ recorded under runs it lay between +33.7 and +57.6 ps at depth 96. ``scripts/che
 slice to the outline, utilization, keep-outs, bands, pin sides, memory
 orientation, routing layers and scan chains.
 
-The views that the top reads, ``rate_slice.lef`` and one Liberty file for SS
-and for FF, come from the placed slice until the slice is routed. Their clock
-is ideal and their wires estimated, so their figures are estimates.
+Clock tree
+----------
+
+One tree feeds the flops and the memories' clock pins together. The tree
+builder takes each memory clock pin as a sink of the same tree, on a leaf of
+its own, and balances it against the flops, so the memories stay on the clock
+net through the build. We tried taking them off for the build and hanging
+each on a buffer of its own beside the nearest leaf afterwards, and the
+arrivals then spread over 27 ps at SS and 34 ps at FF, against 9 and 15 ps
+for the builder's own tree. Clock wires are estimated on M5, where the tree's
+long wires go, and the tree uses LVT buffers up to BUFx16f.
+
+Buffers ahead of the root then bring the mean arrival to the plan's 250 ps at
+SS. The placement's estimate reads the tree about 15 ps slower than the routed
+and extracted tree, so the flow aims the estimate at 265 ps. Once the tree is
+built the constraints are read again, so that the port budgets count from the
+register nearest the mean arrival, and setup and hold are repaired with the
+slow and fast corners loaded together. Hold repair may use the HB delay cells
+and aims 20 ps past need on estimated wires, because extraction reads hold
+about 10 ps tighter. The first pass added these hold buffers.
+
+=====================  =====  ==========
+Protects               Cells  Area (um2)
+=====================  =====  ==========
+memory inputs          109    6.6
+slice inputs           309    26.4
+scan shift paths       806    47.1
+other paths            27     1.7
+all                    1,251  81.8
+=====================  =====  ==========
+
+Later repairs added 237 more, so the routed slice has 1,488
+hold buffers of 95.8 um2, 2.3% of its 4,198 um2 of cells, against a limit of
+10%.
+
+Routing
+-------
+
+Signals and the clock route on M2 to M6, and the three M6 bands stay free.
+Global routing with a 25% reserve on every layer must end without overflow,
+then the slice is repaired once more on the global routes before detailed
+routing. Detailed routing must end with no violation, and filler cells of
+each threshold close every gap in the rows. The routed slice is recorded in
+the run records under ``rate_slice-route4``.
+
+The views that the top reads, ``rate_slice.lef`` and one Liberty file each for
+SS, TT and FF, come from the routed slice on its extracted wires, each corner
+in a session of its own and from the constraints without the driving cell.
+A file ``ROUTED`` beside them gives the date and the commit they were made
+from. The abstract closes M1 to M6 over the whole slice but for the strip
+where the top reaches the M4 pins, as the placed slice's abstract did. The
+slice budget that the top's timing relies on is derived in the document
+"Slice budget".

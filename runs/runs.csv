@@ -8,3 +8,9 @@ rate_slice-place96,2026-12-21,rate_slice,placement,43.5,0.0,27.6,0,,4176,26455,"
 rate_est-place3,2026-12-21,rate_est,placement,52.5,0.0,,0,,5531,37621,"slice views at SS TT FF from the slice's own rules; 13.1 ps after global routing; early sign-off PARTIAL on the placed DEF and on the netlist"
 rate_slice-place64b,2026-12-21,rate_slice,placement,41.8,0.0,27.7,0,,3529,21816,"lane RTL of c3cad69 and memories on whole sites and rows; depth 64; 40.3 ps after global routing; equivalence passed"
 rate_slice-place96b,2026-12-21,rate_slice,placement,57.6,0.0,27.7,0,,4146,25494,"same at depth 96 by override (23738 cells after synthesis); 43.5 ps after global routing; SLVT 4.3% of cells"
+rate_slice-cts1,2026-12-21,rate_slice,clock tree,17.9,0.0,10.1,,,,,"memory clock pins off the net for the build and hung on buffers of their own afterwards; spread 27.1 ps at SS and 34.1 at FF; estimated wires"
+rate_slice-cts2,2026-12-21,rate_slice,clock tree,20.3,0.0,10.0,,,,,"memory clock pins left on the net as sinks of the one tree; spread 8.9 ps at SS and 14.6 at FF; 304 hold buffers in the first pass; estimated wires"
+rate_slice-route1,2026-12-21,rate_slice,detailed routing,,,,0,,,,"stopped at DRT-0073: 2059 memory pins off the M4 tracks; memories now move by whole rows until their pins are on track"
+rate_slice-route2,2026-12-21,rate_slice,sign-off,56.8,0.0,9.7,0,0,4130,26193,"first clean route; insertion 209 ps at SS against the planned 250; structure failed on lvl_data[125:124], now allowed"
+rate_slice-route3,2026-12-21,rate_slice,detailed routing,45.0,0.0,4.1,1,0,,,"insertion aimed at 265 ps on the estimate gave 247 routed; hold at FF fell from 10.7 ps at global route to 4.1 extracted"
+rate_slice-route4,2026-12-21,rate_slice,sign-off,56.8,0.0,10.7,0,0,4198,27214,"hold repair aims 20 ps; 1488 hold buffers, 2.3% of cell area; insertion 247 ps at SS; only the checks that wait for the bench fail"
