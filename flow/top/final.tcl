@@ -18,6 +18,12 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# Hold cells of every stage, by what they serve
+source $::env(FLOW_DIR)/top/hold_classes.tcl
+set block [ord::get_db_block]
+report_hold_buffers [lmap inst [$block getInsts] { if {[regexp {^hold\d+$} [$inst getName]]} continue; $inst getName }] \
+    $::env(BUILD_DIR)/6_final_hold.txt
+
 # reports
 report_design_area
 report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $::env(BUILD_DIR)/6_final_endpoints.rpt

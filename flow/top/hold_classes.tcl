@@ -1,4 +1,4 @@
-# Hold cells by what they serve: memory inputs, the slice boundary, the top's ports, scan shift, the rest
+# Hold cells by what they serve: memories, the slice boundary, the top's ports, scan shift, the rest
 
 proc cell_area {inst} {
     set master [$inst getMaster]
@@ -46,6 +46,40 @@ proc hold_chain_ends {inst added} {
     list $loads $source
 }
 
+# What starts the paths into a net: ports, slices, memories or registers, through at most limit cells of logic
+proc cone_starts {net limit} {
+    set starts {}
+    set work [list $net]
+    set seen [dict create]
+    while {[llength $work] && [dict size $seen] < $limit} {
+        set work [lassign $work net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        if {[llength [$net getBTerms]]} {
+            dict set starts port 1
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {$master eq "rate_slice"} {
+                dict set starts slice 1
+            } elseif {[string match fakeram* $master]} {
+                dict set starts memory 1
+            } elseif {[$inst findITerm CLK] ne "NULL"} {
+                dict set starts register 1
+            } else {
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        lappend work [$input getNet]
+                    }
+                }
+            }
+        }
+    }
+    dict keys $starts
+}
+
 proc report_hold_buffers {before report} {
     set block [ord::get_db_block]
     set known [dict create]
@@ -58,7 +92,7 @@ proc report_hold_buffers {before report} {
             dict set added [$inst getName] $inst
         }
     }
-    set classes {memory_inputs slice_boundary top_ports scan_shift other}
+    set classes {memory_inputs memory_outputs slice_boundary top_ports scan_shift other}
     foreach class $classes {
         set count($class) 0
         set area($class) 0.0
@@ -79,10 +113,13 @@ proc report_hold_buffers {before report} {
             }
         }
         if {$class eq "other"} {
-            if {$source eq "port"} {
-                set class top_ports
-            } elseif {$source ne "" && [[[$source getInst] getMaster] getName] eq "rate_slice"} {
+            set starts [cone_starts [[$inst findITerm A] getNet] 200]
+            if {"slice" in $starts} {
                 set class slice_boundary
+            } elseif {"port" in $starts} {
+                set class top_ports
+            } elseif {"memory" in $starts} {
+                set class memory_outputs
             }
         }
         incr count($class)

@@ -37,13 +37,14 @@ def main():
             cell.clear()
 
     gds_files = [os.path.join(PLATFORM, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("R", "L", "SL")]
-    # Until the slice is routed it has no GDS, and its cell stays empty.
-    empty_allowed = re.compile(r"fakeram_.*")
+    # The kit ships no layout of its memories, which stay black boxes. Until the slice is routed it has
+    # no GDS, and its cell stays empty too.
+    empty_allowed = re.compile(r"fake(ram|regfile)_.*")
     if os.path.exists(args.slice_gds):
         gds_files.append(args.slice_gds)
     else:
         print(f"no slice GDS at {args.slice_gds}: rate_slice stays empty")
-        empty_allowed = re.compile(r"fakeram_.*|rate_slice")
+        empty_allowed = re.compile(r"fake(ram|regfile)_.*|rate_slice")
     for gds in gds_files:
         print(f"reading {gds}")
         layout.read(gds)

@@ -12,8 +12,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set block [ord::get_db_block]
 
-# Trunk and branches at double width and spacing
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Trunk and branches at double spacing. The router writes wider clock wires at the least width anyway,
+# because the kit's cuts would have to be as wide as the metal.
+create_ndr -name clock_trunk -spacing *2
 foreach net [$block getNets] {
     if {[regexp {^clk_(trunk_\d+|centre|u_slice_\w+)$} [$net getName]]} {
         assign_ndr -ndr clock_trunk -net [$net getName]
