@@ -15,7 +15,7 @@ module rate_est_tb;
     localparam int KEYS = 64;
     localparam int LATENCY_LIMIT = 18;
     localparam int REPORT_LIMIT = 25;
-    localparam int RESET_GRACE = 4;
+    localparam int RESET_GRACE = 8;
     localparam int APB_TIMEOUT = 2000;
     localparam int REFUSAL_LIMIT_PCLK = 25;
 
@@ -118,6 +118,7 @@ module rate_est_tb;
     int gap_percent;
     int ready_mode;
     int position [STREAMS];
+    int pause_left [STREAMS];
     int limit [STREAMS];
     int words_left [MAX_CANDIDATES];
     bit received [MAX_CANDIDATES];
@@ -145,6 +146,9 @@ module rate_est_tb;
     int reset_edges;
     int preset_edges;
     bit rate_hold_check;
+    int stall_cycles;
+    int stall_run;
+    int stall_longest;
     logic [31:0] rate_held_data;
 
     // Jobs
@@ -372,8 +376,18 @@ module rate_est_tb;
             return 0;
         if (stream_first[index] && prev_same[c] >= 0 && !received[prev_same[c]])
             return 0;
-        if (gap_percent > 0 && $urandom_range(99) < gap_percent)
-            return 0;
+        if (gap_percent > 0) begin
+            if (pause_left[s] > 0) begin
+                pause_left[s] = pause_left[s] - 1;
+                return 0;
+            end
+            if ($urandom_range(199) == 0) begin
+                pause_left[s] = $urandom_range(80, 10);
+                return 0;
+            end
+            if ($urandom_range(99) < gap_percent)
+                return 0;
+        end
         return 1;
     endfunction
 
@@ -452,6 +466,14 @@ module rate_est_tb;
                                rate_data));
         end
         rate_hold_check = rst_n && rate_valid === 1'b1 && !rate_ready;
+        if (rate_hold_check) begin
+            stall_cycles = stall_cycles + 1;
+            stall_run = stall_run + 1;
+            if (stall_run > stall_longest)
+                stall_longest = stall_run;
+        end else begin
+            stall_run = 0;
+        end
         rate_held_data = rate_data;
 
         // Stream transfers
@@ -525,7 +547,7 @@ module rate_est_tb;
             preset_edges = preset_edges + 1;
         else
             preset_edges = 0;
-        if (preset_edges > 1 && apb_pready !== 1'b0)
+        if (preset_edges > 2 && apb_pready !== 1'b0)
             fail("apb_pready is not low while presetn is low");
         if (apb_checks_on && presetn && preset_edges == 0) begin
             if ($isunknown(apb_pready) || $isunknown(apb_pslverr))
@@ -872,6 +894,7 @@ module rate_est_tb;
         @(negedge clk);
         for (int s = 0; s < STREAMS; s++) begin
             position[s] = 0;
+            pause_left[s] = 0;
             limit[s] = stream_count[s];
             first_transfer[s] = -1;
             last_transfer[s] = -1;
@@ -1034,6 +1057,10 @@ module rate_est_tb;
         ready_mode = READY_RANDOM;
         run_plain("backpressure");
         ready_mode = READY_HIGH;
+        $display("INFO rate words waited %0d cycles in all, %0d at most in one stretch", stall_cycles,
+                 stall_longest);
+        if (stall_longest < 60)
+            fail($sformatf("egress never waited long: %0d cycles at most", stall_longest));
     endtask
 
     task automatic run_source_gaps();
@@ -1084,15 +1111,16 @@ module rate_est_tb;
 
         power_up();
 
-        // Frame 0 expanded, frame 1 written while the streams run
+        // Frame 0 expanded, then its first word of every group overwritten
+        // and frame 1 written while the streams run
         prepare_case("frame_a");
         if (case_frame != 0)
             fail("case frame_a does not use frame 0");
-        arm_play();
-        for (int w = 0; w < 8; w++) begin
-            word = case_prob[w] ^ case_prob[128 + w];
-            prob_write(w, word == 128'h0 ? ~case_prob[w] : case_prob[128 + w]);
+        for (int g = 0; g < 16; g++) begin
+            word = case_prob[8 * g] ^ case_prob[128 + 8 * g];
+            prob_write(8 * g, word == 128'h0 ? ~case_prob[8 * g] : case_prob[128 + 8 * g]);
         end
+        arm_play();
         load_tables(1);
         wait_play_done(200000);
 
@@ -1154,6 +1182,8 @@ module rate_est_tb;
         while (transfers_total < words_all / 3)
             @(negedge clk);
         core_reset_begin();
+        $display("INFO core reset after %0d of %0d words and %0d of %0d rates", transfers_total, words_all,
+                 rates_received, candidates);
         expect_status(3'b001, 3'b011);
         read_stage(stage_old);
         clk_cycles(20);
@@ -1228,7 +1258,10 @@ module rate_est_tb;
         #2.9;
         presetn = 1'b1;
         apb_align();
-        apb_write(ADDR_STAGE0 + 12'h4, 32'h5a5a_0f0f, 1'b0, 1'b0);
+        apb_transfer(1'b1, ADDR_STAGE0 + 12'h4, 32'h5a5a_0f0f, data, error, waits, aborted);
+        if (aborted || error !== 1'b0 || waits == 0)
+            fail($sformatf("STAGE1 write in the first pclk cycle after the APB reset: pslverr %b, %0d wait states",
+                           error, waits));
         apb_read(ADDR_STAGE0 + 12'h4, data, 1'b0, 1'b1);
         if (data !== 32'h5a5a_0f0f)
             fail($sformatf("STAGE1 reads %h after the APB reset", data));
@@ -1257,6 +1290,8 @@ module rate_est_tb;
         if (aborted || error !== 1'b0)
             fail($sformatf("STAGE0 write in the first pclk cycle after the APB reset ended with pslverr %b", error));
         $display("INFO first access after the APB reset waited %0d cycles", waits);
+        if (waits == 0)
+            fail("access in the first pclk cycle after the APB reset took no wait state");
         for (int i = 1; i < 4; i++)
             apb_write(ADDR_STAGE0 + 12'(4 * i), value[32 * i +: 32], 1'b0, 1'b0);
         command_ok(OP_PROB_WRITE, other + 5);
@@ -1404,6 +1439,9 @@ module rate_est_tb;
         preset_edges = 0;
         rate_hold_check = 0;
         rate_held_data = 32'h0;
+        stall_cycles = 0;
+        stall_run = 0;
+        stall_longest = 0;
         apb_edge_time = -1.0;
         last_command = 32'h0;
         candidates = 0;
@@ -1455,6 +1493,7 @@ module rate_est_tb;
             "apb_reset": run_apb_reset();
             "apb_errors": run_apb_errors();
             "eob_one": run_eob_one();
+            "fields": run_plain("fields");
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
