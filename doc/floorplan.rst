@@ -232,9 +232,12 @@ Depth  WNS     TNS     Hold     Overflow   SLVT cells  Utilization
 Slacks are in ps with ideal clocks and estimated wires, and overflow is that of
 a global route of the placement. A run repeats exactly, but small changes to
 the netlist or the grid move the worst slack by up to 25 ps: over the runs
-recorded under runs it lay between +33.7 and +57.6 ps at depth 96. ``scripts/check_floorplan.py`` holds the placed
-slice to the outline, utilization, keep-outs, bands, pin sides, memory
-orientation, routing layers and scan chains.
+recorded under runs it lay between +33.7 and +57.6 ps at depth 96. With the
+memories moved onto the M4 tracks, the placement of the routed slice meets
+setup by 33.4 ps and hold by 27.5 ps, with 3.1% SLVT cells.
+``scripts/check_floorplan.py`` holds the placed slice to the outline,
+utilization, keep-outs, bands, pin sides, memory orientation, routing layers
+and scan chains.
 
 Clock tree
 ----------
