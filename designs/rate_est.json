@@ -31,17 +31,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.84175, "target_ns": 0.84175},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.84175,
+      "target_ns": 0.84175
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
-  "bench": null,
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rate_est_tb",
+    "files": [
+      "tb/rate_est_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 60,
+    "plusargs": [
+      "+test=workload",
+      "+test=isolated",
+      "+test=backpressure",
+      "+test=neighbours",
+      "+test=source_gaps",
+      "+test=maxlevels",
+      "+test=expansion",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=apb_errors",
+      "+test=eob_one",
+      "+test=fields"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/rate_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64", "fakeregfile_32x46", "rate_slice"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "fakeregfile_32x46",
+    "rate_slice"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/top/settings.tcl", "sdc": ["flow/constraints/rate_est.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/top/settings.tcl",
+    "sdc": [
+      "flow/constraints/rate_est.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
