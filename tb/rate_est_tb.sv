@@ -496,8 +496,8 @@ module rate_est_tb;
             end
         end
 
-        // Rates
-        if (rate_valid === 1'b1 && rate_ready)
+        // Rates, once the first reset has acted
+        if (clk_checks_on && rst_n && rate_valid === 1'b1 && rate_ready)
             take_rate(rate_data);
 
         // Next words
@@ -838,8 +838,8 @@ module rate_est_tb;
         run_job(JOB_ARM_PLAY, "", 0);
     endtask
 
-    task automatic wait_play_done(input int limit_cycles);
-        run_job(JOB_WAIT_PLAY, "", limit_cycles);
+    task automatic wait_play_done();
+        run_job(JOB_WAIT_PLAY, "", 0);
     endtask
 
     initial begin : job_runner
@@ -849,7 +849,7 @@ module rate_est_tb;
                 JOB_LOAD_CASE: job_load_case(job_name);
                 JOB_LOAD_TABLES: job_load_tables(job_number);
                 JOB_ARM_PLAY: job_arm_play();
-                JOB_WAIT_PLAY: job_wait_play(job_number);
+                JOB_WAIT_PLAY: job_wait_play();
                 default: fail($sformatf("unknown job %0d", job_kind));
             endcase
             job_pending = 0;
@@ -927,9 +927,19 @@ module rate_est_tb;
         return 1;
     endfunction
 
-    task automatic job_wait_play(input int limit_cycles);
+    // The time limit allows four cycles a word on the longest stream, or on
+    // all streams together when candidates go one at a time.
+    task automatic job_wait_play();
         int waited;
         int shown;
+        int limit_cycles;
+        limit_cycles = 0;
+        for (int s = 0; s < STREAMS; s++)
+            if (4 * stream_count[s] > limit_cycles)
+                limit_cycles = 4 * stream_count[s];
+        if (isolated_mode)
+            limit_cycles = 2 * words_all + 40 * candidates;
+        limit_cycles = limit_cycles + 2000;
         waited = 0;
         while (!(streams_done() && rates_received == candidates) && waited < limit_cycles) begin
             @(negedge clk);
@@ -952,12 +962,13 @@ module rate_est_tb;
         end
         clk_cycles(40);
         play_active = 0;
-        $display("INFO case %s played: %0d rates, %0d words", case_name, rates_received, transfers_total);
+        $display("INFO case %s played in %0d cycles: %0d rates, %0d words", case_name, waited, rates_received,
+                 transfers_total);
     endtask
 
-    task automatic play_case(input int limit_cycles);
+    task automatic play_case();
         arm_play();
-        wait_play_done(limit_cycles);
+        wait_play_done();
     endtask
 
     // Resets
@@ -1004,7 +1015,7 @@ module rate_est_tb;
     task automatic run_plain(input string name);
         power_up();
         prepare_case(name);
-        play_case(200000);
+        play_case();
     endtask
 
     task automatic run_workload();
@@ -1013,7 +1024,7 @@ module rate_est_tb;
         int share;
         power_up();
         prepare_case("workload");
-        play_case(200000);
+        play_case();
         lowest = 10001;
         lowest_stream = -1;
         for (int s = 0; s < STREAMS; s++) begin
@@ -1044,7 +1055,7 @@ module rate_est_tb;
         load_tables(case_frame);
         expand_ok(case_frame);
         isolated_mode = 1;
-        play_case(200000);
+        play_case();
         isolated_mode = 0;
         if (max_latency < 0)
             fail("no latency measured");
@@ -1074,7 +1085,7 @@ module rate_est_tb;
     task automatic run_maxlevels();
         run_plain("maxlevels");
         prepare_case("saturate");
-        play_case(200000);
+        play_case();
     endtask
 
     task automatic run_eob_one();
@@ -1122,7 +1133,7 @@ module rate_est_tb;
         end
         arm_play();
         load_tables(1);
-        wait_play_done(200000);
+        wait_play_done();
 
         // Frame 1 between candidates
         expand_ok(1);
@@ -1131,14 +1142,14 @@ module rate_est_tb;
             fail("case frame_b does not use frame 1");
         load_tables(1);
         load_tables(0);
-        play_case(200000);
+        play_case();
 
         // Expansion refused in mid-traffic
         arm_play();
         clk_cycles(150);
         expand(0, 1'b0, waits);
         $display("INFO EXPAND refused in mid-traffic after %0d wait states", waits);
-        wait_play_done(200000);
+        wait_play_done();
         expect_status(3'b110, 3'b111);
 
         // Expansion refused with a sender stopped inside a block
@@ -1162,7 +1173,7 @@ module rate_est_tb;
                      paused, stop, waits, $realtime - started);
             @(negedge clk);
             limit[paused] = stream_count[paused];
-            wait_play_done(200000);
+            wait_play_done();
             expect_status(3'b110, 3'b111);
         end
     endtask
@@ -1204,7 +1215,7 @@ module rate_est_tb;
         if (transfers_total != 0)
             fail($sformatf("%0d stream words taken before the tables were expanded", transfers_total));
         expand_ok(case_frame);
-        wait_play_done(200000);
+        wait_play_done();
 
         // Reset while an expansion waits on the APB
         fork
@@ -1231,7 +1242,7 @@ module rate_est_tb;
             end
         end
         expand_ok(case_frame);
-        play_case(200000);
+        play_case();
     endtask
 
     task automatic run_apb_reset();
@@ -1265,7 +1276,7 @@ module rate_est_tb;
         apb_read(ADDR_STAGE0 + 12'h4, data, 1'b0, 1'b1);
         if (data !== 32'h5a5a_0f0f)
             fail($sformatf("STAGE1 reads %h after the APB reset", data));
-        wait_play_done(200000);
+        wait_play_done();
 
         // Reset while an expansion runs; a write right after it is kept
         fork
@@ -1341,7 +1352,7 @@ module rate_est_tb;
         prob_known[other + 6] = 1;
 
         // The expansion from before the reset holds
-        play_case(200000);
+        play_case();
     endtask
 
     task automatic run_apb_errors();
@@ -1415,7 +1426,7 @@ module rate_est_tb;
         expand_ok(case_frame);
         apb_read(ADDR_STATUS, status, 1'b0, 1'b1);
         $display("INFO STATUS %h after expansion of frame %0d", status, case_frame);
-        play_case(200000);
+        play_case();
     endtask
 
     // Main sequence
