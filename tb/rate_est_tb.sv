@@ -1,10 +1,8 @@
 `timescale 1ns / 1ps
 
-// Self-checking top-level testbench of rate_est. Each run loads one or more
-// test cases written by the reference model, fills the tables over APB,
-// expands a frame, plays the level streams and matches every rate word by
-// {slice, tag}. +test=NAME picks the run, and a run ends with BENCH PASS or
-// BENCH FAIL.
+// Self-checking top-level testbench of rate_est. A run loads test cases
+// written by the reference model, fills the tables over APB, expands a frame,
+// plays the level streams and matches every rate word by {slice, tag}.
 
 module rate_est_tb;
 
@@ -529,7 +527,7 @@ module rate_est_tb;
                         ready_stretch = $urandom_range(60, 1);
                     end
                     default: begin
-                        ready_level = $urandom_range(1);
+                        ready_level = 1'($urandom_range(1));
                         ready_stretch = $urandom_range(3, 1);
                     end
                 endcase
