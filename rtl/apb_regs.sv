@@ -185,8 +185,15 @@ module apb_regs (
 
     // STAGE and CMD, no reset
     always_ff @(posedge pclk) begin
+        // One arm a word, because synthesis front ends have mishandled a
+        // write through a variable part-select.
         if (stage_write) begin
-            stage[32*index[1:0] +: 32] <= apb_pwdata;
+            case (index[1:0])
+                2'd0: stage[31:0] <= apb_pwdata;
+                2'd1: stage[63:32] <= apb_pwdata;
+                2'd2: stage[95:64] <= apb_pwdata;
+                default: stage[127:96] <= apb_pwdata;
+            endcase
         end else if (stage_load) begin
             stage <= result;
         end
