@@ -1133,6 +1133,20 @@ module rate_est_tb;
         load_tables(1);
         wait_play_done();
 
+        // Refusals while every lane turns over blocks of one or two words, so
+        // that the hold meets first words and block ends on every lane
+        load_case("eob_one");
+        if (case_frame != 0)
+            fail("case eob_one does not use frame 0");
+        arm_play();
+        clk_cycles(30);
+        for (int i = 0; i < 3; i++) begin
+            expand(1, 1'b0, waits);
+            clk_cycles(5 + 11 * i);
+        end
+        wait_play_done();
+        expect_status(3'b010, 3'b111);
+
         // Frame 1 between candidates
         expand_ok(1);
         load_case("frame_b");
@@ -1195,6 +1209,12 @@ module rate_est_tb;
                  rates_received, candidates);
         expect_status(3'b001, 3'b011);
         read_stage(stage_old);
+        command(OP_PARETO_READ, 0, error, waits, aborted);
+        if (aborted || error !== 1'b1)
+            fail($sformatf("PARETO_READ while STATUS shows the core in reset ended with pslverr %b", error));
+        read_stage(stage_new);
+        if (stage_new !== stage_old)
+            fail($sformatf("refused PARETO_READ changed STAGE from %h to %h", stage_old, stage_new));
         clk_cycles(20);
         arm_play();
         clk_cycles(3);
@@ -1232,6 +1252,25 @@ module rate_est_tb;
             end
         join
         expect_status(3'b000, 3'b011);
+
+        // Commands that start 0 to 3 pclk cycles after the core enters reset,
+        // while STATUS may still show it running
+        read_stage(stage_old);
+        for (int i = 0; i < 16; i++) begin
+            core_reset_begin();
+            #(2.1 * i);
+            apb_align();
+            command(OP_PROB_READ, case_frame * 128 + i, error, waits, aborted);
+            if (aborted || error !== 1'b1)
+                fail($sformatf("PROB_READ %0.1f ns into a core reset ended with pslverr %b", 2.1 * i, error));
+            clk_cycles(10);
+            core_reset_end();
+            expect_status(3'b000, 3'b011);
+        end
+        read_stage(stage_new);
+        if (stage_new !== stage_old)
+            fail($sformatf("PROB_READ refused in reset changed STAGE from %h to %h", stage_old, stage_new));
+
         check_prob(case_frame * 128);
         for (int r = 0; r < 255; r++) begin
             if (pareto_known[r]) begin
