@@ -115,8 +115,10 @@ Ports
 
 Ports are placed after a first global placement without them, so that each
 pin lands near the logic it serves, and only on the spine's south edge. The
-other edges and the slices' stretches of the south edge are closed to pins.
-Pins avoid the tracks of the supply straps.
+other edges and the slices' stretches of the south edge are closed to pins,
+and so is 0.3 um of the spine's edge beside each slice, where the via of a
+pin on the last track reached into the slice's M6. Pins avoid the tracks of
+the supply straps.
 
 Bands for the reconstruction bus
 --------------------------------
@@ -165,6 +167,90 @@ generator's default packs them closer. Between M8 and M9 the cut pitch is
 0.114 um for the same reason. M8 and M9 have no resistance in the kit's
 technology file, so an IR analysis of our own needs them set to the
 extraction rules' values first.
+
+The slices' macro grid has a halo of 0.2 um. Without it the spine's M6 straps
+ended 54 nm from the slices' M6, closer than the layer's spacing, and detailed
+routing found 45 markers there.
+
+Clock
+-----
+
+``clk`` enters at the spine's south edge, 2.9 um east of its middle. A trunk of
+BUFx12f buffers runs up the middle of the spine to the point (145.638,
+184.932) that the four slice ``clk`` pins surround, and splits there into four
+branches of one shape. Each branch has a head buffer at the centre, a relay
+halfway and a driver against the spine's rows beside its pin, so that every
+pin sees the same cells and lengths of wire. The script finds the slices, the
+pins and the rows by query, places these cells and keeps them out of repair.
+Trunk and branches route at twice the spacing. A wider rule gains nothing
+here, since the router draws wide clock wires at the least width where the
+kit's cuts would have to be as wide as the metal.
+
+The spine's registers hang on a tree of their own, rooted beside the centre,
+and the 693 registers behind the expansion clock gate on another, below the
+gate, whose clock pin has its own root at the centre. The tree builder works
+on these nets alone. Delay cells then go between the centre and each root, one
+at a time, until the tree's mean arrival reaches the slice pins' arrival plus
+the slice's insertion, and the last cell is sized for the least miss at SS and
+FF together. The slice's insertion comes from the tree paths of its timing
+view at the slew of its pin, 238.4 ps at SS and 144.5 ps at FF for the routed
+slice. The two table memories are off the clock while the trees are built.
+Each then gets a buffer beside its clock pin, fed from the level of the
+register tree whose arrival it meets best. ``pclk`` has a small tree of its
+own from its pin. Once built, the whole clock network stays as it is, so no
+path between spine and slice gets useful skew.
+
+The figures are the mean arrival of each group of sinks on extracted wires in
+run rate_est-route3, with a slice counted at its pin's arrival plus its
+insertion. They rest on the slice's timing views and are estimates.
+
+=====================  =================  =================
+Sinks                  SS (ps)            FF (ps)
+=====================  =================  =================
+slice pins             232.1              130.0
+slices' registers      470.5              274.5
+spine registers        476.2, 463 to 494  262.3, 254 to 273
+gated registers        476.8              256.3
+memories               478.8              265.2
+skew, top's sinks      31.3               22.8
+insertion              493.9              277.1
+=====================  =================  =================
+
+The slice's own registers spread over 14 ps at SS and 11 ps at FF around its
+mean, so the skew over both levels is about 32 ps at SS and 26 ps at FF,
+against the limit of 100. At FF the spine's
+registers come 12 ps and the gated ones 18 ps ahead of the slices' mean,
+because the spine's buffers speed up more from SS to FF than the slice's tree.
+
+Hold repair
+-----------
+
+For hold, the layout reads the slice's outputs as changing 10 ps after the
+slice's earliest insertion in its budget, 240 ps at SS and 135 ps at FF after
+the pin, and its inputs as holding until the slice's planned mean insertion.
+The slice's own views promise later changes, so the slice boundary is repaired
+against the budget and not against one layout of the slice. The kit's HB delay
+cells are allowed. Run rate_est-route3 added these hold cells, 4.6% of the
+6,238 um2 of cells. A cell counts for the slice boundary or the top's ports
+when a slice output or an input port starts the paths that it pads.
+
+=================  ======  ==========
+Class              Cells   Area (um2)
+=================  ======  ==========
+memory inputs      54      3.5
+slice boundary     2,773   190.6
+top ports          452     31.7
+scan shift         669     42.8
+other              311     21.2
+all                4,259   289.7
+=================  ======  ==========
+
+Routing
+-------
+
+Signals and clocks route on M2 to M7, outside the M6 bands. Global routing
+ends without overflow, and detailed routing with no marker. Filler cells of
+all three thresholds close the rows after routing.
 
 Taps and scan
 -------------

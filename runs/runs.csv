@@ -14,3 +14,7 @@ rate_slice-route1,2026-12-21,rate_slice,detailed routing,,,,0,,,,"stopped at DRT
 rate_slice-route2,2026-12-21,rate_slice,sign-off,56.8,0.0,9.7,0,0,4130,26193,"first clean route; insertion 209 ps at SS against the planned 250; structure failed on lvl_data[125:124], now allowed"
 rate_slice-route3,2026-12-21,rate_slice,detailed routing,45.0,0.0,4.1,1,0,,,"insertion aimed at 265 ps on the estimate gave 247 routed; hold at FF fell from 10.7 ps at global route to 4.1 extracted"
 rate_slice-route4,2026-12-21,rate_slice,sign-off,56.8,0.0,10.7,0,0,4198,27214,"hold repair aims 20 ps; 1488 hold buffers, 2.3% of cell area; insertion 247 ps at SS; only the checks that wait for the bench fail"
+rate_est-cts1,2026-12-21,rate_est,clock tree,-199.3,-35245,5.9,,,,,"placed slice views with the budget's 250 ps; gated registers 200 ps behind the spine, skew 207 ps at SS; the misses are scan_en into pclk, timed by the flow alone; 2097 hold cells, 2.8% of area"
+rate_est-cts2,2026-12-21,rate_est,clock tree,0.2,0.0,6.6,,,5757,,"own roots and delay cells for the spine and the gate, a buffer at each memory; skew 46.6 ps at SS and 30.0 at FF, insertion 545.6 at SS; 1759 hold cells, 2.6%"
+rate_est-route1,2026-12-21,rate_est,detailed routing,37.5,0.0,7.7,0,46,,,"45 M6 spacing markers where the spine's straps meet the slices, and a short of scan_in[20] into u_slice_se; extracted, worst of SS and FF, budget insertion"
+rate_est-route2,2026-12-21,rate_est,routed,25.0,0.0,7.2,0,0,6257,47238,"routed slice views; sign-off timing PASS in both modes at SS TT FF, 28.1 ps setup and 7.2 ps hold; 4573 hold cells, 5.0%; skew 29.0 ps SS 25.2 FF"

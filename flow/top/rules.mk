@@ -86,7 +86,7 @@ runs/rate_est_placed.png: $(TOP)/3_place.odb flow/top/picture.tcl
 
 # Constraints and taps of the placed top, before routing
 top-early: $(TOP)/3_place.odb
-	signoff run signoff/rate_est.toml --early $(TOP)/3_place.def -D slice_views=$(SLICE_VIEWS)
+	signoff run signoff/rate_est.toml -j 4 --early $(TOP)/3_place.def -D slice_views=$(SLICE_VIEWS)
 
 # Global routing of the placement, for congestion
 top-congestion: $(TOP)/3_place.odb flow/top/congestion.tcl
@@ -125,14 +125,14 @@ runs/rate_est_routed.png: $(TOP)/final.def flow/top/picture.tcl
 # Sign-off: the timing and layout groups while working, each in its own folder, and the whole run.
 # top-budget-timing times the top against the slice budget, for as long as the slice's views are estimates.
 top-timing: $(TOP)/final.gds
-	signoff run signoff/rate_est.toml --only timing --out build/signoff/rate_est_timing
+	signoff run signoff/rate_est.toml -j 4 --only timing --out build/signoff/rate_est_timing
 
 top-budget-timing: $(TOP)/final.gds $(TOP_VIEWS)/budget/rate_slice.lef
-	signoff run signoff/rate_est.toml --only timing --out build/signoff/rate_est_budget \
+	signoff run signoff/rate_est.toml -j 4 --only timing --out build/signoff/rate_est_budget \
 	    -D slice_views=$(TOP_VIEWS)/budget
 
 top-layout: $(TOP)/final.gds
-	signoff run signoff/rate_est.toml --only layout --out build/signoff/rate_est_layout
+	signoff run signoff/rate_est.toml -j 4 --only layout --out build/signoff/rate_est_layout
 
 top-signoff: $(TOP)/final.gds
-	signoff run signoff/rate_est.toml
+	signoff run signoff/rate_est.toml -j 4

@@ -1,0 +1,74 @@
+Routed top
+==========
+
+Run
+---
+
+The routing stage routes the clocked top globally on M2 to M7, repairs
+design, setup and hold on the global routes, routes in detail and fills the
+rows. The final stage times the routed top on extracted wires at SS and FF,
+and the GDS takes in the routed slice's own. From rate_est-route2 on, the
+slice's views are those of the routed slice.
+
+Cause
+-----
+
+The first detailed route, rate_est-route1, left 46 markers. Forty-five were
+M6 spacing between the spine's VDD straps and the west and east slices: the
+grid generator ended each M6 strap 54 nm from a slice, and the slice's M6
+fills its whole outline::
+
+    violation type: Metal Spacing
+        srcs: net:VDD inst:u_slice_sw
+        bbox = (121.3380, 0.7530) - (121.3920, 1.0410) on Layer M6
+
+The last was a short of ``scan_in[20]`` with ``u_slice_se``. Port placement
+had put its M7 pin on the last track inside the spine, at x = 169.936 um, and
+the via down to M6 reached 25 nm into the slice.
+
+Fix
+---
+
+The slices' macro grid has a halo of 0.2 um, which keeps the spine's M6
+straps clear of them, and port placement leaves 0.3 um of the spine's edge
+free beside each slice. With 736 ports the edge still has spare places.
+In rate_est-route3 the trunk's rule asks for double spacing alone, because
+the router wrote the double width at the least width anyway.
+
+Figures
+-------
+
+Slack of rate_est-route1 is at the budget's insertion, before the routed
+slice views. Setup and hold are the worst over SS and FF on extracted wires.
+
+==============================  ==============  ==============  ==============
+Figure                          rate_est-route1 rate_est-route2 rate_est-route3
+==============================  ==============  ==============  ==============
+global routing overflow         0               0               0
+detailed routing markers        46              0               0
+worst setup slack               +37.5 ps        +25.0 ps        +40.7 ps
+worst hold slack                +7.7 ps         +7.2 ps         +7.9 ps
+skew over the top's sinks, SS   36.5 ps         29.0 ps         31.3 ps
+skew over the top's sinks, FF   25.8 ps         25.2 ps         22.8 ps
+insertion, SS                   514.1 ps        484.1 ps        493.9 ps
+hold cells                      --              4,573           4,259
+hold cell area                  --              5.0%            4.6%
+==============================  ==============  ==============  ==============
+
+Sign-off's timing group passed in both modes at SS, TT and FF on
+rate_est-route2, with 28.1 ps of setup and 7.2 ps of hold slack over all of
+them. The slice enters by its Liberty views, and the memories by their
+typical view under a 10% derate, so these figures are estimates.
+
+The worst setup path on rate_est-route2 runs in ``rate_sum`` of slice 2, from
+a lane's tag-match flag through the match logic and five full adders of the
+accumulator's carry::
+
+    hit_q[11]/QN                 fanout 6, then a buffer to 21 loads
+    match logic                  9 gates, 316 ps
+    FAx1 carry chain             5 stages, 196 ps
+    acc_q[11][25]/D              slack +25.0 ps
+
+Rows of rate_est-route3 hold 46,850 cells besides taps and fill, 6,238 um2 of
+them, with 7.9% SLVT. Global routing took 1.4 s and detailed routing 14 s on
+four threads.
