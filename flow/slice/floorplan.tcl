@@ -16,18 +16,24 @@ lassign $core core_left core_bottom core_right core_top
 
 source $::env(FLOW_DIR)/common/scan_swap.tcl
 
+# M6 bands for the core's reconstruction bus, H/9 tall at H/6, H/2 and 5H/6, from the north down
+set bands {}
+foreach sixths {5 3 1} {
+    set middle [expr {$sixths * $die_height / 6.0}]
+    set half [expr {$die_height / 18.0}]
+    lappend bands [list [expr {$middle - $half}] [expr {$middle + $half}]]
+}
+
 source $::env(FLOW_DIR)/slice/macros.tcl
 source $::env(FLOW_DIR)/slice/pins.tcl
 
-# M6 bands for the core's reconstruction bus
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set m6 [[ord::get_db_tech] findLayer M6]
-foreach sixths {1 3 5} {
-    set middle [expr {$sixths * $die_height / 6.0}]
-    set half [expr {$die_height / 18.0}]
-    odb::dbObstruction_create $block $m6 0 [expr {round(($middle - $half) * $dbu)}] \
-        [expr {round($die_width * $dbu)}] [expr {round(($middle + $half) * $dbu)}]
+foreach band $bands {
+    lassign $band low high
+    odb::dbObstruction_create $block $m6 0 [expr {round($low * $dbu)}] [expr {round($die_width * $dbu)}] \
+        [expr {round($high * $dbu)}]
 }
 
 # routing layers

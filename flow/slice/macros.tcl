@@ -98,20 +98,45 @@ if {$core_top - $core_bottom >= 2 * $ram_height + 2 * $macro_halo} {
     }
 
     # Level buffers and energy maps stand against the west face of column B with their pins to the
-    # west, lane 3's from the north edge down and lane 2's buffer at the south edge.
+    # west, lane 2's buffer at the south edge and lane 3's from the north edge down.
     set x_regfile [expr {$column_b - $macro_halo}]
-    set y_north $core_top
+    set lane3_buffers {}
+    set lane3_maps {}
     foreach inst [concat $buffers $energy_maps] {
+        set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+        if {[lane_of $inst] != 3} {
+            place_memory $inst [expr {$x_regfile - $width}] $core_bottom R0
+            set y_south [expr {[[$inst getBBox] yMax] / double($dbu) + $macro_halo}]
+        } elseif {$inst in $buffers} {
+            lappend lane3_buffers $inst
+        } else {
+            lappend lane3_maps $inst
+        }
+    }
+
+    # The grid has no M6 over a band, so a memory there draws its current along M5 alone. An energy map
+    # half inside band 2 dropped 3% of the supply, against 0.6% for a level buffer, which has more rails
+    # and straps. An energy map that would reach into a band therefore moves below it, and the first one
+    # takes the rows above the top band, which are too short for a level buffer.
+    set y_north $core_top
+    foreach inst [concat [lrange $lane3_maps 0 0] $lane3_buffers [lrange $lane3_maps 1 end]] {
         set master [$inst getMaster]
         set width [expr {[$master getWidth] / double($dbu)}]
-        set height [expr {[$master getHeight] / double($dbu)}]
-        if {[lane_of $inst] == 3} {
-            set y_north [expr {$y_north - [on_rows $height]}]
-            place_memory $inst [expr {$x_regfile - $width}] $y_north R0 -1
-            set y_north [expr {$y_north - $macro_halo}]
-        } else {
-            place_memory $inst [expr {$x_regfile - $width}] $core_bottom R0
+        set height [on_rows [expr {[$master getHeight] / double($dbu)}]]
+        set y [expr {$y_north - $height}]
+        if {$inst in $lane3_maps} {
+            foreach band $bands {
+                lassign $band low high
+                if {$y < $high && $y + $height > $low} {
+                    set y [expr {$low - $height}]
+                }
+            }
         }
+        if {$y < $y_south} {
+            error "lane 3's memories reach down to lane 2's level buffer"
+        }
+        place_memory $inst [expr {$x_regfile - $width}] $y R0 -1
+        set y_north [expr {[[$inst getBBox] yMin] / double($dbu) - $macro_halo}]
     }
 } else {
     # A short slice takes the four cost tables in one row along the north edge, in pairs whose pins face
