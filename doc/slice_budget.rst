@@ -5,7 +5,7 @@ The slice ``rate_slice`` meets the top at its clock pin and its port groups.
 This budget gives, at SS and FF, how late and how evenly the slice clocks its
 registers, which arrivals each input group accepts, and when each output group
 changes. Every figure was measured on the routed slice with extracted wires,
-in run ``rate_slice-route4``, the routed layout that the sign-off run of the
+in run ``rate_slice-route5``, the routed layout that the sign-off run of the
 same name judged. The same figures, in a form that flat timing reads, are in
 ``flow/budgets``, one file a corner.
 
@@ -28,17 +28,17 @@ included.
 ==========================  ========  ========
 Figure (ps)                 SS        FF
 ==========================  ========  ========
-mean, late                  267.1     159.4
-least, late                 259.4     152.1
-most, late                  273.8     162.6
-spread, late                14.4      10.5
-mean, early                 227.2     137.4
-spread, early               13.4      8.7
-mean, midpoint              247.2     148.4
+mean, late                  263.9     158.3
+least, late                 255.9     153.4
+most, late                  272.4     166.6
+spread, late                16.5      13.2
+mean, early                 223.4     136.0
+spread, early               16.1      11.0
+mean, midpoint              243.7     147.2
 ==========================  ========  ========
 
 The plan asks for about 250 ps at SS and a spread of at most 30 ps, memories
-included. The memories' pins arrive between 263.7 and 273.3 ps late at SS,
+included. The memories' pins arrive between 259.9 and 272.4 ps late at SS,
 inside the flops' range.
 
 Inputs
@@ -53,14 +53,14 @@ from 0 to 400 ps, which every group accepts with room on both sides.
 ==============  ========  ========  ========  ========
 Group           SS from   SS to     FF from   FF to
 ==============  ========  ========  ========  ========
-``lvl_valid``   -77.3     572.9     -29.3     690.8
-``lvl_data``    -121.0    628.4     -46.5     719.8
-``tbl_we``      -84.6     608.0     -27.3     710.5
-``tbl_addr``    -77.8     598.7     -27.5     710.8
-``tbl_data``    -134.5    620.8     -53.0     717.0
-``lane_hold``   -85.2     586.1     -28.4     702.6
-``rst_n``       -69.4     600.1     -25.3     709.9
-``scan_in``     -95.2     617.5     -35.3     716.6
+``lvl_valid``   -82.6     544.3     -29.5     677.4
+``lvl_data``    -119.4    616.0     -44.4     716.4
+``tbl_we``      -82.6     595.4     -25.8     708.2
+``tbl_addr``    -91.4     601.1     -31.1     710.9
+``tbl_data``    -111.6    618.0     -41.3     716.8
+``lane_hold``   -72.7     595.3     -24.2     709.3
+``rst_n``       -83.6     577.8     -27.4     700.6
+``scan_in``     -106.8    626.0     -39.0     714.4
 ==============  ========  ========  ========  ========
 
 Lane 3 takes 32x32 blocks, which have the default scan alone, so it never
@@ -79,11 +79,11 @@ The port budget asks the outputs to settle by 400 ps.
 ==============  ========  ========  ========  ========
 Group           SS from   SS to     FF from   FF to
 ==============  ========  ========  ========  ========
-``lvl_ready``   175.0     241.4     84.4      119.2
-``blk_valid``   176.3     235.3     82.7      107.4
-``blk_data``    148.6     253.2     71.3      113.5
-``idle``        163.5     201.4     78.2      91.1
-``scan_out``    192.4     271.3     90.8      134.0
+``lvl_ready``   165.8     245.7     79.1      115.7
+``blk_valid``   151.4     222.0     73.4      102.9
+``blk_data``    145.0     197.5     69.5      92.4
+``idle``        193.3     221.0     89.4      102.2
+``scan_out``    187.7     270.8     88.7      135.0
 ==============  ========  ========  ========  ========
 
 Every output comes from a register through its port buffer, so the top can
