@@ -16,6 +16,7 @@ module rate_est_tb;
     localparam int RESET_GRACE = 8;
     localparam int APB_TIMEOUT = 2000;
     localparam int REFUSAL_LIMIT_PCLK = 25;
+    localparam int RESTART_DELAY = 24;
 
     // Register map
     localparam logic [11:0] ADDR_STATUS = 12'h000;
@@ -135,6 +136,21 @@ module rate_est_tb;
     int words_all;
     int ready_stretch;
     bit ready_level;
+    int play_goal;
+    int isolated_gap;
+    int isolated_release;
+
+    // Expansion racing a candidate's first word
+    bit race_mode;
+    logic [31:0] expected_other [MAX_CANDIDATES];
+    logic [31:0] received_word [MAX_CANDIDATES];
+    int first_cycle [MAX_CANDIDATES];
+    bit hold_watch;
+    bit hold_seen;
+    int hold_cycle;
+    int open_at_hold;
+    int switch_cycle [256];
+    int switch_count;
 
     // Monitor state
     bit clk_checks_on;
@@ -370,7 +386,7 @@ module rate_est_tb;
         int c;
         index = s * MAX_WORDS + position[s];
         c = stream_cid[index];
-        if (isolated_mode && c != isolated_current)
+        if (isolated_mode && (c != isolated_current || cycle < isolated_release))
             return 0;
         if (stream_first[index] && prev_same[c] >= 0 && !received[prev_same[c]])
             return 0;
@@ -409,7 +425,9 @@ module rate_est_tb;
                            case_name, word, c, words_left[c]));
             return;
         end
-        if (word !== expected_rate[c])
+        if (race_mode)
+            received_word[c] = word;
+        else if (word !== expected_rate[c])
             fail($sformatf("case %s: candidate %0d expected %h, received %h", case_name, c,
                            expected_rate[c], word));
         received[c] = 1;
@@ -421,11 +439,12 @@ module rate_est_tb;
             max_latency_candidate = c;
         end
         if (isolated_mode) begin
-            if (latency > LATENCY_LIMIT)
+            if (latency > LATENCY_LIMIT && !race_mode)
                 fail($sformatf("case %s: candidate %0d rate left %0d cycles after its last level",
                                case_name, c, latency));
             while (isolated_current < candidates && received[isolated_current])
                 isolated_current = isolated_current + 1;
+            isolated_release = race_mode ? 32'h7fff_ffff : cycle + isolated_gap;
         end
     endfunction
 
@@ -455,6 +474,17 @@ module rate_est_tb;
         if (clk_checks_on && rst_n && !tables_valid && !expand_pending && lvl_ready !== 16'h0)
             fail($sformatf("lvl_ready %h high while the lane tables are invalid", lvl_ready));
 
+        // Start of an expansion's hold, and the candidates then part-sent. This
+        // needs lvl_ready high on idle streams, as the design keeps it.
+        if (hold_watch && !hold_seen && lvl_ready === 16'h0) begin
+            hold_seen = 1;
+            hold_cycle = cycle;
+            open_at_hold = 0;
+            for (int k = 0; k < candidates; k++)
+                if (words_left[k] > 0 && words_left[k] < words_total[k])
+                    open_at_hold = open_at_hold + 1;
+        end
+
         // Rate word held until taken
         if (rate_hold_check && rst_n && reset_edges == 0) begin
             if (rate_valid !== 1'b1)
@@ -479,6 +509,8 @@ module rate_est_tb;
             if (play_active && lvl_valid[s] && lvl_ready[s] === 1'b1) begin
                 index = s * MAX_WORDS + position[s];
                 c = stream_cid[index];
+                if (words_left[c] == words_total[c])
+                    first_cycle[c] = cycle;
                 words_left[c] = words_left[c] - 1;
                 last_word_cycle[c] = cycle;
                 if (!stream_word[index][16])
@@ -901,12 +933,15 @@ module rate_est_tb;
         for (int k = 0; k < candidates; k++) begin
             words_left[k] = words_total[k];
             received[k] = 0;
+            first_cycle[k] = -1;
             last_level_cycle[k] = -1;
             last_word_cycle[k] = -1;
         end
         for (int k = 0; k < KEYS; k++)
             head[k] = first_of_key[k];
         rates_received = 0;
+        play_goal = candidates;
+        isolated_release = 0;
         transfers_total = 0;
         words_all = 0;
         for (int s = 0; s < STREAMS; s++)
@@ -920,7 +955,7 @@ module rate_est_tb;
 
     function automatic bit streams_done();
         for (int s = 0; s < STREAMS; s++)
-            if (position[s] < stream_count[s])
+            if (position[s] < limit[s])
                 return 0;
         return 1;
     endfunction
@@ -936,21 +971,21 @@ module rate_est_tb;
             if (4 * stream_count[s] > limit_cycles)
                 limit_cycles = 4 * stream_count[s];
         if (isolated_mode)
-            limit_cycles = 2 * words_all + 40 * candidates;
+            limit_cycles = 2 * words_all + 40 * candidates + 800 * switch_count;
         limit_cycles = limit_cycles + 2000;
         waited = 0;
-        while (!(streams_done() && rates_received == candidates) && waited < limit_cycles) begin
+        while (!(streams_done() && rates_received == play_goal) && waited < limit_cycles) begin
             @(negedge clk);
             waited = waited + 1;
         end
         if (waited >= limit_cycles) begin
             fail($sformatf("case %s not finished after %0d cycles: %0d of %0d rates", case_name, limit_cycles,
-                           rates_received, candidates));
+                           rates_received, play_goal));
             for (int s = 0; s < STREAMS; s++)
-                if (position[s] < stream_count[s])
-                    fail($sformatf("stream %0d stopped at word %0d of %0d", s, position[s], stream_count[s]));
+                if (position[s] < limit[s])
+                    fail($sformatf("stream %0d stopped at word %0d of %0d", s, position[s], limit[s]));
             shown = 0;
-            for (int k = 0; k < candidates && shown < 8; k++) begin
+            for (int k = 0; k < play_goal && shown < 8; k++) begin
                 if (!received[k]) begin
                     fail($sformatf("candidate %0d (%h) has no rate, %0d words unsent", k, expected_rate[k],
                                    words_left[k]));
@@ -1080,8 +1115,58 @@ module rate_est_tb;
         ready_mode = READY_HIGH;
     endtask
 
+    // Every stream stops between two candidates, and all restart a few
+    // cycles before the hold of an expansion of the same frame, so that their
+    // first words meet the hold on the way in and wait in the lanes.
     task automatic run_maxlevels();
-        run_plain("maxlevels");
+        int first_part;
+        int start;
+        int waits;
+        logic error;
+        bit aborted;
+
+        power_up();
+        prepare_case("maxlevels");
+        arm_play();
+        first_part = 0;
+        for (int s = 0; s < STREAMS; s++) begin
+            limit[s] = 0;
+            while (limit[s] < stream_count[s]
+                   && stream_cid[s * MAX_WORDS + limit[s]] == stream_cid[s * MAX_WORDS])
+                limit[s] = limit[s] + 1;
+            if (stream_count[s] > 0)
+                first_part = first_part + 1;
+        end
+        play_goal = first_part;
+        while (!(streams_done() && rates_received == first_part))
+            @(negedge clk);
+
+        apb_align();
+        start = cycle;
+        fork
+            begin
+                hold_seen = 0;
+                hold_watch = 1;
+                expand_pending = 1;
+                command(OP_EXPAND, case_frame, error, waits, aborted);
+                expand_pending = 0;
+                hold_watch = 0;
+            end
+            begin
+                clk_cycles(RESTART_DELAY);
+                for (int s = 0; s < STREAMS; s++)
+                    limit[s] = stream_count[s];
+                play_goal = candidates;
+            end
+        join
+        if (aborted)
+            fail("EXPAND at the restart aborted");
+        else if (error === 1'b0 && open_at_hold > 0)
+            fail($sformatf("EXPAND taken while %0d candidates were part-sent", open_at_hold));
+        $display("INFO streams restarted %0d cycles and the hold began %0d cycles after the EXPAND, pslverr %b",
+                 RESTART_DELAY, hold_cycle - start, error);
+        wait_play_done();
+
         prepare_case("saturate");
         play_case();
     endtask
@@ -1188,6 +1273,90 @@ module rate_est_tb;
             wait_play_done();
             expect_status(3'b110, 3'b111);
         end
+
+        run_expansion_race();
+    endtask
+
+    // Candidates go one at a time, and after each rate an expansion of the
+    // other frame races the next candidate's first word, which follows after
+    // a gap of 14 to 44 cycles. The hold starts about 30 cycles after the
+    // rate. An expansion may be taken only if no candidate
+    // is part-sent when the hold starts, and every rate must come from the
+    // frame in force when its candidate's first word went in.
+    task automatic run_expansion_race();
+        localparam int RACE_CANDIDATES = 40;
+        int frame;
+        int waits;
+        int taken;
+        int refused;
+        int start;
+        int f;
+        logic [31:0] expected;
+        logic error;
+        bit aborted;
+
+        load_case("frame_a");
+        for (int k = 0; k < candidates; k++)
+            expected_other[k] = expected_rate[k];
+        load_case("frame_b");
+        frame = 1;
+        taken = 0;
+        refused = 0;
+
+        isolated_mode = 1;
+        race_mode = 1;
+        switch_count = 0;
+        arm_play();
+        play_goal = RACE_CANDIDATES;
+        for (int s = 0; s < STREAMS; s++) begin
+            limit[s] = 0;
+            while (limit[s] < stream_count[s] && stream_cid[s * MAX_WORDS + limit[s]] < RACE_CANDIDATES)
+                limit[s] = limit[s] + 1;
+        end
+
+        for (int k = 0; k < RACE_CANDIDATES - 1; k++) begin
+            isolated_gap = 14 + (7 * k) % 31;
+            while (rates_received <= k)
+                @(negedge clk);
+            isolated_release = cycle + isolated_gap;
+            hold_seen = 0;
+            hold_watch = 1;
+            expand_pending = 1;
+            start = cycle;
+            command(OP_EXPAND, 1 - frame, error, waits, aborted);
+            expand_pending = 0;
+            hold_watch = 0;
+            if (aborted) begin
+                fail("EXPAND racing a first word aborted");
+            end else if (error === 1'b0) begin
+                if (open_at_hold > 0)
+                    fail($sformatf("EXPAND of frame %0d taken while %0d candidates were part-sent", 1 - frame,
+                                   open_at_hold));
+                switch_cycle[switch_count] = hold_seen ? hold_cycle : start;
+                switch_count = switch_count + 1;
+                frame = 1 - frame;
+                taken = taken + 1;
+            end else begin
+                refused = refused + 1;
+            end
+        end
+        wait_play_done();
+        isolated_mode = 0;
+        race_mode = 0;
+        isolated_gap = 0;
+
+        for (int k = 0; k < RACE_CANDIDATES; k++) begin
+            f = 1;
+            for (int i = 0; i < switch_count; i++)
+                if (switch_cycle[i] <= first_cycle[k])
+                    f = 1 - f;
+            expected = f == 1 ? expected_rate[k] : expected_other[k];
+            if (received[k] && received_word[k] !== expected)
+                fail($sformatf("case %s: candidate %0d after %0d expansions expected %h (frame %0d), received %h",
+                               case_name, k, switch_count, expected, f, received_word[k]));
+        end
+        expect_status({frame[0], 2'b10}, 3'b111);
+        $display("INFO expansions racing first words: %0d taken, %0d refused", taken, refused);
     endtask
 
     task automatic run_core_reset();
@@ -1490,6 +1659,15 @@ module rate_est_tb;
         stall_cycles = 0;
         stall_run = 0;
         stall_longest = 0;
+        play_goal = 0;
+        isolated_gap = 0;
+        isolated_release = 0;
+        race_mode = 0;
+        hold_watch = 0;
+        hold_seen = 0;
+        hold_cycle = 0;
+        open_at_hold = 0;
+        switch_count = 0;
         apb_edge_time = -1.0;
         last_command = 32'h0;
         candidates = 0;
