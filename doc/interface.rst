@@ -280,7 +280,8 @@ APB registers
 The APB side is APB3 with 12-bit byte addresses. Bits 1 and 0 of the address
 are ignored. Register accesses complete without wait states, and command writes
 hold ``apb_pready`` low until the command has finished in the core. A source
-must accept any number of wait states.
+must accept any number of wait states. ``apb_pready`` and ``apb_pslverr`` are
+high only in the access phase of a transfer.
 
 ======  ========  ======  ======================================================
 Offset  Name      Access  Contents
