@@ -60,8 +60,8 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
      - A 32x32 block of CAT6 levels at 16,450 costs about 869,000 eighths of a
        bit, over a 19-bit block rate, which wrapped.
      - Block rate of 23 bits and candidate rate of 26 bits, both saturating.
-     - ``test=maxlevels`` (a 32x32 block of the largest levels) and
-       ``test=saturate`` (a candidate that saturates).
+     - ``test=maxlevels``: a 32x32 block of the largest levels, then a
+       candidate that saturates.
    * - 6
      - medium
      - A column-scan 4x4 block: VP9 takes the above neighbour twice where the
