@@ -72,20 +72,26 @@ cost table                 1 (column B, north)   52.812, 86.40      MY
 cost table                 2 (column A, south)   1.08, 2.16         MY
 cost table                 3 (column A, north)   1.08, 86.40        MY
 level buffer 128x64        2                     42.282, 2.16       R0
-level buffer 128x64        3                     42.282, 146.88     R0
-level buffer 128x64        3                     42.282, 110.16     R0
-energy map 32x46           3                     44.55, 90.72       R0
-energy map 32x46           3                     44.55, 71.28       R0
-energy map 32x46           3                     44.55, 51.84       R0
+energy map 32x46           3                     44.55, 162.00      R0
+level buffer 128x64        3                     42.282, 125.28     R0
+level buffer 128x64        3                     42.282, 88.56      R0
+energy map 32x46           3                     44.55, 62.64       R0
+energy map 32x46           3                     44.55, 43.20       R0
 =========================  ====================  =================  =======
 
 The register files stand against the west face of column B with their pins to
-the west, toward the lane logic in the channel. Lane 3 has five of them and
-takes them from the north edge down, and lane 2's level buffer sits at the
-south edge, next to lane 2's cost table in column A. Between column A's pins and
-the register files the channel keeps 20.2 um of rows for lanes 2 and 3. East of
-column B, 48.6 um of rows hold lanes 0 and 1, whose level FIFOs are flops, and
-the port registers.
+the west, toward the lane logic in the channel. Lane 2's level buffer sits at
+the south edge, next to lane 2's cost table in column A, and lane 3's five
+register files stack from the north edge down. The grid has no M6 over a band
+(see Supply grid), so a memory there draws its current along M5 alone. An
+energy map half inside band 2 dropped 2.95% of the supply there, while the
+level buffers, with more rails and straps, stay under 0.7% inside a band. No
+energy map may therefore reach into a band. The first takes the 19 um of rows
+above band 3, the two level buffers follow across bands 3 and 2, and the
+other two stand between bands 1 and 2. Between column A's pins and the
+register files the channel keeps 20.2 um of rows for lanes 2 and 3. East of
+column B, 48.6 um of rows hold lanes 0 and 1, whose level FIFOs are flops,
+and the port registers.
 
 Every memory has a keep-out of 2.16 um (eight rows) on all sides, made by
 cutting the rows back around it. That keeps cells off the M4 pins, so that the
@@ -152,7 +158,10 @@ file) and about as much again for the logic and clock, some 60 mA in all. A
 5.4 um wide column of a band draws about 0.3 mA, fed from both ends of its M5
 strap, which has 3.9 ohm/um at 0.12 um. Half the band's height then costs about
 3 mV, and the rails and the M6 straps, which the top feeds along their length,
-add less than that. The sign-off IR check gives the measured drop.
+add less than that. The sign-off IR check, with the workload's power of
+86.4 mW at TT, most of it the memories' own figures, measured a worst drop of
+1.06% on VDD and 1.26% on VSS in run ``rate_slice-route5``. Both figures rest
+on the memories' typical views and are estimates.
 
 Port budget
 -----------
@@ -233,8 +242,9 @@ Slacks are in ps with ideal clocks and estimated wires, and overflow is that of
 a global route of the placement. A run repeats exactly, but small changes to
 the netlist or the grid move the worst slack by up to 25 ps: over the runs
 recorded under runs it lay between +33.7 and +57.6 ps at depth 96. With the
-memories moved onto the M4 tracks, the placement of the routed slice meets
-setup by 33.4 ps and hold by 27.5 ps, with 3.1% SLVT cells.
+memories on the M4 tracks and the energy maps out of the bands, the placement
+of the routed slice meets setup by 42.8 ps and hold by 24.6 ps, with 5.5% SLVT
+cells.
 ``scripts/check_floorplan.py`` holds the placed slice to the outline,
 utilization, keep-outs, bands, pin sides, memory orientation, routing layers
 and scan chains.
@@ -263,16 +273,15 @@ about 10 ps tighter. The first pass added these hold buffers.
 =====================  =====  ==========
 Protects               Cells  Area (um2)
 =====================  =====  ==========
-memory inputs          109    6.6
+memory inputs          110    6.7
 slice inputs           309    26.4
-scan shift paths       806    47.1
-other paths            27     1.7
-all                    1,251  81.8
+scan shift paths       696    40.8
+other paths            19     1.2
+all                    1,134  75.1
 =====================  =====  ==========
 
-Later repairs added 237 more, so the routed slice has 1,488
-hold buffers of 95.8 um2, 2.3% of its 4,198 um2 of cells, against a limit of
-10%.
+Later repairs added 321 more, so the routed slice has 1,455 hold buffers of
+93.9 um2, 2.3% of its 4,170 um2 of cells, against a limit of 10%.
 
 Routing
 -------
@@ -282,7 +291,7 @@ Global routing with a 25% reserve on every layer must end without overflow,
 then the slice is repaired once more on the global routes before detailed
 routing. Detailed routing must end with no violation, and filler cells of
 each threshold close every gap in the rows. The routed slice is recorded in
-the run records under ``rate_slice-route4``.
+the run records under ``rate_slice-route5``.
 
 The views that the top reads, ``rate_slice.lef`` and one Liberty file each for
 SS, TT and FF, come from the routed slice on its extracted wires, each corner
