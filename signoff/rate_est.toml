@@ -4,13 +4,14 @@ design = "designs/rate_est.json"
 patience = 3
 
 [vars]
+top_build = "build/rate_est"
 slice_views = "build/rate_slice/views"
 slice_gds = "build/rate_slice/6_final.gds"
 
 [files]
-synth = "build/rate_est/synth.v"
-def = "build/rate_est/final.def"
-gds = "build/rate_est/final.gds"
+synth = "$top_build/synth.v"
+def = "$top_build/final.def"
+gds = "$top_build/final.gds"
 
 [[mode]]
 name = "func"

@@ -135,14 +135,36 @@ proc miss {summary group} {
     return $worst
 }
 
+# Sizes the last delay cell for the least miss, and returns that miss
+proc size_last {cell group} {
+    set best_master [[$cell getMaster] getName]
+    set best_miss [miss [report_clock_structure] $group]
+    foreach master {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R
+            BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+            BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R} {
+        $cell swapMaster [[ord::get_db] findMaster $master]
+        settle
+        set miss [miss [report_clock_structure] $group]
+        if {abs($miss) < abs($best_miss)} {
+            set best_master $master
+            set best_miss $miss
+        }
+    }
+    $cell swapMaster [[ord::get_db] findMaster $best_master]
+    settle
+    return $best_miss
+}
+
 proc align_root {root group name} {
     global centre_x centre_y
     set summary [report_clock_structure]
     set cells {}
+    set before 0.0
     for {set step 0} {$step < 30} {incr step} {
         set miss [miss $summary $group]
         puts [format "clock %s misses the slices by %.1f ps" $group $miss]
         if {$miss > 0} break
+        set before $miss
         set net [new_net ${name}_delay_$step]
         set input [[$root findITerm A] getNet]
         [$root findITerm A] disconnect
@@ -156,24 +178,28 @@ proc align_root {root group name} {
     if {![llength $cells]} {
         return {}
     }
-    set last [lindex $cells end]
-    set best_master [[$last getMaster] getName]
-    set best_miss [miss $summary $group]
-    foreach master {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R
-            BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R} {
-        $last swapMaster [[ord::get_db] findMaster $master]
+    set best_miss [size_last [lindex $cells end] $group]
+
+    # One cell may step too far: then it goes again, and the one before it is sized instead.
+    if {abs($before) < abs($best_miss)} {
+        set last [lindex $cells end]
+        set input [[$last findITerm A] getNet]
+        set output [[$last findITerm Y] getNet]
+        [$root findITerm A] disconnect
+        [$root findITerm A] connect $input
+        odb::dbInst_destroy $last
+        odb::dbNet_destroy $output
+        set cells [lrange $cells 0 end-1]
         settle
-        set miss [miss [report_clock_structure] $group]
-        if {abs($miss) < abs($best_miss)} {
-            set best_master $master
-            set best_miss $miss
+        set best_miss [miss [report_clock_structure] $group]
+        if {[llength $cells]} {
+            set best_miss [size_last [lindex $cells end] $group]
         }
     }
-    $last swapMaster [[ord::get_db] findMaster $best_master]
-    settle
-    puts [format "clock %s: %d delay cells, the last a %s, missing the slices by %.1f ps" $group [llength $cells] $best_master $best_miss]
+    puts [format "clock %s: %d delay cells, missing the slices by %.1f ps" $group [llength $cells] $best_miss]
     return $cells
 }
+
 set delay_cells [concat [align_root $spine_root spine clk_spine] [align_root $gate_root gated clk_gate]]
 
 # The whole clock network stays as built, so that no repair skews it.

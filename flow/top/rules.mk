@@ -27,7 +27,7 @@ top_layout_env = NETLIST=$(abspath $(TOP))/synth.v SDC=$(CURDIR)/$(TOP_SDC) SDC_
     EXTRA_LEFS=$(abspath $(TOP_SLICE_LEF)) EXTRA_LIBS=$(abspath $(TOP_SLICE_LIB)) SLICE_VIEWS=$(abspath $(TOP_VIEWS))
 
 .PHONY: top top-synth top-floorplan top-place top-congestion top-picture top-early top-follow-slice \
-    top-cts top-route top-final top-gds top-routed-picture top-timing top-budget-timing top-layout \
+    top-cts top-route top-final top-gds top-routed-picture top-timing top-budget-timing top-logic top-layout \
     top-signoff
 
 top: top-gds top-routed-picture
@@ -125,14 +125,17 @@ runs/rate_est_routed.png: $(TOP)/final.def flow/top/picture.tcl
 # Sign-off: the timing and layout groups while working, each in its own folder, and the whole run.
 # top-budget-timing times the top against the slice budget, for as long as the slice's views are estimates.
 top-timing: $(TOP)/final.gds
-	signoff run signoff/rate_est.toml -j 4 --only timing --out build/signoff/rate_est_timing
+	signoff run signoff/rate_est.toml -j 4 --only timing --out build/signoff/rate_est_timing -D top_build=$(TOP)
 
 top-budget-timing: $(TOP)/final.gds $(TOP_VIEWS)/budget/rate_slice.lef
-	signoff run signoff/rate_est.toml -j 4 --only timing --out build/signoff/rate_est_budget \
+	signoff run signoff/rate_est.toml -j 4 --only timing --out build/signoff/rate_est_budget -D top_build=$(TOP) \
 	    -D slice_views=$(TOP_VIEWS)/budget
 
+top-logic: $(TOP)/final.gds
+	signoff run signoff/rate_est.toml -j 4 --only logic --out build/signoff/rate_est_logic -D top_build=$(TOP)
+
 top-layout: $(TOP)/final.gds
-	signoff run signoff/rate_est.toml -j 4 --only layout --out build/signoff/rate_est_layout
+	signoff run signoff/rate_est.toml -j 4 --only layout --out build/signoff/rate_est_layout -D top_build=$(TOP)
 
 top-signoff: $(TOP)/final.gds
-	signoff run signoff/rate_est.toml -j 4
+	signoff run signoff/rate_est.toml -j 4 -D top_build=$(TOP) --record
