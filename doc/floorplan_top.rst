@@ -201,26 +201,29 @@ own from its pin. Once built, the whole clock network stays as it is, so no
 path between spine and slice gets useful skew.
 
 The figures are the mean arrival of each group of sinks on extracted wires in
-run rate_est-route3, with a slice counted at its pin's arrival plus its
+run rate_est-route5, with a slice counted at its pin's arrival plus its
 insertion. They rest on the slice's timing views and are estimates.
 
 =====================  =================  =================
 Sinks                  SS (ps)            FF (ps)
 =====================  =================  =================
-slice pins             232.1              130.0
-slices' registers      470.5              274.5
-spine registers        476.2, 463 to 494  262.3, 254 to 273
-gated registers        476.8              256.3
-memories               478.8              265.2
-skew, top's sinks      31.3               22.8
-insertion              493.9              277.1
+slice pins             216.2              125.3
+slices' registers      454.6              269.8
+spine registers        467.5, 459 to 486  255.6, 249 to 265
+gated registers        456.7              247.3
+memories               449.2              243.7
+skew, top's sinks      42.2               27.4
+insertion              486.3              270.2
 =====================  =================  =================
 
 The slice's own registers spread over 14 ps at SS and 11 ps at FF around its
-mean, so the skew over both levels is about 32 ps at SS and 26 ps at FF,
-against the limit of 100. At FF the spine's
-registers come 12 ps and the gated ones 18 ps ahead of the slices' mean,
-because the spine's buffers speed up more from SS to FF than the slice's tree.
+mean, so the skew over both levels is 42 ps at SS and 33 ps at FF, against
+the limit of 100 and the plan's 70. The top's sinks do not keep to the plan's
+window of 15 ps about the slices' mean. At SS the spine's latest registers,
+in the table control at the north end, come 32 ps after it. At FF the gated
+registers come 22 ps and the memories 26 ps ahead of it, because the top's
+buffers speed up more from SS to FF than the slice's tree, and the delay cells
+are aligned on placement estimates.
 
 Hold repair
 -----------
@@ -230,19 +233,19 @@ slice's earliest insertion in its budget, 240 ps at SS and 135 ps at FF after
 the pin, and its inputs as holding until the slice's planned mean insertion.
 The slice's own views promise later changes, so the slice boundary is repaired
 against the budget and not against one layout of the slice. The kit's HB delay
-cells are allowed. Run rate_est-route3 added these hold cells, 4.6% of the
-6,238 um2 of cells. A cell counts for the slice boundary or the top's ports
+cells are allowed. Run rate_est-route5 added these hold cells, 4.8% of the
+6,235 um2 of cells. A cell counts for the slice boundary or the top's ports
 when a slice output or an input port starts the paths that it pads.
 
 =================  ======  ==========
 Class              Cells   Area (um2)
 =================  ======  ==========
-memory inputs      54      3.5
-slice boundary     2,773   190.6
-top ports          452     31.7
-scan shift         669     42.8
-other              311     21.2
-all                4,259   289.7
+memory inputs      37      2.2
+slice boundary     2,756   192.0
+top ports          633     44.1
+scan shift         625     40.4
+other              288     19.6
+all                4,339   298.3
 =================  ======  ==========
 
 Routing

@@ -72,3 +72,46 @@ accumulator's carry::
 Rows of rate_est-route3 hold 46,850 cells besides taps and fill, 6,238 um2 of
 them, with 7.9% SLVT. Global routing took 1.4 s and detailed routing 14 s on
 four threads.
+
+Sign-off of rate_est-route3
+---------------------------
+
+The whole run on rate_est-route3 took 76 minutes on four cores, 65 of them in
+the DRC deck, which ran on 222 of the die's 1,110 windows. It passed drc, lvs,
+routing, placement, macros, grid, equiv, rtl, crossings, size and every timing
+check, with 47.8 ps of setup and 7.9 ps of hold slack. It failed these:
+
+==========  ===========================================================
+Check       Cause
+==========  ===========================================================
+bench and   the design description had no bench when the run began, so
+the rest    design, bench, coverage, mutants, gatesim, power, ir and
+            goals had nothing to run
+structure   ``apb_paddr[1:0]`` are unread, since the APB block decodes
+            word addresses, and were not yet listed
+levels      the slice's own whole run said FAIL
+record      no figures of the top were recorded yet
+==========  ===========================================================
+
+The RTL of the APB block changed during the run, so the layout was built
+again from synthesis as rate_est-route4. There the gate's tree took three
+delay cells and came 31 ps past the slices on estimates. The aligning step
+now takes back a cell that steps too far and sizes the one before it, which
+gave rate_est-route5.
+
+===============================  ==============  ==============
+Figure                           rate_est-route4 rate_est-route5
+===============================  ==============  ==============
+worst setup slack, extracted     +25.8 ps        +32.2 ps
+worst hold slack, extracted      +7.0 ps         +7.7 ps
+skew over the top's sinks, SS    42.5 ps         42.2 ps
+skew over the top's sinks, FF    26.9 ps         27.4 ps
+gated registers from slices, SS  +20.0 ps        +2.1 ps
+gated registers from slices, FF  -14.5 ps        -22.5 ps
+hold cells                       4,497, 4.9%     4,339, 4.8%
+cells, taps and fill aside       46,804          46,587
+detailed routing markers         0               0
+===============================  ==============  ==============
+
+The gate's registers now sit on the slices at SS and 22 ps ahead at FF, the
+wider of the two misses being the one that the extracted wires moved.
