@@ -608,6 +608,60 @@ def case_fields(tables):
     return case
 
 
+# Levels for the lanes' queues and level buffers. A lane holds a block's first
+# words only while an EXPAND waits, so the testbench sends these streams two
+# words at a time, and each held word should reach every bit of the buffers.
+HELD_LEVELS = (16383, -16383, 16450, -16450, 16447, -1, 32767, -32768, 1023, -1023, 682, -341,
+               5461, -10922, 512, -513)
+
+
+def held_level(rng):
+    roll = rng.random()
+    if roll < 0.25:
+        return rng.choice(HELD_LEVELS)
+    if roll < 0.5:
+        mag = rng.getrandbits(14) | 0x200
+    elif roll < 0.65:
+        mag = rng.randint(0, model.MAX_LEVEL)
+    elif roll < 0.9:
+        mag = rng.randint(1, 66)
+    else:
+        return 0
+    return mag if rng.random() < 0.5 else -mag
+
+
+def held_block(rng):
+    roll = rng.random()
+    if roll < 0.12:
+        eob = 0
+    elif roll < 0.27:
+        eob = 1
+    else:
+        eob = rng.randint(2, 4)
+    levels = [held_level(rng) for _ in range(eob)]
+    if levels and levels[-1] == 0:
+        levels[-1] = rng.choice((16383, -1, 600, -7))
+    return Block(levels, rng.randrange(2), rng.randrange(2), rng.randrange(4), rng.randrange(4))
+
+
+def case_holds(tables):
+    rng = random.Random(1010)
+    case = Case("holds", 0, tables, "short blocks of bit-rich levels on every stream, two words at a "
+                "time into an EXPAND's hold")
+    for slice_index in range(4):
+        blocks_left = [420] * 4
+        while any(blocks_left):
+            lanes = [lane for lane in range(4) if blocks_left[lane]]
+            chosen = rng.sample(lanes, rng.randint(1, len(lanes)))
+            candidate = {}
+            for lane in chosen:
+                count = min(blocks_left[lane], rng.choice((1, 1, 2)))
+                blocks_left[lane] -= count
+                candidate[lane] = empties_first([held_block(rng) for _ in range(count)])
+            case.add(slice_index, candidate)
+    return case
+
+
 # output
 
 def write_lines(path, values, digits):
@@ -716,6 +770,7 @@ BUILDERS = {
     "backpressure": case_backpressure,
     "eob_one": case_eob_one,
     "fields": case_fields,
+    "holds": case_holds,
 }
 
 
