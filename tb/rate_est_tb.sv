@@ -17,6 +17,7 @@ module rate_est_tb;
     localparam int APB_TIMEOUT = 2000;
     localparam int REFUSAL_LIMIT_PCLK = 25;
     localparam int RESTART_DELAY = 24;
+    localparam int HOLD_EPISODES = 400;
 
     // Register map
     localparam logic [11:0] ADDR_STATUS = 12'h000;
@@ -152,6 +153,10 @@ module rate_est_tb;
     int switch_cycle [256];
     int switch_count;
 
+    // Two words of every stream aimed at an EXPAND's hold
+    bit aim_mode;
+    int aim_delay;
+
     // Monitor state
     bit clk_checks_on;
     bit apb_checks_on;
@@ -187,6 +192,7 @@ module rate_est_tb;
     logic apb_response_error;
     int apb_response_waits;
     bit apb_response_aborted;
+    int apb_access_cycle;
 
     // Clocks
     real period_ns;
@@ -389,6 +395,10 @@ module rate_est_tb;
         if (isolated_mode && (c != isolated_current || cycle < isolated_release))
             return 0;
         if (stream_first[index] && prev_same[c] >= 0 && !received[prev_same[c]])
+            return 0;
+        if (aim_mode && stream_first[index]
+            && !(aim_delay > 0 && cycle - apb_access_cycle >= aim_delay - 3
+                 && cycle - apb_access_cycle <= aim_delay - 2))
             return 0;
         if (gap_percent > 0) begin
             if (pause_left[s] > 0) begin
@@ -653,8 +663,11 @@ module rate_est_tb;
                     apb_response_aborted = 1;
                 #1.0;
                 apb_penable = 1'b1;
+                apb_access_cycle = -1;
                 while (!apb_response_aborted) begin
                     @(posedge pclk);
+                    if (apb_access_cycle < 0)
+                        apb_access_cycle = cycle;
                     if (!presetn) begin
                         apb_response_aborted = 1;
                     end else if (apb_pready === 1'b1) begin
@@ -1359,6 +1372,64 @@ module rate_est_tb;
         $display("INFO expansions racing first words: %0d taken, %0d refused", taken, refused);
     endtask
 
+    // Every stream waits at a block start, and its next two words cross the
+    // pins on the last two edges before lvl_ready falls for an EXPAND, so that
+    // the lanes hold first words in their queues and level buffers until the
+    // EXPAND fails. The aim is the delay from the access phase of the EXPAND
+    // to the fall of lvl_ready, measured in the episode before; the first
+    // episode has no words to hold and expands the case's own frame.
+    task automatic run_hold_aim();
+        int episodes;
+        int on_aim;
+        int taken;
+        int waits;
+        int delay;
+        logic error;
+        bit aborted;
+
+        prepare_case("holds");
+        aim_mode = 1;
+        aim_delay = 0;
+        episodes = 0;
+        on_aim = 0;
+        taken = 0;
+        arm_play();
+        while (!streams_done() && episodes < HOLD_EPISODES) begin
+            pclk_cycles(4);
+            apb_align();
+            hold_seen = 0;
+            hold_watch = 1;
+            expand_pending = 1;
+            command(OP_EXPAND, case_frame, error, waits, aborted);
+            expand_pending = 0;
+            hold_watch = 0;
+            if (aborted) begin
+                fail("EXPAND aimed at held words aborted");
+            end else if (error === 1'b0) begin
+                taken = taken + 1;
+                if (open_at_hold > 0)
+                    fail($sformatf("EXPAND taken while %0d candidates were part-sent", open_at_hold));
+            end
+            if (hold_seen) begin
+                delay = hold_cycle - apb_access_cycle;
+                if (delay == aim_delay)
+                    on_aim = on_aim + 1;
+                aim_delay = delay;
+            end
+            episodes = episodes + 1;
+        end
+        aim_mode = 0;
+        wait_play_done();
+        expect_status({case_frame[0], 2'b10}, 3'b111);
+        $display("INFO %0d EXPANDs aimed at held words, %0d on aim, %0d taken, lvl_ready %0d cycles after the access",
+                 episodes, on_aim, taken, aim_delay);
+    endtask
+
+    task automatic run_fields();
+        run_plain("fields");
+        run_hold_aim();
+    endtask
+
     task automatic run_core_reset();
         logic [127:0] stage_old;
         logic [127:0] stage_new;
@@ -1668,6 +1739,9 @@ module rate_est_tb;
         hold_cycle = 0;
         open_at_hold = 0;
         switch_count = 0;
+        aim_mode = 0;
+        aim_delay = 0;
+        apb_access_cycle = -1;
         apb_edge_time = -1.0;
         last_command = 32'h0;
         candidates = 0;
@@ -1719,7 +1793,7 @@ module rate_est_tb;
             "apb_reset": run_apb_reset();
             "apb_errors": run_apb_errors();
             "eob_one": run_eob_one();
-            "fields": run_plain("fields");
+            "fields": run_fields();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
