@@ -5,7 +5,8 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set trunk_master BUFx12f_ASAP7_75t_R
+# Clock cells are LVT, as in the slice's tree, so that both levels speed up alike from SS to FF.
+set trunk_master BUFx12f_ASAP7_75t_L
 set trunk_step 62.0
 
 proc centre_of {box} {
@@ -119,12 +120,19 @@ foreach pin $slice_pins x $xs y $ys {
     $pin connect $driver
 }
 
+# The RTL's clock gates are the kit's RVT cell. They take their LVT twin, like the rest of the clock.
+foreach inst [$block getInsts] {
+    if {[regexp {^(ICG\w+_ASAP7_75t_)R$} [[$inst getMaster] getName] -> stem]} {
+        $inst swapMaster [$db findMaster ${stem}L]
+    }
+}
+
 # Roots of the spine's tree and of the expansion gate, at the centre. Each gets delay cells later, so that
 # its registers meet the slices'.
 set spine_net [new_net clk_spine]
 set spine_root [clock_buffer u_clk_spine $trunk_master $centre_x [expr {$centre_y - 0.6}] $centre_net $spine_net]
 set gate_net [new_net clk_gate]
-set gate_root [clock_buffer u_clk_gate BUFx4_ASAP7_75t_R $centre_x [expr {$centre_y + 0.6}] $centre_net $gate_net]
+set gate_root [clock_buffer u_clk_gate BUFx4_ASAP7_75t_L $centre_x [expr {$centre_y + 0.6}] $centre_net $gate_net]
 foreach pin $spine_pins {
     if {[string match ICG* [[[$pin getInst] getMaster] getName]]} {
         $pin connect $gate_net

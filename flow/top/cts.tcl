@@ -26,8 +26,8 @@ foreach inst $clock_structure {
 set gated_net [[[$block findInst u_table_unit.u_expand_gate.u_icg] findITerm GCLK] getNet]
 set pclk_net [[$block findBTerm pclk] getNet]
 clock_tree_synthesis -clk_nets [list [$spine_net getName] [$gated_net getName] [$pclk_net getName]] \
-    -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-    -root_buf BUFx12f_ASAP7_75t_R -max_skew 20 -apply_ndr none
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -root_buf BUFx12f_ASAP7_75t_L -max_skew 20 -apply_ndr none
 
 proc settle {} {
     global_connect
@@ -139,9 +139,9 @@ proc miss {summary group} {
 proc size_last {cell group} {
     set best_master [[$cell getMaster] getName]
     set best_miss [miss [report_clock_structure] $group]
-    foreach master {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R
-            BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R
-            BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R} {
+    foreach master {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
+            BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+            BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} {
         $cell swapMaster [[ord::get_db] findMaster $master]
         settle
         set miss [miss [report_clock_structure] $group]
@@ -169,7 +169,7 @@ proc align_root {root group name} {
         set input [[$root findITerm A] getNet]
         [$root findITerm A] disconnect
         [$root findITerm A] connect $net
-        set cell [clock_buffer u_${name}_delay_$step BUFx4_ASAP7_75t_R $centre_x \
+        set cell [clock_buffer u_${name}_delay_$step BUFx4_ASAP7_75t_L $centre_x \
             [expr {$centre_y - 1.2 - 0.27 * $step}] $input $net]
         lappend cells $cell
         settle
