@@ -176,7 +176,7 @@ Clock
 -----
 
 ``clk`` enters at the spine's south edge, 2.9 um east of its middle. A trunk of
-BUFx12f buffers runs up the middle of the spine to the point (145.638,
+LVT BUFx12f buffers runs up the middle of the spine to the point (145.638,
 184.932) that the four slice ``clk`` pins surround, and splits there into four
 branches of one shape. Each branch has a head buffer at the centre, a relay
 halfway and a driver against the spine's rows beside its pin, so that every
@@ -200,30 +200,34 @@ register tree whose arrival it meets best. ``pclk`` has a small tree of its
 own from its pin. Once built, the whole clock network stays as it is, so no
 path between spine and slice gets useful skew.
 
+Every cell of the clock, the expansion gate included, is LVT, as in the
+slice's tree. At FF the kit's RVT buffers take 0.54 to 0.56 of their delay at
+SS, and its LVT buffers 0.58 to 0.59. With RVT cells the spine's registers met
+the slices' at SS but came 14 ps ahead of them at FF.
+
 The figures are the mean arrival of each group of sinks on extracted wires in
-run rate_est-route5, with a slice counted at its pin's arrival plus its
+run rate_est-route6, with a slice counted at its pin's arrival plus its
 insertion. They rest on the slice's timing views and are estimates.
 
 =====================  =================  =================
 Sinks                  SS (ps)            FF (ps)
 =====================  =================  =================
-slice pins             216.2              125.3
-slices' registers      454.6              269.8
-spine registers        467.5, 459 to 486  255.6, 249 to 265
-gated registers        456.7              247.3
-memories               449.2              243.7
-skew, top's sinks      42.2               27.4
-insertion              486.3              270.2
+slice pins             181.2              113.2
+slices' registers      419.6              257.7
+spine registers        428.2, 422 to 442  252.8, 248 to 265
+gated registers        413.0              241.9
+memories               412.9              247.5
+skew, top's sinks      38.9               24.7
+insertion              442.4              264.8
 =====================  =================  =================
 
 The slice's own registers spread over 14 ps at SS and 11 ps at FF around its
-mean, so the skew over both levels is 42 ps at SS and 33 ps at FF, against
-the limit of 100 and the plan's 70. The top's sinks do not keep to the plan's
-window of 15 ps about the slices' mean. At SS the spine's latest registers,
-in the table control at the north end, come 32 ps after it. At FF the gated
-registers come 22 ps and the memories 26 ps ahead of it, because the top's
-buffers speed up more from SS to FF than the slice's tree, and the delay cells
-are aligned on placement estimates.
+mean, so the skew over both levels is 39 ps at SS and 25 ps at FF, against the
+limit of 100 and the plan's 70. The spine's mean lies within 9 ps of the
+slices' at both corners. Its latest registers, in the table control at the
+north end of the spine, come 23 ps after the slices' mean at SS, and at FF the
+gated registers come 16 ps ahead of it, just outside the plan's window of
+15 ps.
 
 Hold repair
 -----------
@@ -233,19 +237,19 @@ slice's earliest insertion in its budget, 240 ps at SS and 135 ps at FF after
 the pin, and its inputs as holding until the slice's planned mean insertion.
 The slice's own views promise later changes, so the slice boundary is repaired
 against the budget and not against one layout of the slice. The kit's HB delay
-cells are allowed. Run rate_est-route5 added these hold cells, 4.8% of the
-6,235 um2 of cells. A cell counts for the slice boundary or the top's ports
+cells are allowed. Run rate_est-route6 added these hold cells, 4.7% of the
+6,209 um2 of cells. A cell counts for the slice boundary or the top's ports
 when a slice output or an input port starts the paths that it pads.
 
 =================  ======  ==========
 Class              Cells   Area (um2)
 =================  ======  ==========
-memory inputs      37      2.2
-slice boundary     2,756   192.0
-top ports          633     44.1
-scan shift         625     40.4
-other              288     19.6
-all                4,339   298.3
+memory inputs      48      2.9
+slice boundary     2,809   198.5
+top ports          401     30.9
+scan shift         499     32.5
+other              405     25.2
+all                4,162   290.0
 =================  ======  ==========
 
 Routing
