@@ -3,6 +3,9 @@
 set -euo pipefail
 
 export LC_ALL=C.UTF-8
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
+export PYTHON_EXE=${PYTHON_EXE:-/opt/eda/bin/python3}
 export HOME=${HOME:-$(mktemp -d)}
 CI_BUILD=build/ci
 mkdir -p "$CI_BUILD"
