@@ -121,7 +121,12 @@ order, and {slice, tag} names the candidate. A candidate's rate leaves at most
 18 ``clk`` cycles after its last level is transferred, counting the cycle of
 that transfer as cycle 0, when ``rate_ready`` is high and no other rate is
 waiting. Where an empty block on another lane is transferred after that level,
-against the rule above, the count starts at that block's word instead. Each stream takes one word every cycle while the estimator is in
+against the rule above, the count starts at that block's word instead.
+
+When complete candidates of several slices wait, the slices take turns. After
+a rate of slice s, the next rate comes from the first of slices s+1, s+2, s+3
+and s (modulo 4) that has one waiting, so a waiting rate is passed by at most
+three rates of other slices. The order among one slice's candidates is free. Each stream takes one word every cycle while the estimator is in
 service and the source keeps valid high.
 
 Block rate
@@ -334,7 +339,11 @@ sender that stops in mid-block therefore makes expansion fail and never holds
 the APB.
 
 Otherwise the 576 words are written, the tables become valid, STATUS records
-the frame, the hold drops and ``lvl_ready`` returns. Rates of candidates
+the frame, the hold drops and ``lvl_ready`` returns.
+
+Words that crossed the pins before ``lvl_ready`` fell wait in their lanes while
+the command runs. After the hold drops, a lane that took words of two blocks
+may refuse its stream for up to two cycles while it works them off. Rates of candidates
 already complete may leave during expansion.
 
 Resets
