@@ -9,3 +9,29 @@ include tools/tools.mk
 .PHONY: ci
 ci:
 	bash .ci/run
+
+# Whole build and sign-off from a clean checkout
+# The top's level check needs the slice's own run first, and the own checks
+# read the parasitics that both runs extract.
+.PHONY: signoff
+signoff:
+	$(MAKE) slice-signoff
+	$(MAKE) top-signoff
+	$(MAKE) -k own-checks
+
+# Hand-off views for chip integration
+HANDOFF ?= build/handoff
+
+.PHONY: handoff
+# The parasitics are the ones that each level's sign-off run extracted.
+handoff: slice-gds slice-views top-gds
+	mkdir -p $(HANDOFF)/rate_slice $(HANDOFF)/rate_est
+	cp $(SLICE)/6_final.gds $(SLICE)/6_final.v $(HANDOFF)/rate_slice/
+	cp $(SLICE)/views/rate_slice.lef $(SLICE)/views/rate_slice_*.lib $(HANDOFF)/rate_slice/
+	cp $(SLICE_SDC) doc/slice_budget.rst flow/budgets/rate_slice_*.budget $(HANDOFF)/rate_slice/
+	cp $(TOP)/final.gds $(TOP)/final.v $(TOP_SDC) $(HANDOFF)/rate_est/
+	for level in rate_slice rate_est; do \
+	    for corner in SS TT FF; do \
+	        cp build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$$level.$$corner.spef || exit 1; \
+	    done; \
+	done
