@@ -418,6 +418,25 @@ def case_backpressure(tables):
     return case
 
 
+def case_turns(tables):
+    rng = random.Random(1212)
+    case = Case("turns", 1, tables, "slices 1 to 3 keep short candidates waiting while slice 0 sends one "
+                "at a time, for the slices' turns at egress")
+
+    # slice 0 reuses one tag, so the testbench holds each candidate back
+    # until the one before has had its rate
+    for _ in range(40):
+        chosen = rng.sample(range(4), rng.randint(1, 2))
+        lanes = {lane: blocks_until(rng, lane, rng.randint(12, 40)) for lane in chosen}
+        case.add(0, lanes, tag=0)
+
+    for slice_index in range(1, 4):
+        for _ in range(160):
+            chosen = rng.sample(range(4), rng.choice((1, 1, 1, 2)))
+            case.add(slice_index, {lane: [random_block(rng, lane, "short")] for lane in chosen})
+    return case
+
+
 def case_frames(tables):
     rng = random.Random(505)
     streams = Case("frame_a", 0, tables, "same streams as frame_b, rates from frame 0")
@@ -768,6 +787,7 @@ BUILDERS = {
     "saturate": case_saturate,
     "frames": case_frames,
     "backpressure": case_backpressure,
+    "turns": case_turns,
     "eob_one": case_eob_one,
     "fields": case_fields,
     "holds": case_holds,
