@@ -115,3 +115,42 @@ detailed routing markers         0               0
 
 The gate's registers now sit on the slices at SS and 22 ps ahead at FF, the
 wider of the two misses being the one that the extracted wires moved.
+
+Sign-off of rate_est-route6
+---------------------------
+
+Rate_est-route6 has LVT clock cells (see "Top clock tree") and is the layout
+that the rules build now. Sign-off ran on it with every check but drc, since a
+whole run did not fit before the hand-over. It passed the bench, coverage,
+equiv, rtl, structure, crossings, placement, macros, grid, routing, lvs,
+power and every timing check in both modes at SS, TT and FF, and the levels
+check passed on its own once the slice's whole run said PASS::
+
+    PASS  slack        42 of 42 items passed, 709 s
+    PASS  clocks       16 of 16 items passed, 1560 s
+    PASS  lvs          7 of 7 items passed, 654 s
+    PASS  levels       1 of 1 items passed, 14 s
+    FAIL  ir           0 of 2 items passed, 1200 s
+            fail drop/VDD: 4.8253 % (at most 1.5), 33.8 mV at u_slice_nw (60.091, 276.813)
+
+Three checks fail. The static drop reaches 4.8% on VDD and 5.0% on VSS at the
+middle of each slice, where sign-off draws the slice's 86.4 mW of its own run
+at one point, while the spine's own cells stay within 1%. The earlier runs
+passed ir only because the slices then drew no power. Gate-level simulation
+stops at time 0 from random and all-ones starts, in the slice's assertion
+that no table write comes while a lane is busy, whose disable term has no
+reset. The mutant score belongs to the testbench. The rows in the pending list
+give the figures.
+
+==============================  ==============
+Figure                          rate_est-route6
+==============================  ==============
+worst setup slack, extracted    +35.5 ps
+worst hold slack, sign-off      +6.9 ps
+skew over the top's sinks       38.9 ps SS, 24.7 ps FF
+insertion                       442.4 ps SS, 264.8 ps FF
+hold cells                      4,162, 4.7% of cell area
+cells, taps and fill aside      46,509, 6,209 um2
+SLVT share of cells             7.3%
+detailed routing markers        0
+==============================  ==============
