@@ -146,7 +146,7 @@ give the figures.
 Figure                          rate_est-route6
 ==============================  ==============
 worst setup slack, extracted    +35.5 ps
-worst hold slack, sign-off      +6.9 ps
+worst hold slack, extracted     +6.9 ps
 skew over the top's sinks       38.9 ps SS, 24.7 ps FF
 insertion                       442.4 ps SS, 264.8 ps FF
 hold cells                      4,162, 4.7% of cell area
