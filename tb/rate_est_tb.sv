@@ -18,6 +18,8 @@ module rate_est_tb;
     localparam int REFUSAL_LIMIT_PCLK = 25;
     localparam int RESTART_DELAY = 24;
     localparam int HOLD_EPISODES = 400;
+    localparam int TURN_LIMIT = 3;
+    localparam int TURN_AHEAD = 3;
 
     // Register map
     localparam logic [11:0] ADDR_STATUS = 12'h000;
@@ -138,6 +140,7 @@ module rate_est_tb;
     int ready_stretch;
     bit ready_level;
     int play_goal;
+    int play_slack;
     int isolated_gap;
     int isolated_release;
 
@@ -152,6 +155,14 @@ module rate_est_tb;
     int open_at_hold;
     int switch_cycle [256];
     int switch_count;
+
+    // Slices' turns at egress
+    bit turn_check;
+    int turn_rates;
+    int turn_cycle [TURN_AHEAD];
+    int turn_passed [4];
+    int turn_most;
+    int turn_counted;
 
     // Two words of every stream aimed at an EXPAND's hold
     bit aim_mode;
@@ -458,6 +469,43 @@ module rate_est_tb;
         end
     endfunction
 
+    // A candidate is certainly complete LATENCY_LIMIT cycles after its last
+    // word: its rate would have left by then with egress free, and the sums
+    // never wait on egress. The estimator may have chosen up to TURN_AHEAD
+    // rates before one reaches the port, one on the port and two behind it,
+    // so a rate counts as passing a candidate only if that candidate was
+    // certainly complete when the rate TURN_AHEAD places earlier left.
+    function automatic void check_turn(input int slice);
+        int seen;
+        int waiting [4];
+
+        seen = turn_rates >= TURN_AHEAD ? turn_cycle[turn_rates % TURN_AHEAD] : -1;
+        turn_cycle[turn_rates % TURN_AHEAD] = cycle;
+        turn_rates = turn_rates + 1;
+
+        for (int s = 0; s < 4; s++)
+            waiting[s] = -1;
+        for (int k = 0; k < candidates; k++) begin
+            if (!received[k] && words_left[k] == 0 && seen >= 0 && last_word_cycle[k] + LATENCY_LIMIT <= seen
+                && waiting[expected_rate[k][31:30]] < 0)
+                waiting[expected_rate[k][31:30]] = k;
+        end
+
+        for (int s = 0; s < 4; s++) begin
+            if (s == slice) begin
+                turn_passed[s] = 0;
+            end else if (waiting[s] >= 0) begin
+                turn_passed[s] = turn_passed[s] + 1;
+                turn_counted = turn_counted + 1;
+                if (turn_passed[s] > turn_most)
+                    turn_most = turn_passed[s];
+                if (turn_passed[s] == TURN_LIMIT + 1)
+                    fail($sformatf("case %s: %0d rates of other slices left while slice %0d had candidate %0d complete",
+                                   case_name, turn_passed[s], s, waiting[s]));
+            end
+        end
+    endfunction
+
     always @(posedge clk) begin
         logic [15:0] next_valid;
         logic [511:0] next_data;
@@ -537,8 +585,11 @@ module rate_est_tb;
         end
 
         // Rates, once the first reset has acted
-        if (clk_checks_on && rst_n && rate_valid === 1'b1 && rate_ready)
+        if (clk_checks_on && rst_n && rate_valid === 1'b1 && rate_ready) begin
             take_rate(rate_data);
+            if (turn_check && play_armed)
+                check_turn(rate_data[31:30]);
+        end
 
         // Next words
         next_valid = 16'h0;
@@ -952,6 +1003,9 @@ module rate_est_tb;
         end
         for (int k = 0; k < KEYS; k++)
             head[k] = first_of_key[k];
+        turn_rates = 0;
+        for (int s = 0; s < 4; s++)
+            turn_passed[s] = 0;
         rates_received = 0;
         play_goal = candidates;
         isolated_release = 0;
@@ -985,7 +1039,7 @@ module rate_est_tb;
                 limit_cycles = 4 * stream_count[s];
         if (isolated_mode)
             limit_cycles = 2 * words_all + 40 * candidates + 800 * switch_count;
-        limit_cycles = limit_cycles + 2000;
+        limit_cycles = limit_cycles + play_slack;
         waited = 0;
         while (!(streams_done() && rates_received == play_goal) && waited < limit_cycles) begin
             @(negedge clk);
@@ -1112,12 +1166,24 @@ module rate_est_tb;
 
     task automatic run_backpressure();
         ready_mode = READY_RANDOM;
+        turn_check = 1;
         run_plain("backpressure");
+
+        // Slice 0 of this case waits for each of its rates through the stalls,
+        // so the case takes far longer than its streams' lengths suggest.
+        prepare_case("turns");
+        play_slack = 20000;
+        play_case();
+        play_slack = 2000;
+        turn_check = 0;
+
         ready_mode = READY_HIGH;
         $display("INFO rate words waited %0d cycles in all, %0d at most in one stretch", stall_cycles,
                  stall_longest);
         if (stall_longest < 60)
             fail($sformatf("egress never waited long: %0d cycles at most", stall_longest));
+        $display("INFO %0d rates passed a complete candidate of another slice, at most %0d before its own",
+                 turn_counted, turn_most);
     endtask
 
     task automatic run_source_gaps();
@@ -1731,6 +1797,7 @@ module rate_est_tb;
         stall_run = 0;
         stall_longest = 0;
         play_goal = 0;
+        play_slack = 2000;
         isolated_gap = 0;
         isolated_release = 0;
         race_mode = 0;
@@ -1741,6 +1808,10 @@ module rate_est_tb;
         switch_count = 0;
         aim_mode = 0;
         aim_delay = 0;
+        turn_check = 0;
+        turn_rates = 0;
+        turn_most = 0;
+        turn_counted = 0;
         apb_access_cycle = -1;
         apb_edge_time = -1.0;
         last_command = 32'h0;
