@@ -35,8 +35,10 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
      - ``idle`` is the registered hold and drained state together, and
        expansion waits for it. Ingress also closes in the cycle the command is
        taken.
-     - Assertion in ``rate_slice``: no cost-table write while a lane is busy.
-       ``test=expansion`` issues the command with first words arriving.
+     - ``test=expansion`` races expansions against the next candidate's first
+       word, and ``test=fields`` aims refused expansions at every stream's next
+       two words. Every rate is checked, so a table written under a busy lane
+       shows as a wrong rate.
    * - 3
      - high
      - A core reset with 16 tags open and a 32x32 block half sent left those

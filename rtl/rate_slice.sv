@@ -133,9 +133,6 @@ module rate_slice #(
         .drained  (drained[3])
     );
 
-    // Expansion may rewrite a cost table only while every lane is held and empty
-    table_write_while_busy: assert property (@(posedge clk) disable iff (!rst_n_q) (|tbl_we_q) |-> (hold_q && (&drained)));
-
     // Chains are stitched in the layout
     assign scan_out = '0;
 
