@@ -142,15 +142,20 @@ that no table write comes while a lane is busy, whose disable term has no
 reset. The mutant score belongs to the testbench. The rows in the pending list
 give the figures.
 
-==============================  ==============
-Figure                          rate_est-route6
-==============================  ==============
-worst setup slack, extracted    +35.5 ps
-worst hold slack, extracted     +6.9 ps
-skew over the top's sinks       38.9 ps SS, 24.7 ps FF
-insertion                       442.4 ps SS, 264.8 ps FF
-hold cells                      4,162, 4.7% of cell area
-cells, taps and fill aside      46,509, 6,209 um2
-SLVT share of cells             7.3%
-detailed routing markers        0
-==============================  ==============
+================================  ====================
+Figure                            rate_est-route6
+================================  ====================
+worst setup slack, extracted      +35.5 ps
+worst hold slack, extracted       +6.9 ps
+worst setup slack, sign-off       +42.6 ps at SS
+worst hold slack, sign-off        +4.0 ps at FF
+skew over the top's sinks, SS     38.9 ps
+skew over the top's sinks, FF     24.7 ps
+insertion, SS                     442.4 ps
+insertion, FF                     264.8 ps
+hold cells                        4,162, 4.7% of area
+cells, taps and fill aside        46,509
+cell area                         6,209 um2
+SLVT share of cells               7.3%
+detailed routing markers          0
+================================  ====================
