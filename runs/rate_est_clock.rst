@@ -67,18 +67,18 @@ and the memories 26 ps. Its clock cells were RVT, which gain more from SS to
 FF than the slice's LVT tree. In rate_est-route6 the trunk, the trees, the
 delay cells and the expansion gate are LVT. Both runs are on extracted wires.
 
-=================================  ==============  ==============
-Figure                             rate_est-route5 rate_est-route6
-=================================  ==============  ==============
-slice pins' arrival, SS            216.2 ps        181.2 ps
-spine from the slices' mean, SS    +12.9 ps        +8.6 ps
-spine from the slices' mean, FF    -14.2 ps        -4.9 ps
-gated from the slices' mean, FF    -22.5 ps        -15.8 ps
-memories from the slices' mean, FF -26.1 ps        -10.2 ps
-skew over the top's sinks, SS      42.2 ps         38.9 ps
-skew over the top's sinks, FF      27.4 ps         24.7 ps
-insertion, SS                      486.3 ps        442.4 ps
-worst setup slack                  +32.2 ps        +35.5 ps
-worst hold slack                   +7.7 ps         +6.9 ps
-hold cells                         4,339           4,162
-=================================  ==============  ==============
+=================================  ===============  ===============
+Figure                             rate_est-route5  rate_est-route6
+=================================  ===============  ===============
+slice pins' arrival, SS            216.2 ps         181.2 ps
+spine from the slices' mean, SS    +12.9 ps         +8.6 ps
+spine from the slices' mean, FF    -14.2 ps         -4.9 ps
+gated from the slices' mean, FF    -22.5 ps         -15.8 ps
+memories from the slices' mean, F  F -26.1 ps       -10.2 ps
+skew over the top's sinks, SS      42.2 ps          38.9 ps
+skew over the top's sinks, FF      27.4 ps          24.7 ps
+insertion, SS                      486.3 ps         442.4 ps
+worst setup slack                  +32.2 ps         +35.5 ps
+worst hold slack                   +7.7 ps          +6.9 ps
+hold cells                         4,339            4,162
+=================================  ===============  ===============

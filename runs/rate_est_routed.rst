@@ -41,19 +41,19 @@ Figures
 Slack of rate_est-route1 is at the budget's insertion, before the routed
 slice views. Setup and hold are the worst over SS and FF on extracted wires.
 
-==============================  ==============  ==============  ==============
-Figure                          rate_est-route1 rate_est-route2 rate_est-route3
-==============================  ==============  ==============  ==============
-global routing overflow         0               0               0
-detailed routing markers        46              0               0
-worst setup slack               +37.5 ps        +25.0 ps        +40.7 ps
-worst hold slack                +7.7 ps         +7.2 ps         +7.9 ps
-skew over the top's sinks, SS   36.5 ps         29.0 ps         31.3 ps
-skew over the top's sinks, FF   25.8 ps         25.2 ps         22.8 ps
-insertion, SS                   514.1 ps        484.1 ps        493.9 ps
-hold cells                      --              4,573           4,259
-hold cell area                  --              5.0%            4.6%
-==============================  ==============  ==============  ==============
+==============================  ===============  ===============  ===============
+Figure                          rate_est-route1  rate_est-route2  rate_est-route3
+==============================  ===============  ===============  ===============
+global routing overflow         0                0                0
+detailed routing markers        46               0                0
+worst setup slack               +37.5 ps         +25.0 ps         +40.7 ps
+worst hold slack                +7.7 ps          +7.2 ps          +7.9 ps
+skew over the top's sinks, SS   36.5 ps          29.0 ps          31.3 ps
+skew over the top's sinks, FF   25.8 ps          25.2 ps          22.8 ps
+insertion, SS                   514.1 ps         484.1 ps         493.9 ps
+hold cells                      --               4,573            4,259
+hold cell area                  --               5.0%             4.6%
+==============================  ===============  ===============  ===============
 
 Sign-off's timing group passed in both modes at SS, TT and FF on
 rate_est-route2, with 28.1 ps of setup and 7.2 ps of hold slack over all of
@@ -99,19 +99,19 @@ delay cells and came 31 ps past the slices on estimates. The aligning step
 now takes back a cell that steps too far and sizes the one before it, which
 gave rate_est-route5.
 
-===============================  ==============  ==============
-Figure                           rate_est-route4 rate_est-route5
-===============================  ==============  ==============
-worst setup slack, extracted     +25.8 ps        +32.2 ps
-worst hold slack, extracted      +7.0 ps         +7.7 ps
-skew over the top's sinks, SS    42.5 ps         42.2 ps
-skew over the top's sinks, FF    26.9 ps         27.4 ps
-gated registers from slices, SS  +20.0 ps        +2.1 ps
-gated registers from slices, FF  -14.5 ps        -22.5 ps
-hold cells                       4,497, 4.9%     4,339, 4.8%
-cells, taps and fill aside       46,804          46,587
-detailed routing markers         0               0
-===============================  ==============  ==============
+===============================  ===============  ===============
+Figure                           rate_est-route4  rate_est-route5
+===============================  ===============  ===============
+worst setup slack, extracted     +25.8 ps         +32.2 ps
+worst hold slack, extracted      +7.0 ps          +7.7 ps
+skew over the top's sinks, SS    42.5 ps          42.2 ps
+skew over the top's sinks, FF    26.9 ps          27.4 ps
+gated registers from slices, SS  +20.0 ps         +2.1 ps
+gated registers from slices, FF  -14.5 ps         -22.5 ps
+hold cells                       4,497, 4.9%      4,339, 4.8%
+cells, taps and fill aside       46,804           46,587
+detailed routing markers         0                0
+===============================  ===============  ===============
 
 The gate's registers now sit on the slices at SS and 22 ps ahead at FF, the
 wider of the two misses being the one that the extracted wires moved.
