@@ -48,5 +48,4 @@ detailed_route -output_drc $::env(BUILD_DIR)/5_route_drc.rpt -droute_end_iter 64
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement
-puts "violations [detailed_route -check_only]"
 save_stage 5_route
