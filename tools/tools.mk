@@ -25,7 +25,7 @@ synthesize = mkdir -p $(2) && env SYNTH_TOP=$(1) SYNTH_DIR=$(abspath $(2)) SYNTH
     SDC_SCAN_FREE=1 $(SYNTH_TOOL) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -30 $(2)/synth.log; exit 1; }
 
 # $(call layout,script,folder,log name,environment)
-layout = env FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(abspath $(2)) THREADS=$(LAYOUT_THREADS) $(4) \
+layout = env FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(abspath $(2)) THREADS=$(LAYOUT_THREADS) LAYOUT_HOOKS=$(CURDIR)/tools/layout_hooks.tcl $(4) \
     $(LAYOUT_TOOL) -exit $(1) > $(2)/$(3).log 2>&1 || { tail -30 $(2)/$(3).log; exit 1; }
 
 # $(call picture,script,folder,environment)
