@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/slice/settings.tcl
+source $::env(LAYOUT_HOOKS)
 
 read_db $::env(BUILD_DIR)/3_place.odb
 read_sdc $::env(SDC)
@@ -15,7 +16,7 @@ set_wire_rc -clock -layer $clock_layer
 # One tree for flops and memories. This tree builder takes the memories' clock pins as sinks of the
 # same tree, each on a leaf of its own, and balances them with the flops. The memories are not taken off
 # the net, since hanging them on the finished tree by hand spread the arrivals over 27 to 34 ps.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew \
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}[clock_tree_bound $clock_skew] \
     -apply_ndr none
 
 # From here the port budgets count from the registers' mean clock arrival.

@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/top/corners.tcl
 source $::env(FLOW_DIR)/top/settings.tcl
 source $::env(FLOW_DIR)/top/clock_report.tcl
+source $::env(LAYOUT_HOOKS)
 
 read_db $::env(BUILD_DIR)/3_place.odb
 read_sdc $::env(SDC)
@@ -27,7 +28,7 @@ set gated_net [[[$block findInst u_table_unit.u_expand_gate.u_icg] findITerm GCL
 set pclk_net [[$block findBTerm pclk] getNet]
 clock_tree_synthesis -clk_nets [list [$spine_net getName] [$gated_net getName] [$pclk_net getName]] \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -root_buf BUFx12f_ASAP7_75t_L -max_skew 20 -apply_ndr none
+    -root_buf BUFx12f_ASAP7_75t_L {*}[clock_tree_bound 20] -apply_ndr none
 
 proc settle {} {
     global_connect
