@@ -62,16 +62,27 @@ module rate_sum (
         );
     end
 
-    // Slice choice, round-robin from the slice after the last one taken
-    logic [3:0]  upper;
+    // Slice choice, round-robin from the slice after the last one taken.
+    // A grant taken in this cycle is the last one taken for the choice that
+    // replaces it, so we choose from both masks and let take pick between them.
+    logic [3:0]  above_taken;
+    logic [3:0]  upper_held;
+    logic [3:0]  upper_taken;
+    logic [3:0]  chosen_held;
+    logic [3:0]  chosen_taken;
     logic [3:0]  chosen;
     logic [15:0] grant_next [4];
     logic [1:0]  slice_next;
     logic [3:0]  tag_next;
 
+    assign above_taken = {grant_slice_q < 2'd3, grant_slice_q < 2'd2, grant_slice_q < 2'd1, 1'b0};
+
     always_comb begin
-        upper = offer & slice_above_q;
-        chosen = (upper != '0) ? lowest_set(upper) : lowest_set(offer);
+        upper_held = offer & slice_above_q;
+        upper_taken = offer & above_taken;
+        chosen_held = (upper_held != '0) ? lowest_set(upper_held) : lowest_set(offer);
+        chosen_taken = (upper_taken != '0) ? lowest_set(upper_taken) : lowest_set(offer);
+        chosen = take ? chosen_taken : chosen_held;
         slice_next = '0;
         tag_next = '0;
         for (int s = 0; s < 4; s++) begin
@@ -105,7 +116,7 @@ module rate_sum (
         if (!rst_n) begin
             slice_above_q <= '1;
         end else if (take) begin
-            slice_above_q <= {grant_slice_q < 2'd3, grant_slice_q < 2'd2, grant_slice_q < 2'd1, 1'b0};
+            slice_above_q <= above_taken;
         end
     end
 
