@@ -116,8 +116,10 @@ Bits   Field
 25:0   candidate rate in eighths of a bit, saturating at 2^26 - 1
 ====== =========================================
 
-The candidate rate is the sum of its block rates, saturated. Rates leave in any
-order, and {slice, tag} names the candidate. A candidate's rate leaves at most
+The candidate rate is the sum of its block rates, saturated. Rates need not
+leave in the order their candidates complete, and {slice, tag} names the
+candidate. Each stream takes one word every cycle while the estimator is in
+service and the source keeps valid high. A candidate's rate leaves at most
 18 ``clk`` cycles after its last level is transferred, counting the cycle of
 that transfer as cycle 0, when ``rate_ready`` is high and no other rate is
 waiting. Where an empty block on another lane is transferred after that level,
@@ -126,8 +128,9 @@ against the rule above, the count starts at that block's word instead.
 When complete candidates of several slices wait, the slices take turns. After
 a rate of slice s, the next rate comes from the first of slices s+1, s+2, s+3
 and s (modulo 4) that has one waiting, so a waiting rate is passed by at most
-three rates of other slices. The order among one slice's candidates is free. Each stream takes one word every cycle while the estimator is in
-service and the source keeps valid high.
+three rates of other slices once it is chosen from. Egress chooses up to three
+rates ahead of the port, so the rates already chosen when a candidate completes
+leave first. The order among one slice's candidates is free.
 
 Block rate
 ----------
