@@ -127,10 +127,10 @@ against the rule above, the count starts at that block's word instead.
 
 When complete candidates of several slices wait, the slices take turns. After
 a rate of slice s, the next rate comes from the first of slices s+1, s+2, s+3
-and s (modulo 4) that has one waiting, so a waiting rate is passed by at most
-three rates of other slices once it is chosen from. Egress chooses up to three
-rates ahead of the port, so the rates already chosen when a candidate completes
-leave first. The order among one slice's candidates is free.
+and s (modulo 4) that has one waiting. Egress chooses up to three rates ahead
+of the port, and those leave first. After them, a waiting rate is passed by at
+most three rates of other slices. The order among one slice's candidates is
+free.
 
 Block rate
 ----------
