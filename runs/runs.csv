@@ -24,3 +24,4 @@ rate_est-route4,2026-12-21,rate_est,routed,25.8,0.0,7.0,0,0,6260,46804,"APB stag
 rate_est-route5,2026-12-21,rate_est,routed,32.2,0.0,7.7,0,0,6235,46587,"a delay cell that steps too far comes out again; skew 42.2 ps SS 27.4 FF over the top's sinks, insertion 486 ps SS; 4339 hold cells 4.8%; SLVT 7.8%"
 rate_est-route6,2026-12-21,rate_est,sign-off without drc,35.5,0.0,6.9,0,0,6209,46509,"LVT clock cells; skew 38.9 ps SS 24.7 FF, insertion 442 ps SS; 4162 hold cells 4.7%; SLVT 7.3%; all but drc run: ir 4.8% VDD 5.0% VSS at the slices' middles, gatesim stops on the slice's assertion at time 0, levels passes"
 flat-1,2026-12-21,both,flat timing,41.1,0.0,4.4,,,,,"routed top rate_est-route6 with four routed slices rate_slice-route5, extracted; skew 42.9 ps SS 30.2 FF, insertion 484.5 ps SS; slice budget windows missed by up to 14 ps at the outputs"
+rate_est-route7,2026-12-21,rate_est,sign-off timing and logic,42.9,0.0,6.0,0,0,6221,46515,"egress turn taken from the grant being taken; --only timing,logic PASS in both modes at SS TT FF; skew 26.9 ps; 4137 hold cells 4.7%; layout, decks and project groups not run"
