@@ -87,8 +87,9 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
      - The budget gives the earliest and latest change of every input and
        output at SS and FF. Views are written one corner a session from an SDC
        without ``set_driving_cell``, and the top repairs slice-output hold.
-     - Own flat timing at SS and FF with extracted parasitics, planned with the
-       first routed pass of both levels.
+     - Own flat timing at SS and FF with extracted parasitics (run flat-1):
+       setup and hold met across the boundary; the slice budget's output
+       windows are still missed by up to 14 ps and stand as open.
    * - 9
      - medium
      - Slice spread 40, spine window 25 and pin mismatch 10 took 75 of the
@@ -97,8 +98,8 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
      - Slice spread 30 with SRAM pins, pins within 10, spine sinks within 15 of
        the slice mean (plan 70). Skew is measured over all sinks of both levels
        at SS and FF.
-     - Own flat skew and insertion script at SS and FF, planned with the first
-       routed pass.
+     - Own flat skew and insertion script at SS and FF (run flat-1): 42.9 and
+       30.2 ps of skew over both levels, 484.5 ps of insertion at SS.
    * - 10
      - medium
      - Hold demand at FF (SRAM inputs at 50 ps hold, boundary feeds, ports with
@@ -107,7 +108,8 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
      - HB delay cells allowed for hold repair. Demand is counted by class at
        the first routed pass of each level.
      - Own hold-buffer area script per level, with the count by class in the
-       run record, planned with the first routed pass.
+       run records of the first routed passes: 2.3% of the slice's cell area
+       and 4.7% of the top's.
    * - 11
      - medium
      - A slice sized at 53% from the first synthesis reached 57 to 61% once
@@ -115,13 +117,15 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
      - Core sized from the expected routed area, corrected by the first routed
        slice before the outline freezes.
      - The floorplan check in CI on the placed slice, and the utilization
-       script on the routed slice.
+       script on the routed slice, which reads 51.45% and stands as open until
+       the outline is corrected.
    * - 12
      - medium
      - With the M6 bands free across the spine, about 430 of its rows had no
        path from M2 to the M7 grid.
      - Vertical M5 straps in the spine, joined to M6 only outside the bands.
-     - Grid and IR checks at the top, and the band check of both levels.
+     - Grid and IR checks at the top, and the band check of both levels. The
+       grid and band checks pass; the top's IR drop stands as open.
    * - 13
      - high
      - A sender that feeds two lanes in turn stops at lane 0's block boundary
