@@ -36,7 +36,7 @@ install_packages() {
 
 step "packages" install_packages
 step "sign-off lock" signoff lock
-step "design, bench and mutants" signoff run signoff/rate_est.toml --only lock,design,bench,mutants
+step "design, bench, coverage and mutants" signoff run signoff/rate_est.toml --only lock,design,bench,coverage,mutants
 step "own checks on bad inputs" make check-bad-inputs
 step "four-state reset of the RTL" make check-reset-x-rtl
 step "slice synthesis" make slice-synth SLICE=$CI_BUILD/rate_slice
