@@ -148,18 +148,27 @@ M1     0.018             every row         spine rows
 M2     0.018             every row         spine rows
 M5     0.12, in pairs    5.4               spine, full height
 M6     0.288, in pairs   5.4               spine, outside the bands
-M7     0.544, in pairs   10.8              whole die
-M8     1.6, in pairs     21.6              whole die
-M9     1.6, in pairs     21.6              whole die, pins
+M7     0.544, in pairs   10.8              spine and channel
+M7     0.544, in pairs   1.728             slices
+M8     1.6, in pairs     21.6              spine and channel
+M8     1.6, in pairs     5.4               slices
+M9     1.6, in pairs     10.8              whole die, pins
 =====  ================  ================  ===============================
 
 About a third of the spine's rows lie inside the bands, where there is no M6.
 Their rails reach the upper grid through the M5 straps, which run the full
 height of the spine and join M6 only above and below each band.
 
-The slices' supply pins are their M6 straps, which the top's M7 straps cross
-and join. The table memories have their supply rails on M4, so M5 straps every
-2.16 um cross them.
+The slices' supply pins are their M6 straps. Sign-off draws each slice's
+current at the middle of every one of them, so the top's grid over a slice has
+its own pattern, set from the slice's outline and pins. Pairs of M7 straps
+every 1.728 um, one pair on the slice's middle, land on every M6 strap outside
+the bands, and M8 straps follow the slice's 5.4 um strap pitch, one of each net
+beside each pair of M6 straps. With M9 every 10.8 um, a strap of one net runs
+over each slice's middle and one of the other net within 2.8 um. The mirrored
+slices see the same grid, since its M7 pattern is symmetric about the middle.
+The table memories have their supply rails on M4, so M5 straps every 2.16 um
+cross them.
 
 The vias between M6 and M7 are placed with a cut pitch of 0.078 um, because
 the kit's rule keeps 0.045 um between the 0.032 um cuts and the grid
