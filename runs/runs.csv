@@ -28,3 +28,4 @@ rate_est-route7,2026-12-21,rate_est,sign-off timing and logic,42.9,0.0,6.0,0,0,6
 rate_slice-signoff6,2026-12-21,rate_slice,sign-off,52.3,0.0,10.5,0,0,4170,27036,"whole run of rate_slice-route5 on the RTL of 76bba6d (table-write assertion removed) and the testbench with the egress turn check: SIGNOFF PASS in both modes at SS TT FF; mutants 30 of 30 and 16 of 20"
 rate_est-ir1,2026-12-21,rate_est,sign-off grid ir routing,37.1,0.0,9.1,,0,6230,46827,"slices' own M7 pairs every 1.728 um and M8 at their 5.4 um strap pitch, M9 every 10.8 um; ir 1.20% VDD 1.19% VSS at a spine clock buffer, slice middles 4.8 to 5.0 mV, against 4.83% and 5.02%; netlist of rate_est-route6; drc not run"
 rate_est-route7b,2026-12-21,rate_est,sign-off function layout project,,,,0,,,,"rate_est-route7 --only lock design bench gatesim placement macros grid routing power ir levels goals: all pass but ir (old grid, 4.8%); levels PASS against rate_slice-signoff6"
+rate_est-route8,2026-12-21,rate_est,sign-off timing grid routing power ir,40.6,0.0,8.9,0,0,6214,,"final layout: egress turn fix and the slices' supply grid; --only timing,grid,routing,power,ir PASS in both modes at SS TT FF; skew 27.8 ps; ir 1.09% VDD 1.04% VSS (estimate); 3934 hold cells 4.3%"
