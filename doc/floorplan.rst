@@ -1,7 +1,7 @@
 Slice floorplan
 ===============
 
-The slice ``rate_slice`` is a rectangle of 121.338 by 181.98 um whose ports
+The slice ``rate_slice`` is a rectangle of 119.556 by 179.28 um whose ports
 all lie on its east edge, the edge that faces the spine. Its four cost tables
 stand in two columns against the south edge with their pins to the east. Lanes
 2 and 3 sit between the columns with their level buffers and energy maps, and
@@ -36,12 +36,18 @@ Taps and end caps, 3,062 of them       89.3
 Expected routed slice                  11,240
 =====================================  ==============
 
-At 53% that asks for a core of 21,208 um2. With the height 1.5 times the width
-and a margin of 1.08 um (four rows) between die and core, the die comes to
-121.3 by 182.0 um. We round the core to whole rows and sites: 666 rows of 0.27
-um and 2,207 sites of 0.054 um give a core of 119.178 by 179.82 um (21,431 um2)
-inside a die of 121.338 by 181.98 um, whose aspect is 1.49978. The expected
-utilization is then 51.3% at 20% growth, 52.4% at 27.5% and 53.6% at 35%.
+At 53% that asked for a core of 21,208 um2. With the height 1.5 times the width
+and a margin of 1.08 um (four rows) between die and core, the first outline
+was a die of 121.338 by 181.98 um around a core of 119.178 by 179.82 um
+(21,431 um2).
+
+The first routed slice corrected the estimate. It filled 11,026 um2 of that
+core, 51.45%, because scan, the tree and repair added 21% to the cell area,
+less than the 27.5% we had assumed. At 53% the same contents need a core of
+20,804 um2. The outline is now a die of 119.556 by 179.28 um (2,214 sites and
+664 rows) around a core of 117.396 by 177.12 um (20,793 um2), whose aspect is
+1.4996. Routed in this outline, the slice fills 53.05% of its core
+(``make check-layout-slice``). The outline is frozen with the RTL.
 
 The slice is taller than 175 um, so the cost tables take the two-column
 arrangement. ``flow/slice/macros.tcl`` also holds the arrangement for a shorter

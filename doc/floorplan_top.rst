@@ -10,7 +10,7 @@ end, from where ``cost_expand`` drives the table bus to all four slices.
 
 The outline follows from the slice's abstract, so the floorplan script reads
 the slice's width W and height H from its view and derives the rest. The
-figures below are for the slice outline of 121.338 by 181.98 um.
+figures below are for the slice outline of 119.556 by 179.28 um.
 
 Outline
 -------
@@ -18,11 +18,11 @@ Outline
 =================  ====================  ========================
 Size               Rule                  Value
 =================  ====================  ========================
-Slice              W by H                121.338 by 181.98 um
+Slice              W by H                119.556 by 179.28 um
 Spine width S      ports, spine logic    48.6 um
-Channel c          rows and M4 tracks    5.94 um
-Die                (2W + S) by (2H + c)  291.276 by 369.9 um
-Core               the die               107,743 um2
+Channel c          rows, tracks, straps  4.32 um
+Die                (2W + S) by (2H + c)  287.712 by 362.88 um
+Core               the die               104,406 um2
 Macro halo         rows kept clear       2.16 um
 =================  ====================  ========================
 
@@ -34,16 +34,20 @@ micron of edge, or 45.8 um for 736 pins. The spine's M5 and M7 straps reach the
 edge and take another 19 places. At 48.6 um (900 sites) the edge has 760
 places, 3% more than the ports need.
 
-The same width suits the logic. The spine has 13,400 um2 of rows once the
-memories and halos are cut out, and the placed top fills 41% of it with
+The same width suits the logic. With the first slice outline (121.338 by
+181.98 um) the spine had 13,400 um2 of rows once the memories and halos were
+cut out, and the placed top fills 41% of it with
 5,500 um2 of cells. Scan is already in that figure. The clock tree, hold
 repair and the routed pass typically add 20 to 35%, which leaves the spine
 near 55%.
 
 The channel between the north and south slices is the least gap of at least
-4 um that keeps the die height on whole rows of 0.27 um and the north slices'
-M4 ports on the top's M4 tracks, whose pitch is 0.048 um. That gives 5.94 um,
-and the north slices stand at y = 187.92 um. The channel carries no logic. Rows
+4 um that keeps the die height on whole rows of 0.27 um, the north slices'
+M4 ports on the top's M4 tracks, whose pitch is 0.048 um, and the north slices'
+supply straps on the 5.4 um pitch of the south slices' straps, so that one set
+of M8 straps serves both rows. That gives 4.32 um, and the north slices stand
+at y = 183.6 um, 34 strap pitches up. The floorplan stops if the channel would
+pass 12 um. The channel carries no logic. Rows
 keep the macro halo from every macro, and half the channel from the slices'
 north and south edges, so no row is left in it, and a placement blockage
 covers it beside the spine as well.
@@ -150,8 +154,7 @@ M5     0.12, in pairs    5.4               spine, full height
 M6     0.288, in pairs   5.4               spine, outside the bands
 M7     0.544, in pairs   10.8              spine and channel
 M7     0.544, in pairs   1.728             slices
-M8     1.6, in pairs     21.6              spine and channel
-M8     1.6, in pairs     5.4               slices
+M8     1.6, in pairs     5.4               whole die
 M9     1.6, in pairs     10.8              whole die, pins
 =====  ================  ================  ===============================
 
@@ -163,8 +166,13 @@ The slices' supply pins are their M6 straps. Sign-off draws each slice's
 current at the middle of every one of them, so the top's grid over a slice has
 its own pattern, set from the slice's outline and pins. Pairs of M7 straps
 every 1.728 um, one pair on the slice's middle, land on every M6 strap outside
-the bands, and M8 straps follow the slice's 5.4 um strap pitch, one of each net
-beside each pair of M6 straps. With M9 every 10.8 um, a strap of one net runs
+the bands. The M8 straps follow the slice's 5.4 um strap pitch, one of each net
+beside each pair of M6 straps, and run unbroken across the slices and the
+spine, which is what joins the slices' part of the grid to the spine's. An
+earlier grid had M8 of its own over each slice and every 21.6 um over the
+spine, and was joined only where straps happened to fall in line. With the
+corrected slice outline they no longer did, and the grid check of placement
+found the slices' part of VSS cut off from the rest. With M9 every 10.8 um, a strap of one net runs
 over each slice's middle and one of the other net within 2.8 um. The mirrored
 slices see the same grid, since its M7 pattern is symmetric about the middle.
 The table memories have their supply rails on M4, so M5 straps every 2.16 um

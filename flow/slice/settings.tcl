@@ -1,7 +1,7 @@
 # rate_slice outline and margins, derived in the floorplan document
 
-set die_width 121.338
-set die_height 181.98
+set die_width 119.556
+set die_height 179.28
 set core_margin 1.08
 set macro_halo 2.16
 set column_gap 35.0

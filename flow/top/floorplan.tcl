@@ -16,13 +16,19 @@ set slice_master [[ord::get_db] findMaster rate_slice]
 set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
 set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
 
-# The channel is the least gap that puts the die on whole rows and the north slices' pins on M4 tracks.
+# The channel is the least gap that puts the die on whole rows, the north slices' pins on M4 tracks and
+# their supply straps on the south slices' strap pitch. The last lets the spine's M8 straps run on in line
+# with the straps over both rows of slices, which is how the two grids join.
 set height_nm [expr {round($slice_height * 1000)}]
 set channel_nm [expr {round($channel_least * 1000)}]
-while {(2 * $height_nm + $channel_nm) % $row_nm || ($height_nm + $channel_nm) % $m4_pitch_nm} {
+while {(2 * $height_nm + $channel_nm) % $row_nm || ($height_nm + $channel_nm) % $m4_pitch_nm
+        || ($height_nm + $channel_nm) % $slice_strap_pitch_nm} {
     incr channel_nm
 }
 set channel [expr {$channel_nm / 1000.0}]
+if {$channel > $channel_most} {
+    error "channel of $channel um, over $channel_most"
+}
 set north_row [expr {$slice_height + $channel}]
 set die_width [expr {2 * $slice_width + $spine_width}]
 set die_height [expr {$north_row + $slice_height}]

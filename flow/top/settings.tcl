@@ -2,6 +2,8 @@
 
 set spine_width 48.6
 set channel_least 4.0
+set channel_most 12.0
+set slice_strap_pitch_nm 5400
 set row_nm 270
 set m4_pitch_nm 48
 set macro_halo 2.16
