@@ -11,11 +11,12 @@ ci:
 	bash .ci/run
 
 # Whole build and sign-off from a clean checkout
-# The top's level check needs the slice's own run first, and the own checks
-# read the parasitics that both runs extract.
+# The top's level check needs the slice's own run first, and the slice budget
+# and the own checks read the parasitics that the runs extract.
 .PHONY: signoff
 signoff:
 	$(MAKE) slice-signoff
+	$(MAKE) slice-budget
 	$(MAKE) top-signoff
 	$(MAKE) -k own-checks
 

@@ -71,19 +71,19 @@ derates, latest late against earliest early, is reported as
 derates on the whole insertion without CRPR. The spine's sinks are reported
 against the mean of the slices' sinks.
 
-The slice budget is a small file for each corner. ``insertion`` gives the
-window for the mean arrival at the slice's sinks, counted from its ``clk``
-pin, and ``spread`` the most that those sinks may differ. Each ``input`` or
-``output`` line gives a group of slice pins and the earliest and latest change
-allowed there, counted from the slice's mean register clock arrival, late
-arrivals against the late mean and early against the early. ``ignore`` names
-the pins that no group judges. Every other slice pin must fall in a group. A
-pin that the slice leaves unread has no arrival, and is counted in
-``..._untimed_pins``.
-
-The budget's FF insertion is 0.58 of the SS figure, the ratio of the two
-corners on a trial clock tree of the placed slice. It is an estimate until the
-routed slice gives its own.
+The slice budget is a small file for each corner, written by
+``flow/slice/budget.tcl`` (see "Slice budget"). ``clock_slew``,
+``input_slew`` and ``output_load`` give the conditions under which the budget
+holds, and flat timing fails a slice whose ``clk`` slew, input slews (of pins
+that have an arrival and fall in no ``ignore`` pattern) or output net loads
+lie outside them. ``insertion`` gives the window for the mean arrival at the
+slice's sinks, counted from its ``clk`` pin, and ``spread`` the most that
+those sinks may differ. Each ``input`` or ``output`` line gives a group of
+slice pins and the earliest and latest change allowed there, counted from the
+slice's mean register clock arrival, late arrivals against the late mean and
+early against the early. ``ignore`` names the pins that no group judges.
+Every other slice pin must fall in a group. A pin that the slice leaves unread
+has no arrival, and is counted in ``..._untimed_pins``.
 
 ``FLAT_PARASITICS=estimate`` serves until both levels are routed. The wires of
 each level are then estimated from its DEF and written as SPEF, with a netlist

@@ -4,42 +4,63 @@ Slice budget
 The slice ``rate_slice`` meets the top at its clock pin and its port groups.
 This budget gives, at SS and FF, how late and how evenly the slice clocks its
 registers, which arrivals each input group accepts, and when each output group
-changes. Every figure was measured on the routed slice with extracted wires,
-in run ``rate_slice-route5``, the routed layout that the sign-off run of the
-same name judged. The same figures, in a form that flat timing reads, are in
-``flow/budgets``, one file a corner.
+changes. It holds for a range of conditions at the pins, which the top must
+keep to. Every figure was measured on the routed slice of run
+``rate_slice-route6``, on the parasitics that its sign-off run
+(``rate_slice-signoff7``) extracted at each corner, which are the ones that
+flat timing reads. ``flow/slice/budget.tcl`` writes the same figures, in the
+form that flat timing reads, to ``flow/budgets``, one file a corner.
 
 Times count from the slice's mean register clock arrival, as the port budget
 of the plan does, late arrivals against the late mean and early arrivals
 against the early mean. The constraints carry 5% early and late derates, so
-every clock arrival below has a late and an early value. Their midpoint is
-what the sign-off's clock arrival and the constraints' reference register
-use.
+every clock arrival below has a late and an early value.
+
+Conditions
+----------
+
+The slice's timing depends on how fast its clock pin and its inputs switch
+and on the load that the top hangs on each output. The budget was measured at
+both ends of the ranges below, with no driving cell on any input, and every
+window covers both ends. The routed top gives about 9 ps at ``clk`` at SS and
+6 ps at FF, 5 to 85 ps at the other inputs, and 0.7 to 17 fF on the outputs.
+
+==========================  ========  ========
+Condition                   SS        FF
+==========================  ========  ========
+slew at ``clk`` (ps)        5 to 20   3 to 15
+slew at other inputs (ps)   5 to 100  3 to 60
+load on each output (fF)    0.5 to 20 0.5 to 20
+==========================  ========  ========
+
+An earlier budget was measured with a BUFx2 driving every input and 12 fF on
+every output. The slower clock edge made the slice's insertion read 14 ps
+longer than in flat timing, and the heavier load made the outputs change up to
+14 ps later than the top's real loads let them (run ``flat-1``).
 
 Clock
 -----
 
 One tree feeds all 6,028 flops and the 16 clock pins of the ten memories. It
-starts at ``clk`` in the middle of the east edge, and three BUFx16f buffers
+starts at ``clk`` in the middle of the east edge, and four BUFx16f buffers
 ahead of its root bring the mean to the planned insertion. The table counts
 from the arrival at the ``clk`` pin over all 6,044 sinks, memory pins
-included.
+included, at the fast and the slow end of the clock slew.
 
-==========================  ========  ========
-Figure (ps)                 SS        FF
-==========================  ========  ========
-mean, late                  263.9     158.3
-least, late                 255.9     153.4
-most, late                  272.4     166.6
-spread, late                16.5      13.2
-mean, early                 223.4     136.0
-spread, early               16.1      11.0
-mean, midpoint              243.7     147.2
-==========================  ========  ========
+==========================  ===============  ===============
+Figure (ps)                 SS               FF
+==========================  ===============  ===============
+mean, late                  263.6 to 268.3   161.5 to 164.4
+least, late                 258.2 to 262.9   156.8 to 159.7
+most, late                  269.4 to 274.1   167.2 to 170.1
+spread, late                11.2             10.4
+mean, early                 226.4 to 230.7   140.1 to 142.7
+spread, early               11.7             9.9
+==========================  ===============  ===============
 
 The plan asks for about 250 ps at SS and a spread of at most 30 ps, memories
-included. The memories' pins arrive between 259.9 and 272.4 ps late at SS,
-inside the flops' range.
+included. Flat timing holds each slice's late mean to the range in the table,
+rounded outward, and its spread to the plan's 30 ps.
 
 Inputs
 ------
@@ -47,20 +68,21 @@ Inputs
 Each input group accepts an arrival at its pins from the earliest to the
 latest time in the table, counted from the mean register clock arrival. Every
 path from the group still meets setup or hold there, with the constraints'
-30 ps setup and 10 ps hold uncertainty. The port budget asks for arrivals
-from 0 to 400 ps, which every group accepts with room on both sides.
+30 ps setup and 10 ps hold uncertainty, at both ends of the conditions. The
+port budget asks for arrivals from 0 to 400 ps, which every group accepts with
+room on both sides.
 
 ==============  ========  ========  ========  ========
 Group           SS from   SS to     FF from   FF to
 ==============  ========  ========  ========  ========
-``lvl_valid``   -82.6     544.3     -29.5     677.4
-``lvl_data``    -119.4    616.0     -44.4     716.4
-``tbl_we``      -82.6     595.4     -25.8     708.2
-``tbl_addr``    -91.4     601.1     -31.1     710.9
-``tbl_data``    -111.6    618.0     -41.3     716.8
-``lane_hold``   -72.7     595.3     -24.2     709.3
-``rst_n``       -83.6     577.8     -27.4     700.6
-``scan_in``     -106.8    626.0     -39.0     714.4
+``lvl_valid``   -94       556       -31       678
+``lvl_data``    -139      606       -57       704
+``tbl_we``      -80       578       -23       698
+``tbl_addr``    -76       574       -23       697
+``tbl_data``    -113      581       -41       697
+``lane_hold``   -68       584       -20       700
+``rst_n``       -66       572       -22       695
+``scan_in``     -95       597       -31       700
 ==============  ========  ========  ========  ========
 
 Lane 3 takes 32x32 blocks, which have the default scan alone, so it never
@@ -73,17 +95,18 @@ Outputs
 -------
 
 Each output group changes no earlier and settles no later than the table
-gives, into the budget's 12 fF, counted from the mean register clock arrival.
-The port budget asks the outputs to settle by 400 ps.
+gives, counted from the mean register clock arrival. The earliest change is
+that into 0.5 fF with the fastest clock edge, and the latest that into 20 fF
+with the slowest. The port budget asks the outputs to settle by 400 ps.
 
 ==============  ========  ========  ========  ========
 Group           SS from   SS to     FF from   FF to
 ==============  ========  ========  ========  ========
-``lvl_ready``   165.8     245.7     79.1      115.7
-``blk_valid``   151.4     222.0     73.4      102.9
-``blk_data``    145.0     197.5     69.5      92.4
-``idle``        193.3     221.0     89.4      102.2
-``scan_out``    187.7     270.8     88.7      135.0
+``lvl_ready``   138       261       65        119
+``blk_valid``   143       257       66        115
+``blk_data``    115       228       53        104
+``idle``        128       224       60        100
+``scan_out``    134       273       71        127
 ==============  ========  ========  ========  ========
 
 Every output comes from a register through its port buffer, so the top can
@@ -93,11 +116,11 @@ settling time.
 For flat timing
 ---------------
 
-The budget files hold the same windows in whole picoseconds. An input window
-is rounded inward. An output window is rounded outward and widened by 5 ps,
-because the top's own loads on the pins differ from 12 fF. The insertion is
-the routed late mean and 10 ps either way, for the slew that the top's tree
-gives the ``clk`` pin, and the spread is the plan's 30 ps limit.
+The budget files hold these windows in whole picoseconds, an input window
+rounded inward and an output window outward, and the conditions above. Flat
+timing checks that the routed top keeps to the conditions at every slice pin,
+and that each slice's insertion, spread and pin changes lie inside the
+budget.
 
 None of these figures rests on the memories' typical-only timing, since no
 port path passes a memory. Paths inside the slice that start or end at a

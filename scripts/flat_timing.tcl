@@ -232,7 +232,7 @@ if {$skew > 100.0} {
 
 # budget
 set failed_before_budget [llength $failures]
-set budget [dict create insertion {} spread {} ignore {} groups {}]
+set budget [dict create insertion {} spread {} ignore {} groups {} clock_slew {} input_slew {} output_load {}]
 set source [open $::env(BUDGET)]
 set number 0
 while {[gets $source line] >= 0} {
@@ -243,8 +243,11 @@ while {[gets $source line] >= 0} {
     }
     set words [regexp -all -inline {\S+} $line]
     switch -- [lindex $words 0] {
-        insertion {
-            dict set budget insertion [lrange $words 1 2]
+        insertion -
+        clock_slew -
+        input_slew -
+        output_load {
+            dict set budget [lindex $words 0] [lrange $words 1 end]
         }
         spread {
             dict set budget spread [lindex $words 1]
@@ -262,9 +265,16 @@ while {[gets $source line] >= 0} {
     }
 }
 close $source
-foreach key {insertion spread groups} {
+foreach key {insertion spread groups clock_slew input_slew output_load} {
     if {![llength [dict get $budget $key]]} {
         fail "the budget gives no $key"
+    }
+}
+foreach key {insertion clock_slew input_slew output_load} {
+    set range [dict get $budget $key]
+    if {[llength $range] && ([llength $range] != 2 || ![string is double -strict [lindex $range 0]]
+            || ![string is double -strict [lindex $range 1]])} {
+        fail "budget $key unparsed: $range"
     }
 }
 foreach group [dict get $budget groups] {
@@ -315,6 +325,62 @@ foreach instance $slices {
     }
     if {$slice_spread > $spread_most} {
         fail "$instance spread [format %.1f $slice_spread] ps, over $spread_most"
+    }
+
+    # The budget holds only under the conditions that it names: the slew at clk and at the inputs that
+    # have arrivals, and the load on each output's net.
+    lassign [dict get $budget clock_slew] slew_least slew_most
+    set slews [list [get_property $clock_pin slew_max_rise] [get_property $clock_pin slew_min_rise]]
+    figure ${instance}_clock_slew_ps [format %.1f [lindex $slews 0]]
+    if {[tcl::mathfunc::max {*}$slews] > $slew_most || [tcl::mathfunc::min {*}$slews] < $slew_least} {
+        fail "$instance clk slew [format %.1f [lindex $slews 0]] ps, outside $slew_least to $slew_most"
+    }
+    lassign [dict get $budget input_slew] slew_least slew_most
+    set slews {}
+    foreach pin [get_pins -quiet $instance/* -filter "direction==input"] {
+        # the clock, and pins that the budget leaves out or that a constant holds, have no input slew to judge
+        set port [string range [get_full_name $pin] [string length $instance/] end]
+        set left_out [expr {[get_full_name $pin] eq [get_full_name $clock_pin]}]
+        foreach pattern [dict get $budget ignore] {
+            if {[string match $pattern $port]} {
+                set left_out 1
+            }
+        }
+        set arrival [get_property $pin arrival_max]
+        if {$left_out || ![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            continue
+        }
+        foreach property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+            lappend slews [get_property $pin $property]
+        }
+    }
+    if {![llength $slews]} {
+        fail "$instance: no input pin has a slew"
+    } else {
+        set slew_min [tcl::mathfunc::min {*}$slews]
+        set slew_max [tcl::mathfunc::max {*}$slews]
+        figure ${instance}_input_slew_ps "[format %.1f $slew_min] [format %.1f $slew_max]"
+        if {$slew_max > $slew_most || $slew_min < $slew_least} {
+            fail "$instance input slews [format %.1f $slew_min] to [format %.1f $slew_max] ps, outside $slew_least to $slew_most"
+        }
+    }
+    lassign [dict get $budget output_load] load_least load_most
+    set loads {}
+    foreach pin [get_pins -quiet $instance/* -filter "direction==output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net]} {
+            lappend loads [expr {1e15 * [$net capacitance [sta::cmd_corner] max]}]
+        }
+    }
+    if {![llength $loads]} {
+        fail "$instance: no output pin has a net"
+    } else {
+        set load_min [tcl::mathfunc::min {*}$loads]
+        set load_max [tcl::mathfunc::max {*}$loads]
+        figure ${instance}_output_load_ff "[format %.2f $load_min] [format %.2f $load_max]"
+        if {$load_max > $load_most || $load_min < $load_least} {
+            fail "$instance output loads [format %.2f $load_min] to [format %.2f $load_max] fF, outside $load_least to $load_most"
+        }
     }
 
     # Each change at a slice pin counts from the slice's mean register clock arrival, late against late and

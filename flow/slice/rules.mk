@@ -8,9 +8,9 @@ comma := ,
 slice_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SLICE_DESIGN))
 slice_layout_env = NETLIST=$(abspath $(SLICE))/synth.v SDC=$(CURDIR)/$(SLICE_SDC) SDC_SCAN_FREE=1
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-timing slice-gds slice-budget slice-signoff slice-congestion slice-views slice-picture slice-routed-picture slice-equivalence slice-early slice-check slice
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-timing slice-gds slice-budget slice-budget-install slice-signoff slice-congestion slice-views slice-picture slice-routed-picture slice-equivalence slice-early slice-check slice
 
-slice: slice-gds slice-views slice-budget
+slice: slice-gds slice-views
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/2_floorplan.odb
 slice-place: $(SLICE)/3_place.odb
@@ -104,10 +104,23 @@ $(SLICE)/views/ROUTED: $(slice_views)
 
 # The slice's budget at SS and FF, measured on the routed slice: clock insertion and spread, and the
 # window of every port group.
+# The files for flat timing are committed under flow/budgets; slice-budget shows how the routed slice
+# differs from them, and slice-budget-install replaces them.
 slice-budget: $(SLICE)/budget_SS.txt $(SLICE)/budget_FF.txt
+	for corner in SS FF; do diff flow/budgets/rate_slice_$$corner.budget $(SLICE)/rate_slice_$$corner.budget || true; done
 
-$(SLICE)/budget_%.txt: $(SLICE)/6_final.spef flow/slice/budget.tcl flow/common/clock_report.tcl
-	$(call layout,flow/slice/budget.tcl,$(SLICE),budget_$*,$(slice_layout_env) CORNER=$* BUDGET_OUT=$(abspath $@))
+slice-budget-install: slice-budget
+	cp $(SLICE)/rate_slice_SS.budget $(SLICE)/rate_slice_FF.budget flow/budgets/
+
+# The budget is measured on sign-off's extraction of each corner, which flat timing reads too, so it
+# follows the slice's sign-off run.
+SLICE_SIGNOFF ?= build/signoff/rate_slice
+
+$(SLICE)/budget_%.txt: $(SLICE)/6_final.odb $(SLICE_SIGNOFF)/parasitics/%.spef flow/slice/budget.tcl flow/slice/settings.tcl \
+		flow/common/clock_report.tcl
+	$(call layout,flow/slice/budget.tcl,$(SLICE),budget_$*,$(slice_layout_env) SDC_NO_DRIVER=1 CORNER=$* \
+		BUDGET_SPEF=$(abspath $(SLICE_SIGNOFF))/parasitics/$*.spef BUDGET_OUT=$(abspath $@) \
+		BUDGET_FILE=$(abspath $(SLICE))/rate_slice_$*.budget)
 	cat $@
 
 # Sign-off of the routed slice, whole; SIGNOFF_ONLY runs some groups into a folder of their own.

@@ -25,6 +25,14 @@ set clock_skew 20
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set hold_margin 20
 
+# Budget conditions at the slice's pins, each the least and most that the top may give, by corner: the slew
+# at clk and at the other inputs in ps, and the load on every output in fF. The routed top gave about 9 ps
+# at clk, up to 85 ps at other inputs and 0.7 to 17 fF at SS.
+set budget_conditions {
+    SS {clock_slew {5 20} input_slew {5 100} output_load {0.5 20}}
+    FF {clock_slew {3 15} input_slew {3 60} output_load {0.5 20}}
+}
+
 # routing
 set routing_adjustment 0.25
 set fillers {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
