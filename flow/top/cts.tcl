@@ -228,7 +228,7 @@ repair_design
 repair_timing -setup -setup_margin 0
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set before_hold [lmap inst [$block getInsts] { $inst getName }]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin_cts
 detailed_placement
 global_connect
 source $::env(FLOW_DIR)/top/hold_classes.tcl

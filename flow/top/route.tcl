@@ -1,6 +1,7 @@
 # rate_est routing
 
 source $::env(FLOW_DIR)/top/corners.tcl
+source $::env(FLOW_DIR)/top/settings.tcl
 source $::env(FLOW_DIR)/top/clock_report.tcl
 
 read_db $::env(BUILD_DIR)/4_cts.odb
@@ -30,7 +31,7 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 3
+repair_timing -hold -hold_margin $hold_margin_route
 detailed_placement
 global_connect
 global_route -end_incremental

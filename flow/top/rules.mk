@@ -101,7 +101,7 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(top_slice_libs) $(top_late) flow/top/sett
 	grep -E '^(clock|hold buffers|worst slack|tns|Design area)' $(TOP)/4_cts.log
 
 # Global and detailed routing, fill
-$(TOP)/5_route.odb: $(TOP)/4_cts.odb $(top_slice_libs) $(top_late) flow/top/route.tcl
+$(TOP)/5_route.odb: $(TOP)/4_cts.odb $(top_slice_libs) $(top_late) flow/top/settings.tcl flow/top/route.tcl
 	$(call layout,flow/top/route.tcl,$(TOP),5_route,$(top_layout_env))
 	grep -E '^(clock|worst slack|tns|overflow|violations|Design area)' $(TOP)/5_route.log
 
