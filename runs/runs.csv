@@ -29,3 +29,9 @@ rate_slice-signoff6,2026-12-21,rate_slice,sign-off,52.3,0.0,10.5,0,0,4170,27036,
 rate_est-ir1,2026-12-21,rate_est,sign-off grid ir routing,37.1,0.0,9.1,,0,6230,46827,"slices' own M7 pairs every 1.728 um and M8 at their 5.4 um strap pitch, M9 every 10.8 um; ir 1.20% VDD 1.19% VSS at a spine clock buffer, slice middles 4.8 to 5.0 mV, against 4.83% and 5.02%; netlist of rate_est-route6; drc not run"
 rate_est-route7b,2026-12-21,rate_est,sign-off function layout project,,,,0,,,,"rate_est-route7 --only lock design bench gatesim placement macros grid routing power ir levels goals: all pass but ir (old grid, 4.8%); levels PASS against rate_slice-signoff6"
 rate_est-route8,2026-12-21,rate_est,sign-off timing grid routing power ir,40.6,0.0,8.9,0,0,6214,,"final layout: egress turn fix and the slices' supply grid; --only timing,grid,routing,power,ir PASS in both modes at SS TT FF; skew 27.8 ps; ir 1.09% VDD 1.04% VSS (estimate); 3934 hold cells 4.3%"
+rate_slice-route6,2026-12-21,rate_slice,routed,65.4,0.0,14.0,0,0,4177,27044,"outline 119.556x179.28 from the routed area of rate_slice-route5; routed utilization 53.05%, aspect 1.4995; 1527 hold buffers 2.36%; SLVT 3.20%; clock spread 9.5 ps SS; make check-layout-slice PASS"
+rate_slice-signoff7,2026-12-21,rate_slice,sign-off,88.7,0.0,11.5,0,0,4177,27044,"whole run of rate_slice-route6 with --record: SIGNOFF PASS in both modes at SS TT FF; clock skew 9.8 ps, port skew 4.1 ps; ir 1.06% VDD 1.31% VSS (estimate); power 86.4 mW (estimate); mutants 30 of 30 and 16 of 20; slice budget unchanged on its extraction"
+rate_est-route9,2026-12-21,rate_est,sign-off timing grid routing power ir,51.3,0.0,4.1,0,0,6212,46426,"top for the new slice outline: die 287.712x362.88, channel 4.32, M8 on the slices' 5.4 um strap pitch joins both grids; flow 44.7 ps setup 6.6 ps hold; --only timing,grid,routing,power,ir PASS; skew 31.1 ps SS 21.7 FF; ir 0.98%; 3692 hold cells 4.3%"
+rate_est-route10,2026-12-21,rate_est,routed,-56.4,-5274,,0,,,,"hold repair margins 10 and 8 ps in place of 5 and 3: setup fails at the lvl_valid ports; margins put back"
+rate_est-route11,2026-12-21,rate_est,routed,44.7,0.0,6.6,0,0,6212,46426,"rate_est-route9 rebuilt with the hold margins as settings: same netlist and DEF"
+flat-2,2026-12-21,both,flat timing,30.2,0.0,1.5,,,,,"routed top rate_est-route9 with rate_slice-route6, sign-off's extraction, budget measured at the ends of the pin conditions: CHECK PASS at SS and FF; skew 38.1 ps SS 19.1 FF, insertion 496.6 ps SS"
