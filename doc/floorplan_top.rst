@@ -65,13 +65,13 @@ the macro placer keeps their M4 ports on the top's tracks.
 Slice           Orientation  Lower left (um)  Ports face
 ==============  ===========  ===============  ==========
 ``u_slice_sw``  R0           0, 0             east
-``u_slice_nw``  R0           0, 187.92        east
-``u_slice_se``  MY           169.938, 0       west
-``u_slice_ne``  MY           169.938, 187.92  west
+``u_slice_nw``  R0           0, 183.6         east
+``u_slice_se``  MY           168.156, 0       west
+``u_slice_ne``  MY           168.156, 183.6   west
 ==============  ===========  ===============  ==========
 
-The four ``clk`` ports lie symmetric about the point (145.638, 184.932) in the
-channel, 18 nm from the die's centre. The clock trunk from the south pin
+The four ``clk`` ports lie symmetric about the point (143.856, 181.428) in the
+channel, 12 nm from the die's centre. The clock trunk from the south pin
 reaches that point before it splits into four equal branches.
 
 Spine
@@ -82,19 +82,19 @@ From the south, the spine holds the ports and the ingress skid stages, then
 slices' ports, and in the north half the table store, ``cost_expand``, the
 table control and the APB registers. Placement finds this order from the
 connections, so the spine needs no regions or guides, and only the memories
-are placed by the script. The placed top put each unit's cells at these
-heights, with the die 369.9 um tall.
+are placed by the script. The placed top of run rate_est-route9 put each
+unit's flops at these heights, with the die 362.88 um tall.
 
 =====================  ======  =================  ==========
-Unit                   Cells   Middle 80% (um)    Median (um)
+Unit                   Flops   Middle 80% (um)    Median (um)
 =====================  ======  =================  ==========
-``ingress`` flops      1,601   17 to 257          159
-``rate_sum`` flops     3,488   63 to 213          132
-``egress`` flops       66      120 to 165         125
-table bus registers    151     221 to 304         270
-``cost_expand``        699     247 to 307         280
-table control          173     289 to 326         305
-APB registers          198     294 to 321         307
+``ingress``            1,601   13 to 253          179
+``rate_sum``           3,488   58 to 214          131
+``egress``             66      109 to 164         125
+table bus registers    140     223 to 293         262
+``cost_expand``        693     239 to 297         273
+table control          173     285 to 318         300
+APB registers          198     296 to 323         310
 =====================  ======  =================  ==========
 
 The egress registers settle beside ``rate_sum`` rather than at the pins,
@@ -110,8 +110,8 @@ slices' ports. Both memories are found by master.
 ==================  =================  ===================  ===========
 Memory              Master             Lower left           Pins face
 ==================  =================  ===================  ===========
-probability table   fakeram_256x128    137.278, 283.536     west
-Pareto table        fakeram_256x64     137.278, 237.072     west
+probability table   fakeram_256x128    135.496, 276.48      west
+Pareto table        fakeram_256x64     135.496, 230.064     west
 ==================  =================  ===================  ===========
 
 Ports
@@ -134,9 +134,9 @@ The top blocks M6 in them for its signals and its grid alike.
 =====  ======================  ======================
 Band   South row (um)          North row (um)
 =====  ======================  ======================
-1      20.22 to 40.44          208.14 to 228.36
-2      80.88 to 101.10         268.80 to 289.02
-3      141.54 to 161.76        329.46 to 349.68
+1      19.92 to 39.84          203.52 to 223.44
+2      79.68 to 99.60          263.28 to 283.20
+3      139.44 to 159.36        323.04 to 342.96
 =====  ======================  ======================
 
 Supply grid
@@ -192,9 +192,9 @@ routing found 45 markers there.
 Clock
 -----
 
-``clk`` enters at the spine's south edge, 2.9 um east of its middle. A trunk of
-LVT BUFx12f buffers runs up the middle of the spine to the point (145.638,
-184.932) that the four slice ``clk`` pins surround, and splits there into four
+``clk`` enters at the spine's south edge, 3.2 um east of its middle. A trunk of
+LVT BUFx12f buffers runs up the middle of the spine to the point (143.856,
+181.428) that the four slice ``clk`` pins surround, and splits there into four
 branches of one shape. Each branch has a head buffer at the centre, a relay
 halfway and a driver against the spine's rows beside its pin, so that every
 pin sees the same cells and lengths of wire. The script finds the slices, the
@@ -210,10 +210,10 @@ on these nets alone. Delay cells then go between the centre and each root, one
 at a time, until the tree's mean arrival reaches the slice pins' arrival plus
 the slice's insertion, and the last cell is sized for the least miss at SS and
 FF together. The slice's insertion comes from the tree paths of its timing
-view at the slew of its pin, 238.4 ps at SS and 144.5 ps at FF for the routed
-slice. The two table memories are off the clock while the trees are built.
-Each then gets a buffer beside its clock pin, fed from the level of the
-register tree whose arrival it meets best. ``pclk`` has a small tree of its
+view at the slew of its pin, 250.4 ps at SS and 154.2 ps at FF for the routed
+slice of run rate_slice-route6. The two table memories are off the clock
+while the trees are built. Each then gets a buffer beside its clock pin, fed
+from the level of the register tree whose arrival it meets best. ``pclk`` has a small tree of its
 own from its pin. Once built, the whole clock network stays as it is, so no
 path between spine and slice gets useful skew.
 
@@ -223,28 +223,29 @@ SS, and its LVT buffers 0.58 to 0.59. With RVT cells the spine's registers met
 the slices' at SS but came 14 ps ahead of them at FF.
 
 The figures are the mean arrival of each group of sinks on extracted wires in
-run rate_est-route6, with a slice counted at its pin's arrival plus its
-insertion. They rest on the slice's timing views and are estimates.
+run rate_est-route9, with a slice counted at its pin's arrival plus its
+insertion. They rest on the slice's timing views and are estimates. Flat
+timing across both levels gives the measured figures, in the flat timing
+record.
 
 =====================  =================  =================
 Sinks                  SS (ps)            FF (ps)
 =====================  =================  =================
-slice pins             181.2              113.2
-slices' registers      419.6              257.7
-spine registers        428.2, 422 to 442  252.8, 248 to 265
-gated registers        413.0              241.9
-memories               412.9              247.5
-skew, top's sinks      38.9               24.7
-insertion              442.4              264.8
+slice pins             184.0              112.8
+slices' registers      434.4              267.0
+spine registers        443.7, 439 to 459  262.7, 258 to 275
+gated registers        430.9              255.8
+memories               448.6              267.5
+skew, top's sinks      31.1               21.7
+insertion              459.2              275.1
 =====================  =================  =================
 
-The slice's own registers spread over 14 ps at SS and 11 ps at FF around its
-mean, so the skew over both levels is 39 ps at SS and 25 ps at FF, against the
-limit of 100 and the plan's 70. The spine's mean lies within 9 ps of the
-slices' at both corners. Its latest registers, in the table control at the
-north end of the spine, come 23 ps after the slices' mean at SS, and at FF the
-gated registers come 16 ps ahead of it, just outside the plan's window of
-15 ps.
+The slice's own registers spread over 10 ps at SS and 8 ps at FF around its
+mean, so the skew over both levels stays near the top's own. The spine's mean
+lies within 10 ps of the slices' at both corners. Its latest registers, in
+the table control at the north end of the spine, come 25 ps after the slices'
+mean at SS, outside the plan's window of 15 ps but well inside the skew limit
+of 100 ps.
 
 Hold repair
 -----------
@@ -254,20 +255,26 @@ slice's earliest insertion in its budget, 240 ps at SS and 135 ps at FF after
 the pin, and its inputs as holding until the slice's planned mean insertion.
 The slice's own views promise later changes, so the slice boundary is repaired
 against the budget and not against one layout of the slice. The kit's HB delay
-cells are allowed. Run rate_est-route6 added these hold cells, 4.7% of the
-6,209 um2 of cells. A cell counts for the slice boundary or the top's ports
+cells are allowed. Run rate_est-route9 added these hold cells, 4.3% of the
+6,212 um2 of cells. A cell counts for the slice boundary or the top's ports
 when a slice output or an input port starts the paths that it pads.
 
 =================  ======  ==========
 Class              Cells   Area (um2)
 =================  ======  ==========
-memory inputs      48      2.9
-slice boundary     2,809   198.5
-top ports          401     30.9
-scan shift         499     32.5
-other              405     25.2
-all                4,162   290.0
+memory inputs      68      4.3
+slice boundary     2,427   184.2
+top ports          267     22.0
+scan shift         587     37.6
+other              343     21.7
+all                3,692   269.7
 =================  ======  ==========
+
+The layout check counts more, 5,264 cells and 5.82%, because it takes every
+HB delay cell for a hold cell, and the resizer also uses them as input and
+slew buffers (1,572 of them here). It classes a cell by its chain's nearest
+ends only, so a cell behind logic counts as other. Both counts stay under the
+specification's 10%.
 
 Routing
 -------
