@@ -22,8 +22,9 @@ Conditions
 The slice's timing depends on how fast its clock pin and its inputs switch
 and on the load that the top hangs on each output. The budget was measured at
 both ends of the ranges below, with no driving cell on any input, and every
-window covers both ends. The routed top gives about 9 ps at ``clk`` at SS and
-6 ps at FF, 5 to 85 ps at the other inputs, and 0.7 to 17 fF on the outputs.
+window covers both ends. In run flat-3 the routed top gives about 9 ps at
+``clk`` at SS and 6 ps at FF, 8 to 94 ps at the other inputs, and 0.7 to
+10 fF on the outputs.
 
 ==========================  ========  ========
 Condition                   SS        FF
