@@ -1,4 +1,19 @@
 name,figure,value
+rate_est,bench_lane_occupancy_pct,100
+rate_est,bench_rate_latency_cycles,15
+rate_est,cell_area_um2,6212.03
+rate_est,core_area_um2,16068.3
+rate_est,die_area_um2,104405
+rate_est,excepted_endpoints,1464
+rate_est,exceptions,10
+rate_est,hold_slack_ns,0.004102
+rate_est,max_delays_ns,10.8417
+rate_est,period_ns,0.84175
+rate_est,power_mw,369.542
+rate_est,setup_slack_ns,0.051288
+rate_est,synth_cells,33584
+rate_est,timed_endpoints,28374
+rate_est,wire_length_um,424018
 rate_slice,bench_lane_occupancy_pct,100
 rate_slice,bench_rate_latency_cycles,15
 rate_slice,cell_area_um2,4177.24
