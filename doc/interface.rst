@@ -432,3 +432,10 @@ lanes' block rates every cycle.
 The lane streams follow the same valid/ready rule as the top's streams. Because
 the slice registers its inputs, its ``lvl_ready`` leaves room in the lane for
 the word that the input register still holds.
+
+Words that reach a lane while ``lane_hold`` is high wait in its level buffer.
+Once the hold drops, the lane works them off before it takes new words, so a
+16x16 or 32x32 lane whose stream goes on at once refuses it for one to four
+cycles when two to five words were caught. In the top at most two words are
+caught, and a new word reaches a lane two cycles after the lane sees the
+hold drop, by which time the caught words are gone.
