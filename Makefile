@@ -11,14 +11,16 @@ ci:
 	bash .ci/run
 
 # Whole build and sign-off from a clean checkout
-# The top's level check needs the slice's own run first, and the slice budget
-# and the own checks read the parasitics that the runs extract.
+# The top's level check needs the slice's own run first, and the slice budget,
+# the hand-off views and the own checks read the parasitics that the runs extract.
 .PHONY: signoff
 signoff:
 	$(MAKE) slice-signoff
 	$(MAKE) slice-budget
 	$(MAKE) top-signoff
+	$(MAKE) handoff
 	$(MAKE) -k own-checks
+	$(MAKE) handoff-flat
 
 # Hand-off views for chip integration
 HANDOFF ?= build/handoff
@@ -35,4 +37,13 @@ handoff: slice-gds slice-views top-gds
 	    for corner in SS TT FF; do \
 	        cp build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$$level.$$corner.spef || exit 1; \
 	    done; \
+	done
+
+# Flat timing reports of both corners, once the own checks have run
+.PHONY: handoff-flat
+handoff-flat:
+	for corner in SS FF; do \
+	    mkdir -p $(HANDOFF)/flat/$$corner && \
+	    cp $(CHECKS)/flat/$$corner/check.log $(CHECKS)/flat/$$corner/setup.rpt $(CHECKS)/flat/$$corner/hold.rpt \
+	        $(CHECKS)/flat/$$corner/budget.tsv $(CHECKS)/flat/$$corner/clock_arrivals.tsv $(HANDOFF)/flat/$$corner/ || exit 1; \
 	done
