@@ -87,9 +87,10 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
      - The budget gives the earliest and latest change of every input and
        output at SS and FF. Views are written one corner a session from an SDC
        without ``set_driving_cell``, and the top repairs slice-output hold.
-     - Own flat timing at SS and FF with extracted parasitics (run flat-1):
-       setup and hold met across the boundary; the slice budget's output
-       windows are still missed by up to 14 ps and stand as open.
+     - Own flat timing at SS and FF with extracted parasitics. Run flat-3
+       meets setup and hold across the boundary (+30.2 ps and +1.5 ps at
+       worst) and every window of the slice budget, which is now measured at
+       both ends of the pin conditions that the top must give.
    * - 9
      - medium
      - Slice spread 40, spine window 25 and pin mismatch 10 took 75 of the
@@ -98,8 +99,8 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
      - Slice spread 30 with SRAM pins, pins within 10, spine sinks within 15 of
        the slice mean (plan 70). Skew is measured over all sinks of both levels
        at SS and FF.
-     - Own flat skew and insertion script at SS and FF (run flat-1): 42.9 and
-       30.2 ps of skew over both levels, 484.5 ps of insertion at SS.
+     - Own flat skew and insertion script at SS and FF (run flat-3): 38.1 and
+       19.1 ps of skew over both levels, 496.6 ps of insertion at SS.
    * - 10
      - medium
      - Hold demand at FF (SRAM inputs at 50 ps hold, boundary feeds, ports with
@@ -109,7 +110,8 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
        the first routed pass of each level.
      - Own hold-buffer area script per level, with the count by class in the
        run records of the first routed passes: 2.3% of the slice's cell area
-       and 4.7% of the top's.
+       and 4.7% of the top's. On the final layouts the slice has 2.36% and the
+       top 4.3% (5.82% where the script counts every HB cell).
    * - 11
      - medium
      - A slice sized at 53% from the first synthesis reached 57 to 61% once
@@ -117,8 +119,9 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
      - Core sized from the expected routed area, corrected by the first routed
        slice before the outline freezes.
      - The floorplan check in CI on the placed slice, and the utilization
-       script on the routed slice, which reads 51.45% and stands as open until
-       the outline is corrected.
+       script on the routed slice. The first routed slice read 51.45%, and the
+       outline was shrunk from it to 119.556 by 179.28 um, where the routed
+       slice reads 53.05% (rate_slice-route6).
    * - 12
      - medium
      - With the M6 bands free across the spine, about 430 of its rows had no
