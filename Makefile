@@ -11,10 +11,12 @@ ci:
 	bash .ci/run
 
 # Whole build and sign-off from a clean checkout
-# The top's level check needs the slice's own run first, and the slice budget,
-# the hand-off views and the own checks read the parasitics that the runs extract.
+# The top reads the slice's views and never builds them, so the slice comes first.
+# The top's level check needs the slice's own run, and the slice budget, the
+# hand-off views and the own checks read the parasitics that the runs extract.
 .PHONY: signoff
 signoff:
+	$(MAKE) slice
 	$(MAKE) slice-signoff
 	$(MAKE) slice-budget
 	$(MAKE) top-signoff
