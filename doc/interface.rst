@@ -229,12 +229,12 @@ The context of a position is (1 + e[a] + e[b]) >> 1, where e[x] is the energy
 class of the token coded at x in the same block. The band of a position follows
 its scan index c:
 
-=========  =====  =====  =====  ======  =======  =====
-Band       0      1      2      3       4        5
-=========  =====  =====  =====  ======  =======  =====
-4x4        0      1-2    3-5    6-9     10-12    13-15
-8x8 and up 0      1-2    3-5    6-9     10-14    15 on
-=========  =====  =====  =====  ======  =======  =====
+==========  =====  =====  =====  ======  =======  =====
+Band        0      1      2      3       4        5
+==========  =====  =====  =====  ======  =======  =====
+4x4         0      1-2    3-5    6-9     10-12    13-15
+8x8 and up  0      1-2    3-5    6-9     10-14    15 on
+==========  =====  =====  =====  ======  =======  =====
 
 Rate of a block
 ~~~~~~~~~~~~~~~

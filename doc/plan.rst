@@ -208,12 +208,12 @@ takes 3 mW for each 256x128 SRAM and 1.5 mW for each other SRAM.
 Sizes
 -----
 
-=============  ===============  ==================
-Level          Cells estimate   Cell limit
-=============  ===============  ==================
-``rate_slice`` 25,000           50,000
-``rate_est``   16,000 own       32,000
-=============  ===============  ==================
+==============  ===============  ==================
+Level           Cells estimate   Cell limit
+==============  ===============  ==================
+``rate_slice``  25,000           50,000
+``rate_est``    16,000 own       32,000
+==============  ===============  ==================
 
 ``LEVEL_FIFO_DEPTH`` moves the slice's size most, and is set within 32 to 96 to
 come nearest the estimate. It changes no throughput, because a stream runs at

@@ -26,13 +26,13 @@ window covers both ends. In run flat-3 the routed top gives about 9 ps at
 ``clk`` at SS and 6 ps at FF, 8 to 94 ps at the other inputs, and 0.7 to
 10 fF on the outputs.
 
-==========================  ========  ========
-Condition                   SS        FF
-==========================  ========  ========
-slew at ``clk`` (ps)        5 to 20   3 to 15
-slew at other inputs (ps)   5 to 100  3 to 60
-load on each output (fF)    0.5 to 20 0.5 to 20
-==========================  ========  ========
+==========================  ==========  ==========
+Condition                   SS          FF
+==========================  ==========  ==========
+slew at ``clk`` (ps)        5 to 20     3 to 15
+slew at other inputs (ps)   5 to 100    3 to 60
+load on each output (fF)    0.5 to 20   0.5 to 20
+==========================  ==========  ==========
 
 An earlier budget was measured with a BUFx2 driving every input and 12 fF on
 every output. The slower clock edge made the slice's insertion read 14 ps
