@@ -127,8 +127,10 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
      - With the M6 bands free across the spine, about 430 of its rows had no
        path from M2 to the M7 grid.
      - Vertical M5 straps in the spine, joined to M6 only outside the bands.
-     - Grid and IR checks at the top, and the band check of both levels. The
-       grid and band checks pass; the top's IR drop stands as open.
+     - Grid and IR checks at the top, and the band check of both levels. All
+       pass on the final layouts: the top drops 0.98% on VDD and 0.90% on VSS
+       (rate_est-signoff2), 2.04% and 2.21% with the slice's added, against
+       3% (estimates on the memories' typical views).
    * - 13
      - high
      - A sender that feeds two lanes in turn stops at lane 0's block boundary
