@@ -38,3 +38,4 @@ flat-2,2026-12-21,both,flat timing,30.2,0.0,1.5,,,,,"routed top rate_est-route9 
 flat-3,2026-12-21,both,flat timing,30.2,0.0,1.5,,,,,"flat-2 again on the parasitics of the whole runs rate_slice-signoff7 and rate_est-signoff1: same figures, CHECK PASS at SS and FF; skew 38.1 ps SS 19.1 FF, insertion 496.6 ps SS 297.8 FF; every slice within the budget's pin conditions and windows"
 rate_est-signoff1,2026-12-21,rate_est,sign-off,51.3,0.0,4.1,0,0,6212,46426,"whole run of rate_est-route9 with --record, 74 min at -j 8: every check passes, drc included; SIGNOFF FAIL only on record, whose pending row had nothing left under it"
 rate_est-signoff2,2026-12-21,rate_est,sign-off,51.3,0.0,4.1,0,0,6212,46426,"rate_est-signoff1 again without the settled pending row: SIGNOFF PASS in both modes at SS TT FF, 104 min at -j 6; clock skew 24.1 ps, port skew 12.9 ps, latency 447.8 ps; ir 0.98% VDD 0.90% VSS (estimate); mutants 26 of 30 and 18 of 20; levels PASS against rate_slice-signoff7"
+release-1,2026-12-21,both,sign-off,51.3,0.0,4.1,0,0,,,"make signoff on a clean checkout of d55a8b6: slice SIGNOFF PASS, then stopped at the top without the slice's views; resumed at 9b896d6 with the slice views, top GDS, top sign-off, hand-off and own checks: same netlists and DEF as rate_slice-route6 and rate_est-route9, top SIGNOFF PASS, every own check CHECK PASS"
