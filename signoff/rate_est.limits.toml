@@ -55,3 +55,8 @@ min = 99.95
 [[goal]]
 figure = "bench_rate_latency_cycles"
 max = 18
+
+# Frozen die: two slice widths and the spine by two slice heights and the channel, 287.712 x 362.88 um
+[[goal]]
+figure = "die_area_um2"
+max = 104406

@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Frozen outline: 119.556 x 179.28 um, sized for 53% routed utilization at 1.5 to 1
+[[goal]]
+figure = "die_area_um2"
+max = 21435
