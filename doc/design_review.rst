@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was reviewed against the requirements alone, in independent reads by
-engineers who had no part in writing it. Each read worked concrete cases
-through the plan and reported only faults it could show with a failing case.
-The plan was fixed for each, and each fix has the test or run named below.
+The plan was reviewed against the requirements alone. Each read was made
+apart from the writing of the plan, from the requirements and the plan only,
+worked concrete cases through the plan and reported only faults that it could
+show with a failing case. The plan was fixed for each, and each fix has the
+test or run named below.
 Findings 13 to 16 come from a second read of the same kind. Bench runs are
 named by their plusargs (``test=NAME``) in the top-level testbench.
 
