@@ -41,11 +41,14 @@ handoff: slice-gds slice-views top-gds
 	    done; \
 	done
 
-# Flat timing reports of both corners, once the own checks have run
+# Flat timing reports of both modes and both corners, once the own checks have run
 .PHONY: handoff-flat
 handoff-flat:
-	for corner in SS FF; do \
-	    mkdir -p $(HANDOFF)/flat/$$corner && \
-	    cp $(CHECKS)/flat/$$corner/check.log $(CHECKS)/flat/$$corner/setup.rpt $(CHECKS)/flat/$$corner/hold.rpt \
-	        $(CHECKS)/flat/$$corner/budget.tsv $(CHECKS)/flat/$$corner/clock_arrivals.tsv $(HANDOFF)/flat/$$corner/ || exit 1; \
+	for mode in func shift; do \
+	    for corner in SS FF; do \
+	        reports=$(CHECKS)/flat/$$mode/$$corner; \
+	        mkdir -p $(HANDOFF)/flat/$$mode/$$corner && \
+	        cp $$reports/check.log $$reports/setup.rpt $$reports/hold.rpt \
+	            $$reports/budget.tsv $$reports/clock_arrivals.tsv $(HANDOFF)/flat/$$mode/$$corner/ || exit 1; \
+	    done; \
 	done

@@ -1,4 +1,4 @@
-# Flat timing of rate_est with its four slices, one corner a session
+# Flat timing of rate_est with its four slices, one corner and mode a session
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set memories {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46}
@@ -78,6 +78,14 @@ if {$parasitics eq "estimate"} {
     fail "PARASITICS is $parasitics, neither extracted nor estimate"
     finish
 }
+
+# The constraints read the mode from SDC_MODE themselves, so it must be set, and to a mode they know.
+set mode [expr {[info exists ::env(SDC_MODE)] ? $::env(SDC_MODE) : ""}]
+if {$mode ni {func shift}} {
+    fail "SDC_MODE is '$mode', neither func nor shift"
+    finish
+}
+figure mode $mode
 
 # inputs
 set inputs [list $::env(TOP_NETLIST) $::env(SLICE_NETLIST) $::env(TOP_SPEF) $::env(SLICE_SPEF) $::env(SDC) $::env(BUDGET)]
@@ -231,6 +239,12 @@ if {$skew > 100.0} {
 }
 
 # budget
+# The budget was measured at the mission period. Its input windows end where setup at that period ends,
+# so in shift, where setup across the boundary is timed flat at 100 MHz, their latest side is reported and
+# not judged. Every other figure of the budget holds in either mode.
+if {$mode eq "shift"} {
+    puts "NOTE mode shift: the latest side of the slice input windows is reported, not judged"
+}
 set failed_before_budget [llength $failures]
 set budget [dict create insertion {} spread {} ignore {} groups {} clock_slew {} input_slew {} output_load {}]
 set source [open $::env(BUDGET)]
@@ -312,6 +326,10 @@ foreach instance $slices {
     }
     set clock_pin [get_pins $instance/clk]
     set pin_arrival [get_property $clock_pin arrival_max_rise]
+    if {$pin_arrival eq ""} {
+        fail "$instance/clk has no clock arrival"
+        continue
+    }
     set late_mean [mean $own_late]
     set early_mean [mean $own_early]
     lappend slice_means $late_mean
@@ -425,7 +443,7 @@ foreach instance $slices {
         if {$earliest < $least} {
             fail "$instance $direction $pattern changes [format %.1f $earliest] ps after the mean clock, before $least"
         }
-        if {$latest > $most} {
+        if {$latest > $most && !($mode eq "shift" && $direction eq "input")} {
             fail "$instance $direction $pattern changes [format %.1f $latest] ps after the mean clock, after $most"
         }
     }

@@ -39,16 +39,16 @@ expect_fail = if ( $(call check_run,$(1),$(2)) ); then echo "$(1): a bad input p
     elif grep -qx 'CHECK FAIL' $(1); then echo "$(1): failed as it should"; \
     else echo "$(1): ended without a verdict"; exit 1; fi
 
-.PHONY: own-checks check-flat-ss check-flat-ff flat-estimate check-scan check-scan-slice check-scan-top \
-    check-reset-x check-reset-x-rtl check-reset-x-netlist check-layout check-layout-slice check-layout-top \
-    check-ir check-bad-inputs
+.PHONY: own-checks check-flat check-flat-ss check-flat-ff check-flat-ss-shift check-flat-ff-shift flat-estimate \
+    check-scan check-scan-slice check-scan-top check-reset-x check-reset-x-rtl check-reset-x-netlist \
+    check-layout check-layout-slice check-layout-top check-ir check-bad-inputs
 
-own-checks: check-flat-ss check-flat-ff check-scan check-reset-x check-layout check-ir
+own-checks: check-flat check-scan check-reset-x check-layout check-ir
 
-# Flat timing: both netlists linked flat, the slice's parasitics read once for each copy. With
-# FLAT_PARASITICS=estimate the wires of each level are estimated from the DEF of the stage that
-# FLAT_SLICE_STAGE and FLAT_TOP_STAGE name, and the run says so. FLAT_TREE=1 tells the constraints
-# that the clock trees are built.
+# Flat timing: both netlists linked flat, the slice's parasitics read once for each copy, in both modes
+# at SS and FF. With FLAT_PARASITICS=estimate the wires of each level are estimated from the DEF of the
+# stage that FLAT_SLICE_STAGE and FLAT_TOP_STAGE name, and the run says so. FLAT_TREE=1 tells the
+# constraints that the clock trees are built.
 FLAT_PARASITICS ?= extracted
 FLAT_SLICE_STAGE ?= 3_place
 FLAT_TOP_STAGE ?= 3_place
@@ -68,17 +68,26 @@ flat_slice_spef = $(SIGNOFF_OUT)/rate_slice/parasitics/$(1).spef
 flat_needs =
 endif
 
-# $(call flat_timing,corner)
-flat_timing = $(call check_run,$(checks_flat)/$(1)/check.log,env FLOW_HOME=$(FLOW_HOME) THREADS=$(CHECKS_THREADS) \
-    CORNER=$(1) PARASITICS=$(FLAT_PARASITICS) TREE_BUILT=$(FLAT_TREE) TOP_NETLIST=$(flat_top_netlist) SLICE_NETLIST=$(flat_slice_netlist) \
-    TOP_SPEF=$(call flat_top_spef,$(1)) SLICE_SPEF=$(call flat_slice_spef,$(1)) SDC=flow/constraints/rate_est.sdc \
-    BUDGET=flow/budgets/rate_slice_$(1).budget REPORT_DIR=$(checks_flat)/$(1) $(CHECKS_TIMER) scripts/flat_timing.tcl)
+# $(call flat_timing,corner,mode)
+flat_timing = $(call check_run,$(checks_flat)/$(2)/$(1)/check.log,env FLOW_HOME=$(FLOW_HOME) THREADS=$(CHECKS_THREADS) \
+    CORNER=$(1) SDC_MODE=$(2) PARASITICS=$(FLAT_PARASITICS) TREE_BUILT=$(FLAT_TREE) TOP_NETLIST=$(flat_top_netlist) \
+    SLICE_NETLIST=$(flat_slice_netlist) TOP_SPEF=$(call flat_top_spef,$(1)) SLICE_SPEF=$(call flat_slice_spef,$(1)) \
+    SDC=flow/constraints/rate_est.sdc BUDGET=flow/budgets/rate_slice_$(1).budget REPORT_DIR=$(checks_flat)/$(2)/$(1) \
+    $(CHECKS_TIMER) scripts/flat_timing.tcl)
+
+check-flat: check-flat-ss check-flat-ff check-flat-ss-shift check-flat-ff-shift
 
 check-flat-ss: $(flat_needs)
-	@$(call flat_timing,SS)
+	@$(call flat_timing,SS,func)
 
 check-flat-ff: $(flat_needs)
-	@$(call flat_timing,FF)
+	@$(call flat_timing,FF,func)
+
+check-flat-ss-shift: $(flat_needs)
+	@$(call flat_timing,SS,shift)
+
+check-flat-ff-shift: $(flat_needs)
+	@$(call flat_timing,FF,shift)
 
 # estimated wires of each level, with the netlist of the same DEF
 flat-estimate:
@@ -137,10 +146,11 @@ check-ir:
 checks_bad = $(CHECKS)/bad
 check-bad-inputs:
 	mkdir -p $(checks_bad)
-	@$(call expect_fail,$(checks_bad)/flat.log,env FLOW_HOME=$(FLOW_HOME) THREADS=$(CHECKS_THREADS) CORNER=SS \
+	@$(call expect_fail,$(checks_bad)/flat.log,env FLOW_HOME=$(FLOW_HOME) THREADS=$(CHECKS_THREADS) CORNER=SS SDC_MODE=func \
 	    PARASITICS=extracted TREE_BUILT=1 TOP_NETLIST=$(check_top)/3_place.v SLICE_NETLIST=$(check_slice)/3_place.v \
 	    TOP_SPEF=$(checks_bad)/no_such.spef SLICE_SPEF=$(checks_bad)/no_such.spef SDC=flow/constraints/rate_est.sdc \
 	    BUDGET=flow/budgets/rate_slice_SS.budget REPORT_DIR=$(checks_bad)/flat $(CHECKS_TIMER) scripts/flat_timing.tcl)
+	grep -qx 'FAIL missing input $(checks_bad)/no_such.spef' $(checks_bad)/flat.log
 	@$(call expect_fail,$(checks_bad)/scan.log,$(scan_shift) --level rate_slice --netlist tests/cases/checks/scan_broken.v \
 	    --slice-chains tests/cases/checks/scan_broken_chains.txt --build $(checks_bad)/scan)
 	sed 's/idle <= 1.b0;/idle <= idle;/' rtl/rate_slice.sv > $(checks_bad)/rate_slice.sv
