@@ -48,7 +48,7 @@ handoff-flat:
 	    for corner in SS FF; do \
 	        reports=$(CHECKS)/flat/$$mode/$$corner; \
 	        mkdir -p $(HANDOFF)/flat/$$mode/$$corner && \
-	        cp $$reports/check.log $$reports/setup.rpt $$reports/hold.rpt \
+	        cp $$reports/check.log $$reports/setup.rpt $$reports/hold.rpt $$reports/hold_classes.tsv $$reports/setup_classes.tsv \
 	            $$reports/budget.tsv $$reports/clock_arrivals.tsv $(HANDOFF)/flat/$$mode/$$corner/ || exit 1; \
 	    done; \
 	done

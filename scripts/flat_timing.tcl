@@ -173,6 +173,83 @@ report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -di
 report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/hold.rpt
 report_checks -path_delay min -group_path_count 1000 -format end -digits 1 > $reports/hold_ends.rpt
 
+# Slack by class of path
+# The timer counts the memories among the registers, so they start and end the boundary classes too.
+# Classes may share endpoints, and paths that stay inside one level belong to none.
+set top_registers {}
+set slice_registers {}
+foreach cell [all_registers -edge_triggered] {
+    if {[lsearch -exact $slices [lindex [split [get_full_name $cell] /] 0]] >= 0} {
+        lappend slice_registers $cell
+    } else {
+        lappend top_registers $cell
+    }
+}
+set memory_inputs {}
+foreach cell [get_cells -hierarchical -filter "ref_name=~fake*"] {
+    foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+        if {![get_property $pin is_clock]} {
+            lappend memory_inputs $pin
+        }
+    }
+}
+set scan_ends [get_ports -quiet scan_out*]
+foreach cell [concat $top_registers $slice_registers] {
+    lappend scan_ends {*}[get_pins -quiet [get_full_name $cell]/SI]
+}
+set classes [list \
+    top_ports [list -from [all_inputs -no_clocks] -to $top_registers] \
+    spine_to_slice [list -from $top_registers -to $slice_registers] \
+    slice_to_spine [list -from $slice_registers -to $top_registers] \
+    sram_inputs [list -to $memory_inputs]]
+if {$mode eq "shift"} {
+    lappend classes scan_shift [list -to $scan_ends]
+}
+
+proc report_classes {check classes} {
+    set delay [dict get {setup max hold min} $check]
+    set table [open $::reports/${check}_classes.tsv w]
+    puts $table "class\tendpoints\tworst_slack_ps\tstartpoint\tendpoint"
+    foreach {class selection} $classes {
+        set ends [dict create]
+        set worst ""
+        set paths {}
+        # An empty -to stops the timer, so such a class skips it and fails below as one without endpoints.
+        if {[llength [lindex $selection end]] && [catch {find_timing_paths -path_delay $delay {*}$selection \
+                -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint} paths]} {
+            fail "$check class $class: $paths"
+            continue
+        }
+        foreach path $paths {
+            dict set ends [get_full_name [$path pin]] 1
+            if {$worst eq "" || [$path slack] < [$worst slack]} {
+                set worst $path
+            }
+        }
+        if {$worst eq ""} {
+            puts $table "$class\t0\t\t\t"
+            fail "$check class $class matches no endpoint"
+            continue
+        }
+        set slack [sta::time_sta_ui [$worst slack]]
+        set start [get_full_name [$worst startpoint]]
+        set end [get_full_name [$worst pin]]
+        puts $table [format "%s\t%d\t%.1f\t%s\t%s" $class [dict size $ends] $slack $start $end]
+        figure ${check}_${class}_endpoints [dict size $ends]
+        figure ${check}_${class}_wns_ps [format %.1f $slack]
+        figure ${check}_${class}_worst "$start -> $end"
+        if {$slack < 0} {
+            fail "$check class $class slack [format %.1f $slack] ps, $start to $end"
+        }
+        report_checks -path_delay $delay -from [$worst startpoint] -to [$worst pin] -fields {slew cap fanout} \
+            -digits 1 > $::reports/${check}_${class}.rpt
+    }
+    close $table
+}
+
+report_classes hold $classes
+report_classes setup $classes
+
 # Clock sinks are every register clock pin and every memory clock pin on clk, at both levels.
 set clock [get_clocks clk]
 set sinks [dict create]

@@ -142,8 +142,10 @@ check-ir:
 	    --slice-report $(SIGNOFF_OUT)/rate_slice/report.json --top-report $(SIGNOFF_OUT)/rate_est/report.json)
 
 # Each check once on a bad input, which it must fail. The reset check gets a slice whose idle flop
-# keeps its value through reset.
+# keeps its value through reset. The small flat case has no memory, so its class of paths into the
+# memories must fail, and the grep makes sure that it is this failure that fails the run.
 checks_bad = $(CHECKS)/bad
+flat_small = tests/cases/checks/flat_small
 check-bad-inputs:
 	mkdir -p $(checks_bad)
 	@$(call expect_fail,$(checks_bad)/flat.log,env FLOW_HOME=$(FLOW_HOME) THREADS=$(CHECKS_THREADS) CORNER=SS SDC_MODE=func \
@@ -151,6 +153,11 @@ check-bad-inputs:
 	    TOP_SPEF=$(checks_bad)/no_such.spef SLICE_SPEF=$(checks_bad)/no_such.spef SDC=flow/constraints/rate_est.sdc \
 	    BUDGET=flow/budgets/rate_slice_SS.budget REPORT_DIR=$(checks_bad)/flat $(CHECKS_TIMER) scripts/flat_timing.tcl)
 	grep -qx 'FAIL missing input $(checks_bad)/no_such.spef' $(checks_bad)/flat.log
+	@$(call expect_fail,$(checks_bad)/flat_classes.log,env FLOW_HOME=$(FLOW_HOME) THREADS=$(CHECKS_THREADS) CORNER=FF \
+	    SDC_MODE=shift PARASITICS=extracted TREE_BUILT=1 TOP_NETLIST=$(flat_small)/rate_est.v SLICE_NETLIST=$(flat_small)/rate_slice.v \
+	    TOP_SPEF=$(flat_small)/rate_est.spef SLICE_SPEF=$(flat_small)/rate_slice.spef SDC=$(flat_small)/rate_est.sdc \
+	    BUDGET=$(flat_small)/rate_slice.budget REPORT_DIR=$(checks_bad)/flat_classes $(CHECKS_TIMER) scripts/flat_timing.tcl)
+	grep -qx 'FAIL hold class sram_inputs matches no endpoint' $(checks_bad)/flat_classes.log
 	@$(call expect_fail,$(checks_bad)/scan.log,$(scan_shift) --level rate_slice --netlist tests/cases/checks/scan_broken.v \
 	    --slice-chains tests/cases/checks/scan_broken_chains.txt --build $(checks_bad)/scan)
 	sed 's/idle <= 1.b0;/idle <= idle;/' rtl/rate_slice.sv > $(checks_bad)/rate_slice.sv
