@@ -10,18 +10,22 @@ a line cannot be read, or the tool crashes or runs out of time. The tool
 behind each script is named in ``tools/checks.mk``, and every output goes
 under ``build/checks/``.
 
-====================  ==============================  =======================================================
-Target                Script                          Judges
-====================  ==============================  =======================================================
-``check-flat-ss``     ``scripts/flat_timing.tcl``     slack, skew, insertion and slice budget, flat, at SS
-``check-flat-ff``     ``scripts/flat_timing.tcl``     the same at FF
-``check-scan``        ``scripts/scan_shift.py``       every chain shifts a pattern in its own length
-``check-reset-x``     ``scripts/reset_xcheck.py``     no control output is unknown after reset
-``check-layout``      ``scripts/layout_targets.py``   outline, utilization, channels, SLVT, hold buffers, M6
-``check-ir``          ``scripts/ir_sum.py``           the IR drop of both levels added on each rail
-``own-checks``        all of the above
-``check-bad-inputs``  each script once                a bad input, which each must fail
-====================  ==============================  =======================================================
+=========================  ==============================  ========================================================
+Target                     Script                          Judges
+=========================  ==============================  ========================================================
+``check-flat-ss``          ``scripts/flat_timing.tcl``     slack, slack by class, skew, insertion and slice budget,
+                                                           flat, in mode ``func`` at SS
+``check-flat-ff``          ``scripts/flat_timing.tcl``     the same at FF
+``check-flat-ss-shift``    ``scripts/flat_timing.tcl``     the same in mode ``shift`` at SS
+``check-flat-ff-shift``    ``scripts/flat_timing.tcl``     the same in mode ``shift`` at FF
+``check-flat``             the four above
+``check-scan``             ``scripts/scan_shift.py``       every chain shifts a pattern in its own length
+``check-reset-x``          ``scripts/reset_xcheck.py``     no control output is unknown after reset
+``check-layout``           ``scripts/layout_targets.py``   outline, utilization, channels, SLVT, hold buffers, M6
+``check-ir``               ``scripts/ir_sum.py``           the IR drop of both levels added on each rail
+``own-checks``             all of the above
+``check-bad-inputs``       each script once                a bad input, which each must fail
+=========================  ==============================  ========================================================
 
 The checks read the routed levels as sign-off exports them
 (``build/signoff/NAME/layout/final.v`` and ``parasitics/CORNER.spef``) and
@@ -35,7 +39,8 @@ Limits
 ==================================================  ===================================
 Figure                                              Limit
 ==================================================  ===================================
-setup and hold slack, flat, SS and FF               0 ps or more
+setup and hold slack, flat, both modes, SS and FF   0 ps or more
+setup and hold slack of each class of path          0 ps or more, over one endpoint at least
 clock skew over every ``clk`` sink, SS and FF       100 ps at most
 clock insertion from the ``clk`` port               595 ps at most
 slice insertion, spread and pin changes             ``flow/budgets/rate_slice_CORNER.budget``
@@ -58,9 +63,39 @@ Both netlists are read and the top is linked flat, so that each slice
 instance times through the slice's own cells. The top's SPEF is read as it
 is, and the slice's once for each of ``u_slice_nw``, ``u_slice_sw``,
 ``u_slice_ne`` and ``u_slice_se`` under that path. One corner is loaded in
-each session, with the top's constraints in mission mode and the clocks
+each session, with the top's constraints in one mode and the clocks
 propagated. A loaded driver without parasitics, or one with parasitics in
 part, fails the run. Tie cells and drivers with no load are let through.
+
+Each run takes one mode of the top's constraints, ``func`` or ``shift``, from
+``SDC_MODE``, as sign-off passes it, and fails without one. In ``shift`` both
+clocks run at 100 MHz and ``scan_en`` is held high. The scan flop's Liberty
+puts no condition on its D checks, so paths into D pins stay timed in
+``shift`` as well, which only adds pessimism.
+
+Setup and hold are also reported by class of path. Registers are what the
+timer counts as registers, the memories included, and a register lies in the
+top or in a slice by its instance path.
+
+==================  ================================================================
+Class               Paths
+==================  ================================================================
+``top_ports``       from the top's inputs, clocks aside, to top registers
+``spine_to_slice``  from top registers to slice registers
+``slice_to_spine``  from slice registers to top registers
+``sram_inputs``     from anywhere to a memory input other than its clock, at either
+                    level
+``scan_shift``      in ``shift`` only, to every ``SI`` pin of both levels and to the
+                    ``scan_out`` ports
+==================  ================================================================
+
+Classes may share endpoints, and paths that stay inside one level belong to
+none, so the slack over all paths is still the one given above. For each class
+the run prints the number of endpoints, the worst slack and the start and end
+of the worst path, writes them to ``hold_classes.tsv`` and
+``setup_classes.tsv``, and writes the worst path of each class in full to
+``hold_CLASS.rpt`` and ``setup_CLASS.rpt``. A class that matches no endpoint
+fails the run, and so does a class with negative slack.
 
 Clock sinks are every register clock pin and every memory clock pin on
 ``clk``, at both levels. Insertion is the latest arrival at any of them. Skew
@@ -85,6 +120,15 @@ early against the early. ``ignore`` names the pins that no group judges.
 Every other slice pin must fall in a group. A pin that the slice leaves unread
 has no arrival, and is counted in ``..._untimed_pins``.
 
+The budget was measured in ``func``. An input window ends where setup at the
+mission period ends, and in ``shift`` the top gives the ``scan_in`` ports
+5000 ps, so in ``shift`` the latest side of every input window is reported and
+not judged. Setup across the boundary is timed flat there, at the shift
+period. The clock figures, the pin conditions, the earliest side of every
+window and both sides of the output windows are judged in both modes. The
+budget was measured with ``scan_en`` free, so its earliest sides cover the
+``SI`` paths that ``shift`` selects.
+
 ``FLAT_PARASITICS=estimate`` serves until both levels are routed. The wires of
 each level are then estimated from its DEF and written as SPEF, with a netlist
 written from the same DEF so that the two agree. The DEF is the placement by
@@ -96,8 +140,8 @@ Without that setting the extracted SPEF is required, and a missing one fails.
 Memory timing rests on the kit's single typical view under a 10% derate, so
 paths through the memories are estimates at both corners.
 
-Left out: shift mode, ``pclk``, the top's port budgets and the slice's
-timing views, all of which sign-off judges.
+Left out: the skew and insertion of ``pclk``, the top's port budgets and the
+slice's timing views, all of which sign-off judges.
 
 Scan shift
 ----------
@@ -209,6 +253,9 @@ and fails if any of them passes.
 Check          Bad input
 =============  ======================================================================
 flat timing    extracted parasitics requested, with no SPEF
+flat classes   ``tests/cases/checks/flat_small``: a small top with four one-flop
+               slices and no memory, in ``shift`` at FF, which must fail on its
+               empty ``sram_inputs`` class
 scan shift     ``tests/cases/checks/scan_broken.v``: chain 5 cut, chain 6 inverted
 reset values   the slice RTL with ``idle`` left out of reset, made in ``build/checks/bad``
 layout         ``tests/cases/checks/layout_bad_slice.def``: M6 in all three bands,
