@@ -193,16 +193,16 @@ foreach cell [get_cells -hierarchical -filter "ref_name=~fake*"] {
         }
     }
 }
-set scan_ends [get_ports -quiet scan_out*]
-foreach cell [concat $top_registers $slice_registers] {
-    lappend scan_ends {*}[get_pins -quiet [get_full_name $cell]/SI]
-}
 set classes [list \
     top_ports [list -from [all_inputs -no_clocks] -to $top_registers] \
     spine_to_slice [list -from $top_registers -to $slice_registers] \
     slice_to_spine [list -from $slice_registers -to $top_registers] \
     sram_inputs [list -to $memory_inputs]]
 if {$mode eq "shift"} {
+    set scan_ends [get_ports -quiet scan_out*]
+    foreach cell [concat $top_registers $slice_registers] {
+        lappend scan_ends {*}[get_pins -quiet [get_full_name $cell]/SI]
+    }
     lappend classes scan_shift [list -to $scan_ends]
 }
 
