@@ -134,8 +134,9 @@ and hold by class of path, as the own checks document describes. They linked
 the routed top of rate_est-signoff2 with the routed slice of
 rate_slice-signoff7, on the netlists and parasitics that those sign-off runs
 exported, as the flow of commit d8ebbdd builds them, and ran the check script
-of commit 99a9675. These layouts will change with the coming RTL change of the
-stream pin stage, so every figure below holds for them alone.
+of commit a0a7e99, which gave the same figures as that of 99a9675 before it.
+These layouts will change with the coming RTL change of the stream pin stage,
+so every figure below holds for them alone.
 
 ======  ======  ======  ===========
 Run     Mode    Corner  Verdict

@@ -39,7 +39,7 @@ flat-3,2026-12-21,both,flat timing,30.2,0.0,1.5,,,,,"flat-2 again on the parasit
 rate_est-signoff1,2026-12-21,rate_est,sign-off,51.3,0.0,4.1,0,0,6212,46426,"whole run of rate_est-route9 with --record, 74 min at -j 8: every check passes, drc included; SIGNOFF FAIL only on record, whose pending row had nothing left under it"
 rate_est-signoff2,2026-12-21,rate_est,sign-off,51.3,0.0,4.1,0,0,6212,46426,"rate_est-signoff1 again without the settled pending row: SIGNOFF PASS in both modes at SS TT FF, 104 min at -j 6; clock skew 24.1 ps, port skew 12.9 ps, latency 447.8 ps; ir 0.98% VDD 0.90% VSS (estimate); mutants 26 of 30 and 18 of 20; levels PASS against rate_slice-signoff7"
 release-1,2026-12-21,both,sign-off,51.3,0.0,4.1,0,0,,,"make signoff on a clean checkout of d55a8b6: slice SIGNOFF PASS, then stopped at the top without the slice's views; resumed at 9b896d6 with the slice views, top GDS, top sign-off, hand-off and own checks: same netlists and DEF as rate_slice-route6 and rate_est-route9, top SIGNOFF PASS, every own check CHECK PASS"
-flat-4,2026-12-21,both,flat timing,30.2,0.0,16.5,,,,,"mode func at SS: routed top of rate_est-signoff2 with four slices of rate_slice-signoff7, their exported netlists and SS parasitics, check script of 99a9675; CHECK PASS; skew 38.1 ps, insertion 496.6 ps; hold by class top_ports +16.5, spine_to_slice +162.2, slice_to_spine +210.1, sram_inputs +69.6 ps"
+flat-4,2026-12-21,both,flat timing,30.2,0.0,16.5,,,,,"mode func at SS: routed top of rate_est-signoff2 with four slices of rate_slice-signoff7, their exported netlists and SS parasitics, check script of a0a7e99; CHECK PASS; skew 38.1 ps, insertion 496.6 ps; hold by class top_ports +16.5, spine_to_slice +162.2, slice_to_spine +210.1, sram_inputs +69.6 ps"
 flat-5,2026-12-21,both,flat timing,222.1,0.0,1.5,,,,,"mode func at FF, layouts as flat-4: CHECK PASS; skew 19.1 ps, insertion 297.8 ps; hold by class top_ports +1.5 (lvl_data[245] to an ingress skid register), spine_to_slice +56.6, slice_to_spine +101.6, sram_inputs +11.5 ps"
 flat-6,2026-12-21,both,flat timing,216.2,0.0,16.5,,,,,"mode shift at SS, layouts as flat-4: CHECK PASS; skew 38.1 ps, insertion 496.6 ps; worst setup the clk to pclk crossing bound; slice input windows judged on their earliest side only; hold scan_shift +27.4 ps"
 flat-7,2026-12-21,both,flat timing,516.1,0.0,1.5,,,,,"mode shift at FF, layouts as flat-4: CHECK PASS; skew 19.1 ps, insertion 297.8 ps; hold by class as flat-5, and scan_shift +6.8 ps over 30,512 endpoints"
