@@ -70,8 +70,9 @@ part, fails the run. Tie cells and drivers with no load are let through.
 Each run takes one mode of the top's constraints, ``func`` or ``shift``, from
 ``SDC_MODE``, as sign-off passes it, and fails without one. In ``shift`` both
 clocks run at 100 MHz and ``scan_en`` is held high. The scan flop's Liberty
-puts no condition on its D checks, so paths into D pins stay timed in
-``shift`` as well, which only adds pessimism.
+gives D and ``SI`` each a setup and a hold check without a condition, beside
+the conditioned ones, so paths into D pins stay timed in ``shift`` and paths
+into ``SI`` pins in ``func``, which only adds pessimism.
 
 Setup and hold are also reported by class of path. Registers are what the
 timer counts as registers, the memories included, and a register lies in the
