@@ -1,4 +1,4 @@
-# Flat timing of rate_est with its four slices, one corner a session
+# Flat timing of rate_est with its four slices, one corner and mode a session
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set memories {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46}
@@ -78,6 +78,14 @@ if {$parasitics eq "estimate"} {
     fail "PARASITICS is $parasitics, neither extracted nor estimate"
     finish
 }
+
+# The constraints read the mode from SDC_MODE themselves, so it must be set, and to a mode they know.
+set mode [expr {[info exists ::env(SDC_MODE)] ? $::env(SDC_MODE) : ""}]
+if {$mode ni {func shift}} {
+    fail "SDC_MODE is '$mode', neither func nor shift"
+    finish
+}
+figure mode $mode
 
 # inputs
 set inputs [list $::env(TOP_NETLIST) $::env(SLICE_NETLIST) $::env(TOP_SPEF) $::env(SLICE_SPEF) $::env(SDC) $::env(BUDGET)]
@@ -165,6 +173,83 @@ report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -di
 report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/hold.rpt
 report_checks -path_delay min -group_path_count 1000 -format end -digits 1 > $reports/hold_ends.rpt
 
+# Slack by class of path
+# The timer counts the memories among the registers, so they start and end the boundary classes too.
+# Classes may share endpoints, and paths that stay inside one level belong to none.
+set top_registers {}
+set slice_registers {}
+foreach cell [all_registers -edge_triggered] {
+    if {[lsearch -exact $slices [lindex [split [get_full_name $cell] /] 0]] >= 0} {
+        lappend slice_registers $cell
+    } else {
+        lappend top_registers $cell
+    }
+}
+set memory_inputs {}
+foreach cell [get_cells -hierarchical -filter "ref_name=~fake*"] {
+    foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+        if {![get_property $pin is_clock]} {
+            lappend memory_inputs $pin
+        }
+    }
+}
+set classes [list \
+    top_ports [list -from [all_inputs -no_clocks] -to $top_registers] \
+    spine_to_slice [list -from $top_registers -to $slice_registers] \
+    slice_to_spine [list -from $slice_registers -to $top_registers] \
+    sram_inputs [list -to $memory_inputs]]
+if {$mode eq "shift"} {
+    set scan_ends [get_ports -quiet scan_out*]
+    foreach cell [concat $top_registers $slice_registers] {
+        lappend scan_ends {*}[get_pins -quiet [get_full_name $cell]/SI]
+    }
+    lappend classes scan_shift [list -to $scan_ends]
+}
+
+proc report_classes {check classes} {
+    set delay [dict get {setup max hold min} $check]
+    set table [open $::reports/${check}_classes.tsv w]
+    puts $table "class\tendpoints\tworst_slack_ps\tstartpoint\tendpoint"
+    foreach {class selection} $classes {
+        set ends [dict create]
+        set worst ""
+        set paths {}
+        # An empty -to stops the timer, so such a class skips it and fails below as one without endpoints.
+        if {[llength [lindex $selection end]] && [catch {find_timing_paths -path_delay $delay {*}$selection \
+                -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint} paths]} {
+            fail "$check class $class: $paths"
+            continue
+        }
+        foreach path $paths {
+            dict set ends [get_full_name [$path pin]] 1
+            if {$worst eq "" || [$path slack] < [$worst slack]} {
+                set worst $path
+            }
+        }
+        if {$worst eq ""} {
+            puts $table "$class\t0\t\t\t"
+            fail "$check class $class matches no endpoint"
+            continue
+        }
+        set slack [sta::time_sta_ui [$worst slack]]
+        set start [get_full_name [$worst startpoint]]
+        set end [get_full_name [$worst pin]]
+        puts $table [format "%s\t%d\t%.1f\t%s\t%s" $class [dict size $ends] $slack $start $end]
+        figure ${check}_${class}_endpoints [dict size $ends]
+        figure ${check}_${class}_wns_ps [format %.1f $slack]
+        figure ${check}_${class}_worst "$start -> $end"
+        if {$slack < 0} {
+            fail "$check class $class slack [format %.1f $slack] ps, $start to $end"
+        }
+        report_checks -path_delay $delay -from [$worst startpoint] -to [$worst pin] -fields {slew cap fanout} \
+            -digits 1 > $::reports/${check}_${class}.rpt
+    }
+    close $table
+}
+
+report_classes hold $classes
+report_classes setup $classes
+
 # Clock sinks are every register clock pin and every memory clock pin on clk, at both levels.
 set clock [get_clocks clk]
 set sinks [dict create]
@@ -231,6 +316,12 @@ if {$skew > 100.0} {
 }
 
 # budget
+# The budget was measured at the mission period. Its input windows end where setup at that period ends,
+# so in shift, where setup across the boundary is timed flat at 100 MHz, their latest side is reported and
+# not judged. Every other figure of the budget holds in either mode.
+if {$mode eq "shift"} {
+    puts "NOTE mode shift: the latest side of the slice input windows is reported, not judged"
+}
 set failed_before_budget [llength $failures]
 set budget [dict create insertion {} spread {} ignore {} groups {} clock_slew {} input_slew {} output_load {}]
 set source [open $::env(BUDGET)]
@@ -312,6 +403,10 @@ foreach instance $slices {
     }
     set clock_pin [get_pins $instance/clk]
     set pin_arrival [get_property $clock_pin arrival_max_rise]
+    if {$pin_arrival eq ""} {
+        fail "$instance/clk has no clock arrival"
+        continue
+    }
     set late_mean [mean $own_late]
     set early_mean [mean $own_early]
     lappend slice_means $late_mean
@@ -425,7 +520,7 @@ foreach instance $slices {
         if {$earliest < $least} {
             fail "$instance $direction $pattern changes [format %.1f $earliest] ps after the mean clock, before $least"
         }
-        if {$latest > $most} {
+        if {$latest > $most && !($mode eq "shift" && $direction eq "input")} {
             fail "$instance $direction $pattern changes [format %.1f $latest] ps after the mean clock, after $most"
         }
     }
