@@ -43,3 +43,9 @@ flat-4,2026-12-21,both,flat timing,30.2,0.0,16.5,,,,,"mode func at SS: routed to
 flat-5,2026-12-21,both,flat timing,222.1,0.0,1.5,,,,,"mode func at FF, layouts as flat-4: CHECK PASS; skew 19.1 ps, insertion 297.8 ps; hold by class top_ports +1.5 (lvl_data[245] to an ingress skid register), spine_to_slice +56.6, slice_to_spine +101.6, sram_inputs +11.5 ps"
 flat-6,2026-12-21,both,flat timing,216.2,0.0,16.5,,,,,"mode shift at SS, layouts as flat-4: CHECK PASS; skew 38.1 ps, insertion 496.6 ps; worst setup the clk to pclk crossing bound; slice input windows judged on their earliest side only; hold scan_shift +27.4 ps"
 flat-7,2026-12-21,both,flat timing,516.1,0.0,1.5,,,,,"mode shift at FF, layouts as flat-4: CHECK PASS; skew 19.1 ps, insertion 297.8 ps; hold by class as flat-5, and scan_shift +6.8 ps over 30,512 endpoints"
+rate_est-route12,2026-12-21,rate_est,routed,32.1,0.0,9.2,0,0,6568,48622,"stream pin register of b264a5c with hold margins 10 and 8 ps: flow timing at SS and FF met after routing; 3,972 hold cells (4.3%); skew 31.0 ps SS 23.1 FF"
+rate_est-timing12,2026-12-21,rate_est,sign-off timing,37.6,0.0,8.7,,,,,"timing group of the sign-off command on rate_est-route12: PASS in both modes at SS TT FF; worst setup a slice scan input, worst hold lvl_data[504]; rate_ready setup +72.0 hold +31.7 ps"
+flat-8,2026-12-21,both,flat timing,18.0,0.0,30.1,,,,,"mode func at SS on rate_est-timing12 and rate_slice-signoff7: CHECK PASS; skew 35.6 ps, insertion 486.2 ps; setup top_ports +56.9 ps, worst setup lvl_ready[8] output"
+flat-9,2026-12-21,both,flat timing,223.9,0.0,9.5,,,,,"mode func at FF, layouts as flat-8: CHECK PASS; skew 26.8 ps, insertion 295.0 ps; hold by class top_ports +10.6 (lvl_data[504] to a pin register), spine_to_slice +58.6, slice_to_spine +89.9, sram_inputs +11.5 ps"
+flat-10,2026-12-21,both,flat timing,284.0,0.0,30.1,,,,,"mode shift at SS, layouts as flat-8: CHECK PASS; hold scan_shift +30.1 ps"
+flat-11,2026-12-21,both,flat timing,558.4,0.0,9.5,,,,,"mode shift at FF, layouts as flat-8: CHECK PASS; hold scan_shift +9.5 ps, other classes as flat-9"
