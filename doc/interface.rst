@@ -346,8 +346,9 @@ the frame, the hold drops and ``lvl_ready`` returns.
 
 Words that crossed the pins before ``lvl_ready`` fell wait in their lanes while
 the command runs. After the hold drops, a lane that took words of two blocks
-may refuse its stream for up to two cycles while it works them off. Rates of candidates
-already complete may leave during expansion.
+may refuse its stream for one cycle while it works them off, and that cycle is
+the only refusal of the stream until the next hold. Rates of candidates already
+complete may leave during expansion.
 
 Resets
 ------

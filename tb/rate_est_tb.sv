@@ -20,6 +20,7 @@ module rate_est_tb;
     localparam int HOLD_EPISODES = 400;
     localparam int TURN_LIMIT = 3;
     localparam int TURN_AHEAD = 3;
+    localparam int REFUSAL_AFTER_HOLD = 1;
 
     // Register map
     localparam logic [11:0] ADDR_STATUS = 12'h000;
@@ -168,6 +169,14 @@ module rate_est_tb;
     bit aim_mode;
     int aim_delay;
 
+    // Refusals after a hold
+    int expand_commands;
+    int expand_holds;
+    bit stream_held [STREAMS];
+    int refusals_left [STREAMS];
+    int refusals_after_hold = 0;
+    logic [15:0] refused_streams = 16'h0;
+
     // Monitor state
     bit clk_checks_on;
     bit apb_checks_on;
@@ -249,6 +258,8 @@ module rate_est_tb;
 
     task automatic finish_run();
         $display("INFO run %s ends at %0.3f ns after %0d clk cycles", test_name, $realtime, cycle);
+        $display("INFO streams refused after a hold: %0d cycles in all, on streams %h", refusals_after_hold,
+                 refused_streams);
         if (errors == 0) begin
             $display("BENCH PASS");
             $finish;
@@ -543,6 +554,36 @@ module rate_est_tb;
                     open_at_hold = open_at_hold + 1;
         end
 
+        // Refusals in service. A hold begins in the first cycle of an EXPAND
+        // with every lvl_ready low and ends for a stream when its lvl_ready
+        // returns. Each stream may then be refused REFUSAL_AFTER_HOLD cycles
+        // in all until its next hold, and never otherwise once in service.
+        if (!rst_n || (!tables_valid && !expand_pending)) begin
+            for (int s = 0; s < STREAMS; s++)
+                stream_held[s] = 1;
+        end else if (expand_holds != expand_commands && lvl_ready === 16'h0) begin
+            expand_holds = expand_commands;
+            for (int s = 0; s < STREAMS; s++)
+                stream_held[s] = 1;
+        end
+        for (int s = 0; s < STREAMS; s++) begin
+            if (stream_held[s]) begin
+                if (rst_n && lvl_ready[s] === 1'b1) begin
+                    stream_held[s] = 0;
+                    refusals_left[s] = REFUSAL_AFTER_HOLD;
+                end
+            end else if (play_active && lvl_valid[s] && lvl_ready[s] !== 1'b1) begin
+                if (refusals_left[s] > 0) begin
+                    refusals_left[s] = refusals_left[s] - 1;
+                    refusals_after_hold = refusals_after_hold + 1;
+                    refused_streams[s] = 1'b1;
+                end else begin
+                    fail($sformatf("stream %0d refused word %0d, past the %0d refusal cycle that a hold allows",
+                                   s, position[s], REFUSAL_AFTER_HOLD));
+                end
+            end
+        end
+
         // Rate word held until taken
         if (rate_hold_check && rst_n && reset_edges == 0) begin
             if (rate_valid !== 1'b1)
@@ -794,7 +835,10 @@ module rate_est_tb;
         logic [31:0] unused;
         logic [31:0] word;
         word = {16'h0, 8'(address), 5'h0, opcode};
+        if (opcode == OP_EXPAND)
+            expand_commands = expand_commands + 1;
         apb_transfer(1'b1, ADDR_CMD, word, unused, error, waits, aborted);
+        expand_holds = expand_commands;
         if (!aborted && error === 1'b0)
             last_command = word;
     endtask
@@ -1810,6 +1854,8 @@ module rate_est_tb;
         aim_delay = 0;
         turn_check = 0;
         turn_rates = 0;
+        expand_commands = 0;
+        expand_holds = 0;
         turn_most = 0;
         turn_counted = 0;
         apb_access_cycle = -1;
@@ -1828,6 +1874,8 @@ module rate_est_tb;
             first_transfer[s] = -1;
             last_transfer[s] = -1;
             transfer_count[s] = 0;
+            stream_held[s] = 1;
+            refusals_left[s] = 0;
         end
         rst_n = 1'b0;
         presetn = 1'b0;
