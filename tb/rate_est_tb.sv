@@ -174,6 +174,8 @@ module rate_est_tb;
     int expand_holds;
     bit stream_held [STREAMS];
     int refusals_left [STREAMS];
+    // These two are zeroed here and not in the main sequence, because the
+    // simulator carried that zero into finish_run's report past the run.
     int refusals_after_hold = 0;
     logic [15:0] refused_streams = 16'h0;
 
