@@ -77,7 +77,8 @@ reaches that point before it splits into four equal branches.
 Spine
 -----
 
-From the south, the spine holds the ports and the ingress skid stages, then
+From the south, the spine holds the ports and the ingress pin registers and
+skid entries, then
 ``rate_sum``, the ingress spine stages and the table bus registers opposite the
 slices' ports, and in the north half the table store, ``cost_expand``, the
 table control and the APB registers. Placement finds this order from the
@@ -96,6 +97,9 @@ table bus registers    140     223 to 293         262
 table control          173     285 to 318         300
 APB registers          198     296 to 323         310
 =====================  ======  =================  ==========
+
+The stream pin registers of commit b264a5c came later and add 32 flops to
+each stream, 2,129 ingress flops in all. They are not in the table above.
 
 The egress registers settle beside ``rate_sum`` rather than at the pins,
 since their path to the rate ports keeps about 430 ps after the port budget.

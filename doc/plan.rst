@@ -38,8 +38,10 @@ Sizing parameter                           ``LEVEL_FIFO_DEPTH`` of ``rate_slice`
 Data flow
 ---------
 
-Each stream enters a registered skid stage at the south pins, crosses one
-spine register stage, and reaches its slice's input register. A lane takes one
+Each stream enters a pin register at the south pins, which loads in every
+cycle, passes two skid entries that take the words in flight when the slice
+refuses, crosses one spine register stage, and reaches its slice's input
+register. A lane takes one
 word a cycle, looks up token costs in its own cost table and sums a block rate.
 Block rates leave the slice on ``blk_valid`` and ``blk_data`` and go to
 ``rate_sum`` in the middle of the spine, which adds them by tag and sends each
@@ -66,7 +68,8 @@ table crossing   both   four-phase request and acknowledge through ``sync_2ff``,
 ``table_store``  clk    probability SRAM (256x128, two frames), Pareto SRAM
                         (256x64)
 ``cost_expand``  clk    one cost word a cycle, 576 words, behind a clock gate
-``ingress``      clk    skid stage and spine stage for each stream
+``ingress``      clk    pin register, two skid entries and spine stage for each
+                        stream
 ``rate_sum``     clk    per slice 16 accumulators by tag with pending lane masks,
                         four block rates a cycle, round-robin egress
 resets           both   reset synchronisers and a registered reset tree
@@ -116,7 +119,7 @@ spends 13 and leaves 5 for register stages that placement may ask for.
 ==============================================  ======
 Step                                            Cycles
 ==============================================  ======
-ingress skid stage                              1
+ingress pin register                            1
 spine stage                                     1
 slice input register                            1
 EOB word that may follow the last level         1
