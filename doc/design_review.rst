@@ -6,7 +6,9 @@ apart from the writing of the plan, from the requirements and the plan only,
 worked concrete cases through the plan and reported only faults that it could
 show with a failing case. The plan was fixed for each, and each fix has the
 test or run named below.
-Findings 13 to 16 come from a second read of the same kind. Bench runs are
+Findings 13 to 16 come from a second read of the same kind, and findings 17
+to 20 from a read of the stream pin register (commit b264a5c), which changed
+the ingress pipeline after RTL freeze. Bench runs are
 named by their plusargs (``test=NAME``) in the top-level testbench.
 
 .. list-table::
@@ -172,3 +174,54 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
        context travels in the stream.
      - Interface specification, section Candidates. ``test=isolated`` includes
        candidates with empty blocks ahead of their last level.
+   * - 17
+     - high
+     - On the new ingress stage the sign-off mutant draw over the whole design
+       caught 25 of 30 against a bar of 26. The new survivor drops the pin
+       register and skid terms of ``held``, which no port can show, because
+       the table unit reads ``ingress_empty`` at least 13 cycles after the
+       pins close.
+     - None in the design. No input at the top's ports reaches any of the
+       five survivors, each explained in the testbench README, and the miss
+       stands in ``signoff/pending``. The unit testbench of finding 19 shows
+       the ``held`` fault at the stage's own ports.
+     - Sign-off mutants of ``rate_est``, ``make unit-benches``.
+   * - 18
+     - high
+     - The README and the freeze record said that the RTL changes only through
+       an ECO, and still claimed sign-off for layouts of the old RTL. The new
+       top has 34,132 cells against 33,461 in the same synthesis of the old
+       RTL.
+     - The freeze was reopened on record for the hold reason, and the new
+       freeze commit is named in the freeze record. The README claims only
+       what the whole run on the new RTL gives.
+     - Freeze record, whole sign-off run of both levels.
+   * - 19
+     - medium
+     - The second skid entry is never written by the top-level testbench,
+       because a lane refuses for one cycle at most. With its write deleted,
+       all twelve top-level runs pass, yet a slice that refuses for two cycles
+       with a steady source gets a stale word in place of the ninth.
+     - A unit testbench drives the stage with refusals of one to many cycles,
+       random refusals, source gaps, ``streams_open`` and both resets, and
+       scores every word.
+     - ``tb/ingress_stage_tb.sv`` in CI, seen to fail on the deleted write.
+   * - 20
+     - low
+     - The plan's data flow, unit table and latency, and the spine floorplan,
+       still described a skid stage at the pins.
+     - Documents updated.
+     - None needed.
+
+Points of the stream pin register that the read worked through and found
+sound: every reachable control state of the stage (the skid count never
+exceeds two), cycle-for-cycle agreement with the old stage for steady
+streams, refusals of one to three cycles, stops and restarts, 200,000 random
+cycles without loss, duplicate or reorder, ``streams_open`` and 407 core
+resets in the top's order, ``held`` against every stored word, the four-state
+reset simulation of the RTL, scan shift on the placed top, and the timing
+claim at global routing. At hold margins of 10 and 8 ps the stream ports keep
+60 ps of setup, and the tightest coupling moves to the slices' ``lvl_ready``
+into the skid enables, which keeps 27.5 ps there and 44.6 ps in rate_est-timing12.
+Not covered by the read: routed timing, gate-level simulation and the top's
+equivalence.

@@ -1,16 +1,29 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit 76bba6d, the egress turn fix in ``rate_sum``. No
-run since then has called for an RTL change: both levels pass a whole sign-off
-run on it, and flat timing across both levels meets its limits and the slice
-budget.
+The RTL was first frozen at commit 76bba6d, the egress turn fix in
+``rate_sum``, on which both levels passed a whole sign-off run and flat timing
+met its limits and the slice budget. The freeze was reopened once, for the
+stream pin register of commit b264a5c, and the RTL is frozen again at that
+commit.
+
+Hold at the stream inputs was the design's thinnest margin on the first
+freeze (+4.1 ps in sign-off, +1.5 ps flat at FF), and a larger hold repair
+margin broke setup there, because ``lvl_valid`` drove the load enables and
+the enable mux of the registers that ``lvl_data`` reached. This was a fault
+of the ingress stage's structure, and no repair setting could fix it, so the
+RTL was changed in place rather than patched by an ECO. The stream pin
+register record gives the figures before and after, and the design review
+lists the findings of its read. Only ``rtl/ingress_stage.sv`` changed. The
+slice's RTL is the same at both freezes.
 
 ===============================  =====================================  ======================
 Item                             Frozen value                           Run
 ===============================  =====================================  ======================
-RTL                              commit 76bba6d                         rate_slice-signoff7,
+RTL, first freeze                commit 76bba6d                         rate_slice-signoff7,
                                                                         rate_est-signoff2
+RTL, second freeze               commit b264a5c                         rate_est-route12,
+                                                                        rate_est-timing12
 ``LEVEL_FIFO_DEPTH``             96                                     synthesis
 slice outline                    119.556 by 179.28 um, aspect 1.4995    rate_slice-route6
 slice core                       117.396 by 177.12 um, 20,793.2 um2     rate_slice-route6
@@ -20,7 +33,7 @@ channel between the slice rows   4.32 um                                rate_est
 ===============================  =====================================  ======================
 
 The outline follows from the first routed slice in the previous outline,
-which filled 51.45% of its core (see the slice outline record). Coverage in
-CI is held to 90% of lines and branches from this point on, and a later
-change to the RTL or to the scripts that build these layouts goes through an
-ECO on the frozen design.
+which filled 51.45% of its core (see the slice outline record). The die areas
+of both outlines are goals in the sign-off limits. Coverage in CI is held to
+90% of lines and branches from the first freeze on, and a later change to the
+RTL goes through an ECO on the frozen design.
