@@ -24,6 +24,13 @@ synthesize = mkdir -p $(2) && env SYNTH_TOP=$(1) SYNTH_DIR=$(abspath $(2)) SYNTH
     SYNTH_LIBS="$(ss_cells) $(memory_libs) $(8)" SYNTH_THREADS=$(SYNTH_THREADS) \
     SDC_SCAN_FREE=1 $(SYNTH_TOOL) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -30 $(2)/synth.log; exit 1; }
 
+# $(call simulate,file list,top,seed,module started at random)
+# Every register starts unknown. A module named in the last word runs in two states instead, each
+# instance from a random state drawn from the seed, while the rest stays in four.
+SIMULATOR := poppy
+simulate = $(SIMULATOR) sim --threads 1 --build-threads 4 -f $(1) --top $(2) --seed $(3) \
+    $(if $(4),--two-state=random:$(3) --two-state-module $(4))
+
 # $(call layout,script,folder,log name,environment)
 layout = env FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(abspath $(2)) THREADS=$(LAYOUT_THREADS) LAYOUT_HOOKS=$(CURDIR)/tools/layout_hooks.tcl $(4) \
     $(LAYOUT_TOOL) -exit $(1) > $(2)/$(3).log 2>&1 || { tail -30 $(2)/$(3).log; exit 1; }
