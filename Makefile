@@ -52,3 +52,40 @@ handoff-flat:
 	            $$reports/budget.tsv $$reports/clock_arrivals.tsv $(HANDOFF)/flat/$$mode/$$corner/ || exit 1; \
 	    done; \
 	done
+
+# Unit testbenches. Each bench runs twice, once with every register unknown at the start and once
+# with the stage under test from random states. A run passes only if it exits 0 and its last line is
+# UNIT PASS.
+UNIT ?= build/unit
+UNIT_TIMEOUT ?= 300
+
+# $(call unit_run,folder,rtl files,seed,module started at random)
+unit_run = mkdir -p $(1) && printf '%s\n' $(abspath tb/ingress_stage_tb.sv $(2)) > $(1)/files.f && \
+    { timeout $(UNIT_TIMEOUT) $(call simulate,$(1)/files.f,ingress_stage_tb,$(3),$(4)) > $(1)/bench.log 2> $(1)/simulator.log; \
+    status=$$?; verdict=$$(tail -n 1 $(1)/bench.log); \
+    grep -E '^FAIL ' $(1)/bench.log | head -10; sed -n '/^words accepted/,$$p' $(1)/bench.log; \
+    if [ $$status -ne 0 ]; then tail -10 $(1)/simulator.log; fi; \
+    echo "$(1): exit $$status, last line: $${verdict:-none}"; \
+    [ $$status -eq 0 ] && [ "$$verdict" = "UNIT PASS" ]; }
+
+.PHONY: unit-benches unit-benches-bad
+unit-benches:
+	@$(call unit_run,$(UNIT)/ingress_stage/four_state,rtl/ingress_stage.sv,1,)
+	@$(call unit_run,$(UNIT)/ingress_stage/random_start,rtl/ingress_stage.sv,2,ingress_stage)
+
+# The bench on two broken copies of the stage, each of which must end in UNIT FAIL by the check named.
+# With held missing its skid term the stage differs only from states that no reset leads to, so only
+# the run from random states can show it.
+unit_bad = $(UNIT)/bad
+unit-benches-bad:
+	mkdir -p $(unit_bad)
+	sed '/skid_second_q <= pin_q;/d' rtl/ingress_stage.sv > $(unit_bad)/skid_second.sv
+	! cmp -s rtl/ingress_stage.sv $(unit_bad)/skid_second.sv
+	sed "/assign held/s/ | skid_count_q != 2'd0//" rtl/ingress_stage.sv > $(unit_bad)/held.sv
+	! cmp -s rtl/ingress_stage.sv $(unit_bad)/held.sv
+	@! ( $(call unit_run,$(unit_bad)/skid_second,$(unit_bad)/skid_second.sv,1,) )
+	tail -n 1 $(unit_bad)/skid_second/bench.log | grep -qx 'UNIT FAIL'
+	grep -q '^FAIL order ' $(unit_bad)/skid_second/bench.log
+	@! ( $(call unit_run,$(unit_bad)/held,$(unit_bad)/held.sv,2,ingress_stage) )
+	tail -n 1 $(unit_bad)/held/bench.log | grep -qx 'UNIT FAIL'
+	grep -q '^FAIL held ' $(unit_bad)/held/bench.log
