@@ -39,6 +39,8 @@ step "sign-off lock" signoff lock
 step "design, bench, coverage and mutants" signoff run signoff/rate_est.toml --only lock,design,bench,coverage,mutants
 step "own checks on bad inputs" make check-bad-inputs
 step "four-state reset of the RTL" make check-reset-x-rtl
+step "unit testbenches" make unit-benches
+step "unit testbenches on bad inputs" make unit-benches-bad
 step "slice synthesis" make slice-synth SLICE=$CI_BUILD/rate_slice
 step "slice floorplan" make slice-floorplan SLICE=$CI_BUILD/rate_slice
 step "slice placement" make slice-place SLICE=$CI_BUILD/rate_slice
