@@ -184,7 +184,9 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
      - None in the design. No input at the top's ports reaches any of the
        five survivors, each explained in the testbench README, and the miss
        stands in ``signoff/pending``. The unit testbench of finding 19 shows
-       the ``held`` fault at the stage's own ports.
+       the ``held`` fault at the stage's own ports, from a random start of
+       the stage, since from a reset the skid terms are covered by the spine
+       stage.
      - Sign-off mutants of ``rate_est``, ``make unit-benches``.
    * - 18
      - high
