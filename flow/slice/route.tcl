@@ -26,5 +26,4 @@ check_legal $::env(BUILD_DIR)/5_2_legal.rpt
 check_supply $::env(BUILD_DIR)/5_2_supply.rpt
 
 report_design_area
-write_verilog $::env(BUILD_DIR)/6_final.v
-save_stage 6_final
+save_stage 5_2_route

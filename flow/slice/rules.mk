@@ -8,7 +8,7 @@ comma := ,
 slice_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SLICE_DESIGN))
 slice_layout_env = NETLIST=$(abspath $(SLICE))/synth.v SDC=$(CURDIR)/$(SLICE_SDC) SDC_SCAN_FREE=1
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-timing slice-gds slice-budget slice-budget-install slice-signoff slice-congestion slice-views slice-picture slice-routed-picture slice-equivalence slice-early slice-check slice
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-timing slice-gds slice-budget slice-budget-install slice-signoff slice-congestion slice-views slice-picture slice-routed-picture slice-equivalence slice-early slice-check slice
 
 slice: slice-gds slice-views
 slice-synth: $(SLICE)/synth.v
@@ -50,22 +50,30 @@ $(SLICE)/5_1_grt.odb: $(SLICE)/4_cts.odb flow/slice/global_route.tcl flow/slice/
 	$(call layout,flow/slice/global_route.tcl,$(SLICE),5_1_grt,$(slice_repair_env))
 	grep -E '^(clock clk|slack|worst slack|tns|antenna|Design area)|GRT-0096|^Total|GRT-9011' $(SLICE)/5_1_grt.log
 
-# Detailed routing to no router violation, then fill; 6_final is what sign-off reads.
-slice-route: $(SLICE)/6_final.odb
+# Detailed routing to no router violation, then fill
+slice-route: $(SLICE)/5_2_route.odb
 
-$(SLICE)/6_final.odb: $(SLICE)/5_1_grt.odb flow/slice/route.tcl flow/slice/settings.tcl flow/common/clock_report.tcl
+$(SLICE)/5_2_route.odb: $(SLICE)/5_1_grt.odb flow/slice/route.tcl flow/slice/settings.tcl flow/common/clock_report.tcl
 	$(call layout,flow/slice/route.tcl,$(SLICE),5_2_route,$(slice_repair_env))
 	grep -E '^(router violations|clock clk|slack|worst slack|tns|Design area)' $(SLICE)/5_2_route.log
+
+# Repair on the extracted routed slice, rerouting only what changed; 6_final is what sign-off reads.
+slice-eco: $(SLICE)/6_final.odb
+
+$(SLICE)/6_final.odb $(SLICE)/6_final.def $(SLICE)/6_final.v $(SLICE)/6_final.spef &: $(SLICE)/5_2_route.odb flow/slice/eco.tcl \
+		flow/slice/settings.tcl flow/common/eco.tcl flow/common/checks.tcl
+	$(call layout,flow/slice/eco.tcl,$(SLICE),6_eco,$(slice_repair_env))
+	grep -E '^(eco|Design area)' $(SLICE)/6_eco.log
 
 # global routing of the placement, for congestion
 slice-congestion: $(SLICE)/3_place.odb flow/slice/congestion.tcl
 	$(call layout,flow/slice/congestion.tcl,$(SLICE),3_congestion,$(slice_layout_env))
 	grep -E 'GRT-|overflow|worst slack|tns' $(SLICE)/3_congestion.log | tail -15
 
-# Timing of the routed slice on extracted wires, with its SPEF for the views and the budget
-slice-timing: $(SLICE)/6_final.spef
+# Timing of the routed slice on the ECO's extraction
+slice-timing: $(SLICE)/6_final_paths.rpt
 
-$(SLICE)/6_final.spef: $(SLICE)/6_final.odb flow/slice/timing.tcl flow/common/clock_report.tcl
+$(SLICE)/6_final_paths.rpt: $(SLICE)/6_final.odb $(SLICE)/6_final.spef flow/slice/timing.tcl flow/common/clock_report.tcl
 	$(call layout,flow/slice/timing.tcl,$(SLICE),6_timing,$(slice_repair_env))
 	grep -E '^(clock clk|slack|worst slack|tns)' $(SLICE)/6_timing.log
 

@@ -36,3 +36,10 @@ set budget_conditions {
 # routing
 set routing_adjustment 0.25
 set fillers {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
+
+# post-route ECO, on extracted wires
+# Sign-off reads hold about 2.5 ps tighter than the flow's extraction, and flat timing 4 to 6 ps tighter
+# again, so the ECO's hold margin covers both.
+set eco_setup_margin 0
+set eco_hold_margin 8
+set eco_rounds 3

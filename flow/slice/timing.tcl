@@ -1,4 +1,4 @@
-# Timing of the routed slice on extracted wires, at the corners of CORNERS
+# Timing of the routed slice on the ECO's extraction, at the corners of CORNERS
 
 source $::env(FLOW_DIR)/common/stage.tcl
 
@@ -9,9 +9,6 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 source $::env(FLOW_DIR)/common/clock_report.tcl
 
-# The timer takes extracted wires only through a SPEF file.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/6_final.spef
 read_spef $::env(BUILD_DIR)/6_final.spef
 
 # The constraints again, so that the port budgets count from the register nearest the routed tree's mean,

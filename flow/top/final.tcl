@@ -1,18 +1,12 @@
-# rate_est on extracted wires: last repairs, reports and the files for sign-off
+# Reports of the final top on the ECO's extraction
 
 source $::env(FLOW_DIR)/top/corners.tcl
 source $::env(FLOW_DIR)/top/clock_report.tcl
 
-read_db $::env(BUILD_DIR)/5_route.odb
+read_db $::env(BUILD_DIR)/final.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M2-M7
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
-unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/final.spef
 read_spef $::env(BUILD_DIR)/final.spef
 report_clock_structure
 report_worst_slack -max -digits 1
@@ -31,6 +25,3 @@ report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $::e
 report_checks -path_delay min -group_path_count 200 -format end -digits 1 > $::env(BUILD_DIR)/6_final_hold_endpoints.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $::env(BUILD_DIR)/6_final_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-write_verilog $::env(BUILD_DIR)/final.v
-write_db $::env(BUILD_DIR)/final.odb
-write_def $::env(BUILD_DIR)/final.def

@@ -27,7 +27,7 @@ top_layout_env = NETLIST=$(abspath $(TOP))/synth.v SDC=$(CURDIR)/$(TOP_SDC) SDC_
     EXTRA_LEFS=$(abspath $(TOP_SLICE_LEF)) EXTRA_LIBS=$(abspath $(TOP_SLICE_LIB)) SLICE_VIEWS=$(abspath $(TOP_VIEWS))
 
 .PHONY: top top-synth top-floorplan top-place top-congestion top-picture top-early top-follow-slice \
-    top-cts top-route top-final top-gds top-routed-picture top-timing top-budget-timing top-logic top-layout \
+    top-cts top-route top-eco top-final top-gds top-routed-picture top-timing top-budget-timing top-logic top-layout \
     top-signoff
 
 top: top-gds top-routed-picture
@@ -37,6 +37,7 @@ top-place: $(TOP)/3_place.odb
 top-picture: runs/rate_est_placed.png
 top-cts: $(TOP)/4_cts.odb
 top-route: $(TOP)/5_route.odb
+top-eco: $(TOP)/final.def
 top-final: $(TOP)/final.def
 top-gds: $(TOP)/final.gds
 top-routed-picture: runs/rate_est_routed.png
@@ -105,8 +106,12 @@ $(TOP)/5_route.odb: $(TOP)/4_cts.odb $(top_slice_libs) $(top_late) flow/top/sett
 	$(call layout,flow/top/route.tcl,$(TOP),5_route,$(top_layout_env))
 	grep -E '^(clock|worst slack|tns|overflow|violations|Design area)' $(TOP)/5_route.log
 
-# Last repairs on the routed top, and the files that sign-off reads
-$(TOP)/final.def: $(TOP)/5_route.odb $(top_slice_libs) $(top_late) flow/top/final.tcl
+# Repair on the extracted routed top, rerouting only what changed, then the reports; final is what
+# sign-off reads.
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/5_route.odb $(top_slice_libs) $(top_late) \
+		flow/top/settings.tcl flow/top/eco.tcl flow/top/final.tcl flow/common/eco.tcl flow/common/checks.tcl
+	$(call layout,flow/top/eco.tcl,$(TOP),6_eco,$(top_layout_env))
+	grep -E '^(eco|Design area)' $(TOP)/6_eco.log
 	$(call layout,flow/top/final.tcl,$(TOP),6_final,$(top_layout_env))
 	python3 flow/common/cell_report.py $(TOP)/final.v > $(TOP)/final_cells.txt
 	grep -E '^(clock|worst slack|tns|violations|Design area)' $(TOP)/6_final.log

@@ -18,3 +18,10 @@ set place_density 0.6
 # hold and a tight setup, so a larger margin costs setup there: 10 and 8 ps left -56 ps at lvl_valid.
 set hold_margin_cts 5
 set hold_margin_route 3
+
+# Post-route ECO on extracted wires. Sign-off reads hold about 2.5 ps tighter than the flow's extraction,
+# and flat timing 5 ps tighter, so the ECO's hold margin covers both.
+set eco_setup_margin 0
+set eco_hold_margin 6
+set eco_rounds 3
+set eco_route_options {-droute_end_iter 64 -or_seed 1}
