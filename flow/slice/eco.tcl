@@ -30,6 +30,7 @@ extract_and_time $::env(BUILD_DIR)/6_eco_routed.spef
 set short [eco_report_slacks before $corners $eco_setup_margin $eco_hold_margin]
 set limit_misses [eco_limit_misses]
 puts "eco before: $limit_misses slew, capacitance and fanout misses, [eco_cell_count] cells"
+report_design_area
 
 # Each round repairs on the last extraction, places and reroutes what changed, and extracts again.
 set round 0
