@@ -299,6 +299,16 @@ routing. Detailed routing must end with no violation, and filler cells of
 each threshold close every gap in the rows. The routed slice is recorded in
 the run records under ``rate_slice-route5``.
 
+An ECO stage then works on the routed slice. It extracts the wires and times
+setup and hold at SS and FF together, with the slew, load and fanout limits.
+Hold must keep 8 ps there, because sign-off reads hold about 2.5 ps tighter
+than the flow's extraction and flat timing 4 to 6 ps tighter again. Setup
+must keep 0 ps. Where something misses, the stage repairs it, legalizes the
+new and resized cells with every other cell locked, reroutes only the nets
+whose pins were changed or moved, and extracts again, for up to three
+rounds. A slice that meets every margin is written out as routed, so the
+stage changed nothing on the slice in its final outline (``rate_slice-eco1``).
+
 The views that the top reads, ``rate_slice.lef`` and one Liberty file each for
 SS, TT and FF, come from the routed slice on its extracted wires, each corner
 in a session of its own and from the constraints without the driving cell.

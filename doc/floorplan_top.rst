@@ -283,6 +283,14 @@ Signals and clocks route on M2 to M7, outside the M6 bands. Global routing
 ends without overflow, and detailed routing with no marker. Filler cells of
 all three thresholds close the rows after routing.
 
+The top then goes through the same ECO stage as the slice (see "Slice
+floorplan", section Routing), with its own hold margin of 6 ps on extracted
+wires. Sign-off reads the top's hold about 2.5 ps tighter than the flow, and
+flat timing about 5 ps tighter. The final top met every margin and passed
+through unchanged (``rate_est-eco1``). On the layout built with the larger
+hold margins of ``rate_est-route10``, the stage took setup at SS from
+-56.4 ps to +0.2 ps in three rounds (``rate_est-eco2``).
+
 Taps and scan
 -------------
 
