@@ -39,3 +39,6 @@ flat-3,2026-12-21,both,flat timing,30.2,0.0,1.5,,,,,"flat-2 again on the parasit
 rate_est-signoff1,2026-12-21,rate_est,sign-off,51.3,0.0,4.1,0,0,6212,46426,"whole run of rate_est-route9 with --record, 74 min at -j 8: every check passes, drc included; SIGNOFF FAIL only on record, whose pending row had nothing left under it"
 rate_est-signoff2,2026-12-21,rate_est,sign-off,51.3,0.0,4.1,0,0,6212,46426,"rate_est-signoff1 again without the settled pending row: SIGNOFF PASS in both modes at SS TT FF, 104 min at -j 6; clock skew 24.1 ps, port skew 12.9 ps, latency 447.8 ps; ir 0.98% VDD 0.90% VSS (estimate); mutants 26 of 30 and 18 of 20; levels PASS against rate_slice-signoff7"
 release-1,2026-12-21,both,sign-off,51.3,0.0,4.1,0,0,,,"make signoff on a clean checkout of d55a8b6: slice SIGNOFF PASS, then stopped at the top without the slice's views; resumed at 9b896d6 with the slice views, top GDS, top sign-off, hand-off and own checks: same netlists and DEF as rate_slice-route6 and rate_est-route9, top SIGNOFF PASS, every own check CHECK PASS"
+rate_slice-eco1,2026-12-21,rate_slice,post-route ECO and sign-off timing,88.7,0.0,11.5,,0,,27044,"post-route ECO at 4cfc730 on the routed slice of rate_slice-route6: flow 65.4 ps setup SS and 14.0 ps hold FF meet every margin, so nothing changed; DEF, netlist and SPEF identical to the routed slice's; --only timing: 8 checks PASS"
+rate_est-eco1,2026-12-21,rate_est,post-route ECO and sign-off timing,51.3,0.0,4.1,,0,6212,46426,"post-route ECO at 4cfc730 on the routed top of rate_est-route11: flow 44.7 ps setup SS and 6.6 ps hold FF meet every margin, so nothing changed; DEF identical to the routed top's; --only timing: 8 checks PASS with the figures of rate_est-signoff2"
+rate_est-eco2,2026-12-21,rate_est,post-route ECO and sign-off timing,8.6,0.0,6.3,,0,6263,47263,"hold margins 10 and 8 ps of rate_est-route10, laid out again from rate_est-route9's placement in an uncommitted copy of the flow: routed -56.4 ps and TNS -5274.2 ps over 209 endpoints at SS; ECO at 4cfc730 in three rounds, 2 cells added, 91 resizes, 187 nets rerouted, no router violation: flow +0.2 ps setup SS, 10.3 ps hold FF; --only timing: 8 checks PASS"
