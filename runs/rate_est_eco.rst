@@ -127,8 +127,9 @@ Not run or not checked
 - The slice was built again through the new rules from its floorplan, because
   its settings file changed, and came out identical. The top's rules were run
   from the routed database on, not from the floorplan.
-- The slice's timing views were not made again from the ECO's result. Its
-  DEF and SPEF are unchanged, and the top read the views of rate_slice-route6.
+- The top runs read the slice's views of rate_slice-route6. The views made
+  again afterwards from the ECO's result (``make slice-views``) are the same
+  files, abstract and all three Liberty views.
 - Only the timing group of sign-off was run, not the whole sign-off. On the
   route10 layout the layout, DRC and LVS checks are open, and so is flat
   timing across both levels.
