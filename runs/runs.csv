@@ -49,3 +49,6 @@ flat-8,2026-12-21,both,flat timing,18.0,0.0,30.1,,,,,"mode func at SS on rate_es
 flat-9,2026-12-21,both,flat timing,223.9,0.0,9.5,,,,,"mode func at FF, layouts as flat-8: CHECK PASS; skew 26.8 ps, insertion 295.0 ps; hold by class top_ports +10.6 (lvl_data[504] to a pin register), spine_to_slice +58.6, slice_to_spine +89.9, sram_inputs +11.5 ps"
 flat-10,2026-12-21,both,flat timing,284.0,0.0,30.1,,,,,"mode shift at SS, layouts as flat-8: CHECK PASS; hold scan_shift +30.1 ps"
 flat-11,2026-12-21,both,flat timing,558.4,0.0,9.5,,,,,"mode shift at FF, layouts as flat-8: CHECK PASS; hold scan_shift +9.5 ps, other classes as flat-9"
+rate_slice-eco1,2026-12-21,rate_slice,post-route ECO and sign-off timing,88.7,0.0,11.5,,0,,27044,"post-route ECO at 4cfc730 on the routed slice of rate_slice-route6: flow 65.4 ps setup SS and 14.0 ps hold FF meet every margin, so nothing changed; DEF, netlist and SPEF identical to the routed slice's; --only timing: 8 checks PASS"
+rate_est-eco1,2026-12-21,rate_est,post-route ECO and sign-off timing,51.3,0.0,4.1,,0,6212,46426,"post-route ECO at 4cfc730 on the routed top of rate_est-route11: flow 44.7 ps setup SS and 6.6 ps hold FF meet every margin, so nothing changed; DEF identical to the routed top's; --only timing: 8 checks PASS with the figures of rate_est-signoff2"
+rate_est-eco2,2026-12-21,rate_est,post-route ECO and sign-off timing,8.6,0.0,6.3,,0,6263,47263,"hold margins 10 and 8 ps of rate_est-route10, laid out again from rate_est-route9's placement in an uncommitted copy of the flow: routed -56.4 ps and TNS -5274.2 ps over 209 endpoints at SS; ECO at 4cfc730 in three rounds, 2 cells added, 91 resizes, 187 nets rerouted, no router violation: flow +0.2 ps setup SS, 10.3 ps hold FF; --only timing: 8 checks PASS"

@@ -17,3 +17,10 @@ set place_density 0.6
 # Hold repair margins at the tree and at global routing
 set hold_margin_cts 10
 set hold_margin_route 8
+
+# Post-route ECO on extracted wires. Sign-off reads hold about 2.5 ps tighter than the flow's extraction,
+# and flat timing 5 ps tighter, so the ECO's hold margin covers both.
+set eco_setup_margin 0
+set eco_hold_margin 6
+set eco_rounds 3
+set eco_route_options {-droute_end_iter 64 -or_seed 1}
