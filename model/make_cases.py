@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Writes every test case under tests/cases/ from fixed seeds.
 
-Each case gets its own probability and Pareto tables, sixteen streams of words
-with the candidate id of every word, and the expected rate words from the
-reference model. Run it from anywhere; it rewrites every case and the case
-list in tests/cases/README.rst.
+Each case of the top gets its own probability and Pareto tables, sixteen
+streams of words with the candidate id of every word, and the expected rate
+words from the reference model. Each slice case gets four lane cost tables,
+four lane streams and the block rate words that each lane must send. Run it
+from anywhere; it rewrites every case and the case list in
+tests/cases/README.rst.
 """
 
 import argparse
@@ -681,6 +683,224 @@ def case_holds(tables):
     return case
 
 
+# slice cases
+#
+# The slice bench drives one slice at its own ports: four lane streams, the
+# cost table words of each lane over tbl_, and the block rate words expected
+# on blk_data, in order on each lane. Block fields pass through the slice
+# untouched, so tag, mask and last are drawn at random and the candidate rules
+# of the top do not apply.
+
+def lane_tables(tables, frame, rng):
+    """Cost words of the four lanes for one frame, as expansion writes them.
+
+    Words that expansion leaves alone (context 6 and 7, band 6 and 7) hold
+    random costs, which no lane may read.
+    """
+    lanes = []
+    for entries in model.expand(tables[0], tables[1], frame):
+        lanes.append([model.pack_cost_word(entry) if entry is not None else rng.getrandbits(117)
+                      for entry in entries])
+    return lanes
+
+
+def dear_tables():
+    """Every cost at 511, the largest that a cost word holds."""
+    word = model.pack_cost_word((model.COST_MAX,) * 13)
+    return [[word] * 256 for _ in range(model.LANES)]
+
+
+class SliceCase:
+    def __init__(self, name, tables, source, purpose, seed, junk_seed=None):
+        self.name = name
+        self.tables = tables
+        self.source = source
+        self.purpose = purpose
+        self.rng = random.Random(seed)
+        self.junk = random.Random(junk_seed) if junk_seed is not None else None
+        self.streams = [[] for _ in range(model.LANES)]
+
+    block_words = Case.block_words
+    upper = Case.upper
+
+    def add(self, lane, block):
+        tag = self.rng.randrange(16)
+        mask = self.rng.randrange(16) | (1 << lane)
+        last = self.rng.randrange(2)
+        self.streams[lane].extend(self.block_words(lane, block, tag, mask, last))
+
+    def expected(self):
+        rates = []
+        for lane in range(model.LANES):
+            table = [model.unpack_cost_word(word) for word in self.tables[lane]]
+            words = []
+            for _, fields, levels in model.split_blocks(self.streams[lane], lane):
+                rate = model.block_rate(levels, lane, fields["plane"], fields["reference"],
+                                        fields["scan"], fields["ctx0"], table)
+                words.append(model.pack_block_word(fields["tag"], fields["mask"], fields["last"], rate))
+            rates.append(words)
+        return rates
+
+
+def fill_lane(case, rng, lane, target, kinds=EOB_MIX):
+    while len(case.streams[lane]) < target:
+        case.add(lane, random_block(rng, lane, pick_kind(rng, kinds)))
+
+
+def slice_workload(tables):
+    rng = random.Random(1301)
+    case = SliceCase("slice_workload", lane_tables(tables, 0, rng), "frame 0",
+                     "every lane busy with natural traffic", 1302, junk_seed=1303)
+    for lane in range(model.LANES):
+        fill_lane(case, rng, lane, 4000)
+    return case
+
+
+def slice_scans(tables):
+    rng = random.Random(1311)
+    case = SliceCase("slice_scans", lane_tables(tables, 1, rng), "frame 1",
+                     "dense blocks in every scan and position-0 context, eob 0 and 1 back to back, "
+                     "zero last levels", 1312, junk_seed=1313)
+    for lane in range(model.LANES):
+        size = model.SIZES[lane] ** 2
+        blocks = []
+        pairs = [(scan, ctx0) for scan in range(4) for ctx0 in range(4)]
+        if lane == 3:
+            pairs = [(scan, (scan + 1) % 4) for scan in range(4)]
+        for scan, ctx0 in pairs:
+            eob = size if rng.random() < 0.6 else rng.randint(size // 2, size - 1)
+            blocks.append(Block(dense_levels(rng, eob), rng.randrange(2), rng.randrange(2), scan, ctx0))
+
+        # the EOB next to the first positions
+        for eob in range(1, 6):
+            blocks.append(Block(dense_levels(rng, eob, 0.4), rng.randrange(2), rng.randrange(2),
+                                rng.randrange(4), rng.randrange(4)))
+
+        # last level zero, an EOB after a ZERO
+        for _ in range(3):
+            blocks.append(Block(natural_levels(rng, rng.randint(1, 9)) + [0], rng.randrange(2),
+                                rng.randrange(2), rng.randrange(4), rng.randrange(4)))
+        rng.shuffle(blocks)
+        for block in blocks:
+            case.add(lane, block)
+
+        # blocks of eob 0 and 1 back to back
+        for _ in range(40):
+            levels = [rng.choice((1, -1, 2, -3, 7, -40, 300, 0))] if rng.random() < 0.6 else []
+            case.add(lane, Block(levels, rng.randrange(2), rng.randrange(2), rng.randrange(4),
+                                 rng.randrange(4)))
+    return case
+
+
+def slice_maxlevels(tables):
+    rng = random.Random(1321)
+    case = SliceCase("slice_maxlevels", lane_tables(tables, 0, rng), "frame 0",
+                     "category boundaries, levels of 16,450 and above, full blocks of the largest",
+                     1322)
+    boundaries = boundary_levels() + [16449, -16449] + list(LARGEST) + [1, -1, 2, -2, 3, -3]
+    for lane in range(model.LANES):
+        size = model.SIZES[lane] ** 2
+        mixed = list(boundaries)
+        rng.shuffle(mixed)
+        sequence = boundaries + mixed + [level for pair in zip(mixed, [0] * len(mixed)) for level in pair]
+        while sequence:
+            chunk, sequence = sequence[:size], sequence[size:]
+            if chunk[-1] == 0:
+                chunk[-1] = 67
+            case.add(lane, Block(chunk, rng.randrange(2), rng.randrange(2), rng.randrange(3),
+                                 rng.randrange(3)))
+        case.add(lane, Block([rng.choice(LARGEST) for _ in range(size)], rng.randrange(2),
+                             rng.randrange(2)))
+    return case
+
+
+def slice_dear(tables):
+    rng = random.Random(1331)
+    case = SliceCase("slice_dear", dear_tables(), "every cost 511",
+                     "every cost at 511 and full blocks of the largest levels, the largest block rates",
+                     1332)
+    for lane in range(model.LANES):
+        size = model.SIZES[lane] ** 2
+        case.add(lane, Block([rng.choice(LARGEST) for _ in range(size)], 1, 1))
+        case.add(lane, Block([(16450, 0)[k % 2] for k in range(size - 1)] + [-16450], 0, 1, 1, 2))
+        case.add(lane, Block([0] * size, 1, 0, 2, 1))
+        case.add(lane, Block([-32768] * (size // 2), 0, 0, 0, 0))
+    return case
+
+
+def bit_rich_block(rng, lane, eob):
+    levels = [held_level(rng) for _ in range(eob)]
+    if levels and levels[-1] == 0:
+        levels[-1] = rng.choice((16383, -1, 600, -7))
+    return Block(levels, rng.randrange(2), rng.randrange(2), rng.randrange(4), rng.randrange(4))
+
+
+def slice_holds(tables):
+    rng = random.Random(1341)
+    case = SliceCase("slice_holds", lane_tables(tables, 0, rng), "frame 0",
+                     "full blocks of bit-rich levels to fill every level buffer under lane_hold, "
+                     "a few shorter ones", 1342)
+    targets = (4000, 4000, 8000, 12000)
+    for lane in range(model.LANES):
+        size = model.SIZES[lane] ** 2
+        while len(case.streams[lane]) < targets[lane]:
+            roll = rng.random()
+            if roll < 0.9:
+                eob = size
+            elif roll < 0.95:
+                eob = rng.randint(size // 2, size - 1)
+            else:
+                eob = rng.randint(0, 5)
+            case.add(lane, bit_rich_block(rng, lane, eob))
+    return case
+
+
+def slice_catches(tables):
+    rng = random.Random(1361)
+    case = SliceCase("slice_catches", lane_tables(tables, 0, rng), "frame 0",
+                     "short blocks of bit-rich levels, a few words at a time into a hold", 1362)
+    for lane in range(model.LANES):
+        size = model.SIZES[lane] ** 2
+        for _ in range(500):
+            roll = rng.random()
+            if roll < 0.1:
+                eob = 0
+            elif roll < 0.25:
+                eob = 1
+            elif roll < 0.7:
+                eob = rng.randint(2, 5)
+            else:
+                eob = rng.randint(6, min(size, 24))
+            case.add(lane, bit_rich_block(rng, lane, eob))
+    return case
+
+
+def slice_frames(tables):
+    rng = random.Random(1351)
+    frame_a = lane_tables(tables, 0, rng)
+    frame_b = lane_tables(tables, 1, rng)
+    first = SliceCase("slice_frame_a", frame_a, "frame 0", "natural traffic for the table writes",
+                      1352, junk_seed=1353)
+    for lane in range(model.LANES):
+        fill_lane(first, rng, lane, 800)
+    second = SliceCase("slice_frame_b", frame_b, "frame 1", "streams of slice_frame_a", 1352)
+    mixed = SliceCase("slice_mixed", [frame_b[0], frame_a[1], frame_b[2], frame_a[3]],
+                      "frames 1, 0, 1, 0", "streams of slice_frame_a, each lane's table of its own frame", 1352)
+    second.streams = mixed.streams = first.streams
+    return first, second, mixed
+
+
+SLICE_BUILDERS = {
+    "slice_workload": slice_workload,
+    "slice_scans": slice_scans,
+    "slice_maxlevels": slice_maxlevels,
+    "slice_dear": slice_dear,
+    "slice_holds": slice_holds,
+    "slice_catches": slice_catches,
+    "slice_frames": slice_frames,
+}
+
+
 # output
 
 def write_lines(path, values, digits):
@@ -703,6 +923,31 @@ def write_case(case, expected):
         write_lines(os.path.join(folder, "cid_%d.hex" % s), case.cids[s] or [0], 4)
     write_lines(os.path.join(folder, "expected.hex"), expected, 8)
 
+
+
+def write_slice_case(case, expected):
+    folder = os.path.join(CASES_DIR, case.name)
+    if os.path.isdir(folder):
+        shutil.rmtree(folder)
+    os.makedirs(folder)
+    counts = [len(words) for words in case.streams] + [len(words) for words in expected]
+    write_lines(os.path.join(folder, "counts.hex"), counts, 8)
+    for lane in range(model.LANES):
+        write_lines(os.path.join(folder, "table_%d.hex" % lane), case.tables[lane], 32)
+        write_lines(os.path.join(folder, "stream_%d.hex" % lane), case.streams[lane], 8)
+        write_lines(os.path.join(folder, "blocks_%d.hex" % lane), expected[lane], 8)
+
+
+def slice_summary(case, expected):
+    rates = [word & model.BLOCK_RATE_MAX for words in expected for word in words]
+    return {
+        "name": case.name,
+        "source": case.source,
+        "words": [len(words) for words in case.streams],
+        "blocks": [len(words) for words in expected],
+        "largest": max(rates),
+        "purpose": case.purpose,
+    }
 
 def case_summary(case, expected):
     lengths = [len(words) for words in case.streams]
@@ -755,7 +1000,38 @@ design or the testbench.
 """
 
 
-def write_readme(summaries):
+def rst_table(rows):
+    widths = [max(len(row[k]) for row in rows) for k in range(len(rows[0]))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule]
+    for index, row in enumerate(rows):
+        lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+        if index == 0:
+            lines.append(rule)
+    lines.append(rule)
+    return "\n".join(lines) + "\n"
+
+
+SLICE_README_HEAD = """
+Slice cases
+-----------
+
+The ``slice_`` cases drive one slice at its own ports. Each folder holds
+``counts.hex`` (the words of lanes 0 to 3, then their blocks),
+``table_<l>.hex`` with the 256 cost words of lane l, ``stream_<l>.hex`` with
+its words and ``blocks_<l>.hex`` with the block rate words that lane l must
+send on ``blk_data``, in order. Each lane's table is the expansion of the
+frame given below, and the words that expansion never writes (contexts 6 and
+7, bands 6 and 7) hold random costs that no lane may read. Tag, mask and last
+are random in every block, since the slice only passes them on. In
+``slice_workload``, ``slice_scans`` and ``slice_frame_a`` the bits that a lane
+ignores hold random values. ``slice_frame_b`` and ``slice_mixed`` play the
+streams of ``slice_frame_a`` with other tables.
+
+"""
+
+
+def write_readme(summaries, slice_summaries):
     rows = [("Case", "Frame", "Candidates", "Busy streams", "Words", "Cycles", "Busy share",
              "Contents")]
     for item in summaries:
@@ -765,17 +1041,16 @@ def write_readme(summaries):
         rows.append(("``%s``" % item["name"], str(item["frame"]), str(item["candidates"]),
                      str(item["streams"]), words, str(item["cycles"]),
                      "%.1f%%" % (100 * item["occupancy"]), item["purpose"]))
-    widths = [max(len(row[k]) for row in rows) for k in range(len(rows[0]))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule]
-    for index, row in enumerate(rows):
-        lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
-        if index == 0:
-            lines.append(rule)
-    lines.append(rule)
+    slice_rows = [("Case", "Tables", "Words per lane", "Blocks per lane", "Largest rate", "Contents")]
+    for item in slice_summaries:
+        slice_rows.append(("``%s``" % item["name"], item["source"], ", ".join(str(n) for n in item["words"]),
+                           ", ".join(str(n) for n in item["blocks"]), str(item["largest"]),
+                           item["purpose"]))
     with open(os.path.join(CASES_DIR, "README.rst"), "w") as handle:
         handle.write(README_HEAD)
-        handle.write("\n".join(lines) + "\n")
+        handle.write(rst_table(rows))
+        handle.write(SLICE_README_HEAD)
+        handle.write(rst_table(slice_rows))
 
 
 BUILDERS = {
@@ -817,8 +1092,21 @@ def main():
             print("%-13s M=%-5d words %5d to %5d  cycles %6d  occupancy %5.1f%%  saturated %d%s" % (
                 case.name, summary["candidates"], summary["min_words"], summary["max_words"],
                 summary["cycles"], 100 * summary["occupancy"], summary["saturated"], note))
+
+    slice_summaries = []
+    for builder_name, builder in SLICE_BUILDERS.items():
+        if options.only and builder_name not in options.only:
+            continue
+        built = builder(tables)
+        for case in built if isinstance(built, tuple) else (built,):
+            expected = case.expected()
+            write_slice_case(case, expected)
+            summary = slice_summary(case, expected)
+            slice_summaries.append(summary)
+            print("%-16s words %s  blocks %s  largest rate %d" % (
+                case.name, summary["words"], summary["blocks"], summary["largest"]))
     if not options.only:
-        write_readme(summaries)
+        write_readme(summaries, slice_summaries)
 
 
 if __name__ == "__main__":
