@@ -26,46 +26,26 @@
     "sync": true
   },
   "bench": {
-    "top": "rate_est_tb",
+    "top": "rate_slice_tb",
     "files": [
-      "rtl/sync_2ff.sv",
-      "rtl/reset_sync.sv",
-      "rtl/reset_tree.sv",
-      "rtl/clock_gate.sv",
-      "rtl/sram_256x64.sv",
-      "rtl/ingress_stage.sv",
-      "rtl/ingress.sv",
-      "rtl/rate_sum_slice.sv",
-      "rtl/rate_sum.sv",
-      "rtl/egress.sv",
-      "rtl/apb_regs.sv",
-      "rtl/table_ctrl.sv",
-      "rtl/table_store.sv",
-      "rtl/cost_log.sv",
-      "rtl/cost_expand.sv",
-      "rtl/table_unit.sv",
-      "rtl/rate_est.sv",
-      "tb/rate_est_tb.sv"
+      "tb/rate_slice_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 60,
-    "instance": "dut.u_slice_nw",
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=isolated",
-      "+test=backpressure",
-      "+test=neighbours",
-      "+test=source_gaps",
+      "+test=holds",
+      "+test=catches",
+      "+test=idle",
+      "+test=scans",
       "+test=maxlevels",
-      "+test=expansion",
+      "+test=tables",
+      "+test=source_gaps",
       "+test=core_reset",
-      "+test=apb_reset",
-      "+test=apb_errors",
-      "+test=eob_one",
-      "+test=fields"
+      "+test=hold_pulses"
     ]
   },
   "spec": "doc/interface.rst",

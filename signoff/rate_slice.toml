@@ -29,11 +29,6 @@ against = "mean"
 [[macro]]
 name = "fakeram_256x128"
 
-# Only the top-level testbench, which tests the slice where it stands, needs
-# the top's Pareto memory
-[[macro]]
-name = "fakeram_256x64"
-
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
