@@ -37,6 +37,9 @@ install_packages() {
 step "packages" install_packages
 step "sign-off lock" signoff lock
 step "design, bench, coverage and mutants" signoff run signoff/rate_est.toml --only lock,design,bench,coverage,mutants
+# Its own folder keeps the slice's whole sign-off report, which the top's level check reads.
+step "slice design, bench, coverage and mutants" signoff run signoff/rate_slice.toml --only lock,design,bench,coverage,mutants \
+    --out "$CI_BUILD/signoff/rate_slice"
 step "own checks on bad inputs" make check-bad-inputs
 step "four-state reset of the RTL" make check-reset-x-rtl
 step "slice synthesis" make slice-synth SLICE=$CI_BUILD/rate_slice
