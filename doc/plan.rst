@@ -211,12 +211,19 @@ takes 3 mW for each 256x128 SRAM and 1.5 mW for each other SRAM.
 Sizes
 -----
 
-==============  ===============  ==================
-Level           Cells estimate   Cell limit
-==============  ===============  ==================
-``rate_slice``  25,000           50,000
-``rate_est``    16,000 own       32,000
-==============  ===============  ==================
+==============  ==============================  ==============================
+Level           Cells estimate                  Cell limit in sign-off
+==============  ==============================  ==============================
+``rate_slice``  25,000 (23,738 synthesized)     50,000
+``rate_est``    33,883 own, first planned as    32,000, with the 1.5 times that
+                16,000                          sign-off allows
+==============  ==============================  ==============================
+
+The top's estimate is its synthesized size on the RTL of the second freeze,
+corrected from the first plan's 16,000. ``rate_sum`` takes the four block rates
+of every slice in each cycle (design review, finding 15), so each of the 16
+tags of each slice has its own saturating accumulator, and these make up most
+of the difference. Nothing was padded or cut to meet either figure.
 
 ``LEVEL_FIFO_DEPTH`` moves the slice's size most, and is set within 32 to 96 to
 come nearest the estimate. It changes no throughput, because a stream runs at
