@@ -4,6 +4,10 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+
+corner_lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
+corner_upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+
 -include flow/*/rules.mk
 
 .PHONY: ci
