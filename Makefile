@@ -29,20 +29,21 @@ signoff:
 	$(MAKE) handoff-flat
 
 # Hand-off views for chip integration
+# Each level gets its GDS, abstract, timing views at SS, TT and FF, netlist, parasitics and resolved
+# constraints of each mode and corner. The parasitics are the ones that each level's sign-off run
+# extracted, and the top's timing views and constraints are made on them too.
 HANDOFF ?= build/handoff
 
 .PHONY: handoff
-# The parasitics are the ones that each level's sign-off run extracted.
-handoff: slice-gds slice-views top-gds
+handoff: slice-gds slice-views slice-sdc top-gds top-views top-sdc
 	mkdir -p $(HANDOFF)/rate_slice $(HANDOFF)/rate_est
 	cp $(SLICE)/6_final.gds $(SLICE)/6_final.v $(HANDOFF)/rate_slice/
 	cp $(SLICE)/views/rate_slice.lef $(SLICE)/views/rate_slice_*.lib $(HANDOFF)/rate_slice/
-	cp $(SLICE_SDC) doc/slice_budget.rst flow/budgets/rate_slice_*.budget $(HANDOFF)/rate_slice/
-	cp $(TOP)/final.gds $(TOP)/final.v $(TOP_SDC) $(HANDOFF)/rate_est/
-	for level in rate_slice rate_est; do \
-	    for corner in SS TT FF; do \
-	        cp build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$$level.$$corner.spef || exit 1; \
-	    done; \
+	cp $(slice_sdc_files) doc/slice_budget.rst flow/budgets/rate_slice_*.budget $(HANDOFF)/rate_slice/
+	cp $(TOP)/final.gds $(TOP)/final.v $(top_views) $(top_sdc_files) $(HANDOFF)/rate_est/
+	for corner in SS TT FF; do \
+	    cp $(SLICE_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF)/rate_slice/rate_slice.$$corner.spef && \
+	    cp $(TOP_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF)/rate_est/rate_est.$$corner.spef || exit 1; \
 	done
 
 # Flat timing reports of both modes and both corners, once the own checks have run

@@ -164,3 +164,16 @@ slice-early: $(SLICE)/3_place.odb
 slice-check: $(SLICE)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(SLICE)/3_place.def --chains $(SLICE)/scan_chains.txt \
 		--settings flow/slice/settings.tcl
+
+# Constraints of each mode as the timer resolves them on the routed slice at each corner, for the hand-off
+slice_sdc_files = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(SLICE)/sdc/rate_slice.$(mode).$(corner).sdc))
+
+.PHONY: slice-sdc
+slice-sdc: $(slice_sdc_files)
+
+$(SLICE)/sdc/rate_slice.%.sdc: $(SLICE)/6_final.odb $(SLICE_SDC) flow/common/resolved_sdc.tcl \
+		$(foreach corner,SS TT FF,$(SLICE_SIGNOFF)/parasitics/$(corner).spef)
+	mkdir -p $(@D)
+	$(call layout,flow/common/resolved_sdc.tcl,$(SLICE),sdc_$*,SDC=$(CURDIR)/$(SLICE_SDC) SDC_MODE=$(basename $*) \
+	    CORNER=$(subst .,,$(suffix $*)) VIEW_STAGE=6_final \
+	    VIEW_SPEF=$(abspath $(SLICE_SIGNOFF))/parasitics/$(subst .,,$(suffix $*)).spef SDC_OUT=$(abspath $@))

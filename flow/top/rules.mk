@@ -168,3 +168,17 @@ $(TOP)/views/rate_est_tt.lib: $(top_view_inputs) $(SLICE_VIEWS)/rate_slice_tt.li
 $(TOP)/views/rate_est_ff.lib: $(top_view_inputs) $(SLICE_VIEWS)/rate_slice_ff.lib $(TOP_SIGNOFF)/parasitics/FF.spef
 	$(call layout,flow/top/views.tcl,$(TOP),views_ff,$(call top_view_env,ff,FF))
 
+# Constraints of each mode as the timer resolves them on the routed top at each corner, for the hand-off.
+# The port budgets name a reference register, which the timer picks afresh at each corner.
+top_sdc_files = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(TOP)/sdc/rate_est.$(mode).$(corner).sdc))
+
+.PHONY: top-sdc
+top-sdc: $(top_sdc_files)
+
+$(TOP)/sdc/rate_est.%.sdc: $(TOP)/final.odb $(TOP_SLICE_LEF) $(TOP_SDC) flow/common/resolved_sdc.tcl \
+		$(foreach corner,SS TT FF,$(TOP_SIGNOFF)/parasitics/$(corner).spef $(SLICE_VIEWS)/rate_slice_$(call corner_lower,$(corner)).lib)
+	mkdir -p $(@D)
+	$(call layout,flow/common/resolved_sdc.tcl,$(TOP),sdc_$*,SDC=$(CURDIR)/$(TOP_SDC) SDC_MODE=$(basename $*) \
+	    CORNER=$(subst .,,$(suffix $*)) EXTRA_LEFS=$(abspath $(TOP_SLICE_LEF)) \
+	    EXTRA_LIBS=$(abspath $(SLICE_VIEWS))/rate_slice_$(call corner_lower,$(subst .,,$(suffix $*))).lib VIEW_STAGE=final \
+	    VIEW_SPEF=$(abspath $(TOP_SIGNOFF))/parasitics/$(subst .,,$(suffix $*)).spef SDC_OUT=$(abspath $@))
