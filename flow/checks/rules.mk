@@ -168,3 +168,47 @@ check-bad-inputs:
 	    --def tests/cases/checks/layout_bad_slice.def)
 	@$(call expect_fail,$(checks_bad)/ir.log,python3 scripts/ir_sum.py --slice-report tests/cases/checks/ir_over/rate_slice.json \
 	    --top-report tests/cases/checks/ir_over/rate_est.json)
+	@$(call expect_fail,$(checks_bad)/views.log,env FLOW_HOME=$(FLOW_HOME) THREADS=$(CHECKS_THREADS) VIEW_STEP=view CORNER=SS \
+	    SDC_MODE=func SDC=flow/constraints/rate_est.sdc TOP_NETLIST=$(flat_small)/rate_est.v VIEW_LIB=$(checks_bad)/no_such.lib \
+	    REPORT_DIR=$(checks_bad)/views $(CHECKS_TIMER) scripts/views_compare.tcl)
+	grep -qx 'FAIL missing input $(checks_bad)/no_such.lib' $(checks_bad)/views.log
+
+# The top's timing view against flat timing, in mode func at SS and FF: the worst path of each port group
+# through both, and the view's clock tree paths at clk against flat timing's clock arrivals, so it follows
+# check-flat. A view read in place of the top counts a port budget from the clk port, and flat timing from
+# the reference register, so the comparison adds the latency that flat timing reads there.
+views_compare_dir = $(CHECKS)/views
+TOP_VIEW_DIR ?= $(check_top)/views
+
+# $(call views_step,corner,step)
+views_step = $(call check_run,$(views_compare_dir)/$(1)/$(2).log,env FLOW_HOME=$(FLOW_HOME) THREADS=$(CHECKS_THREADS) \
+    VIEW_STEP=$(2) CORNER=$(1) SDC_MODE=func SDC=flow/constraints/rate_est.sdc TOP_NETLIST=$(flat_top_netlist) \
+    SLICE_NETLIST=$(flat_slice_netlist) TOP_SPEF=$(call flat_top_spef,$(1)) SLICE_SPEF=$(call flat_slice_spef,$(1)) \
+    VIEW_LIB=$(TOP_VIEW_DIR)/rate_est_$(call corner_lower,$(1)).lib REPORT_DIR=$(views_compare_dir)/$(1) \
+    $(CHECKS_TIMER) scripts/views_compare.tcl)
+
+# $(call views_table,corner,library)
+views_table = $(call check_run,$(views_compare_dir)/$(1)/compare.log,python3 scripts/views_compare.py --corner $(1) \
+    --flat $(views_compare_dir)/$(1)/flat.tsv --view $(views_compare_dir)/$(1)/view.tsv \
+    --flat-log $(views_compare_dir)/$(1)/flat.log --view-log $(views_compare_dir)/$(1)/view.log --library $(2) \
+    --arrivals $(checks_flat)/func/$(1)/clock_arrivals.tsv)
+
+.PHONY: compare-views compare-views-ss compare-views-ff compare-views-bad
+compare-views: compare-views-ss compare-views-ff
+
+compare-views-ss compare-views-ff: compare-views-%:
+	@$(call views_step,$(call corner_upper,$*),flat)
+	@$(call views_step,$(call corner_upper,$*),view)
+	@$(call views_table,$(call corner_upper,$*),$(TOP_VIEW_DIR)/rate_est_$*.lib)
+	@grep -E '^(corner|SS|FF)	' $(views_compare_dir)/$(call corner_upper,$*)/compare.log | column -t -s '	'
+
+# A view without its clock tree paths must fail the comparison.
+compare-views-bad:
+	mkdir -p $(views_compare_dir)/bad
+	sed '/timing_type : max_clock_tree_path;/d' $(TOP_VIEW_DIR)/rate_est_ss.lib > $(views_compare_dir)/bad/rate_est_ss.lib
+	! cmp -s $(TOP_VIEW_DIR)/rate_est_ss.lib $(views_compare_dir)/bad/rate_est_ss.lib
+	@$(call expect_fail,$(views_compare_dir)/bad/compare.log,python3 scripts/views_compare.py --corner SS \
+	    --flat $(views_compare_dir)/SS/flat.tsv --view $(views_compare_dir)/SS/view.tsv \
+	    --flat-log $(views_compare_dir)/SS/flat.log --view-log $(views_compare_dir)/SS/view.log \
+	    --library $(views_compare_dir)/bad/rate_est_ss.lib --arrivals $(checks_flat)/func/SS/clock_arrivals.tsv)
+	grep -qx 'FAIL $(views_compare_dir)/bad/rate_est_ss.lib has no max_clock_tree_path at clk' $(views_compare_dir)/bad/compare.log
