@@ -52,3 +52,7 @@ flat-11,2026-12-21,both,flat timing,558.4,0.0,9.5,,,,,"mode shift at FF, layouts
 rate_slice-eco1,2026-12-21,rate_slice,post-route ECO and sign-off timing,88.7,0.0,11.5,,0,,27044,"post-route ECO at 4cfc730 on the routed slice of rate_slice-route6: flow 65.4 ps setup SS and 14.0 ps hold FF meet every margin, so nothing changed; DEF, netlist and SPEF identical to the routed slice's; --only timing: 8 checks PASS"
 rate_est-eco1,2026-12-21,rate_est,post-route ECO and sign-off timing,51.3,0.0,4.1,,0,6212,46426,"post-route ECO at 4cfc730 on the routed top of rate_est-route11: flow 44.7 ps setup SS and 6.6 ps hold FF meet every margin, so nothing changed; DEF identical to the routed top's; --only timing: 8 checks PASS with the figures of rate_est-signoff2"
 rate_est-eco2,2026-12-21,rate_est,post-route ECO and sign-off timing,8.6,0.0,6.3,,0,6263,47263,"hold margins 10 and 8 ps of rate_est-route10, laid out again from rate_est-route9's placement in an uncommitted copy of the flow: routed -56.4 ps and TNS -5274.2 ps over 209 endpoints at SS; ECO at 4cfc730 in three rounds, 2 cells added, 91 resizes, 187 nets rerouted, no router violation: flow +0.2 ps setup SS, 10.3 ps hold FF; --only timing: 8 checks PASS"
+rate_est-views1,2026-12-21,rate_est,timing views and abstract,,,,,,,,"make top-views at f61e6ac on the routed top of rate_est-route12 with the SS TT FF parasitics of rate_est-timing12 and the slice views of rate_slice-route6, one corner a session without driving cells: minimum period 803.2 ps SS 584.2 TT 504.8 FF; 614 setup and 612 hold checks; LEF 287.712x362.88 with 738 pins, M1 to M9 closed but M6 in the six bands; about 30 s a corner"
+handoff-1,2026-12-21,both,hand-off,,,,,,,,"make handoff at a362c27 on the layouts of rate_est-views1 and rate_slice-signoff7: GDS, netlist, LEF, Liberty SS TT FF, sign-off SPEF and resolved SDC of func and shift at each corner for both levels; the resolved func SDC gives the source's WNS +37.5 ps SS and hold +8.6 ps FF"
+viewcmp-1,2026-12-21,rate_est,view against flat timing,,,,,,,,"make compare-views at 983fd74, SS, mode func, layouts of flat-8: view within 1.6 ps of flat at the input ports (setup up to 1.3 ps optimistic), outputs 14 to 23 ps pessimistic of which 15.4 ps (21.9 on pclk) is flat's CRPR; tree paths 398.9 to 444.8 ps against flat arrivals 395.3 to 486.2 ps"
+viewcmp-2,2026-12-21,rate_est,view against flat timing,,,,,,,,"make compare-views at 983fd74, FF, mode func, layouts of flat-9: view within 1.6 ps of flat at the input ports, outputs 8 to 14 ps pessimistic of which 8.7 ps (13.8 on pclk) is flat's CRPR; tree paths 240.3 to 273.5 ps against flat arrivals 235.1 to 295.0 ps"
