@@ -1,0 +1,568 @@
+Integration notes
+=================
+
+``rate_est`` is delivered as one hard block, the routed top with its four
+slices, and the encoder core places eight copies of it. Each copy takes
+sixteen level streams from mode decision and returns the rate of each
+candidate, at most one a cycle, and its tables are loaded over APB. Every
+signal pin lies on the south edge of the block, the supply comes in on M9
+straps over its whole area, and three M6 bands in each half of the block are
+left free for the core's reconstruction bus. The behaviour at the ports is
+defined in "Bunchberry-RDO interface", which stays the reference wherever the
+two differ.
+
+Figures come from the routed top of run rate_est-route12 and the routed slice
+of rate_slice-route6 (signed off as rate_slice-signoff7). Timing on that top
+comes from sign-off's timing group (rate_est-timing12) and from flat timing
+over both levels (flat-8 to flat-11). Sign-off's grid, routing, IR, power and
+DRC groups last ran on the previous top layout, rate_est-route9, in the whole
+run rate_est-signoff2, and their figures are quoted from there. Figures that
+rest on the memories' typical-only views, power and IR drop among them, are
+estimates.
+
+Outline
+-------
+
+The die is 287.712 by 362.88 um (104,405 um2), which is 5,328 sites of
+0.054 um by 1,344 rows of 0.27 um. The slices stand in the four corners and
+the spine runs north to south between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 42 14
+
+   * - Part
+     - Orientation
+     - Extent, x and y (um)
+     - Ports face
+   * - ``u_slice_sw``
+     - R0
+     - 0 to 119.556, 0 to 179.28
+     - east
+   * - ``u_slice_nw``
+     - R0
+     - 0 to 119.556, 183.6 to 362.88
+     - east
+   * - ``u_slice_se``
+     - MY
+     - 168.156 to 287.712, 0 to 179.28
+     - west
+   * - ``u_slice_ne``
+     - MY
+     - 168.156 to 287.712, 183.6 to 362.88
+     - west
+   * - spine
+     -
+     - 119.556 to 168.156, full height
+     -
+   * - channel
+     -
+     - full width, 179.28 to 183.6
+     -
+
+Orientation
+~~~~~~~~~~~
+
+The block was built and checked in R0 alone, with its pins on the south edge.
+Its pins sit on the kit's M3, M5 and M7 tracks (offsets 0.009, 0.012 and
+0.016 um, pitches 0.036, 0.048 and 0.064 um), and the router reaches a pin
+only where it lies on a track. With the kit's track offsets counted from the
+core's origin, an origin of the block whose x is a multiple of 1.728 um keeps
+every pin on the core's tracks and the block on whole sites.
+
+MX keeps the x of every pin and moves the pins to the north edge. The bands
+sit symmetrically about the channel, so they stay at the same heights. MX was
+not built or checked. MY and R180 do not work as the block stands, because no
+origin puts both the M3 and the M5 pins of a copy mirrored about the vertical
+axis on the kit's tracks. The rotated orientations would turn the bands
+across M6's horizontal direction.
+
+Pins
+----
+
+The 736 signal pins stand on the south edge, within x = 119.856 to
+167.856 um, which is the spine's edge less 0.3 um beside each slice. Each pin
+is a small rectangle that touches the edge (M3 0.018 by 0.037 um, M5 0.024 by
+0.084 um, M7 0.032 by 0.069 um). Pins on one layer are at least four tracks
+apart, and none lies on a supply strap's track. Pin placement put each pin
+near the registers it serves, so the bits of a bus are not in order and are
+spread over all three layers. The table gives the extent of each group in the
+block's frame, from the DEF of rate_est-route12. Take the position of each
+bit from that DEF, since the order changes with any new layout.
+
+=======================================  =====  ==================  ==========
+Pins                                     Count  x (um)              Layers
+=======================================  =====  ==================  ==========
+``lvl_data[255:0]`` (streams 0 to 7)     256    121.941 to 143.312  M3, M5, M7
+``lvl_valid[7:0]``                       8      143.829 to 144.336  M3, M5, M7
+``lvl_ready[7:0]``                       8      143.388 to 143.824  M3, M5, M7
+``lvl_data[511:256]`` (streams 8 to 15)  256    149.445 to 165.840  M3, M5, M7
+``lvl_valid[15:8]``                      8      147.804 to 148.869  M3, M5, M7
+``lvl_ready[15:8]``                      8      148.944 to 149.340  M3, M5, M7
+``rate_data``, except bit 24             31     144.540 to 148.432  M3, M5, M7
+``rate_data[24]``                        1      121.884             M5
+``rate_valid``                           1      145.616             M7
+``rate_ready``                           1      145.557             M3
+``clk``                                  1      146.268             M5
+``rst_n``                                1      145.692             M5
+``pclk``                                 1      144.348             M5
+``presetn``                              1      144.405             M3
+APB, except ``apb_paddr[1:0]``           79     124.624 to 133.173  M3, M5, M7
+``apb_paddr[1:0]`` (not read)            2      146.421, 146.460    M3, M5
+``scan_en``                              1      146.128             M7
+``scan_in[3:0]``                         4      146.277 to 146.709  M3, M5
+``scan_out[3:0]``                        4      145.701 to 145.884  M3, M5, M7
+``scan_in[19:4]`` (west slices)          16     119.925 to 120.789  M3, M5, M7
+``scan_out[19:4]``                       16     120.924 to 121.808  M3, M5, M7
+``scan_in[35:20]`` (east slices)         16     166.864 to 167.772  M3, M5, M7
+``scan_out[35:20]``                      16     165.852 to 166.812  M3, M5, M7
+=======================================  =====  ==================  ==========
+
+Streams 0 to 7 feed the west slices and enter on the west half of the spine's
+edge, and streams 8 to 15 the east slices on the east half. The handshake,
+clock and reset pins sit together near the middle. ``VDD`` and ``VSS`` have
+no pin on this edge (see Supply).
+
+Clocks
+------
+
+``clk`` enters on M5 at x = 146.268 um, 2.4 um east of the spine's middle. A
+trunk of LVT BUFx12f buffers runs north to the centre of the block, where it
+feeds the four slice pins over equal branches and the spine's own trees.
+``pclk`` enters at x = 144.348 um and has a small tree of its own. The two
+clocks are asynchronous to each other.
+
+The constraints drive both clock pins with a BUFx4, and the layout was timed
+with the slew that it gives. A slower edge at ``clk`` delays every sink alike,
+so the skew stays, but the insertion grows and the mean arrival that the port
+budgets count from moves with it. The core's clock driver should therefore
+give at most the slew in the table.
+
+======================================  =============  ========  =============
+Figure                                  SS             TT        FF
+======================================  =============  ========  =============
+slew at the ``clk`` pin, BUFx4 driver   51 ps          34 ps     24 ps
+load on the ``clk`` pin                 10.4 fF        10.6 fF   10.9 fF
+mean arrival at the top's registers     438.3 ps       324.7 ps  260.7 ps
+port registers, furthest from the mean  11.7 ps        11.9 ps   12.1 ps
+latest arrival over both levels         486.2 ps                 295.0 ps
+earliest arrival over both levels       395.3 ps                 235.1 ps
+skew over all 30,892 sinks              35.6 ps                  26.8 ps
+arrival at the slice ``clk`` pins       197 to 201 ps            121 to 124 ps
+mean arrival at the ``pclk`` registers  210.9 ps       163.5 ps  136.9 ps
+======================================  =============  ========  =============
+
+Slew, load and the mean arrivals come from rate_est-timing12, which times the
+top with the slices' views. The latest and earliest arrivals, the skew and
+the slice pins come from flat timing (flat-8 at SS, flat-9 at FF), which times
+through the slices' own cells. TT was not timed flat. The specification limits
+insertion from the port to 595 ps and skew to 100 ps.
+
+The core should balance its tree so that the registers on the other side of
+the stream and rate ports see ``clk`` at about the block's mean arrival, that
+is 438 ps after the edge at the ``clk`` pin at SS and 261 ps at FF. The port
+budgets below assume exactly that.
+
+Resets
+------
+
+Each reset reaches a two-flop synchroniser in its own domain, which asserts
+at once and releases on the second clock edge. The registers behind it reset
+synchronously, so each clock must run while its reset is low and when it is
+released. Either reset may be asserted alone, and each domain learns of the
+other's reset through a synchroniser.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Event
+     - ``rst_n`` (``clk``)
+     - ``presetn`` (``pclk``)
+   * - assert
+     - The core enters reset at the first ``clk`` edge after the fall, and
+       ``lvl_ready`` and ``rate_valid`` are low from the next cycle.
+       Candidates in flight end without a rate, every tag is free, and a word
+       taken on that first edge is dropped.
+     - ``apb_pready`` stays low and the core ignores command requests.
+       Streams and rates go on. A command that the core has already taken
+       finishes, and its answer is dropped.
+   * - kept
+     - the probability and Pareto tables
+     - the tables and the streams
+   * - first access after it
+     - ``lvl_ready`` stays low until an EXPAND completes. An APB command ends
+       with PSLVERR until STATUS bit 0 reads 0, a few ``pclk`` cycles after
+       the release. Register accesses work throughout.
+     - An access that starts early waits with ``apb_pready`` low until the
+       APB side leaves reset. A command then waits for any earlier one to
+       finish in the core, so no write is lost.
+
+After power-up we suggest this order: start both clocks, hold both resets
+low, release ``presetn`` and ``rst_n``, poll STATUS until bit 0 reads 0, load
+both tables and run an EXPAND. The four-state reset check of the own checks
+drives this order. It holds both resets for 100 ns with the clocks running,
+then releases ``presetn`` and, on a later ``clk`` edge, ``rst_n``.
+
+A command that was waiting when the core entered reset ends with PSLVERR and
+may already have written its word, so software repeats it after the reset.
+
+In scan shift the tester holds both resets high.
+
+Programming the tables
+----------------------
+
+Two tables in the block hold the inputs of the cost tables. The probability
+table has 256 words of 128 bits and holds two frames, and the Pareto table
+has 255 usable words of 64 bits. EXPAND turns one frame into the cost tables
+of all sixteen lanes at once. The APB side is APB3 with byte addresses, of
+which bits 1 and 0 are ignored. Register accesses take no wait states. A write
+to CMD runs a command and holds ``apb_pready`` low until the command has
+finished in the core, so the interconnect must accept long waits (an EXPAND
+takes several hundred ``clk`` cycles).
+
+======  ========  ==================================================
+Offset  Register  Use
+======  ========  ==================================================
+0x000   STATUS    read only, bit 0 core in reset, bit 1 tables valid
+                  and bit 2 frame of the last EXPAND
+0x010   STAGE0    staging bits 31:0 (bytes 3 to 0 of a table word)
+0x014   STAGE1    staging bits 63:32
+0x018   STAGE2    staging bits 95:64
+0x01C   STAGE3    staging bits 127:96
+0x020   CMD       bits 2:0 opcode, bits 15:8 table address
+                  A write runs the command.
+======  ========  ==================================================
+
+======  ============  =======================================================
+Opcode  Command       Action
+======  ============  =======================================================
+1       PROB_WRITE    probability word at the address = STAGE3 to STAGE0
+2       PROB_READ     STAGE3 to STAGE0 = probability word at the address
+3       PARETO_WRITE  Pareto word at the address = STAGE1, STAGE0
+4       PARETO_READ   STAGE1, STAGE0 = Pareto word, STAGE3 and STAGE2 = 0
+5       EXPAND        expand the frame in address bit 0 into every lane table
+======  ============  =======================================================
+
+STAGE and CMD have no reset value, so every write command should follow a
+full load of the words it uses. STATUS passes through synchronisers and lags
+the core by a few ``pclk`` cycles.
+
+A probability word address is {frame, size[1:0], plane, reference,
+word[2:0]}, that is frame x 128 + size x 32 + plane x 16 + reference x 8 +
+word, with sizes 0 to 3 for 4x4 to 32x32. Each group of eight words holds 36
+context slots, slot k = band x 6 + context, and slot k takes bytes 3(k mod 5)
+to 3(k mod 5) + 2 of word k div 5 as p0, p1 and p2. Slots 3 to 5 (band 0,
+contexts 3 to 5) carry no VP9 probability, and any value will do there. The
+Pareto row for a p2 of 1 to 255 goes to word p2 - 1, with n3 in byte 0 and
+n10 in byte 7.
+
+Example
+~~~~~~~
+
+Load word 0 of frame 0 for 4x4 luma intra blocks (address 0x00), with band 0
+probabilities (195, 29, 183), (84, 49, 136) and (8, 42, 71) for contexts 0 to
+2 and 128 in the unused slots 3 and 4, then load the Pareto row for
+p2 = 183 and expand frame 0.
+
+====  =======  ==========  ================================================
+Step  Access   Data        Meaning
+====  =======  ==========  ================================================
+1     R 0x000  bit 0 = 0   STATUS, the core is out of reset
+2     W 0x010  0x54B71DC3  bytes 3 to 0 are 84, 183, 29 and 195
+3     W 0x014  0x2A088831  bytes 7 to 4 are 42, 8, 136 and 49
+4     W 0x018  0x80808047  bytes 11 to 8 are 128, 128, 128 and 71
+5     W 0x01C  0x00808080  bytes 15 to 12 are 0, 128, 128 and 128
+6     W 0x020  0x00000001  PROB_WRITE at address 0x00
+7     W 0x010  n6 to n3    the Pareto row for 183, n3 in the low byte
+8     W 0x014  n10 to n7   n10 in the high byte
+9     W 0x020  0x0000B603  PARETO_WRITE at address 0xB6 (182)
+10    W 0x020  0x00000005  EXPAND frame 0, ``apb_pready`` low until it ends
+11    R 0x000  0x00000002  tables valid, frame 0
+====  =======  ==========  ================================================
+
+A whole frame is 128 such words, and the Pareto table 255 rows. Frame 1 lives
+at addresses 0x80 to 0xFF and is expanded with CMD = 0x00000105. Step 11 may
+read 0 for a few ``pclk`` cycles after step 10 ends, while STATUS catches up.
+
+Errors
+~~~~~~
+
+An access ends with ``apb_pslverr`` high and changes nothing when its address
+is not a register, when it writes STATUS, when a command has opcode 0, 6 or 7,
+when a command starts while STATUS bit 0 is 1, or when an EXPAND finds traffic
+in flight. A read that ends in error returns 0.
+
+An EXPAND lowers every ``lvl_ready`` and raises the hold to the slices, which
+close their lanes at block boundaries. If a slice is still busy 64 cycles
+later, or a word waits in ingress, or a candidate is still open in
+``rate_sum``, the command fails and the streams reopen. Software should
+therefore issue EXPAND only once mode decision has stopped between
+candidates, and retry it if it fails. Otherwise the 576 cost words are
+written, one a cycle, and the streams reopen. After the hold drops, each
+stream may be refused for one cycle at most. Table writes are allowed while
+streams run, because the lanes only see them at the next EXPAND.
+
+Streams and rates
+-----------------
+
+Both interfaces use valid and ready. A word moves on a rising ``clk`` edge
+where both are high, and a source holds its word and valid until then.
+``lvl_ready`` may be high while ``lvl_valid`` is low, and comes from a flop
+that never sees ``lvl_valid`` in the same cycle. A stream is taken at one word
+a cycle while the block is in service. It is refused only from a reset until
+the first EXPAND after it, and during an EXPAND and for at most one cycle
+after it. ``rate_valid`` stays high with its word until ``rate_ready`` takes
+it. Rates may leave out of order and are named by {slice, tag} in bits 31 to
+26. A candidate's rate leaves at most 18 cycles after its last level when
+``rate_ready`` is high and no other rate waits, and the testbench's
+``isolated`` run measured 15. A tag is reused only after its rate has left.
+Word formats and the candidate rules are in "Bunchberry-RDO interface",
+sections Level streams and Rate word.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every budget counts from the mean ``clk`` (or ``pclk``) arrival at the
+block's registers, given under Clocks. A maximum input delay is the time the
+core may take from that moment to the pin, and a maximum output delay is the
+time the core keeps for itself from the pin to its capturing register, setup
+included. Minimum delays of 0 mean that the core's inputs must not change
+before the mean arrival, and that the block's outputs do not change before it
+either. Inputs were timed driven by a BUFx2 and outputs into 2 fF, so the core
+should put a buffer or its register close to each pin. The period is
+841.75 ps, with 30 ps of setup and 10 ps of hold uncertainty and 5% derates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 22 12 22
+
+   * - Ports
+     - Max (ps)
+     - Min (ps)
+     - Clock
+   * - ``lvl_valid``, ``lvl_data`` (in)
+     - 340
+     - 0
+     - ``clk``
+   * - ``lvl_ready`` (out)
+     - 380
+     - 0
+     - ``clk``
+   * - ``rate_ready`` (in)
+     - 380
+     - 0
+     - ``clk``
+   * - ``rate_valid``, ``rate_data`` (out)
+     - 380
+     - 0
+     - ``clk``
+   * - APB inputs
+     - 5,000
+     - 0
+     - ``pclk``
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` (out)
+     - 5,000
+     - 0
+     - ``pclk``
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - 100 in mission mode, 5,000 in shift
+     - 0
+     - ``clk``, and ``pclk`` for chain 3
+
+For example, at SS a core register clocked 438 ps after the edge at the
+``clk`` pin launches a stream word, which must reach its ``lvl_data`` pin
+within 340 ps, by 778 ps after that edge. The same word must not change there
+before 438 ps, and at FF not before 261 ps.
+
+``rst_n`` and ``presetn`` are asynchronous. The block bounds each from its
+pin to its synchronisers by one period of its own clock and checks no hold on
+them.
+
+The block meets its side of these budgets with the margins below. The
+thinnest are hold at the stream inputs at FF and setup at the ready and rate
+outputs in flat timing, so the core's side of those paths should keep its own
+margin and not lean on the block's.
+
+=========================================  ==========  =================
+Path                                       Slack (ps)  Run
+=========================================  ==========  =================
+stream input to pin register, setup at SS  +56.9       flat-8
+stream input to pin register, hold at FF   +10.6       flat-9
+the same in sign-off                       +8.7        rate_est-timing12
+``lvl_ready`` output, setup at SS          +18.0       flat-8
+the same in sign-off                       +73.3       rate_est-timing12
+``lvl_ready`` output, hold at FF           +66.3       rate_est-timing12
+``rate_data`` output, setup at SS          +23.4       flat-8
+``rate_ready`` input, setup at SS          +72.0       rate_est-timing12
+``rate_ready`` input, hold at FF           +31.7       rate_est-timing12
+APB input, setup at SS                     +3,529      rate_est-timing12
+=========================================  ==========  =================
+
+Flat timing reads the output paths tighter than sign-off, so its figures are
+the ones to plan with.
+
+Supply
+------
+
+The block runs from one supply, ``VDD`` and ``VSS`` at 0.7 V. Its pins are
+its M9 straps, 1.6 um wide and running the full height of the die, whose
+shapes reach 9 nm past the north and south edges. The core's grid connects
+to these straps.
+
+===  =====  =====  =============================  ==========
+Net  Layer  Count  Centre (um)                    Pitch (um)
+===  =====  =====  =============================  ==========
+VSS  M9     27     x = 4.0 + 10.8k, k = 0 to 26   10.8
+VDD  M9     26     x = 6.6 + 10.8k, k = 0 to 25   10.8
+VSS  M8     66     y = 5.885 + 5.4k, k = 0 to 65  5.4
+VDD  M8     66     y = 8.485 + 5.4k, k = 0 to 65  5.4
+===  =====  =====  =============================  ==========
+
+Below M8 the grid has pairs of M7 straps every 1.728 um over the slices and
+every 10.8 um over the spine, M6 and M5 straps every 5.4 um, and rails on M1
+and M2 along every row ("Top floorplan", section Supply grid).
+
+Static IR drop is limited to 3% on each rail, shared as 1.5% for the slice
+and 1.5% for the top, because the two drops add. Sign-off took each M9 strap
+as an ideal source along its whole length. The drop that the core's own grid
+adds before it reaches these straps is not part of the 3% and must come out
+of the chip's budget, which the core sets. A grid that feeds the straps at a
+few points only, and not along their length, also adds drop inside the block
+that these figures do not contain.
+
+====================  ==============  ==============  ===================
+Level                 VDD             VSS             Run
+====================  ==============  ==============  ===================
+slice                 1.06%, 7.44 mV  1.31%, 9.17 mV  rate_slice-signoff7
+top, slices included  0.98%, 6.84 mV  0.90%, 6.30 mV  rate_est-signoff2
+sum, limit 3%         2.04%           2.21%           IR check, release-1
+====================  ==============  ==============  ===================
+
+All of these are estimates. The top's drop was measured on the layout of
+rate_est-route9, whose grid is the same as that of rate_est-route12. The
+power behind them is 369.5 mW per copy at TT on the testbench's ``workload``
+run (rate_est-signoff2), with each slice counted at the 86.4 mW of its own
+run, about 0.53 A on each rail and about 3.0 W for eight copies. A whole
+slice run with the slice's own testbench as its activity, at commit 4375ffe
+and not in the run table, read 88.5 mW and 1.10% and 1.41% of drop, so the
+release figures may come out a little higher.
+
+Metal and the reconstruction bus
+--------------------------------
+
+The block uses every layer from M1 to M9. The core may route over it only on
+M6, east to west, inside the bands.
+
+=====  ===================================================  ===================
+Layer  Use in the block                                     Core over the block
+=====  ===================================================  ===================
+M1     cell pins and rails                                  closed
+M2     signals, rails                                       closed
+M3     signals, the top's pins                              closed
+M4     signals, the slices' pins, memory pins and rails     closed
+M5     signals, supply straps across the bands              closed
+M6     signals and supply straps outside the bands          open in the bands
+M7     the top's signals and pins, straps across the bands  closed
+M8     supply straps, whole die                             closed
+M9     supply straps and pins, whole die                    supply connection
+=====  ===================================================  ===================
+
+The slices route signals on M2 to M6 and the top on M2 to M7. No signal of
+the block is above M7.
+
+Bands
+~~~~~
+
+Each half of the block has three horizontal bands that stay free of M6, each
+H/9 = 19.92 um tall and centred at H/6, H/2 and 5H/6 of the slice height
+H = 179.28 um. They run across the whole width, 0 to 287.712 um, over both
+slices of the row and the spine, so a bus can cross the block from its west
+edge to its east edge. Each band holds about 311 M6 tracks of the kit's
+0.064 um pitch.
+
+=====  ======================  ==========  ======================  ==========
+Band   South half, y (um)      Centre      North half, y (um)      Centre
+=====  ======================  ==========  ======================  ==========
+1      19.92 to 39.84          29.88       203.52 to 223.44        213.48
+2      79.68 to 99.60          89.64       263.28 to 283.20        273.24
+3      139.44 to 159.36        149.40      323.04 to 342.96        333.00
+=====  ======================  ==========  ======================  ==========
+
+Over each slice in the block's frame, the bands are the rows of this table
+crossed with the slice's x extent: 0 to 119.556 um for ``u_slice_sw`` (south)
+and ``u_slice_nw`` (north), and 168.156 to 287.712 um for ``u_slice_se``
+(south) and ``u_slice_ne`` (north). Inside each slice they lie at 19.92 to
+39.84, 79.68 to 99.60 and 139.44 to 159.36 um of its own height, and the
+mirrored slices keep them there.
+
+The layout check finds no M6 shape of either level in a band, with the slice's
+own shapes placed in every copy, on rate_est-route9 and on the DEF of
+rate_est-route12. In the DEFs of rate_est-route12 and rate_slice-route6 the
+nearest M6 of the block lies 0.08 um outside a band edge, so the core may use
+the full height of each band. The block has M5 and M7 wires and straps under
+and over the bands, so the bus cannot change layer over the block.
+
+Scan
+----
+
+The block has 36 chains of SDFH flops. Shift runs at 100 MHz on both clocks
+with ``scan_en`` high, and both resets held high. Every chain shows its
+``scan_in`` at ``scan_out`` after as many shifts as it holds flops, with the
+same polarity. In mission mode ``scan_en`` is low and ``scan_in`` is ignored.
+
+=================  ========  ========================  ======================
+Chains             Clock     Registers                 Flops per chain
+=================  ========  ========================  ======================
+0 to 2             ``clk``   the top's ``clk`` flops   2,234, 2,235 and 2,235
+3                  ``pclk``  the top's ``pclk`` flops  188
+4 + 8s to 11 + 8s  ``clk``   slice s                   753 or 754
+=================  ========  ========================  ======================
+
+Slices are numbered 0 to 3 for ``u_slice_nw``, ``u_slice_sw``, ``u_slice_ne``
+and ``u_slice_se``, so chains 4 to 19 end on the west half of the pin edge and
+chains 20 to 35 on the east half. The top's chain lengths are those of
+rate_est-route12's placement, and the slice's those of rate_slice-route6. The
+synchroniser and reset synchroniser flops stay off the chains.
+
+In shift mode the scan ports have budgets of 5,000 ps in and out, counted from
+the mean arrival like the mission ports' budgets. Both levels passed timing in
+shift at SS, TT and FF (rate_est-timing12 for the top, rate_slice-signoff7 for
+the slice), and flat timing in shift leaves +30.1 ps of hold on the shift
+paths at SS and +9.5 ps at FF (flat-10, flat-11). ``scan_en`` is held constant
+in both modes, so its own tree was never timed. Until it is, the tester should
+switch it only while the clocks are stopped.
+
+Not checked
+-----------
+
+- No timing at chip level. Every figure above holds the block against its own
+  budgets, with the core's registers assumed at the block's mean clock
+  arrival, and the core's real tree and paths were never timed with it.
+- The memories have typical views only, so paths through them are estimates
+  at SS and FF, timed with a 10% derate, and so are power and IR drop. The
+  activity for power comes from a simulation without cell delays, so glitch
+  power is left out.
+- No current density (EM) check at either level. The IR analysis reports
+  currents but judges none.
+- No crosstalk analysis, in the block or between the core's bus in the bands
+  and the block's M5 and M7 below and above it.
+- On rate_est-route12 only timing was run (rate_est-timing12, flat-8 to
+  flat-11) and the band check. Sign-off's grid, routing, IR, power and DRC
+  groups and the scan shift simulation last ran on rate_est-route9
+  (rate_est-signoff2 and the own checks of release-1). A whole release run of
+  both levels repeats them on this layout.
+- The DRC deck ran on a sample of windows (215 of the top's 1,073, 44 of the
+  slice's 216), and 409,075 markers of the top in 15 rules that stock blocks
+  also break were not judged. The memories are black boxes with their LEF pins
+  only. The kit has no antenna rules.
+- Flat timing ran at SS and FF, not TT. It covers the skew and insertion of
+  ``clk`` but not of ``pclk``.
+- Scan shift was simulated without timing, and capture was not checked.
+- MX and every orientation other than R0 were not built or checked.
+- The hand-off of the top holds its GDS, netlist, constraints and SPEF at
+  each corner, but no LEF abstract. An abstract for the core must give the
+  signal pins and the M9 straps as pins and close M1 to M9 everywhere else,
+  except M6 in the bands.
+- A Liberty view of the whole block is compared with flat timing separately,
+  and no figure here rests on one.
