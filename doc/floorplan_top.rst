@@ -197,8 +197,8 @@ Clock
 -----
 
 ``clk`` enters at the spine's south edge, 2.4 um east of its middle
-(x = 146.268 um on rate_est-route12). A trunk of LVT BUFx12f buffers runs up the middle of the spine to the point (143.856,
-181.428) that the four slice ``clk`` pins surround, and splits there into four
+(x = 146.268 um on rate_est-route12). A trunk of LVT BUFx12f buffers runs up
+the middle of the spine to the point (143.856, 181.428) that the four slice ``clk`` pins surround, and splits there into four
 branches of one shape. Each branch has a head buffer at the centre, a relay
 halfway and a driver against the spine's rows beside its pin, so that every
 pin sees the same cells and lengths of wire. The script finds the slices, the
