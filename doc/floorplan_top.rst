@@ -196,16 +196,17 @@ routing found 45 markers there.
 Clock
 -----
 
-``clk`` enters at the spine's south edge, 2.4 um east of its middle
-(x = 146.268 um on rate_est-route12). A trunk of LVT BUFx12f buffers runs up
-the middle of the spine to the point (143.856, 181.428) that the four slice ``clk`` pins surround, and splits there into four
-branches of one shape. Each branch has a head buffer at the centre, a relay
-halfway and a driver against the spine's rows beside its pin, so that every
-pin sees the same cells and lengths of wire. The script finds the slices, the
-pins and the rows by query, places these cells and keeps them out of repair.
-Trunk and branches route at twice the spacing. A wider rule gains nothing
-here, since the router draws wide clock wires at the least width where the
-kit's cuts would have to be as wide as the metal.
+``clk`` enters at the spine's south edge, 2.4 um east of its middle (x =
+146.268 um on rate_est-route12). A trunk of LVT BUFx12f buffers runs up the
+middle of the spine to the point (143.856, 181.428) that the four slice ``clk``
+pins surround, and splits there into four branches of one shape. Each branch
+has a head buffer at the centre, a relay halfway and a driver against the
+spine's rows beside its pin, so that every pin sees the same cells and lengths
+of wire. The script finds the slices, the pins and the rows by query, places
+these cells and keeps them out of repair. Trunk and branches route at twice the
+spacing. A wider rule gains nothing here, since the router draws wide clock
+wires at the least width where the kit's cuts would have to be as wide as the
+metal.
 
 The spine's registers hang on a tree of their own, rooted beside the centre,
 and the 693 registers behind the expansion clock gate on another, below the
