@@ -306,3 +306,43 @@ else::
     FAIL hold class sram_inputs matches no endpoint
     FAIL setup class sram_inputs matches no endpoint
     CHECK FAIL
+
+Stream pin register and release-2 (flat-8 to flat-15)
+------------------------------------------------------
+
+Runs flat-8 to flat-11 timed the top of rate_est-route12, the first layout
+with the stream pin register of commit b264a5c and hold margins of 10 and
+8 ps, with the four slices of rate_slice-signoff7. Runs flat-12 to flat-15 are
+the same four checks in release-2, on the same DEF of both levels, and gave
+the same figures. All eight passed.
+
+=======================  ===========  ===========  ===========  ===========
+Figure                   func SS      func FF      shift SS     shift FF
+=======================  ===========  ===========  ===========  ===========
+setup WNS                +18.0 ps     +223.9 ps    +284.0 ps    +558.4 ps
+hold WNS                 +30.1 ps     +9.5 ps      +30.1 ps     +9.5 ps
+skew                     35.6 ps      26.8 ps      35.6 ps      26.8 ps
+insertion                486.2 ps     295.0 ps     486.2 ps     295.0 ps
+=======================  ===========  ===========  ===========  ===========
+
+Hold by class at FF, with the worst path of each:
+
+======================  =======  =================================================================
+Class                   Slack    Worst path
+======================  =======  =================================================================
+``top_ports``           +10.6    ``lvl_data[504]`` to ``u_ingress.g_stream[15].u_stage.pin_q[24]``
+``spine_to_slice``      +58.6    ``u_ingress.g_stream[2].u_stage.spine_q[4]`` to
+                                 ``u_slice_nw/u_lane2.input_word[4]``
+``slice_to_spine``      +89.9    ``u_slice_ne/u_lane2.blk_data[26]`` to
+                                 ``u_rate_sum.g_slice[2].u_sum.in_mask_q[2][2]``
+``sram_inputs``         +11.5    ``u_slice_se/tbl_data_q[117]`` to the ``wd_in[117]`` pin of
+                                 ``u_slice_se/u_lane2.u_cost_table.u_macro``
+``scan_shift``          +9.5     ``u_rate_sum.g_slice[1].u_sum.g_lead[2].mask_q[3]`` to the ``SI``
+                                 pin of ``u_rate_sum.g_slice[1].u_sum.g_lead[2].mask_q[2]``
+======================  =======  =================================================================
+
+Hold at the top's input ports rose from +1.5 ps (flat-5) to +10.6 ps, and
+the worst port path now ends on a pin register with nothing in front of it.
+Setup at SS fell from +30.2 to +18.0 ps, on the path from the ready flop of
+stream 8 to its ``lvl_ready`` pin, which ends at an output port and lies in
+no class. The worst setup into a pin register is +56.9 ps.

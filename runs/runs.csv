@@ -56,3 +56,10 @@ rate_est-views1,2026-12-21,rate_est,timing views and abstract,,,,,,,,"make top-v
 handoff-1,2026-12-21,both,hand-off,,,,,,,,"make handoff at a362c27 on the layouts of rate_est-views1 and rate_slice-signoff7: GDS, netlist, LEF, Liberty SS TT FF, sign-off SPEF and resolved SDC of func and shift at each corner for both levels; the resolved func SDC gives the source's WNS +37.5 ps SS and hold +8.6 ps FF"
 viewcmp-1,2026-12-21,rate_est,view against flat timing,,,,,,,,"make compare-views at 983fd74, SS, mode func, layouts of flat-8: view within 1.6 ps of flat at the input ports (setup up to 1.3 ps optimistic), outputs 14 to 23 ps pessimistic of which 15.4 ps (21.9 on pclk) is flat's CRPR; tree paths 398.9 to 444.8 ps against flat arrivals 395.3 to 486.2 ps"
 viewcmp-2,2026-12-21,rate_est,view against flat timing,,,,,,,,"make compare-views at 983fd74, FF, mode func, layouts of flat-9: view within 1.6 ps of flat at the input ports, outputs 8 to 14 ps pessimistic of which 8.7 ps (13.8 on pclk) is flat's CRPR; tree paths 240.3 to 273.5 ps against flat arrivals 235.1 to 295.0 ps"
+rate_slice-signoff8,2026-12-21,rate_slice,sign-off,88.7,0.0,11.5,0,0,4177,27044,"whole run with --record in release-2, on the slice's own testbench: SIGNOFF PASS in both modes at SS TT FF, 30 min at -j 4; same DEF as rate_slice-route6; mutants 30 of 30 and 17 of 20, coverage 100%; ir 1.10% VDD 1.41% VSS, power 88.5 mW (estimates)"
+rate_est-signoff3,2026-12-21,rate_est,sign-off,37.6,0.0,8.7,0,0,6568,48622,"whole run with --record in release-2 on rate_est-route12's layout: SIGNOFF OPEN, 27 checks pass, mutants 25 of 30 (bar 26) and 19 of 20 on the pending row; clock skew 25.3 ps, port skew 12.1 ps, latency 438.3 ps; ir 1.02% VDD 0.97% VSS (estimate); 2 h 22 min at -j 4"
+flat-12,2026-12-21,both,flat timing,18.0,0.0,30.1,,,,,"mode func at SS in release-2 (rate_est-signoff3, rate_slice-signoff8): CHECK PASS; figures as flat-8"
+flat-13,2026-12-21,both,flat timing,223.9,0.0,9.5,,,,,"mode func at FF in release-2: CHECK PASS; skew 26.8 ps, insertion 295.0 ps; hold top_ports +10.6, spine_to_slice +58.6, slice_to_spine +89.9, sram_inputs +11.5 ps"
+flat-14,2026-12-21,both,flat timing,284.0,0.0,30.1,,,,,"mode shift at SS in release-2: CHECK PASS; hold scan_shift +30.1 ps"
+flat-15,2026-12-21,both,flat timing,558.4,0.0,9.5,,,,,"mode shift at FF in release-2: CHECK PASS; hold scan_shift +9.5 ps"
+release-2,2026-12-21,both,sign-off,37.6,0.0,8.7,0,0,,,"make signoff on a clean checkout of dde3c54, 3 h 1 min: slice SIGNOFF PASS, top SIGNOFF OPEN on the mutant row alone, every own check CHECK PASS; ECO stage found nothing to repair at either level"
