@@ -547,11 +547,10 @@ Not checked
   currents but judges none.
 - No crosstalk analysis, in the block or between the core's bus in the bands
   and the block's M5 and M7 below and above it.
-- On rate_est-route12 only timing was run (rate_est-timing12, flat-8 to
-  flat-11) and the band check. Sign-off's grid, routing, IR, power and DRC
-  groups and the scan shift simulation last ran on rate_est-route9
-  (rate_est-signoff2 and the own checks of release-1). A whole release run of
-  both levels repeats them on this layout.
+- The layouts of rate_est-route12 and rate_slice-route6 went through a whole
+  sign-off run of each level in release-2 (rate_slice-signoff8,
+  rate_est-signoff3) with flat timing (flat-12 to flat-15) and every own
+  check. The top's run ends open on its mutant draw alone.
 - The DRC deck ran on a sample of windows (215 of the top's 1,073, 44 of the
   slice's 216), and 409,075 markers of the top in 15 rules that stock blocks
   also break were not judged. The memories are black boxes with their LEF pins
@@ -560,9 +559,12 @@ Not checked
   ``clk`` but not of ``pclk``.
 - Scan shift was simulated without timing, and capture was not checked.
 - MX and every orientation other than R0 were not built or checked.
-- The hand-off of the top holds its GDS, netlist, constraints and SPEF at
-  each corner, but no LEF abstract. An abstract for the core must give the
-  signal pins and the M9 straps as pins and close M1 to M9 everywhere else,
-  except M6 in the bands.
-- A Liberty view of the whole block is compared with flat timing separately,
-  and no figure here rests on one.
+- The top's LEF abstract and its Liberty views at SS, TT and FF were added
+  after the commit that release-2 built, and come from the same layout
+  (rate_est-views1). The abstract was read
+  back but never placed and routed in a parent design. The views were compared
+  with flat timing in mode ``func`` at SS and FF (viewcmp-1 and viewcmp-2, in
+  the record of the top's views): input paths agree within 1.6 ps, output
+  paths read 8 to 23 ps safe, and the views' clock arcs read the latest
+  insertion 41.4 ps short at SS, so clock insertion should be taken from flat
+  timing. The views must be timed under the block's 5% cell derates.
