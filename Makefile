@@ -18,15 +18,26 @@ ci:
 # The top reads the slice's views and never builds them, so the slice comes first.
 # The top's level check needs the slice's own run, and the slice budget, the
 # hand-off views and the own checks read the parasitics that the runs extract.
-.PHONY: signoff
+# A failing verdict does not stop the hand-off and the own checks, which read
+# only the run's reports and parasitics, but it fails the target at the end.
+SIGNOFF_FLAGS ?=
+SIGNOFF_FAILED = build/signoff/failed
+
+.PHONY: signoff release
 signoff:
+	mkdir -p build/signoff && rm -f $(SIGNOFF_FAILED)
 	$(MAKE) slice
-	$(MAKE) slice-signoff
+	$(MAKE) slice-signoff || echo rate_slice >> $(SIGNOFF_FAILED)
 	$(MAKE) slice-budget
-	$(MAKE) top-signoff
+	$(MAKE) top-signoff || echo rate_est >> $(SIGNOFF_FAILED)
 	$(MAKE) handoff
 	$(MAKE) -k own-checks
 	$(MAKE) handoff-flat
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "sign-off did not pass: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
+
+# Release: the same run under the sign-off command's release bars, with nothing left open
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # Hand-off views for chip integration
 # Each level gets its GDS, abstract, timing views at SS, TT and FF, netlist, parasitics and resolved
