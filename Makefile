@@ -21,6 +21,7 @@ ci:
 # A failing verdict does not stop the hand-off and the own checks, which read
 # only the run's reports and parasitics, but it fails the target at the end.
 SIGNOFF_FLAGS ?=
+SIGNOFF_RECORD ?= --record
 SIGNOFF_FAILED = build/signoff/failed
 
 .PHONY: signoff release
@@ -35,9 +36,10 @@ signoff:
 	$(MAKE) handoff-flat
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "sign-off did not pass: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 
-# Release: the same run under the sign-off command's release bars, with nothing left open
+# Release: the same run under the sign-off command's release bars, with nothing left open. A release
+# compares its figures with runs/signoff.csv and can't rewrite it.
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_RECORD=
 
 # Hand-off views for chip integration
 # Each level gets its GDS, abstract, timing views at SS, TT and FF, netlist, parasitics and resolved

@@ -1,9 +1,7 @@
 # rate_est: sign-off of the top, with the four slices as hardened blocks
 include = "signoff/rate_est.limits.toml"
 design = "designs/rate_est.json"
-# The mutant proofs run on the whole flattened top, and at 3 they stopped undecided after about 20 s
-# of processor time each, which leaves redundant terms counted as survivors. 30 gives them ten times that.
-patience = 30
+patience = 3
 
 [vars]
 top_build = "build/rate_est"

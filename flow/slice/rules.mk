@@ -135,7 +135,7 @@ $(SLICE)/budget_%.txt: $(SLICE)/6_final.odb $(SLICE_SIGNOFF)/parasitics/%.spef f
 SIGNOFF_ONLY ?=
 slice-signoff: $(SLICE)/6_final.gds
 	signoff run signoff/rate_slice.toml -j 4 $(SIGNOFF_FLAGS) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY) \
-		--out build/signoff/rate_slice-$(subst $(comma),-,$(SIGNOFF_ONLY)),--record)
+		--out build/signoff/rate_slice-$(subst $(comma),-,$(SIGNOFF_ONLY)),$(SIGNOFF_RECORD))
 
 # picture of the placed slice
 slice-picture: runs/rate_slice_placed.png

@@ -143,7 +143,7 @@ top-layout: $(TOP)/final.gds
 	signoff run signoff/rate_est.toml -j 4 --only layout --out build/signoff/rate_est_layout -D top_build=$(TOP)
 
 top-signoff: $(TOP)/final.gds
-	signoff run signoff/rate_est.toml -j 4 $(SIGNOFF_FLAGS) -D top_build=$(TOP) --record
+	signoff run signoff/rate_est.toml -j 4 $(SIGNOFF_FLAGS) -D top_build=$(TOP) $(SIGNOFF_RECORD)
 
 # Views for the encoder core, each corner in a session of its own, from the constraints without the
 # driving cells. They come from the routed top on the wires that its sign-off run extracted, with the
