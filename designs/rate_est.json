@@ -72,8 +72,8 @@
       "+test=source_gaps",
       "+test=maxlevels",
       "+test=expansion",
-      "+test=core_reset",
-      "+test=apb_reset",
+      "+test=core_reset +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=apb_reset +verilator+rand+reset+2 +verilator+seed+2",
       "+test=apb_errors",
       "+test=eob_one",
       "+test=fields"
