@@ -63,3 +63,5 @@ flat-13,2026-12-21,both,flat timing,223.9,0.0,9.5,,,,,"mode func at FF in releas
 flat-14,2026-12-21,both,flat timing,284.0,0.0,30.1,,,,,"mode shift at SS in release-2: CHECK PASS; hold scan_shift +30.1 ps"
 flat-15,2026-12-21,both,flat timing,558.4,0.0,9.5,,,,,"mode shift at FF in release-2: CHECK PASS; hold scan_shift +9.5 ps"
 release-2,2026-12-21,both,sign-off,37.6,0.0,8.7,0,0,,,"make signoff on a clean checkout of dde3c54, 3 h 1 min: slice SIGNOFF PASS, top SIGNOFF OPEN on the mutant row alone, every own check CHECK PASS; ECO stage found nothing to repair at either level"
+mut-p30,2026-12-22,rate_est,sign-off mutants,,,,,,,,"signoff --only mutants on a018e5a with patience = 30 in a copy of the configuration: 25 of 30 and 19 of 20, the proofs kept their 20 s and 63 s limits and replaced none of the five survivors; patience back to 3"
+top-function-1,2026-12-22,rate_est,sign-off function,,,,,,,,"signoff --only lock,design,bench,coverage,mutants on 735d992, core_reset and apb_reset from random power-up (seeds 1 and 2): bench, coverage and mutants PASS, 26 of 30 (the expansion gate's reset term caught by apb_reset) and 19 of 20"
