@@ -12,11 +12,11 @@ defined in "Bunchberry-RDO interface", which stays the reference wherever the
 two differ.
 
 Figures come from the routed top of run rate_est-route12 and the routed slice
-of rate_slice-route6 (signed off as rate_slice-signoff7). Timing on that top
-comes from sign-off's timing group (rate_est-timing12) and from flat timing
-over both levels (flat-8 to flat-11). Sign-off's grid, routing, IR, power and
-DRC groups last ran on the previous top layout, rate_est-route9, in the whole
-run rate_est-signoff2, and their figures are quoted from there. Figures that
+of rate_slice-route6, which release 1.0 (run release-3) built again with the
+same layouts and signed off under the release bars (rate_est-signoff4 and
+rate_slice-signoff9). Timing on that top comes from sign-off's timing group
+(rate_est-timing12, equal to rate_est-signoff4) and from flat timing over
+both levels (flat-8 to flat-11, equal to flat-16 to flat-19). Figures that
 rest on the memories' typical-only views, power and IR drop among them, are
 estimates.
 
@@ -434,19 +434,15 @@ that these figures do not contain.
 ====================  ==============  ==============  ===================
 Level                 VDD             VSS             Run
 ====================  ==============  ==============  ===================
-slice                 1.06%, 7.44 mV  1.31%, 9.17 mV  rate_slice-signoff7
-top, slices included  0.98%, 6.84 mV  0.90%, 6.30 mV  rate_est-signoff2
-sum, limit 3%         2.04%           2.21%           IR check, release-1
+slice                 1.10%, 7.69 mV  1.41%, 9.89 mV  rate_slice-signoff9
+top, slices included  1.02%, 7.15 mV  0.97%, 6.79 mV  rate_est-signoff4
+sum, limit 3%         2.12%           2.38%           IR check, release-3
 ====================  ==============  ==============  ===================
 
-All of these are estimates. The top's drop was measured on the layout of
-rate_est-route9, whose grid is the same as that of rate_est-route12. The
-power behind them is 369.5 mW per copy at TT on the testbench's ``workload``
-run (rate_est-signoff2), with each slice counted at the 86.4 mW of its own
-run, about 0.53 A on each rail and about 3.0 W for eight copies. A whole
-slice run with the slice's own testbench as its activity, at commit 4375ffe
-and not in the run table, read 88.5 mW and 1.10% and 1.41% of drop, so the
-release figures may come out a little higher.
+All of these are estimates. The power behind them is 379.1 mW per copy at TT
+on the testbench's ``workload`` run (rate_est-signoff4), with each slice
+counted at the 88.5 mW of the slice testbench's own workload run, about 0.54 A
+on each rail and about 3.0 W for eight copies.
 
 Metal and the reconstruction bus
 --------------------------------
@@ -527,9 +523,9 @@ synchroniser and reset synchroniser flops stay off the chains.
 
 In shift mode the scan ports have budgets of 5,000 ps in and out, counted from
 the mean arrival like the mission ports' budgets. Both levels passed timing in
-shift at SS, TT and FF (rate_est-timing12 for the top, rate_slice-signoff7 for
+shift at SS, TT and FF (rate_est-signoff4 for the top, rate_slice-signoff9 for
 the slice), and flat timing in shift leaves +30.1 ps of hold on the shift
-paths at SS and +9.5 ps at FF (flat-10, flat-11). ``scan_en`` is held constant
+paths at SS and +9.5 ps at FF (flat-18, flat-19). ``scan_en`` is held constant
 in both modes, so its own tree was never timed. Until it is, the tester should
 switch it only while the clocks are stopped.
 
@@ -548,20 +544,20 @@ Not checked
 - No crosstalk analysis, in the block or between the core's bus in the bands
   and the block's M5 and M7 below and above it.
 - The layouts of rate_est-route12 and rate_slice-route6 went through a whole
-  sign-off run of each level in release-2 (rate_slice-signoff8,
-  rate_est-signoff3) with flat timing (flat-12 to flat-15) and every own
-  check. The top's run ends open on its mutant draw alone.
+  sign-off run of each level under the release bars in release 1.0
+  (rate_slice-signoff9, rate_est-signoff4), both SIGNOFF PASS, with flat
+  timing (flat-16 to flat-19) and every own check passing.
 - The DRC deck ran on a sample of windows (215 of the top's 1,073, 44 of the
-  slice's 216), and 409,075 markers of the top in 15 rules that stock blocks
+  slice's 216), and 411,157 markers of the top in 15 rules that stock blocks
   also break were not judged. The memories are black boxes with their LEF pins
   only. The kit has no antenna rules.
 - Flat timing ran at SS and FF, not TT. It covers the skew and insertion of
   ``clk`` but not of ``pclk``.
 - Scan shift was simulated without timing, and capture was not checked.
 - MX and every orientation other than R0 were not built or checked.
-- The top's LEF abstract and its Liberty views at SS, TT and FF were added
-  after the commit that release-2 built, and come from the same layout
-  (rate_est-views1). The abstract was read
+- The top's LEF abstract and its Liberty views at SS, TT and FF come from
+  the same layout (rate_est-views1, and again in release-3). The abstract was
+  read
   back but never placed and routed in a parent design. The views were compared
   with flat timing in mode ``func`` at SS and FF (viewcmp-1 and viewcmp-2, in
   the record of the top's views): input paths agree within 1.6 ps, output

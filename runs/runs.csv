@@ -65,3 +65,10 @@ flat-15,2026-12-21,both,flat timing,558.4,0.0,9.5,,,,,"mode shift at FF in relea
 release-2,2026-12-21,both,sign-off,37.6,0.0,8.7,0,0,,,"make signoff on a clean checkout of dde3c54, 3 h 1 min: slice SIGNOFF PASS, top SIGNOFF OPEN on the mutant row alone, every own check CHECK PASS; ECO stage found nothing to repair at either level"
 mut-p30,2026-12-22,rate_est,sign-off mutants,,,,,,,,"signoff --only mutants on a018e5a with patience = 30 in a copy of the configuration: 25 of 30 and 19 of 20, the proofs kept their 20 s and 63 s limits and replaced none of the five survivors; patience back to 3"
 top-function-1,2026-12-22,rate_est,sign-off function,,,,,,,,"signoff --only lock,design,bench,coverage,mutants on 735d992, core_reset and apb_reset from random power-up (seeds 1 and 2): bench, coverage and mutants PASS, 26 of 30 (the expansion gate's reset term caught by apb_reset) and 19 of 20"
+rate_slice-signoff9,2026-12-22,rate_slice,sign-off,88.7,0.0,11.5,0,0,4177,27044,"whole run under --release in release-3: SIGNOFF PASS, 28 checks, 38 min at -j 4; same DEF as rate_slice-route6; mutants 30 of 30 and 17 of 20; record check passed against runs/signoff.csv"
+rate_est-signoff4,2026-12-22,rate_est,sign-off,37.6,0.0,8.7,0,0,6568,48622,"whole run under --release in release-3 on rate_est-route12's layout: SIGNOFF PASS, 29 checks, mutants 26 of 30 and 19 of 20; clock skew 25.3 ps, port skew 12.1 ps, latency 438.3 ps; ir 1.02% VDD 0.97% VSS (estimate); 2 h 34 min at -j 4"
+flat-16,2026-12-22,both,flat timing,18.0,0.0,30.1,,,,,"mode func at SS in release-3 (rate_est-signoff4, rate_slice-signoff9): CHECK PASS; skew 35.6 ps, insertion 486.2 ps"
+flat-17,2026-12-22,both,flat timing,223.9,0.0,9.5,,,,,"mode func at FF in release-3: CHECK PASS; skew 26.8 ps, insertion 295.0 ps; hold top_ports +10.6, spine_to_slice +58.6, slice_to_spine +89.9, sram_inputs +11.5 ps"
+flat-18,2026-12-22,both,flat timing,284.0,0.0,30.1,,,,,"mode shift at SS in release-3: CHECK PASS"
+flat-19,2026-12-22,both,flat timing,558.4,0.0,9.5,,,,,"mode shift at FF in release-3: CHECK PASS; hold scan_shift +9.5 ps"
+release-3,2026-12-22,both,sign-off,37.6,0.0,8.7,0,0,,,"release 1.0: make release on a clean checkout of 735d992, 3 h 22 min: SIGNOFF PASS under --release at both levels, every own check CHECK PASS, hand-off views of both levels written; ECO stage found nothing to repair"
