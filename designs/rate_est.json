@@ -34,7 +34,7 @@
     {
       "port": "clk",
       "period_ns": 0.84175,
-      "target_ns": 0.84175
+      "target_ns": 0.8
     },
     {
       "port": "pclk",

@@ -5,7 +5,9 @@ if {[info exists ::env(SDC_MODE)]} { set mode $::env(SDC_MODE) }
 if {$mode ni {func shift}} { error "rate_est.sdc: unknown mode $mode" }
 
 # Clocks
-set clk_period [expr {$mode eq "shift" ? 10000.0 : 841.75}]
+# The mission-mode period of clk; the crossing bounds below follow it in both modes.
+set func_period 800.0
+set clk_period [expr {$mode eq "shift" ? 10000.0 : $func_period}]
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 10000.0 [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -96,11 +98,12 @@ set_false_path -hold -from [get_ports presetn]
 # The table request, its acknowledge and busy level, and each domain's reset
 # enter the other domain through two-flop synchronisers, and the command and
 # data they qualify wait in registers until the synchronised edge arrives. We
-# bound every crossing path to one clk period, well inside the two stages of
-# the synchroniser, and drop hold, which asynchronous clocks do not define.
-set_max_delay -ignore_clock_latency 841.75 -from [get_clocks clk] -to [get_clocks pclk]
+# bound every crossing path to one mission-mode clk period, well inside the
+# two stages of the synchroniser, and drop hold, which asynchronous clocks do
+# not define. Shift mode keeps the same bound.
+set_max_delay -ignore_clock_latency $func_period -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay -ignore_clock_latency 841.75 -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $func_period -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Scan enable in the layout flow

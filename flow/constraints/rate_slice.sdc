@@ -6,10 +6,11 @@ if {[info exists ::env(SDC_MODE)]} {
 }
 
 # clk
+set func_period 800.0
 if {$mode eq "shift"} {
     create_clock -name clk -period 10000 [get_ports clk]
 } else {
-    create_clock -name clk -period 841.75 [get_ports clk]
+    create_clock -name clk -period $func_period [get_ports clk]
 }
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
@@ -40,8 +41,10 @@ if {![info exists ::env(SDC_NO_DRIVER)]} {
 set_load 12 $outputs
 
 source /opt/signoff/sdc.tcl
+# The spine's registers and wires take half of the mission-mode period on each side, in both modes.
+set port_budget [expr {$func_period / 2}]
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 400 $inputs
+set_input_delay {*}$outside -max $port_budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 400 $outputs
+set_output_delay {*}$outside -max $port_budget $outputs
 set_output_delay {*}$outside -min 0 $outputs
