@@ -134,3 +134,7 @@ reason = "the top's four chains are stitched after the first global placement"
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "the registers are 32-bit words at byte addresses, and the APB block decodes apb_paddr[11:2] alone"
+
+# Power runs the workload at the mission-mode period of the constraints, 800 ps, which the bench takes as a plusarg.
+[power]
+workload = "test=workload +period_ns=0.8"

@@ -2,10 +2,13 @@
 include = "signoff/rate_slice.limits.toml"
 design = "designs/rate_slice.json"
 
+[vars]
+slice_build = "build/rate_slice"
+
 [files]
-synth = "build/rate_slice/synth.v"
-def = "build/rate_slice/6_final.def"
-gds = "build/rate_slice/6_final.gds"
+synth = "$slice_build/synth.v"
+def = "$slice_build/6_final.def"
+gds = "$slice_build/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -47,3 +50,7 @@ reason = "scan flops replace the plain ones after the floorplan and are stitched
 what = "unread_input"
 names = ["lvl_data[124]", "lvl_data[125]"]
 reason = "lane 3 takes 32x32 blocks, which have the default scan alone, so it never reads the scan field in bits 29:28 of its stream word"
+
+# Power runs the workload at the mission-mode period of the constraints, 800 ps, which the bench takes as a plusarg.
+[power]
+workload = "test=workload +period_ns=0.8"
