@@ -54,8 +54,12 @@ proc eco_misses {scenes side margin} {
 }
 
 # Each repair runs only where its own check fails, because hold repair also pads ends that meet the
-# margin narrowly, and that padding costs setup on the paths that the ECO has just mended.
-proc eco_repair {scenes setup_margin hold_margin} {
+# margin narrowly, and that padding costs setup on the paths that the ECO has just mended. Cells named
+# in hold_cells serve hold repair alone.
+proc eco_repair {scenes setup_margin hold_margin {hold_cells {}}} {
+    if {[llength $hold_cells]} {
+        set_dont_use $hold_cells
+    }
     if {[eco_limit_misses]} {
         puts "eco repair: slew, capacitance and fanout"
         repair_design
@@ -64,9 +68,15 @@ proc eco_repair {scenes setup_margin hold_margin} {
         puts "eco repair: setup"
         repair_timing -setup -setup_margin $setup_margin
     }
+    if {[llength $hold_cells]} {
+        unset_dont_use $hold_cells
+    }
     if {[eco_misses $scenes min $hold_margin]} {
         puts "eco repair: hold"
         repair_timing -hold -hold_margin $hold_margin
+    }
+    if {[llength $hold_cells]} {
+        set_dont_use $hold_cells
     }
 }
 

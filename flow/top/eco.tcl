@@ -11,7 +11,7 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
-unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set scenes {ss ff}
 
 proc extract_and_time {spef} {
@@ -35,7 +35,7 @@ while {($short || $limit_misses) && $round < $eco_rounds} {
     set cells [eco_cells]
     set net_pins [eco_net_pins]
     global_route -start_incremental
-    eco_repair $scenes $eco_setup_margin $eco_hold_margin
+    eco_repair $scenes $eco_setup_margin $eco_hold_margin $hold_cells
 
     # new and resized cells into the rows, the rest held
     set changes [eco_cell_changes $cells]

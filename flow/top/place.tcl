@@ -28,10 +28,14 @@ place_pins -hor_layers M4 -ver_layers {M3 M5 M7} -min_distance $pin_tracks -min_
     -exclude left:* -exclude right:* -exclude top:* \
     -exclude bottom:0-$pins_left -exclude bottom:$pins_right-$die_width
 source $::env(FLOW_DIR)/top/supply_pins.tcl
+source $::env(FLOW_DIR)/top/port_registers.tcl
 
 source $::env(FLOW_DIR)/top/scan_stitch.tcl
 
 global_placement -timing_driven -density $place_density
+foreach inst $port_cells {
+    $inst setPlacementStatus PLACED
+}
 save_stage 3_1_global
 
 estimate_parasitics -placement

@@ -10,7 +10,7 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
-unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set block [ord::get_db_block]
 
 # Trunk and branches at double spacing. The router writes wider clock wires at the least width anyway,
@@ -31,7 +31,11 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
+
+# The delay cells serve hold alone: as slew buffers or in setup repair they cost 50 to 70 ps a stage.
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin_route
+set_dont_use $hold_cells
 detailed_placement
 global_connect
 global_route -end_incremental

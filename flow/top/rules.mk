@@ -17,10 +17,12 @@ TOP_SLICE_LIB := $(TOP_VIEWS)/rate_slice_ss.lib
 top_slice_libs = $(foreach corner,ss tt ff,$(TOP_VIEWS)/budget/rate_slice_$(corner).lib)
 
 # Slice budget at each corner: clock insertion least, mean and most, and the earliest output change
-# after the slice's clock, in ps. TT lies between the budget's SS and FF.
-slice_budget_ss := --insertion 230 250 270 --output-after 10
-slice_budget_tt := --insertion 170 190 210 --output-after 10
-slice_budget_ff := --insertion 125 145 165 --output-after 10
+# after the least insertion, in ps. The mean and the least output change come from the routed slice's
+# budget (flow/budgets), the least and most insertion from the plan's 30 ps spread, and the output
+# change keeps 15 ps under the budget's. TT lies between SS and FF.
+slice_budget_ss := --insertion 246 261 276 --output-after 101
+slice_budget_tt := --insertion 195 210 225 --output-after 70
+slice_budget_ff := --insertion 143 158 173 --output-after 39
 slice_ideal = $(if $(wildcard $(SLICE_VIEWS)/ROUTED),,--ideal-clock)
 
 top_layout_env = NETLIST=$(abspath $(TOP))/synth.v SDC=$(CURDIR)/$(TOP_SDC) SDC_SCAN_FREE=1 \
@@ -74,7 +76,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/synth.v $(TOP_SLICE_LEF) $(top_common) flow/top/f
 	$(call layout,flow/top/floorplan.tcl,$(TOP),2_floorplan,$(top_layout_env))
 
 $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(top_common) flow/top/place.tcl flow/top/supply_pins.tcl \
-		flow/top/scan_stitch.tcl
+		flow/top/port_registers.tcl flow/top/scan_stitch.tcl
 	$(call layout,flow/top/place.tcl,$(TOP),3_place,$(top_layout_env))
 	python3 flow/common/paths_by_unit.py $(TOP)/3_place_endpoints.rpt 50 > $(TOP)/3_place_units.txt
 	python3 flow/common/cell_report.py $(TOP)/3_place.v > $(TOP)/3_place_cells.txt

@@ -16,7 +16,7 @@ set place_density 0.6
 
 # Hold repair margins at the tree and at global routing
 set hold_margin_cts 10
-set hold_margin_route 8
+set hold_margin_route 10
 
 # Post-route ECO on extracted wires. Sign-off reads hold about 2.5 ps tighter than the flow's extraction,
 # and flat timing 5 ps tighter, so the ECO's hold margin covers both.
