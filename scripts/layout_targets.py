@@ -28,7 +28,7 @@ HOLD_AREA_MOST_PCT = 10.0
 HOLD_NAME = re.compile(r"(^|/)hold\d+$")
 # Port buffers from buffer_ports stand for their port.
 PORT_BUFFER = re.compile(r"(^|/)(input|output)\d+$")
-HOLD_CLASSES = ("sram_inputs", "slice_boundary", "top_ports", "scan_shift", "other")
+HOLD_CLASSES = ("sram_inputs", "slice_boundary", "top_ports", "scan_shift", "registers", "repair_buffers")
 
 
 class CheckError(Exception):
@@ -513,8 +513,11 @@ def classify_hold_buffers(design, masters, level):
             kind = "slice_boundary"
         elif level == "rate_est" and ("PIN" in end_masters or source_master == "PIN"):
             kind = "top_ports"
+        elif HOLD_NAME.search(name):
+            kind = "registers"
         else:
-            kind = "other"
+            # an HB cell that slew, setup or port repair chose as a plain buffer
+            kind = "repair_buffers"
         width, height = masters[components[name]["master"]]["size"]
         counts[kind] += 1
         areas[kind] += width * height
