@@ -145,28 +145,31 @@ top-layout: $(TOP)/final.gds
 top-signoff: $(TOP)/final.gds
 	signoff run signoff/rate_est.toml -j 4 $(SIGNOFF_FLAGS) -D top_build=$(TOP) $(SIGNOFF_RECORD)
 
-# Views for the encoder core, each corner in a session of its own, from the constraints without the
-# driving cells. They come from the routed top on the wires that its sign-off run extracted, with the
-# slices by their own views of the same corner.
+# Views for the encoder core. Each corner's timing view is written in a session of its own, from the
+# constraints without the driving cells, on the netlists and parasitics of both levels' sign-off runs.
+# The abstract comes from the routed top.
 TOP_SIGNOFF ?= build/signoff/rate_est
-top_view_env = NETLIST=$(abspath $(TOP))/final.v SDC=$(CURDIR)/$(TOP_SDC) SDC_SCAN_FREE=1 SDC_NO_DRIVER=1 \
-    EXTRA_LEFS=$(abspath $(TOP_SLICE_LEF)) EXTRA_LIBS=$(abspath $(SLICE_VIEWS))/rate_slice_$(1).lib \
-    VIEW_SPEF=$(abspath $(TOP_SIGNOFF))/parasitics/$(2).spef CORNER=$(2)
-top_view_inputs = $(TOP)/final.odb $(TOP_SLICE_LEF) $(TOP_SDC) flow/top/views.tcl flow/common/stage.tcl flow/common/kit.tcl
+top_view_env = TOP_NETLIST=$(abspath $(TOP_SIGNOFF))/layout/final.v SLICE_NETLIST=$(abspath $(SLICE_SIGNOFF))/layout/final.v \
+    VIEW_SPEF=$(abspath $(TOP_SIGNOFF))/parasitics/$(1).spef SLICE_SPEF=$(abspath $(SLICE_SIGNOFF))/parasitics/$(1).spef \
+    SDC=$(CURDIR)/$(TOP_SDC) SDC_SCAN_FREE=1 SDC_NO_DRIVER=1 CORNER=$(1)
+top_view_inputs = $(TOP_SIGNOFF)/layout/final.v $(SLICE_SIGNOFF)/layout/final.v $(TOP_SDC) flow/top/views.tcl \
+    flow/common/stage.tcl flow/common/kit.tcl
 top_views = $(TOP)/views/rate_est.lef $(TOP)/views/rate_est_ss.lib $(TOP)/views/rate_est_tt.lib $(TOP)/views/rate_est_ff.lib
 
 .PHONY: top-views
 top-views: $(top_views)
 
-$(TOP)/views/rate_est.lef $(TOP)/views/rate_est_ss.lib &: $(top_view_inputs) $(SLICE_VIEWS)/rate_slice_ss.lib \
-		$(TOP_SIGNOFF)/parasitics/SS.spef
-	$(call layout,flow/top/views.tcl,$(TOP),views_ss,$(call top_view_env,ss,SS))
+$(TOP)/views/rate_est.lef: $(TOP)/final.odb $(TOP_SLICE_LEF) flow/top/abstract.tcl flow/common/stage.tcl flow/common/kit.tcl
+	$(call layout,flow/top/abstract.tcl,$(TOP),abstract,EXTRA_LEFS=$(abspath $(TOP_SLICE_LEF)))
 
-$(TOP)/views/rate_est_tt.lib: $(top_view_inputs) $(SLICE_VIEWS)/rate_slice_tt.lib $(TOP_SIGNOFF)/parasitics/TT.spef
-	$(call layout,flow/top/views.tcl,$(TOP),views_tt,$(call top_view_env,tt,TT))
+$(TOP)/views/rate_est_ss.lib: $(top_view_inputs) $(TOP_SIGNOFF)/parasitics/SS.spef $(SLICE_SIGNOFF)/parasitics/SS.spef
+	$(call layout,flow/top/views.tcl,$(TOP),views_ss,$(call top_view_env,SS))
 
-$(TOP)/views/rate_est_ff.lib: $(top_view_inputs) $(SLICE_VIEWS)/rate_slice_ff.lib $(TOP_SIGNOFF)/parasitics/FF.spef
-	$(call layout,flow/top/views.tcl,$(TOP),views_ff,$(call top_view_env,ff,FF))
+$(TOP)/views/rate_est_tt.lib: $(top_view_inputs) $(TOP_SIGNOFF)/parasitics/TT.spef $(SLICE_SIGNOFF)/parasitics/TT.spef
+	$(call layout,flow/top/views.tcl,$(TOP),views_tt,$(call top_view_env,TT))
+
+$(TOP)/views/rate_est_ff.lib: $(top_view_inputs) $(TOP_SIGNOFF)/parasitics/FF.spef $(SLICE_SIGNOFF)/parasitics/FF.spef
+	$(call layout,flow/top/views.tcl,$(TOP),views_ff,$(call top_view_env,FF))
 
 # Constraints of each mode as the timer resolves them on the routed top at each corner, for the hand-off.
 # The port budgets name a reference register, which the timer picks afresh at each corner.

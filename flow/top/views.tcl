@@ -1,163 +1,48 @@
-# Abstract and timing view of the top for the encoder core, one corner a session (CORNER)
+# Timing view of the top for the encoder core, one corner a session (CORNER)
 
 source $::env(FLOW_DIR)/common/stage.tcl
 
-read_db $::env(BUILD_DIR)/final.odb
-source $platform/setRC.tcl
+# The slices go in by their routed netlists and sign-off parasitics, not by their own views, so that
+# every clock sink of both levels is in the clock tree paths and every path through a slice is timed
+# on its own cells and wires, as flat timing times it. The slices' parasitics name their own ports,
+# which only a hierarchical link keeps.
+set slices {u_slice_nw u_slice_sw u_slice_ne u_slice_se}
+read_verilog $::env(TOP_NETLIST)
+read_verilog $::env(SLICE_NETLIST)
+link_design -hier rate_est
 
-# The routed top on sign-off's extraction of this corner, the slices by their own views of the same
-# corner. As for the slice, the constraints are read again once the wires are in, so that the port
-# budgets count from the register nearest the mean of the routed tree, and the wires again after them.
+# The netlists have no supply ports. The routed top has VDD and VSS on M9, and the view keeps them as
+# its supply pins.
+set block [ord::get_db_block]
+foreach {name type} {VDD POWER VSS GROUND} {
+    set net [odb::dbNet_create $block $name]
+    $net setSpecial
+    $net setSigType $type
+    set bterm [odb::dbBTerm_create $net $name]
+    $bterm setSigType $type
+    $bterm setIoType INOUT
+}
+
+proc read_wires {} {
+    read_spef $::env(VIEW_SPEF)
+    foreach instance $::slices {
+        read_spef -path $instance $::env(SLICE_SPEF)
+    }
+}
+
+# As for the slice, the constraints are read again once the wires are in, so that the port budgets
+# count from the register nearest the mean of the routed tree, and the wires again after them.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(VIEW_SPEF)
+read_wires
 read_sdc $::env(SDC)
-read_spef $::env(VIEW_SPEF)
+read_wires
 report_parasitic_annotation
 
+# The timer writes the clock tree paths without the constraints' derates, and none of its settings puts
+# them in. The view's notes give what they leave out at each corner.
 set views $::env(BUILD_DIR)/views
 file mkdir $views
 write_timing_model -library_name rate_est_[string tolower $corner] -cell_name rate_est \
     $views/rate_est_[string tolower $corner].lib
-
-if {$corner ne "SS"} {
-    exit 0
-}
-
-# Abstract
-# The core may route over the block on M6 in the six bands of the reconstruction bus alone, which
-# the top keeps free of M6 across the whole die and marks with M6 blockages. Every other layer that
-# the top uses is closed over the die: M1 to M5 and M7 for cells and signals, M8 for the grid, and M9
-# between the supply pins. M3, M5 and M7 stay open in a strip along the spine's south edge, where the
-# signal pins are, and the abstract then carries the top's own wires in that strip.
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set die [$block getDieArea]
-set micron [$block getDbUnitsPerMicron]
-set strip [expr {round(0.384 * $micron)}]
-
-set bands {}
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M6"
-            && [$box xMin] == [$die xMin] && [$box xMax] == [$die xMax]} {
-        lappend bands [list [$box yMin] [$box yMax]]
-    }
-}
-set bands [lsort -integer -index 0 $bands]
-if {[llength $bands] != 6} {
-    error "found [llength $bands] M6 bands across the die, not 6"
-}
-
-# signal pins and their span along the south edge
-set pin_west [$die xMax]
-set pin_east [$die xMin]
-set supply_boxes {}
-foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            set layer [[$box getTechLayer] getName]
-            if {[$bterm getSigType] in {POWER GROUND}} {
-                if {$layer ne "M9"} {
-                    error "supply pin [$bterm getName] on $layer"
-                }
-                lappend supply_boxes [list [$box xMin] [$box xMax]]
-                continue
-            }
-            if {$layer ni {M3 M5 M7} || [$box yMin] != [$die yMin]} {
-                error "pin [$bterm getName] on $layer at y [$box yMin], not on M3, M5 or M7 at the south edge"
-            }
-            set pin_west [expr {min($pin_west, [$box xMin])}]
-            set pin_east [expr {max($pin_east, [$box xMax])}]
-        }
-    }
-}
-
-proc obstruct {layer x1 y1 x2 y2} {
-    if {$x2 > $x1 && $y2 > $y1} {
-        odb::dbObstruction_create $::block [$::tech findLayer $layer] $x1 $y1 $x2 $y2
-    }
-}
-
-set x1 [$die xMin]
-set y1 [$die yMin]
-set x2 [$die xMax]
-set y2 [$die yMax]
-foreach layer {M1 M2 M4 M8} {
-    obstruct $layer $x1 $y1 $x2 $y2
-}
-foreach layer {M3 M5 M7} {
-    obstruct $layer $x1 [expr {$y1 + $strip}] $x2 $y2
-    obstruct $layer $x1 $y1 $pin_west [expr {$y1 + $strip}]
-    obstruct $layer $pin_east $y1 $x2 [expr {$y1 + $strip}]
-}
-set bottom $y1
-foreach band $bands {
-    obstruct M6 $x1 $bottom $x2 [lindex $band 0]
-    set bottom [lindex $band 1]
-}
-obstruct M6 $x1 $bottom $x2 $y2
-set west $x1
-foreach span [lsort -integer -index 0 $supply_boxes] {
-    obstruct M9 $west $y1 [lindex $span 0] $y2
-    set west [expr {max($west, [lindex $span 1])}]
-}
-obstruct M9 $west $y1 $x2 $y2
-foreach layer [$tech getLayers] {
-    if {[$layer getType] eq "IMPLANT"} {
-        obstruct [$layer getName] $x1 $y1 $x2 $y2
-    }
-}
-
-set lef $views/rate_est.lef
-write_abstract_lef $lef.full
-
-# The writer also closes the bands, from the top's M6 blockages and the slices' own abstracts, which
-# close M6 over each slice. The slices keep the bands free of M6 as well, so we cut the bands out of
-# every M6 obstruction it wrote.
-set source [open $lef.full]
-set target [open $lef w]
-set section ""
-set layer ""
-set cut 0
-while {[gets $source line] >= 0} {
-    set words [regexp -all -inline {\S+} $line]
-    switch -- [lindex $words 0] {
-        OBS { set section OBS }
-        END { set section "" }
-        LAYER { set layer [lindex $words 1] }
-    }
-    if {$section ne "OBS" || $layer ne "M6" || [lindex $words 0] ne "RECT"} {
-        puts $target $line
-        continue
-    }
-    lassign [lrange $words 1 4] left low right high
-    set high [string trimright $high " ;"]
-    set pieces {}
-    set from $low
-    foreach band $bands {
-        set band_low [expr {[lindex $band 0] / double($micron)}]
-        set band_high [expr {[lindex $band 1] / double($micron)}]
-        if {$band_high <= $from || $band_low >= $high} {
-            continue
-        }
-        if {$band_low > $from} {
-            lappend pieces [list $from $band_low]
-        }
-        set from [expr {max($from, $band_high)}]
-    }
-    if {$from < $high} {
-        lappend pieces [list $from $high]
-    }
-    if {[llength $pieces] != 1 || [lindex $pieces 0] ne [list $low $high]} {
-        incr cut
-    }
-    foreach piece $pieces {
-        puts $target [format "     RECT  %s %s %s %s ;" $left [lindex $piece 0] $right [lindex $piece 1]]
-    }
-}
-close $source
-close $target
-file delete $lef.full
-puts "abstract: [llength $bands] M6 bands open, $cut M6 obstructions cut"
