@@ -1,10 +1,9 @@
 #!/usr/bin/env python3
-"""Compare rate_est's timing view with flat timing: clock insertion at clk and the worst path of each port group."""
+"""Compare rate_est's timing view with flat timing: the worst path of each port group and the clock tree paths at clk."""
 
 import argparse
 import csv
 import re
-import statistics
 import sys
 
 
@@ -41,7 +40,10 @@ def figure(log, name):
 
 def tree_paths(library):
     """{(min|max, rise|fall): (index, values)} of the clock tree paths at clk."""
-    text = open(library).read()
+    try:
+        text = open(library).read()
+    except OSError as error:
+        fail(f"cannot read {library}: {error.strerror}")
     templates = {}
     for name, body in re.findall(r"lu_table_template\((\w+)\)\s*\{(.*?)\}", text, re.S):
         index = re.search(r'index_1\("([^"]*)"\)', body)
@@ -60,6 +62,9 @@ def tree_paths(library):
             if not table or table.group(1) not in templates:
                 fail(f"{library}: {kind}_clock_tree_path has no cell_{edge} table")
             values = [float(value) for value in table.group(2).split(",")]
+            if len(values) != len(templates[table.group(1)]):
+                fail(f"{library}: {kind}_clock_tree_path cell_{edge} has {len(values)} values for "
+                     f"{len(templates[table.group(1)])} slews")
             paths[(kind, edge)] = (templates[table.group(1)], values)
     return paths
 
@@ -76,22 +81,34 @@ def lookup(index, values, slew):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--corner", required=True)
+    parser.add_argument("--mode", required=True, choices=("func", "shift"))
     parser.add_argument("--flat", required=True, help="flat.tsv of the flat step")
     parser.add_argument("--view", required=True, help="view.tsv of the view step")
     parser.add_argument("--flat-log", required=True)
     parser.add_argument("--view-log", required=True)
+    parser.add_argument("--clock-log", required=True, help="log of the clock step, flat without the port's driving cell")
     parser.add_argument("--library", required=True, help="the top's timing view of this corner")
-    parser.add_argument("--arrivals", required=True, help="clock_arrivals.tsv of flat timing at this corner")
+    parser.add_argument("--tolerance", type=float, default=3.0,
+                        help="most that a port path beyond flat timing's credit, or a tree path against flat "
+                             "timing without derates, may differ, in ps")
     arguments = parser.parse_args()
 
     flat = read_table(arguments.flat, "flat")
     view = read_table(arguments.view, "view")
     if set(flat) != set(view):
         fail(f"port groups differ: flat {sorted(flat)}, view {sorted(view)}")
+    for table in (flat, view):
+        for row in table.values():
+            if (row["corner"], row["mode"]) != (arguments.corner, arguments.mode):
+                fail(f"a row of {row['step']} is of {row['corner']} {row['mode']}, "
+                     f"not {arguments.corner} {arguments.mode}")
 
     # The view counts a port's budget from the clk port, flat timing from its reference register, so
-    # the view's slack is moved by the latency that flat timing reads there.
-    print(f"corner\tcheck\tgroup\tport\tflat_ps\tview_ps\tview_minus_flat_ps\tflat_crpr_ps")
+    # the view's slack is moved by the latency that flat timing reads there. Flat timing also takes
+    # reconvergence credit on the trunk that the port's register shares with the reference register,
+    # which a view cannot carry, so only what lies beyond that credit is judged.
+    failures = []
+    print("corner\tmode\tcheck\tgroup\tport\tflat_ps\tview_ps\tview_minus_flat_ps\tflat_crpr_ps\tbeyond_crpr_ps")
     for (check, group), row in sorted(flat.items(), key=lambda item: (item[0][0] != "setup", item[0][1])):
         other = view[(check, group)]
         launch = float(row["launch_latency_ps"])
@@ -101,29 +118,53 @@ def main():
         flat_slack = float(row["slack_ps"])
         view_slack = float(other["slack_ps"]) + shift
         port = row["startpoint"] if row["direction"] == "in" else row["endpoint"]
-        print(f"{arguments.corner}\t{check}\t{group}\t{port}\t{flat_slack:.1f}\t{view_slack:.1f}\t"
-              f"{view_slack - flat_slack:+.1f}\t{abs(float(row['crpr_ps'])):.1f}")
+        credit = abs(float(row["crpr_ps"]))
+        beyond = view_slack - flat_slack + credit
+        print(f"{arguments.corner}\t{arguments.mode}\t{check}\t{group}\t{port}\t{flat_slack:.1f}\t{view_slack:.1f}\t"
+              f"{view_slack - flat_slack:+.1f}\t{credit:.1f}\t{beyond:+.1f}")
+        if abs(beyond) > arguments.tolerance:
+            failures.append(f"{check} {group}: the view lies {beyond:+.1f} ps from flat timing beyond its "
+                            f"{credit:.1f} ps of credit, over {arguments.tolerance:.1f}")
 
-    # clock insertion: the view's tree paths at the slew that flat timing gives the clk port
+    # Clock insertion from the clk pin: the view's tree paths at the slew that flat timing gives the
+    # port, against the clock step's earliest and latest sink, without and with derates.
     slew = figure(arguments.flat_log, "clk_slew_ps")
     figure(arguments.view_log, "clk_slew_ps")
+    if abs(figure(arguments.clock_log, "clk_slew_ps") - slew) > 0.1:
+        fail(f"{arguments.clock_log} timed clk at another slew than the flat step's {slew:.1f} ps")
     paths = tree_paths(arguments.library)
-    late, early = [], []
-    with open(arguments.arrivals) as source:
-        for row in csv.DictReader(source, delimiter="\t"):
-            late.append(float(row["late_ps"]))
-            early.append(float(row["early_ps"]))
-    if not late:
-        fail(f"{arguments.arrivals} holds no clock sinks")
+    view_max = lookup(*paths[("max", "rise")], slew)
+    view_min = lookup(*paths[("min", "rise")], slew)
+    bare_max = figure(arguments.clock_log, "flat_insertion_no_derate_max_ps")
+    bare_min = figure(arguments.clock_log, "flat_insertion_no_derate_min_ps")
+    derated_max = figure(arguments.clock_log, "flat_insertion_max_ps")
+    derated_min = figure(arguments.clock_log, "flat_insertion_min_ps")
+    sinks = figure(arguments.clock_log, "flat_sinks")
+    if sinks < 1 or sinks != figure(arguments.flat_log, "flat_sinks"):
+        fail(f"{arguments.clock_log} counts {sinks:.0f} clock sinks, the flat step "
+             f"{figure(arguments.flat_log, 'flat_sinks'):.0f}")
+    driven_max = figure(arguments.flat_log, "flat_arrival_max_ps")
+    driven_min = figure(arguments.flat_log, "flat_arrival_min_ps")
     print(f"FIGURE clk_slew_ps {slew:.1f}")
-    for kind in ("min", "max"):
-        print(f"FIGURE view_{kind}_tree_rise_ps {lookup(*paths[(kind, 'rise')], slew):.1f}")
-    print(f"FIGURE flat_sinks {len(late)}")
-    print(f"FIGURE flat_early_min_ps {min(early):.1f}")
-    print(f"FIGURE flat_early_mean_ps {statistics.mean(early):.1f}")
-    print(f"FIGURE flat_late_mean_ps {statistics.mean(late):.1f}")
-    print(f"FIGURE flat_late_max_ps {max(late):.1f}")
-    print("CHECK PASS")
+    print(f"FIGURE flat_sinks {sinks:.0f}")
+    print(f"FIGURE view_min_tree_rise_ps {view_min:.1f}")
+    print(f"FIGURE flat_insertion_min_no_derate_ps {bare_min:.1f}")
+    print(f"FIGURE flat_insertion_min_ps {derated_min:.1f}")
+    print(f"FIGURE view_max_tree_rise_ps {view_max:.1f}")
+    print(f"FIGURE flat_insertion_max_no_derate_ps {bare_max:.1f}")
+    print(f"FIGURE flat_insertion_max_ps {derated_max:.1f}")
+    print(f"FIGURE flat_arrival_min_ps {driven_min:.1f}")
+    print(f"FIGURE flat_arrival_max_ps {driven_max:.1f}")
+    print(f"FIGURE derates_left_out_min_ps {view_min - derated_min:.1f}")
+    print(f"FIGURE derates_left_out_max_ps {derated_max - view_max:.1f}")
+    for kind, written, timed in (("min", view_min, bare_min), ("max", view_max, bare_max)):
+        if abs(written - timed) > arguments.tolerance:
+            failures.append(f"{kind}_clock_tree_path {written:.1f} ps lies {written - timed:+.1f} ps from flat timing "
+                            f"without derates, over {arguments.tolerance:.1f}")
+    for message in failures:
+        print(f"FAIL {message}")
+    print("CHECK FAIL" if failures else "CHECK PASS")
+    sys.exit(1 if failures else 0)
 
 
 if __name__ == "__main__":

@@ -22,9 +22,56 @@ proc finish {} {
     exit 0
 }
 
+# every register and memory clock pin of both levels on clk, once each
+proc clock_sinks {} {
+    set sinks [dict create]
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+        dict set sinks [get_full_name $pin] $pin
+    }
+    foreach cell [get_cells -hierarchical -filter "ref_name=~fake*"] {
+        foreach pin [get_pins -of_objects $cell -filter "is_clock==1"] {
+            dict set sinks [get_full_name $pin] $pin
+        }
+    }
+    puts "FIGURE flat_sinks [dict size $sinks]"
+    return [dict values $sinks]
+}
+
+# earliest and latest clock arrival over the sinks
+proc insertion {label sinks} {
+    set latest ""
+    set earliest ""
+    foreach pin $sinks {
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {![string is double -strict $late] || ![string is double -strict $early]} {
+            fail "$label: no clock arrival at [get_full_name $pin]"
+            return
+        }
+        if {$latest eq "" || $late > [lindex $latest 0]} {
+            set latest [list $late [get_full_name $pin]]
+        }
+        if {$earliest eq "" || $early < [lindex $earliest 0]} {
+            set earliest [list $early [get_full_name $pin]]
+        }
+    }
+    if {$latest eq ""} {
+        fail "$label: no clock sink on clk"
+        return
+    }
+    puts "FIGURE ${label}_max_ps [lindex $latest 0]"
+    puts "FIGURE ${label}_min_ps [lindex $earliest 0]"
+    puts "NOTE $label latest at [lindex $latest 1], earliest at [lindex $earliest 1]"
+}
+
 set step [expr {[info exists ::env(VIEW_STEP)] ? $::env(VIEW_STEP) : ""}]
-if {$step ni {flat view}} {
-    fail "VIEW_STEP is '$step', neither flat nor view"
+if {$step ni {flat view clock}} {
+    fail "VIEW_STEP is '$step', not flat, view or clock"
+    finish
+}
+set mode [expr {[info exists ::env(SDC_MODE)] ? $::env(SDC_MODE) : ""}]
+if {$mode ni {func shift}} {
+    fail "SDC_MODE is '$mode', neither func nor shift"
     finish
 }
 set corner $::env(CORNER)
@@ -32,10 +79,13 @@ set reports $::env(REPORT_DIR)
 file mkdir $reports
 
 set inputs [list $::env(SDC) $::env(TOP_NETLIST)]
-if {$step eq "flat"} {
-    lappend inputs $::env(SLICE_NETLIST) $::env(TOP_SPEF) $::env(SLICE_SPEF)
-} else {
+if {$step eq "view"} {
     lappend inputs $::env(VIEW_LIB)
+} else {
+    lappend inputs $::env(SLICE_NETLIST) $::env(TOP_SPEF) $::env(SLICE_SPEF)
+}
+if {$step eq "clock"} {
+    lappend inputs $reports/flat.log
 }
 foreach path $inputs {
     if {![file isfile $path]} {
@@ -53,7 +103,7 @@ foreach vt {RVT LVT SLVT} {
 }
 
 # The view stands alone in a wrapper with the top's own ports, so that the constraints apply unchanged.
-if {$step eq "flat"} {
+if {$step ne "view"} {
     foreach macro $memories {
         read_liberty $platform/lib/NLDM/$macro.lib
     }
@@ -95,9 +145,25 @@ if {$step eq "flat"} {
     set ::clock_tree_built 0
 }
 
+# The view's tree paths start at the clk pin with an ideal edge of a given slew, and the clock step times
+# flat in the same way: no driving cell on the port, whose delay would enter every arrival, and the slew
+# that the driving cell gave the port in the flat step.
+if {$step eq "clock"} {
+    set flat_log [open $reports/flat.log]
+    set text [read $flat_log]
+    close $flat_log
+    set clock_slew ""
+    regexp -line {^FIGURE clk_slew_ps (\S+)$} $text -> clock_slew
+    if {![string is double -strict $clock_slew] || ![regexp -line {^CHECK PASS$} $text]} {
+        fail "$reports/flat.log gives no clk slew of a passed flat step"
+        finish
+    }
+    set ::env(SDC_NO_DRIVER) 1
+}
+
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-if {$step eq "flat"} {
+if {$step ne "view"} {
     read_spef $::env(TOP_SPEF)
     foreach instance $slices {
         read_spef -path $instance $::env(SLICE_SPEF)
@@ -106,6 +172,17 @@ if {$step eq "flat"} {
     # The view was written under the constraints' derates, so this variant takes them off its arcs.
     set_timing_derate -early 1.0 -cell_delay [get_lib_cells */rate_est]
     set_timing_derate -late 1.0 -cell_delay [get_lib_cells */rate_est]
+}
+
+# Clock arrivals at every sink, with the constraints' derates and without them
+if {$step eq "clock"} {
+    set sinks [clock_sinks]
+    set_input_transition $clock_slew [get_ports clk]
+    puts "FIGURE clk_slew_ps [get_property [get_ports clk] slew_max_rise]"
+    insertion flat_insertion $sinks
+    unset_timing_derate
+    insertion flat_insertion_no_derate $sinks
+    finish
 }
 
 # Worst path of each port group, with the clock latencies that the flat run reads at the launch and
@@ -120,9 +197,11 @@ set groups {
     rate_valid  out {rate_valid}
     apb_pwdata  in  {apb_pwdata*}
     apb_prdata  out {apb_prdata*}
+    scan_in     in  {scan_in*}
+    scan_out    out {scan_out*}
 }
 set table [open $reports/$step.tsv w]
-puts $table "step\tcorner\tcheck\tgroup\tdirection\tslack_ps\tlaunch_latency_ps\tcapture_latency_ps\tcrpr_ps\tstartpoint\tendpoint"
+puts $table "step\tcorner\tmode\tcheck\tgroup\tdirection\tslack_ps\tlaunch_latency_ps\tcapture_latency_ps\tcrpr_ps\tstartpoint\tendpoint"
 foreach {group direction pattern} $groups {
     set ports [get_ports -quiet $pattern]
     if {![llength $ports]} {
@@ -151,7 +230,7 @@ foreach {group direction pattern} $groups {
         }
         set launch [expr {[llength $latencies] >= 2 ? [lindex $latencies 1] : 0.0}]
         set capture [expr {[llength $latencies] >= 4 ? [lindex $latencies 3] : 0.0}]
-        puts $table [join [list $step $corner $check $group $direction $slack $launch $capture $crpr $start $end] \t]
+        puts $table [join [list $step $corner $mode $check $group $direction $slack $launch $capture $crpr $start $end] \t]
         puts "FIGURE ${check}_${group}_slack_ps $slack"
     }
 }
@@ -168,6 +247,11 @@ if {$slew eq ""} {
     fail "no slew at clk"
 } else {
     puts "FIGURE clk_slew_ps $slew"
+}
+
+# Clock arrivals with the port's driving cell, as flat timing's own runs give them
+if {$step eq "flat"} {
+    insertion flat_arrival [clock_sinks]
 }
 
 finish

@@ -173,42 +173,55 @@ check-bad-inputs:
 	    REPORT_DIR=$(checks_bad)/views $(CHECKS_TIMER) scripts/views_compare.tcl)
 	grep -qx 'FAIL missing input $(checks_bad)/no_such.lib' $(checks_bad)/views.log
 
-# The top's timing view against flat timing, in mode func at SS and FF: the worst path of each port group
-# through both, and the view's clock tree paths at clk against flat timing's clock arrivals, so it follows
-# check-flat. A view read in place of the top counts a port budget from the clk port, and flat timing from
-# the reference register, so the comparison adds the latency that flat timing reads there.
+# The top's timing view against flat timing, in both modes at SS, TT and FF: the worst path of each port
+# group through both, and the view's clock tree paths at clk against flat timing's clock arrivals at
+# every sink of both levels, timed in a step of their own from an ideal edge at the port. A view read in place of the top counts a port budget from the clk port, and
+# flat timing from the reference register, so the comparison adds the latency that flat timing reads there.
+# Flat timing's own runs stop at SS and FF, and the flat step of this comparison times TT too.
 views_compare_dir = $(CHECKS)/views
 TOP_VIEW_DIR ?= $(check_top)/views
 
-# $(call views_step,corner,step)
-views_step = $(call check_run,$(views_compare_dir)/$(1)/$(2).log,env FLOW_HOME=$(FLOW_HOME) THREADS=$(CHECKS_THREADS) \
-    VIEW_STEP=$(2) CORNER=$(1) SDC_MODE=func SDC=flow/constraints/rate_est.sdc TOP_NETLIST=$(flat_top_netlist) \
+# $(call views_step,corner,mode,step)
+views_step = $(call check_run,$(views_compare_dir)/$(2)/$(1)/$(3).log,env FLOW_HOME=$(FLOW_HOME) THREADS=$(CHECKS_THREADS) \
+    VIEW_STEP=$(3) CORNER=$(1) SDC_MODE=$(2) SDC=flow/constraints/rate_est.sdc TOP_NETLIST=$(flat_top_netlist) \
     SLICE_NETLIST=$(flat_slice_netlist) TOP_SPEF=$(call flat_top_spef,$(1)) SLICE_SPEF=$(call flat_slice_spef,$(1)) \
-    VIEW_LIB=$(TOP_VIEW_DIR)/rate_est_$(call corner_lower,$(1)).lib REPORT_DIR=$(views_compare_dir)/$(1) \
+    VIEW_LIB=$(TOP_VIEW_DIR)/rate_est_$(call corner_lower,$(1)).lib REPORT_DIR=$(views_compare_dir)/$(2)/$(1) \
     $(CHECKS_TIMER) scripts/views_compare.tcl)
 
-# $(call views_table,corner,library)
-views_table = $(call check_run,$(views_compare_dir)/$(1)/compare.log,python3 scripts/views_compare.py --corner $(1) \
-    --flat $(views_compare_dir)/$(1)/flat.tsv --view $(views_compare_dir)/$(1)/view.tsv \
-    --flat-log $(views_compare_dir)/$(1)/flat.log --view-log $(views_compare_dir)/$(1)/view.log --library $(2) \
-    --arrivals $(checks_flat)/func/$(1)/clock_arrivals.tsv)
+# $(call views_table,corner,mode,library)
+views_table = $(call check_run,$(views_compare_dir)/$(2)/$(1)/compare.log,python3 scripts/views_compare.py --corner $(1) \
+    --mode $(2) --flat $(views_compare_dir)/$(2)/$(1)/flat.tsv --view $(views_compare_dir)/$(2)/$(1)/view.tsv \
+    --flat-log $(views_compare_dir)/$(2)/$(1)/flat.log --view-log $(views_compare_dir)/$(2)/$(1)/view.log \
+    --clock-log $(views_compare_dir)/$(2)/$(1)/clock.log --library $(3))
 
-.PHONY: compare-views compare-views-ss compare-views-ff compare-views-bad
-compare-views: compare-views-ss compare-views-ff
+# $(call views_compare,corner,mode)
+views_compare = $(call views_step,$(1),$(2),flat) && $(call views_step,$(1),$(2),view) && $(call views_step,$(1),$(2),clock) && \
+    $(call views_table,$(1),$(2),$(TOP_VIEW_DIR)/rate_est_$(call corner_lower,$(1)).lib) && \
+    grep -E '^(corner|SS|TT|FF)	' $(views_compare_dir)/$(2)/$(1)/compare.log | column -t -s '	'
 
-compare-views-ss compare-views-ff: compare-views-%:
-	@$(call views_step,$(call corner_upper,$*),flat)
-	@$(call views_step,$(call corner_upper,$*),view)
-	@$(call views_table,$(call corner_upper,$*),$(TOP_VIEW_DIR)/rate_est_$*.lib)
-	@grep -E '^(corner|SS|FF)	' $(views_compare_dir)/$(call corner_upper,$*)/compare.log | column -t -s '	'
+.PHONY: compare-views compare-views-ss compare-views-tt compare-views-ff compare-views-bad
+compare-views: compare-views-ss compare-views-tt compare-views-ff
 
-# A view without its clock tree paths must fail the comparison.
+compare-views-ss compare-views-tt compare-views-ff: compare-views-%:
+	@$(call views_compare,$(call corner_upper,$*),func)
+	@$(call views_compare,$(call corner_upper,$*),shift)
+
+# A view without its clock tree paths must fail the comparison, and so must a port path that the view
+# times 10 ps away from flat timing.
+views_bad = $(views_compare_dir)/bad
+views_good = $(views_compare_dir)/func/SS
+views_bad_compare = python3 scripts/views_compare.py --corner SS --mode func --flat $(views_good)/flat.tsv \
+    --flat-log $(views_good)/flat.log --view-log $(views_good)/view.log --clock-log $(views_good)/clock.log
 compare-views-bad:
-	mkdir -p $(views_compare_dir)/bad
-	sed '/timing_type : max_clock_tree_path;/d' $(TOP_VIEW_DIR)/rate_est_ss.lib > $(views_compare_dir)/bad/rate_est_ss.lib
-	! cmp -s $(TOP_VIEW_DIR)/rate_est_ss.lib $(views_compare_dir)/bad/rate_est_ss.lib
-	@$(call expect_fail,$(views_compare_dir)/bad/compare.log,python3 scripts/views_compare.py --corner SS \
-	    --flat $(views_compare_dir)/SS/flat.tsv --view $(views_compare_dir)/SS/view.tsv \
-	    --flat-log $(views_compare_dir)/SS/flat.log --view-log $(views_compare_dir)/SS/view.log \
-	    --library $(views_compare_dir)/bad/rate_est_ss.lib --arrivals $(checks_flat)/func/SS/clock_arrivals.tsv)
-	grep -qx 'FAIL $(views_compare_dir)/bad/rate_est_ss.lib has no max_clock_tree_path at clk' $(views_compare_dir)/bad/compare.log
+	mkdir -p $(views_bad)
+	sed '/timing_type : max_clock_tree_path;/d' $(TOP_VIEW_DIR)/rate_est_ss.lib > $(views_bad)/rate_est_ss.lib
+	! cmp -s $(TOP_VIEW_DIR)/rate_est_ss.lib $(views_bad)/rate_est_ss.lib
+	@$(call expect_fail,$(views_bad)/compare.log,$(views_bad_compare) --view $(views_good)/view.tsv \
+	    --library $(views_bad)/rate_est_ss.lib)
+	grep -qx 'FAIL $(views_bad)/rate_est_ss.lib has no max_clock_tree_path at clk' $(views_bad)/compare.log
+	awk -F '\t' -v OFS='\t' '$$4 == "setup" && $$5 == "lvl_data" { $$7 += 10 } { print }' $(views_good)/view.tsv \
+	    > $(views_bad)/view.tsv
+	! cmp -s $(views_good)/view.tsv $(views_bad)/view.tsv
+	@$(call expect_fail,$(views_bad)/ports.log,$(views_bad_compare) --view $(views_bad)/view.tsv \
+	    --library $(TOP_VIEW_DIR)/rate_est_ss.lib)
+	grep -q '^FAIL setup lvl_data: the view lies' $(views_bad)/ports.log
