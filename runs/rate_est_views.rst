@@ -246,3 +246,189 @@ Not checked
   edges, and the abstract carries them there.
 - The view is one cell with the slices inside it, so paths that cross a slice
   boundary are in the view only as far as they reach a port of the top.
+
+Clock tree paths against flat timing (viewcmp-3)
+================================================
+
+The comparison above found the views' latest insertion at ``clk`` 41.4 ps
+short of flat timing at SS and 21.5 ps short at FF. We traced the gap on the
+layouts of release 1.0, timed at the constraints' 800 ps period, and
+extended the comparison to mode ``shift`` and to TT.
+
+Cause
+-----
+
+The gap has two parts. The first lies in the comparison. Flat timing counts
+every sink's arrival from the clock edge at the input of the BUFx4 that the
+constraints put on ``clk``, while the view's tree paths start at the block's
+pin with an ideal edge of the given slew. The parent times its own driver, so
+the view is right to leave it out. Timed flat from an ideal edge of the same
+50.9 ps at the pin, the latest sink at SS arrives at 467.2 ps, not 486.2 ps,
+and 19.0 ps of the gap was the driving cell.
+
+The second part lies in the view. The timer writes the clock tree paths
+without the constraints' 5% derates. At SS, with the slices linked by their
+views and by their netlists, with the constraints' derates and with all
+derates unset, all four views gave the same rise tree paths at zero slew,
+389.14 ps least and 435.19 ps most. In the same sessions the timer's own
+clock latency report gave 369.69 and 456.95 ps with the derates and 389.14
+and 435.19 ps without. Derates of 2.0 late and 0.5 early moved the view's
+minimum period from 803 to 1887 ps but left the tree paths alone. Derates on the clock paths
+alone, on instances or on library cells, another analysis type, the sign-off
+aim and the timer's variables changed nothing either, and the help of
+``write_timing_model`` names no setting for it. A parent that reads the view
+does not derate the tree paths either. In a wrapper under the constraints'
+derates, with a derate on the instance and with one on the library cell, the
+insertion behind the block's pin stayed at 444.26 ps at SS. No documented
+setting puts the derates into the view, so the view's notes now say what it
+leaves out. Of the 41.4 ps at SS the derates make 22.4 ps, and of the 21.5 ps
+at FF the driving cell makes 7.7 ps and the derates 13.8 ps.
+
+The slices were in the tree paths before, through the tree paths of their
+own views, which the timer adds at the slice pins. The earliest fall arrival
+of the old view at SS, 417.20 ps, is that of ``u_slice_ne/clk`` with the
+slice view's tree path behind it. At every corner the latest and earliest
+rising sinks are the spine's, for example ``slice_idle_q[2]`` and the clock
+pin of the pareto table's memory at SS, and ``u_table_ctrl.result[81]`` and
+``tbl_data_q[72]`` at FF. Linking the slices by their netlists therefore
+leaves the rising tree paths as they were.
+
+Fix
+---
+
+``make top-views`` now writes each corner's view from the netlists of both
+levels' sign-off runs, with each slice's parasitics of the same corner read
+for its instance, still one corner a session. Every clock sink of both levels
+is then in the tree paths, and every path through a slice is timed on its own
+cells and wires, as in flat timing. The view keeps its supply pins, and the
+abstract is written in a session of its own, to the same LEF as before.
+
+``make compare-views`` runs both modes at SS, TT and FF, in three sessions for
+each. The flat step times the port groups as before, and now the scan ports
+too. The view step times them through the view. The clock step times both
+levels flat without the driving cell, from an ideal edge at ``clk`` of the
+slew that the flat step found there, with the derates and without them. The
+comparison fails if any port path lies more than 3 ps from flat timing beyond
+flat timing's reconvergence credit, or if a tree path lies more than 3 ps from
+flat timing without derates. It also reports how much the derates add. The
+flat step of this comparison is the only flat timing at TT. Flat timing's own
+check still runs at SS and FF.
+
+Results
+-------
+
+Run viewcmp-3 was ``make compare-views`` on the layouts and sign-off
+parasitics of release 1.0, with the views of rate_est-views2 (the flow of this
+change). Each corner took about a minute for both modes, on four threads, and
+each view about 40 s. The views of release-3, written with the slices' own
+views, were compared by the same scripts for the "before" column.
+
+.. code-block:: text
+
+   FIGURE view_max_tree_rise_ps 444.8
+   FIGURE flat_insertion_max_no_derate_ps 445.0
+   FIGURE flat_insertion_max_ps 467.2
+   FIGURE flat_arrival_max_ps 486.2
+   FIGURE derates_left_out_max_ps 22.4
+
+Clock insertion at ``clk`` in ps, rising edge, at the slew that the BUFx4
+gives the pin (50.9 ps at SS, 33.7 at TT, 24.1 at FF). The figures are the
+same in ``func`` and ``shift``, which time the same tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 10 13 13 13 13
+
+   * - Corner
+     - Tree path
+     - View, before and after
+     - Flat from the driver, derated
+     - Flat from the pin, no derates
+     - Flat from the pin, derated
+     - Left out by the view
+   * - SS
+     - min
+     - 398.9
+     - 395.3
+     - 399.1
+     - 379.1
+     - 19.8
+   * - SS
+     - max
+     - 444.8
+     - 486.2
+     - 445.0
+     - 467.2
+     - 22.4
+   * - TT
+     - min
+     - 298.9
+     - 293.9
+     - 299.0
+     - 284.1
+     - 14.8
+   * - TT
+     - max
+     - 335.6
+     - 364.0
+     - 335.7
+     - 352.5
+     - 16.9
+   * - FF
+     - min
+     - 240.3
+     - 235.1
+     - 240.4
+     - 228.4
+     - 11.9
+   * - FF
+     - max
+     - 273.5
+     - 295.0
+     - 273.6
+     - 287.3
+     - 13.8
+
+The earlier comparison set the view against the column "flat from the
+driver". Against flat timing from the pin without derates, the tree paths of
+both views agree within 0.2 ps at every corner. The derates are all that they
+leave out, and the view's most times 1.05 and least times 0.95 give flat
+timing's derated figures within 0.2 ps.
+
+The port paths through the new views are the same as through the old ones,
+but for the scan ports, whose chains run through the slices. There the new
+views come closer to flat timing. Beyond flat timing's reconvergence credit,
+setup at the scan outputs (``scan_out[9]`` at SS, ``scan_out[6]`` at TT) lay
+5.8 and 3.7 ps from flat timing through the old views, which therefore fail
+the new comparison, and lies 2.7 and 2.0 ps from it through the new ones.
+
+=======  ===============  ==================  ==================
+Corner   Input ports      Output ports        Output ports beyond
+         view less flat   view less flat      the credit
+=======  ===============  ==================  ==================
+SS       -1.4 to +1.1     -22.7 to -14.2      -2.7 to +1.2
+TT       -1.4 to +1.1     -17.4 to -10.0      -2.0 to +1.1
+FF       -2.2 to +1.3     -14.2 to -7.6       -2.0 to +1.1
+=======  ===============  ==================  ==================
+
+Both modes give the same differences. At the 800 ps period flat setup at SS
+fails at the output ports, by 23.7 ps at ``lvl_ready[8]`` and 18.4 ps at
+``rate_data[1]``, and the view reads them 17.9 and 17.8 ps worse. The full
+tables are in ``build/checks/views/{func,shift}/{SS,TT,FF}/compare.log``.
+
+``make compare-views-bad`` failed as it should, on the SS view without its
+``max_clock_tree_path`` and on a view table with the setup slack of
+``lvl_data`` moved by 10 ps.
+
+Not checked
+-----------
+
+- The tree paths were compared on the rising edge at the slew of the BUFx4
+  only. Their other entries, and the falling edge, were not.
+- The views' setup and hold checks and their minimum periods were not
+  compared with flat timing beyond the worst path of each port group.
+- The new views were not read by a parent flow, and the hand-off folder of
+  release 1.0 still holds the views of release-3, whose tree paths are the
+  same.
+- TT rests on the flat step of this comparison alone. Flat timing's own check,
+  with its budgets and skew, has not run at TT.

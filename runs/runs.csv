@@ -72,3 +72,5 @@ flat-17,2026-12-22,both,flat timing,223.9,0.0,9.5,,,,,"mode func at FF in releas
 flat-18,2026-12-22,both,flat timing,284.0,0.0,30.1,,,,,"mode shift at SS in release-3: CHECK PASS"
 flat-19,2026-12-22,both,flat timing,558.4,0.0,9.5,,,,,"mode shift at FF in release-3: CHECK PASS; hold scan_shift +9.5 ps"
 release-3,2026-12-22,both,sign-off,37.6,0.0,8.7,0,0,,,"release 1.0: make release on a clean checkout of 735d992, 3 h 22 min: SIGNOFF PASS under --release at both levels, every own check CHECK PASS, hand-off views of both levels written; ECO stage found nothing to repair"
+rate_est-views2,2026-12-22,rate_est,timing views,,,,,,,,"make top-views at dce1be5 on the layouts of release 1.0 at the 800 ps constraints: both levels' sign-off netlists, each slice's SPEF of the corner read for its instance, one corner a session; tree paths, minimum periods (803.2 ps SS 584.2 TT 504.8 FF) and the 1226 checks as in release-3's views, supply pins kept, the abstract's session writes the same LEF; about 40 s and 1.7 GB a corner on 4 threads"
+viewcmp-3,2026-12-22,rate_est,view against flat timing,,,,,,,,"make compare-views at 7e5751b, func and shift at SS TT FF, views of rate_est-views2: CHECK PASS in all six; tree paths within 0.2 ps of flat from the pin without derates, short by the derates 19.8/22.4 ps (min/max) SS, 14.8/16.9 TT, 11.9/13.8 FF; the earlier 41.4 ps at SS held 19.0 ps of the port's driving cell; ports within 2.7 ps of flat beyond its CRPR; release-3's views fail on scan_out setup at SS (5.8 ps) and TT (3.7 ps); about 1 min a corner on 4 threads"
