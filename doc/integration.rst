@@ -145,8 +145,8 @@ slew at the ``clk`` pin, BUFx4 driver   51 ps          34 ps     24 ps
 load on the ``clk`` pin                 10.4 fF        10.6 fF   10.9 fF
 mean arrival at the top's registers     438.3 ps       324.7 ps  260.7 ps
 port registers, furthest from the mean  11.7 ps        11.9 ps   12.1 ps
-latest arrival over both levels         486.2 ps                 295.0 ps
-earliest arrival over both levels       395.3 ps                 235.1 ps
+latest arrival over both levels         486.2 ps       364.0 ps  295.0 ps
+earliest arrival over both levels       395.3 ps       293.9 ps  235.1 ps
 skew over all 30,892 sinks              35.6 ps                  26.8 ps
 arrival at the slice ``clk`` pins       197 to 201 ps            121 to 124 ps
 mean arrival at the ``pclk`` registers  210.9 ps       163.5 ps  136.9 ps
@@ -155,8 +155,32 @@ mean arrival at the ``pclk`` registers  210.9 ps       163.5 ps  136.9 ps
 Slew, load and the mean arrivals come from rate_est-timing12, which times the
 top with the slices' views. The latest and earliest arrivals, the skew and
 the slice pins come from flat timing (flat-8 at SS, flat-9 at FF), which times
-through the slices' own cells. TT was not timed flat. The specification limits
-insertion from the port to 595 ps and skew to 100 ps.
+through the slices' own cells. At TT only the latest and earliest arrivals
+were timed flat, by the comparison of the views (viewcmp-3). The specification
+limits insertion from the port to 595 ps and skew to 100 ps.
+
+The top's timing views give the insertion behind the ``clk`` pin as their
+clock tree paths, without the driver, and without the block's 5% derates,
+which the layout tool's timer leaves out of them and a parent does not add.
+Against flat timing from an ideal edge at the pin, at the slew in the table,
+the views agree within 0.2 ps without derates and read short by the figures
+below with them (viewcmp-3, both modes). The core should scale the view's
+``max_clock_tree_path`` by 1.05 and its ``min_clock_tree_path`` by 0.95, which
+gives flat timing's figures within 0.2 ps, or take them from the table.
+
+=========================================  ========  ========  ========
+Insertion behind the ``clk`` pin           SS        TT        FF
+=========================================  ========  ========  ========
+view, ``max_clock_tree_path``              444.8 ps  335.6 ps  273.5 ps
+flat, latest, with derates                 467.2 ps  352.5 ps  287.3 ps
+left out by the view                       22.4 ps   16.9 ps   13.8 ps
+view, ``min_clock_tree_path``              398.9 ps  298.9 ps  240.3 ps
+flat, earliest, with derates               379.1 ps  284.1 ps  228.4 ps
+left out by the view                       19.8 ps   14.8 ps   11.9 ps
+=========================================  ========  ========  ========
+
+The driver adds the rest of the arrivals in the first table, 19.0 ps at SS,
+11.5 ps at TT and 7.7 ps at FF for the latest sink.
 
 The core should balance its tree so that the registers on the other side of
 the stream and rate ports see ``clk`` at about the block's mean arrival, that
@@ -551,16 +575,19 @@ Not checked
   slice's 216), and 411,157 markers of the top in 15 rules that stock blocks
   also break were not judged. The memories are black boxes with their LEF pins
   only. The kit has no antenna rules.
-- Flat timing ran at SS and FF, not TT. It covers the skew and insertion of
-  ``clk`` but not of ``pclk``.
+- Flat timing ran at SS and FF, not TT, where only the clock arrivals and the
+  worst port paths were timed flat (viewcmp-3). It covers the skew and
+  insertion of ``clk`` but not of ``pclk``.
 - Scan shift was simulated without timing, and capture was not checked.
 - MX and every orientation other than R0 were not built or checked.
 - The top's LEF abstract and its Liberty views at SS, TT and FF come from
-  the same layout (rate_est-views1, and again in release-3). The abstract was
-  read
-  back but never placed and routed in a parent design. The views were compared
-  with flat timing in mode ``func`` at SS and FF (viewcmp-1 and viewcmp-2, in
-  the record of the top's views): input paths agree within 1.6 ps, output
-  paths read 8 to 23 ps safe, and the views' clock arcs read the latest
-  insertion 41.4 ps short at SS, so clock insertion should be taken from flat
-  timing. The views must be timed under the block's 5% cell derates.
+  the same layout (rate_est-views1, and again in release-3). The Liberty
+  views were written again with the slices by their netlists
+  (rate_est-views2), which leaves their tree paths as they were. The abstract
+  was read back but never placed and routed in a parent design. The views
+  were compared with flat timing in both modes at SS, TT and FF (viewcmp-3, in
+  the record of the top's views). Input paths agree within 2.2 ps, and output
+  paths read 8 to 23 ps safe, of which all but 2.7 ps is flat timing's
+  reconvergence credit. The clock tree paths leave out the derates, as the
+  section Clocks gives. The views must be timed under the block's 5% cell
+  derates.
