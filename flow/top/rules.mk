@@ -20,7 +20,7 @@ top_slice_libs = $(foreach corner,ss tt ff,$(TOP_VIEWS)/budget/rate_slice_$(corn
 # after the least insertion, in ps. The mean and the least output change come from the routed slice's
 # budget (flow/budgets), the least and most insertion from the plan's 30 ps spread, and the output
 # change keeps 15 ps under the budget's. TT lies between SS and FF.
-slice_budget_ss := --insertion 246 261 276 --output-after 101
+slice_budget_ss := --insertion 247 262 277 --output-after 101
 slice_budget_tt := --insertion 195 210 225 --output-after 70
 slice_budget_ff := --insertion 143 158 173 --output-after 39
 slice_ideal = $(if $(wildcard $(SLICE_VIEWS)/ROUTED),,--ideal-clock)
