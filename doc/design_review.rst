@@ -8,7 +8,9 @@ show with a failing case. The plan was fixed for each, and each fix has the
 test or run named below.
 Findings 13 to 16 come from a second read of the same kind, and findings 17
 to 20 from a read of the stream pin register (commit b264a5c), which changed
-the ingress pipeline after RTL freeze. Bench runs are
+the ingress pipeline after RTL freeze. Findings 21 to 24 come from a read of the
+plan for the 800 ps speed grade (release 1.1) against the specification's
+limits and the run records of release 1.0. Bench runs are
 named by their plusargs (``test=NAME``) in the top-level testbench.
 
 .. list-table::
@@ -182,8 +184,9 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
        the table unit reads ``ingress_empty`` at least 13 cycles after the
        pins close.
      - None in the design. No input at the top's ports reaches any of the
-       five survivors, each explained in the testbench README, and the miss
-       stands in ``signoff/pending``. The unit testbench of finding 19 shows
+       five survivors, each explained in the testbench README. The miss stood
+       on the list of open items until two runs that power up from random
+       values caught a sixth mutant (26 of 30). The unit testbench of finding 19 shows
        the ``held`` fault at the stage's own ports, from a random start of
        the stage, since from a reset the skid terms are covered by the spine
        stage.
@@ -214,6 +217,48 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
        still described a skid stage at the pins.
      - Documents updated.
      - None needed.
+   * - 21
+     - high
+     - After three attempts that missed 800 ps, the plan released at the best
+       period with the grade still listed as open, but a release allows no open
+       item, and a pending row with nothing failing under it fails the run.
+     - If 800 ps is missed three times, the constraints and the designs' target
+       move to the best period that signs off, the release runs there with
+       nothing open, and the miss is written in the README and the run record.
+     - Release run at the released period.
+   * - 22
+     - high
+     - The plan named the Pareto address, slice to spine and the slice
+       (+88.7 ps) as failing at 800 ps, while they keep about +12 to +47 ps
+       there. The +37.6 ps top path of release 1.0 is ``scan_in`` in mode
+       ``func`` on its 0.1 ns budget, not logic.
+     - Each path was taken from 841.75 to 800 ps in a table. The fixes aim at
+       the output registers' places (egress about 125 um from its pins), the
+       ``scan_in`` wires and the placement of ``rate_sum``.
+     - Re-timing of the release 1.0 layouts at 800 ps by class, before any
+       change (record "Speed grade at 800 ps").
+   * - 23
+     - high
+     - Register stages added at the ports would break the testbench, which
+       fixes the egress choice ahead of the port, the 18-cycle limit and the
+       one-cycle refusal after a hold, and would redraw the mutants against a
+       bar met exactly (26 of 30), while the failing outputs already come
+       straight from flops.
+     - No RTL change at ingress, egress or the ports. Internal RTL may change
+       only where placement and sizing cannot close a path, after the
+       function checks pass on the testbench.
+     - Flat timing at 800 ps with the RTL of release 1.0 unchanged.
+   * - 24
+     - medium
+     - The plan gave the IR limit as 3% summed, but each level's limit is 1.5%.
+       The slice's VSS drop was 1.41% at 841.75 ps, and its power rises about
+       5% at 800 ps.
+     - The limit is 1.5% at each level. The slice's power and IR drop run at
+       800 ps first, and the grid, not the limit, changes if the drop passes
+       1.5%.
+     - Slice power and IR at 800 ps (record "Speed grade at 800 ps": 1.49% on
+       the slice of release 1.0, 1.98% on the slice synthesized at 800 ps,
+       1.24% with the denser M5 straps).
 
 Points of the stream pin register that the read worked through and found
 sound: every reachable control state of the stage (the skid count never

@@ -8,7 +8,7 @@ need is given here once.
 The estimator takes quantized candidate blocks from mode decision on sixteen
 level streams and returns, for each candidate, the bits that VP9's token coder
 would spend on it. Rates are in eighths of a bit. The core runs on ``clk``
-(1.188 GHz) and the table interface on ``pclk`` (100 MHz), and the two clocks
+(1.188 GHz, signed off at 1.25 GHz) and the table interface on ``pclk`` (100 MHz), and the two clocks
 are asynchronous.
 
 Top-level ports

@@ -4,8 +4,9 @@ Bunchberry-RDO plan
 Bunchberry-RDO estimates the bits that VP9's token coder would spend on a
 quantized candidate block. Mode decision streams the blocks of each candidate
 into sixteen lanes, one for each transform size in each of four slices, and the
-estimator returns one rate per candidate. It runs at 1.188 GHz on ASAP7 and is
-built at two levels: the slice ``rate_slice``, hardened once and placed four
+estimator returns one rate per candidate. It runs at 1.188 GHz on ASAP7, and
+from release 1.1 it is signed off at 1.25 GHz (800 ps), so that a 1.188 GHz
+part is the same silicon with more margin. It is built at two levels: the slice ``rate_slice``, hardened once and placed four
 times, and the top ``rate_est``, whose logic and memories sit in a north-south
 spine between the slices.
 
@@ -26,7 +27,7 @@ Slice level                                ``rate_slice``, placed as
                                            ``u_slice_nw``, ``u_slice_sw``,
                                            ``u_slice_ne``, ``u_slice_se``
 Core clock and reset                       ``clk`` at 1.188 GHz (841.75 ps),
-                                           ``rst_n``
+                                           signed off at 800 ps, ``rst_n``
 APB clock and reset                        ``pclk`` at 100 MHz, ``presetn``,
                                            asynchronous to ``clk``
 Modes                                      ``func``, and ``shift`` (scan shift
@@ -144,6 +145,13 @@ splits into four equal branches to the slice pins, which lie symmetric about
 that point. A separate tree feeds the spine's flops and SRAMs and aims at the
 pin arrival plus the slice insertion. No path between spine and slice gets
 useful skew toward setup.
+
+Timing is closed at 800 ps, with the uncertainty, the derates and every port
+budget unchanged in picoseconds. The constraints of each level take the
+mission-mode period from one variable. The ``clk``/``pclk`` crossing bounds
+are one such period in both modes, and the slice's inputs and outputs each
+get half of it (400 ps) at its ports, the other half going to the spine's
+registers and wires.
 
 Skew is the latest minus the earliest propagated arrival over every sink of
 both levels, in flat timing at SS and FF. The limit is 100 ps. The plan spends
