@@ -446,7 +446,11 @@ foreach instance $slices {
             continue
         }
         foreach property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
-            lappend slews [get_property $pin $property]
+            set slew [get_property $pin $property]
+            lappend slews $slew
+            if {![info exists slowest] || $slew > [lindex $slowest 0]} {
+                set slowest [list $slew $port]
+            }
         }
     }
     if {![llength $slews]} {
@@ -456,9 +460,10 @@ foreach instance $slices {
         set slew_max [tcl::mathfunc::max {*}$slews]
         figure ${instance}_input_slew_ps "[format %.1f $slew_min] [format %.1f $slew_max]"
         if {$slew_max > $slew_most || $slew_min < $slew_least} {
-            fail "$instance input slews [format %.1f $slew_min] to [format %.1f $slew_max] ps, outside $slew_least to $slew_most"
+            fail "$instance input slews [format %.1f $slew_min] to [format %.1f $slew_max] ps, outside $slew_least to $slew_most, slowest at [lindex $slowest 1]"
         }
     }
+    unset -nocomplain slowest
     lassign [dict get $budget output_load] load_least load_most
     set loads {}
     foreach pin [get_pins -quiet $instance/* -filter "direction==output"] {
