@@ -27,10 +27,12 @@ set hold_margin 20
 
 # Budget conditions at the slice's pins, each the least and most that the top may give, by corner: the slew
 # at clk and at the other inputs in ps, and the load on every output in fF. The routed top gave about 9 ps
-# at clk, up to 85 ps at other inputs and 0.7 to 17 fF at SS.
+# at clk, up to 85 ps at other inputs and 0.7 to 17 fF at SS. At FF the top's slowest slice inputs, the
+# tbl_data nets that serve both south slices, reach 66 ps at 800 ps, so the FF range goes to 80 ps, about
+# what a wire of 100 ps at SS gives at FF.
 set budget_conditions {
     SS {clock_slew {5 20} input_slew {5 100} output_load {0.5 20}}
-    FF {clock_slew {3 15} input_slew {3 60} output_load {0.5 20}}
+    FF {clock_slew {3 15} input_slew {3 80} output_load {0.5 20}}
 }
 
 # routing
