@@ -1,29 +1,29 @@
 name,figure,value
 rate_est,bench_lane_occupancy_pct,100
 rate_est,bench_rate_latency_cycles,15
-rate_est,cell_area_um2,6568.04
+rate_est,cell_area_um2,6546.43
 rate_est,core_area_um2,16068.3
 rate_est,die_area_um2,104405
 rate_est,excepted_endpoints,1464
 rate_est,exceptions,10
-rate_est,hold_slack_ns,0.008703
-rate_est,max_delays_ns,10.8417
-rate_est,period_ns,0.84175
-rate_est,power_mw,379.056
-rate_est,setup_slack_ns,0.037624
-rate_est,synth_cells,33883
+rate_est,hold_slack_ns,0.009697
+rate_est,max_delays_ns,10.8
+rate_est,period_ns,0.8
+rate_est,power_mw,393.12
+rate_est,setup_slack_ns,0.031131
+rate_est,synth_cells,34152
 rate_est,timed_endpoints,30486
-rate_est,wire_length_um,443412
+rate_est,wire_length_um,445570
 rate_slice,bench_lane_occupancy_pct,100
-rate_slice,cell_area_um2,4177.24
+rate_slice,cell_area_um2,4189.45
 rate_slice,core_area_um2,20793.2
 rate_slice,die_area_um2,21434
 rate_slice,excepted_endpoints,0
 rate_slice,exceptions,2
-rate_slice,hold_slack_ns,0.011518
-rate_slice,period_ns,0.84175
-rate_slice,power_mw,88.5486
-rate_slice,setup_slack_ns,0.088735
-rate_slice,synth_cells,23738
+rate_slice,hold_slack_ns,0.015109
+rate_slice,period_ns,0.8
+rate_slice,power_mw,91.8423
+rate_slice,setup_slack_ns,0.045447
+rate_slice,synth_cells,23847
 rate_slice,timed_endpoints,26746
-rate_slice,wire_length_um,179266
+rate_slice,wire_length_um,178252
