@@ -5,11 +5,14 @@ The slice ``rate_slice`` meets the top at its clock pin and its port groups.
 This budget gives, at SS and FF, how late and how evenly the slice clocks its
 registers, which arrivals each input group accepts, and when each output group
 changes. It holds for a range of conditions at the pins, which the top must
-keep to. Every figure was measured on the routed slice of run
-``rate_slice-route6``, on the parasitics that its sign-off run
-(``rate_slice-signoff7``) extracted at each corner, which are the ones that
-flat timing reads. ``flow/slice/budget.tcl`` writes the same figures, in the
-form that flat timing reads, to ``flow/budgets``, one file a corner.
+keep to. Every figure was measured at the 800 ps period on the routed slice
+of run ``rate_slice-route8``, which was synthesized at 800 ps with
+``LEVEL_FIFO_DEPTH`` 96 (23,847 cells besides its ten memories) and laid out
+with M5 supply straps every 2.7 um. The parasitics are those that sign-off
+extracts at each corner, the same as in the slice's whole sign-off run
+(``rate_slice-signoff10``), and flat timing reads them too.
+``flow/slice/budget.tcl`` writes the same figures, in the form that flat
+timing reads, to ``flow/budgets``, one file a corner.
 
 Times count from the slice's mean register clock arrival, as the port budget
 of the plan does, late arrivals against the late mean and early arrivals
@@ -22,9 +25,10 @@ Conditions
 The slice's timing depends on how fast its clock pin and its inputs switch
 and on the load that the top hangs on each output. The budget was measured at
 both ends of the ranges below, with no driving cell on any input, and every
-window covers both ends. In run flat-3 the routed top gives about 9 ps at
-``clk`` at SS and 6 ps at FF, 8 to 94 ps at the other inputs, and 0.7 to
-10 fF on the outputs.
+window covers both ends. In run flat-3, on earlier layouts (the top of
+rate_est-route9 with four slices of rate_slice-route6), the routed top gave
+about 9 ps at ``clk`` at SS and 6 ps at FF, 8 to 94 ps at
+the other inputs, and 0.7 to 10 fF on the outputs.
 
 ==========================  ==========  ==========
 Condition                   SS          FF
@@ -37,13 +41,14 @@ load on each output (fF)    0.5 to 20   0.5 to 20
 An earlier budget was measured with a BUFx2 driving every input and 12 fF on
 every output. The slower clock edge made the slice's insertion read 14 ps
 longer than in flat timing, and the heavier load made the outputs change up to
-14 ps later than the top's real loads let them (run ``flat-1``).
+14 ps later than the top's real loads let them (run ``flat-1``, on the
+layouts of rate_est-route6 and rate_slice-route5).
 
 Clock
 -----
 
 One tree feeds all 6,028 flops and the 16 clock pins of the ten memories. It
-starts at ``clk`` in the middle of the east edge, and four BUFx16f buffers
+starts at ``clk`` in the middle of the east edge, and five BUFx16f buffers
 ahead of its root bring the mean to the planned insertion. The table counts
 from the arrival at the ``clk`` pin over all 6,044 sinks, memory pins
 included, at the fast and the slow end of the clock slew.
@@ -51,12 +56,12 @@ included, at the fast and the slow end of the clock slew.
 ==========================  ===============  ===============
 Figure (ps)                 SS               FF
 ==========================  ===============  ===============
-mean, late                  263.6 to 268.3   161.5 to 164.4
-least, late                 258.2 to 262.9   156.8 to 159.7
-most, late                  269.4 to 274.1   167.2 to 170.1
-spread, late                11.2             10.4
-mean, early                 226.4 to 230.7   140.1 to 142.7
-spread, early               11.7             9.9
+mean, late                  262.3 to 267.0   158.6 to 161.5
+least, late                 254.6 to 259.3   152.5 to 155.4
+most, late                  268.9 to 273.6   163.1 to 166.0
+spread, late                14.3             10.6
+mean, early                 227.1 to 231.4   138.2 to 140.8
+spread, early               14.7             9.7
 ==========================  ===============  ===============
 
 The plan asks for about 250 ps at SS and a spread of at most 30 ps, memories
@@ -70,20 +75,22 @@ Each input group accepts an arrival at its pins from the earliest to the
 latest time in the table, counted from the mean register clock arrival. Every
 path from the group still meets setup or hold there, with the constraints'
 30 ps setup and 10 ps hold uncertainty, at both ends of the conditions. The
-port budget asks for arrivals from 0 to 400 ps, which every group accepts with
-room on both sides.
+windows were measured at the 800 ps period, so each latest arrival lies about
+42 ps earlier than the same paths allow at 841.75 ps. The port budget
+(half the period) asks for arrivals from 0 to 400 ps, which every group
+accepts with room on both sides.
 
 ==============  ========  ========  ========  ========
 Group           SS from   SS to     FF from   FF to
 ==============  ========  ========  ========  ========
-``lvl_valid``   -94       556       -31       678
-``lvl_data``    -139      606       -57       704
-``tbl_we``      -80       578       -23       698
-``tbl_addr``    -76       574       -23       697
-``tbl_data``    -113      581       -41       697
-``lane_hold``   -68       584       -20       700
-``rst_n``       -66       572       -22       695
-``scan_in``     -95       597       -31       700
+``lvl_valid``   -73       510       -24       638
+``lvl_data``    -128      554       -48       659
+``tbl_we``      -92       535       -30       655
+``tbl_addr``    -78       543       -27       655
+``tbl_data``    -122      548       -49       658
+``lane_hold``   -75       539       -21       659
+``rst_n``       -84       509       -29       647
+``scan_in``     -122      529       -48       655
 ==============  ========  ========  ========  ========
 
 Lane 3 takes 32x32 blocks, which have the default scan alone, so it never
@@ -103,11 +110,11 @@ with the slowest. The port budget asks the outputs to settle by 400 ps.
 ==============  ========  ========  ========  ========
 Group           SS from   SS to     FF from   FF to
 ==============  ========  ========  ========  ========
-``lvl_ready``   138       261       65        119
-``blk_valid``   143       257       66        115
-``blk_data``    115       228       53        104
-``idle``        128       224       60        100
-``scan_out``    134       273       71        127
+``lvl_ready``   148       268       69        123
+``blk_valid``   158       261       71        117
+``blk_data``    116       239       54        106
+``idle``        133       228       65        105
+``scan_out``    145       278       71        129
 ==============  ========  ========  ========  ========
 
 Every output comes from a register through its port buffer, so the top can
