@@ -87,31 +87,30 @@ is a small rectangle that touches the edge (M3 0.018 by 0.037 um, M5 0.024 by
 apart, and none lies on a supply strap's track. Pin placement put each pin
 near the registers it serves, so the bits of a bus are not in order and are
 spread over all three layers. The table gives the extent of each group in the
-block's frame, from the DEF of rate_est-route12. Take the position of each
+block's frame, from the DEF of rate_est-route14. Take the position of each
 bit from that DEF, since the order changes with any new layout.
 
 =======================================  =====  ==================  ==========
 Pins                                     Count  x (um)              Layers
 =======================================  =====  ==================  ==========
-``lvl_data[255:0]`` (streams 0 to 7)     256    121.941 to 143.312  M3, M5, M7
-``lvl_valid[7:0]``                       8      143.829 to 144.336  M3, M5, M7
-``lvl_ready[7:0]``                       8      143.388 to 143.824  M3, M5, M7
+``lvl_data[255:0]`` (streams 0 to 7)     256    121.884 to 143.253  M3, M5, M7
+``lvl_valid[7:0]``                       8      143.824 to 144.261  M3, M5, M7
+``lvl_ready[7:0]``                       8      143.312 to 143.772  M3, M5, M7
 ``lvl_data[511:256]`` (streams 8 to 15)  256    149.445 to 165.840  M3, M5, M7
-``lvl_valid[15:8]``                      8      147.804 to 148.869  M3, M5, M7
+``lvl_valid[15:8]``                      8      148.432 to 148.869  M3, M5, M7
 ``lvl_ready[15:8]``                      8      148.944 to 149.340  M3, M5, M7
-``rate_data``, except bit 24             31     144.540 to 148.432  M3, M5, M7
-``rate_data[24]``                        1      121.884             M5
-``rate_valid``                           1      145.616             M7
-``rate_ready``                           1      145.557             M3
-``clk``                                  1      146.268             M5
-``rst_n``                                1      145.692             M5
-``pclk``                                 1      144.348             M5
-``presetn``                              1      144.405             M3
-APB, except ``apb_paddr[1:0]``           79     124.624 to 133.173  M3, M5, M7
-``apb_paddr[1:0]`` (not read)            2      146.421, 146.460    M3, M5
-``scan_en``                              1      146.128             M7
-``scan_in[3:0]``                         4      146.277 to 146.709  M3, M5
-``scan_out[3:0]``                        4      145.701 to 145.884  M3, M5, M7
+``rate_data[31:0]``                      32     144.405 to 146.460  M3, M5, M7
+``rate_valid``                           1      146.640             M7
+``rate_ready``                           1      146.565             M3
+``clk``                                  1      147.036             M5
+``rst_n``                                1      146.652             M5
+``pclk``                                 1      144.336             M7
+``presetn``                              1      144.348             M5
+APB, except ``apb_paddr[1:0]``           79     124.188 to 133.212  M3, M5, M7
+``apb_paddr[1:0]`` (not read)            2      147.228, 147.285    M3, M5
+``scan_en``                              1      146.997             M3
+``scan_in[3:0]``                         4      147.141 to 147.420  M3, M5, M7
+``scan_out[3:0]``                        4      146.709 to 146.896  M3, M5, M7
 ``scan_in[19:4]`` (west slices)          16     119.925 to 120.789  M3, M5, M7
 ``scan_out[19:4]``                       16     120.924 to 121.808  M3, M5, M7
 ``scan_in[35:20]`` (east slices)         16     166.864 to 167.772  M3, M5, M7
@@ -126,11 +125,11 @@ no pin on this edge (see Supply).
 Clocks
 ------
 
-``clk`` enters on M5 at x = 146.268 um, 2.4 um east of the spine's middle. A
+``clk`` enters on M5 at x = 147.036 um, 3.2 um east of the spine's middle. A
 trunk of LVT BUFx12f buffers runs north to the centre of the block, where it
 feeds the four slice pins over equal branches and the spine's own trees.
-``pclk`` enters at x = 144.348 um and has a small tree of its own. The two
-clocks are asynchronous to each other.
+``pclk`` enters on M7 at x = 144.336 um and has a small tree of its own. The
+two clocks are asynchronous to each other.
 
 The constraints drive both clock pins with a BUFx4, and the layout was timed
 with the slew that it gives. A slower edge at ``clk`` delays every sink alike,
@@ -355,7 +354,8 @@ included. Minimum delays of 0 mean that the core's inputs must not change
 before the mean arrival, and that the block's outputs do not change before it
 either. Inputs were timed driven by a BUFx2 and outputs into 2 fF, so the core
 should put a buffer or its register close to each pin. The period is
-841.75 ps, with 30 ps of setup and 10 ps of hold uncertainty and 5% derates.
+800 ps, with 30 ps of setup and 10 ps of hold uncertainty and 5% derates.
+These budgets are the same in picoseconds as at release 1.0's 841.75 ps.
 
 .. list-table::
    :header-rows: 1
@@ -398,6 +398,11 @@ For example, at SS a core register clocked 438 ps after the edge at the
 ``clk`` pin launches a stream word, which must reach its ``lvl_data`` pin
 within 340 ps, by 778 ps after that edge. The same word must not change there
 before 438 ps, and at FF not before 261 ps.
+
+The block's own registers behind ``lvl_ready``, ``rate_valid`` and
+``rate_data`` stand in the rows just north of their pins, within 2.7 um of
+the south edge, so that the wire to the pin takes little of the 380 ps output
+budget.
 
 ``rst_n`` and ``presetn`` are asynchronous. The block bounds each from its
 pin to its synchronisers by one period of its own clock and checks no hold on
@@ -444,8 +449,9 @@ VDD  M8     66     y = 8.485 + 5.4k, k = 0 to 65  5.4
 ===  =====  =====  =============================  ==========
 
 Below M8 the grid has pairs of M7 straps every 1.728 um over the slices and
-every 10.8 um over the spine, M6 and M5 straps every 5.4 um, and rails on M1
-and M2 along every row ("Top floorplan", section Supply grid).
+every 10.8 um over the spine, M6 straps every 5.4 um, M5 straps every 2.7 um
+over the slices and every 5.4 um over the spine, and rails on M1 and M2 along
+every row ("Top floorplan", section Supply grid).
 
 Static IR drop is limited to 3% on each rail, shared as 1.5% for the slice
 and 1.5% for the top, because the two drops add. Sign-off took each M9 strap
@@ -542,7 +548,7 @@ Chains             Clock     Registers                 Flops per chain
 Slices are numbered 0 to 3 for ``u_slice_nw``, ``u_slice_sw``, ``u_slice_ne``
 and ``u_slice_se``, so chains 4 to 19 end on the west half of the pin edge and
 chains 20 to 35 on the east half. The top's chain lengths are those of
-rate_est-route12's placement, and the slice's those of rate_slice-route6. The
+rate_est-route14's placement, and the slice's those of rate_slice-route8. The
 synchroniser and reset synchroniser flops stay off the chains.
 
 In shift mode the scan ports have budgets of 5,000 ps in and out, counted from
