@@ -523,10 +523,11 @@ and ``u_slice_nw`` (north), and 168.156 to 287.712 um for ``u_slice_se``
 mirrored slices keep them there.
 
 The layout check finds no M6 shape of either level in a band, with the slice's
-own shapes placed in every copy, on rate_est-route9 and on the DEF of
-rate_est-route12. In the DEFs of rate_est-route12 and rate_slice-route6 the
-nearest M6 of the block lies 0.08 um outside a band edge, so the core may use
-the full height of each band. The block has M5 and M7 wires and straps under
+own shapes placed in every copy. It passed on the layouts of release 1.0
+(rate_est-route12 with rate_slice-route6), and again, run by hand, on the DEFs
+of rate_est-route14 and rate_slice-route8. In these DEFs the nearest M6 of the
+block lies 0.08 um outside a band edge, as it did in release 1.0, so the core
+may use the full height of each band. The block has M5 and M7 wires and straps under
 and over the bands, so the bus cannot change layer over the block.
 
 Scan
