@@ -162,10 +162,17 @@ The top's timing views give the insertion behind the ``clk`` pin as their
 clock tree paths, without the driver, and without the block's 5% derates,
 which the layout tool's timer leaves out of them and a parent does not add.
 Against flat timing from an ideal edge at the pin, at the slew in the table,
-the views agree within 0.2 ps without derates and read short by the figures
-below with them (viewcmp-3, both modes). The core should scale the view's
-``max_clock_tree_path`` by 1.05 and its ``min_clock_tree_path`` by 0.95, which
-gives flat timing's figures within 0.2 ps, or take them from the table.
+the views of release 1.0's layout agree within 0.2 ps without derates and read
+short by the figures below with them (viewcmp-3, both modes). The core should
+scale the view's ``max_clock_tree_path`` by 1.05 and its
+``min_clock_tree_path`` by 0.95, which gives flat timing's figures within
+0.2 ps.
+
+The table gives the figures of release 1.0's layout (rate_est-route12, views
+of rate_est-views2). The release run (release-4) writes the views again for
+the layout of release 1.1, and the comparison with flat timing runs again on
+that layout, so take the figures for release 1.1 from its views scaled as
+above.
 
 =========================================  ========  ========  ========
 Insertion behind the ``clk`` pin           SS        TT        FF
@@ -178,8 +185,8 @@ flat, earliest, with derates               379.1 ps  284.1 ps  228.4 ps
 left out by the view                       19.8 ps   14.8 ps   11.9 ps
 =========================================  ========  ========  ========
 
-The driver adds the rest of the arrivals in the first table, 19.0 ps at SS,
-11.5 ps at TT and 7.7 ps at FF for the latest sink.
+On release 1.0's layout the driver added the rest of the arrivals, 19.0 ps
+at SS, 11.5 ps at TT and 7.7 ps at FF for the latest sink.
 
 The core should balance its tree so that the registers on the other side of
 the stream and rate ports see ``clk`` at about the block's mean arrival, that
