@@ -25,10 +25,11 @@ Conditions
 The slice's timing depends on how fast its clock pin and its inputs switch
 and on the load that the top hangs on each output. The budget was measured at
 both ends of the ranges below, with no driving cell on any input, and every
-window covers both ends. In run flat-3, on earlier layouts (the top of
-rate_est-route9 with four slices of rate_slice-route6), the routed top gave
-about 9 ps at ``clk`` at SS and 6 ps at FF, 8 to 94 ps at
-the other inputs, and 0.7 to 10 fF on the outputs.
+window covers both ends. On the routed top of rate_est-route14 (flat-24 and
+flat-25), the slices see 9.3 to 9.6 ps at ``clk`` at SS and 5.6 to 5.7 ps at
+FF, 10.9 to 86.7 ps at the other inputs at SS and 5.3 to 66.0 ps at FF, and
+0.8 to 13.9 fF on the outputs. Two slices fall outside the FF range of the
+input slew (see In flat timing).
 
 ==========================  ==========  ==========
 Condition                   SS          FF
@@ -129,6 +130,37 @@ rounded inward and an output window outward, and the conditions above. Flat
 timing checks that the routed top keeps to the conditions at every slice pin,
 and that each slice's insertion, spread and pin changes lie inside the
 budget.
+
+In flat timing
+--------------
+
+Flat timing of the release 1.1 layouts (the top of rate_est-route14 with four
+slices of rate_slice-route8, on the extraction of rate_est-rec and
+rate_slice-signoff10) ran in both modes at SS and FF (flat-24 to flat-27).
+Every slice's insertion lies inside the budget, 263.8 to 263.9 ps at SS and
+159.6 to 159.8 ps at FF, with a spread of 14.3 and 10.6 ps. Every input and
+output group changes inside its window in mission mode. The table gives the
+least room that each slice keeps against its windows. For inputs this is the
+latest side at SS and the earliest side at FF. For outputs it is the earliest
+side at both corners, because the output windows start at the slice's own
+fastest clock-to-output, which flat timing reproduces. On their latest side
+the outputs keep 30.9 to 47.0 ps at SS and 18.1 to 21.7 ps at FF.
+
+==============  ===========  ===========  ===========  ===========
+Room (ps)       Inputs, SS   Outputs, SS  Inputs, FF   Outputs, FF
+==============  ===========  ===========  ===========  ===========
+``u_slice_nw``  98.6         0.6          87.5         0.1
+``u_slice_sw``  96.7         1.1          98.1         0.9
+``u_slice_ne``  94.7         1.3          92.2         2.3
+``u_slice_se``  95.0         1.8          96.9         0.9
+==============  ===========  ===========  ===========  ===========
+
+At FF the top drives some inputs of ``u_slice_sw`` and ``u_slice_se`` with
+edges of up to 66.0 and 65.3 ps, beyond the 60 ps at which the FF windows were
+measured, so flat-25 and flat-27 end CHECK FAIL on that condition alone. Flat
+timing times those pins through the slices' own cells, and every path through
+them meets setup and hold there, but the FF windows do not cover them. At SS
+every condition is kept, and flat-24 and flat-26 pass.
 
 None of these figures rests on the memories' typical-only timing, since no
 port path passes a memory. Paths inside the slice that start or end at a
