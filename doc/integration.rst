@@ -141,22 +141,24 @@ give at most the slew in the table.
 Figure                                  SS             TT        FF
 ======================================  =============  ========  =============
 slew at the ``clk`` pin, BUFx4 driver   51 ps          34 ps     24 ps
-load on the ``clk`` pin                 10.4 fF        10.6 fF   10.9 fF
-mean arrival at the top's registers     438.3 ps       324.7 ps  260.7 ps
+load on the ``clk`` pin                 10.5 fF        10.7 fF   10.9 fF
+mean arrival at the top's registers     444.2 ps       329.2 ps  264.7 ps
 port registers, furthest from the mean  11.7 ps        11.9 ps   12.1 ps
-latest arrival over both levels         486.2 ps       364.0 ps  295.0 ps
-earliest arrival over both levels       395.3 ps       293.9 ps  235.1 ps
-skew over all 30,892 sinks              35.6 ps                  26.8 ps
-arrival at the slice ``clk`` pins       197 to 201 ps            121 to 124 ps
-mean arrival at the ``pclk`` registers  210.9 ps       163.5 ps  136.9 ps
+latest arrival over both levels         487.0 ps       364.0 ps  296.4 ps
+earliest arrival over both levels       394.5 ps       293.9 ps  237.1 ps
+skew over all 30,892 sinks              31.6 ps                  24.6 ps
+arrival at the slice ``clk`` pins       199 to 203 ps            122 to 125 ps
+mean arrival at the ``pclk`` registers  210.9 ps       164.2 ps  138.3 ps
 ======================================  =============  ========  =============
 
-Slew, load and the mean arrivals come from rate_est-timing12, which times the
-top with the slices' views. The latest and earliest arrivals, the skew and
-the slice pins come from flat timing (flat-8 at SS, flat-9 at FF), which times
-through the slices' own cells. At TT only the latest and earliest arrivals
-were timed flat, by the comparison of the views (viewcmp-3). The specification
-limits insertion from the port to 595 ps and skew to 100 ps.
+Slew, load, the mean arrivals and the port registers come from sign-off's
+timing of rate_est-route14 (rate_est-rec), which times the top with the
+slices' views. The latest and earliest arrivals, the skew and the slice pins
+come from flat timing (flat-24 at SS, flat-25 at FF), which times through the
+slices' own cells. At TT only the latest and earliest arrivals were timed
+flat, by the comparison of the views (viewcmp-3), and those two figures are
+of release 1.0's layout. The specification limits insertion from the port to
+595 ps and skew to 100 ps.
 
 The top's timing views give the insertion behind the ``clk`` pin as their
 clock tree paths, without the driver, and without the block's 5% derates,
@@ -190,7 +192,7 @@ at SS, 11.5 ps at TT and 7.7 ps at FF for the latest sink.
 
 The core should balance its tree so that the registers on the other side of
 the stream and rate ports see ``clk`` at about the block's mean arrival, that
-is 438 ps after the edge at the ``clk`` pin at SS and 261 ps at FF. The port
+is 444 ps after the edge at the ``clk`` pin at SS and 265 ps at FF. The port
 budgets below assume exactly that.
 
 Resets
@@ -401,10 +403,10 @@ These budgets are the same in picoseconds as at release 1.0's 841.75 ps.
      - 0
      - ``clk``, and ``pclk`` for chain 3
 
-For example, at SS a core register clocked 438 ps after the edge at the
+For example, at SS a core register clocked 444 ps after the edge at the
 ``clk`` pin launches a stream word, which must reach its ``lvl_data`` pin
-within 340 ps, by 778 ps after that edge. The same word must not change there
-before 438 ps, and at FF not before 261 ps.
+within 340 ps, by 784 ps after that edge. The same word must not change there
+before 444 ps, and at FF not before 265 ps.
 
 The block's own registers behind ``lvl_ready``, ``rate_valid`` and
 ``rate_data`` stand in the rows just north of their pins, within 2.7 um of
@@ -416,27 +418,33 @@ pin to its synchronisers by one period of its own clock and checks no hold on
 them.
 
 The block meets its side of these budgets with the margins below. The
-thinnest are hold at the stream inputs at FF and setup at the ready and rate
-outputs in flat timing, so the core's side of those paths should keep its own
-margin and not lean on the block's.
+thinnest are setup at ``rate_ready`` and hold at the stream inputs at FF, so
+the core's side of those paths should keep its own margin and not lean on the
+block's. With their registers beside the pins, the ``lvl_ready`` and
+``rate_data`` outputs are no longer among the tight paths.
 
-=========================================  ==========  =================
-Path                                       Slack (ps)  Run
-=========================================  ==========  =================
-stream input to pin register, setup at SS  +56.9       flat-8
-stream input to pin register, hold at FF   +10.6       flat-9
-the same in sign-off                       +8.7        rate_est-timing12
-``lvl_ready`` output, setup at SS          +18.0       flat-8
-the same in sign-off                       +73.3       rate_est-timing12
-``lvl_ready`` output, hold at FF           +66.3       rate_est-timing12
-``rate_data`` output, setup at SS          +23.4       flat-8
-``rate_ready`` input, setup at SS          +72.0       rate_est-timing12
-``rate_ready`` input, hold at FF           +31.7       rate_est-timing12
-APB input, setup at SS                     +3,529      rate_est-timing12
-=========================================  ==========  =================
+=========================================  ===============  ===============
+Path, slack (ps)                           Flat timing      Sign-off
+=========================================  ===============  ===============
+stream input to pin register, setup at SS  at least +45.4   +54.5
+stream input to pin register, hold at FF   +20.0            +21.0
+``lvl_ready`` output, setup at SS          at least +45.4   +219.3
+``lvl_ready`` output, hold at FF           at least +19.7   +52.7
+``rate_data`` output, setup at SS          at least +45.4   +230.8
+``rate_data`` output, hold at FF           at least +19.7   +52.2
+``rate_ready`` input, setup at SS          +39.5            +31.1
+``rate_ready`` input, hold at FF           at least +20.0   +33.0
+APB input, setup at SS                     +3,562           +3,563
+=========================================  ===============  ===============
 
-Flat timing reads the output paths tighter than sign-off, so its figures are
-the ones to plan with.
+Flat timing figures come from flat-24 at SS and flat-25 at FF, and sign-off's
+from rate_est-rec. Flat timing reports the 20 worst setup paths of each clock
+and the 1,000 worst hold endpoints. In flat-24 the 20 worst setup paths of
+``clk`` lie between +39.5 and +45.4 ps and include no stream input and no
+ready or rate output. In flat-25 the 1,000 worst hold endpoints reach +19.7 ps
+without an output port, and the worst hold of any input port is the stream
+input's +20.0 ps. Those rows therefore give a bound. Where the two analyses
+differ, plan with the smaller figure.
 
 Supply
 ------
