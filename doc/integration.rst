@@ -11,14 +11,16 @@ left free for the core's reconstruction bus. The behaviour at the ports is
 defined in "Bunchberry-RDO interface", which stays the reference wherever the
 two differ.
 
-Figures come from the routed top of run rate_est-route12 and the routed slice
-of rate_slice-route6, which release 1.0 (run release-3) built again with the
-same layouts and signed off under the release bars (rate_est-signoff4 and
-rate_slice-signoff9). Timing on that top comes from sign-off's timing group
-(rate_est-timing12, equal to rate_est-signoff4) and from flat timing over
-both levels (flat-8 to flat-11, equal to flat-16 to flat-19). Figures that
-rest on the memories' typical-only views, power and IR drop among them, are
-estimates.
+These notes describe release 1.1, closed at a ``clk`` period of 800 ps.
+Figures come from the routed top of run rate_est-route14 and the routed slice
+of rate_slice-route8. The slice went through a whole sign-off run
+(rate_slice-signoff10), and the top through sign-off's timing, power and IR
+run (rate_est-rec). Timing over both levels comes from flat timing of these
+layouts (flat-24 to flat-27). Release 1.1 will be built and signed off from a
+clean checkout by make release, in run release-4. Figures that are still
+those of release 1.0 (rate_est-route12 and rate_slice-route6, signed off in
+release-3) say so where they appear. Figures that rest on the memories'
+typical-only views, power and IR drop among them, are estimates.
 
 Outline
 -------
@@ -568,10 +570,10 @@ rate_est-route14's placement, and the slice's those of rate_slice-route8. The
 synchroniser and reset synchroniser flops stay off the chains.
 
 In shift mode the scan ports have budgets of 5,000 ps in and out, counted from
-the mean arrival like the mission ports' budgets. Both levels passed timing in
-shift at SS, TT and FF (rate_est-signoff4 for the top, rate_slice-signoff9 for
-the slice), and flat timing in shift leaves +30.1 ps of hold on the shift
-paths at SS and +9.5 ps at FF (flat-18, flat-19). ``scan_en`` is held constant
+the mean arrival like the mission ports' budgets. Both levels meet setup and
+hold in shift at SS, TT and FF (rate_est-rec for the top, rate_slice-signoff10
+for the slice), and flat timing in shift leaves +36.5 ps of hold on the shift
+paths at SS and +9.7 ps at FF (flat-26, flat-27). ``scan_en`` is held constant
 in both modes, so its own tree was never timed. Until it is, the tester should
 switch it only while the clocks are stopped.
 
@@ -589,21 +591,30 @@ Not checked
   currents but judges none.
 - No crosstalk analysis, in the block or between the core's bus in the bands
   and the block's M5 and M7 below and above it.
-- The layouts of rate_est-route12 and rate_slice-route6 went through a whole
-  sign-off run of each level under the release bars in release 1.0
-  (rate_slice-signoff9, rate_est-signoff4), both SIGNOFF PASS, with flat
-  timing (flat-16 to flat-19) and every own check passing.
-- The DRC deck ran on a sample of windows (215 of the top's 1,073, 44 of the
-  slice's 216), and 411,157 markers of the top in 15 rules that stock blocks
-  also break were not judged. The memories are black boxes with their LEF pins
-  only. The kit has no antenna rules.
+- The top of release 1.1 has not yet been through a whole sign-off run. Its
+  timing, power and IR drop come from rate_est-rec, and its DRC, LVS,
+  simulations and own checks other than flat timing and the band check were
+  last run on release 1.0's layouts. Release-4 runs all of them on release
+  1.1 from a clean checkout. In release 1.0 the layouts of rate_est-route12
+  and rate_slice-route6 went through a whole sign-off run of each level under
+  the release bars (rate_slice-signoff9, rate_est-signoff4), both SIGNOFF
+  PASS, with flat timing (flat-16 to flat-19) and every own check passing.
+- Flat timing of release 1.1 meets setup and hold in both modes at SS and FF,
+  and every slice keeps to its budget's insertion, spread and windows. At FF
+  two slices see input edges of up to 66.0 ps, beyond the 60 ps that their
+  budget covers, so flat-25 and flat-27 fail on that condition ("Slice
+  budget", section In flat timing).
+- In release 1.0 the DRC deck ran on a sample of windows (215 of the top's
+  1,073, 44 of the slice's 216), and 411,157 markers of the top in 15 rules
+  that stock blocks also break were not judged. The memories are black boxes
+  with their LEF pins only. The kit has no antenna rules.
 - Flat timing ran at SS and FF, not TT, where only the clock arrivals and the
-  worst port paths were timed flat (viewcmp-3). It covers the skew and
-  insertion of ``clk`` but not of ``pclk``.
+  worst port paths were timed flat, on release 1.0's layout (viewcmp-3). It
+  covers the skew and insertion of ``clk`` but not of ``pclk``.
 - Scan shift was simulated without timing, and capture was not checked.
 - MX and every orientation other than R0 were not built or checked.
-- The top's LEF abstract and its Liberty views at SS, TT and FF come from
-  the same layout (rate_est-views1, and again in release-3). The Liberty
+- Release 1.0's LEF abstract of the top and its Liberty views at SS, TT and
+  FF come from the same layout (rate_est-views1, and again in release-3). The Liberty
   views were written again with the slices by their netlists
   (rate_est-views2), which leaves their tree paths as they were. The abstract
   was read back but never placed and routed in a parent design. The views
@@ -612,4 +623,5 @@ Not checked
   paths read 8 to 23 ps safe, of which all but 2.7 ps is flat timing's
   reconvergence credit. The clock tree paths leave out the derates, as the
   section Clocks gives. The views must be timed under the block's 5% cell
-  derates.
+  derates. For release 1.1, release-4 writes the abstract and the views from
+  the new layout and compares the views with flat timing again.
