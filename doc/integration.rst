@@ -544,8 +544,9 @@ own shapes placed in every copy. It passed on the layouts of release 1.0
 (rate_est-route12 with rate_slice-route6), and again, run by hand, on the DEFs
 of rate_est-route14 and rate_slice-route8. In these DEFs the nearest M6 of the
 block lies 0.08 um outside a band edge, as it did in release 1.0, so the core
-may use the full height of each band. The block has M5 and M7 wires and straps under
-and over the bands, so the bus cannot change layer over the block.
+may use the full height of each band. The block has M5 and M7 wires and
+straps under and over the bands, so the bus cannot change layer over the
+block.
 
 Scan
 ----
@@ -613,13 +614,13 @@ Not checked
   covers the skew and insertion of ``clk`` but not of ``pclk``.
 - Scan shift was simulated without timing, and capture was not checked.
 - MX and every orientation other than R0 were not built or checked.
-- Release 1.0's LEF abstract of the top and its Liberty views at SS, TT and
-  FF come from the same layout (rate_est-views1, and again in release-3). The Liberty
-  views were written again with the slices by their netlists
+- Release 1.0's LEF abstract of the top and its Liberty views at SS, TT and FF
+  come from the same layout (rate_est-views1, and again in release-3). The
+  Liberty views were written again with the slices by their netlists
   (rate_est-views2), which leaves their tree paths as they were. The abstract
-  was read back but never placed and routed in a parent design. The views
-  were compared with flat timing in both modes at SS, TT and FF (viewcmp-3, in
-  the record of the top's views). Input paths agree within 2.2 ps, and output
+  was read back but never placed and routed in a parent design. The views were
+  compared with flat timing in both modes at SS, TT and FF (viewcmp-3, in the
+  record of the top's views). Input paths agree within 2.2 ps, and output
   paths read 8 to 23 ps safe, of which all but 2.7 ps is flat timing's
   reconvergence credit. The clock tree paths leave out the derates, as the
   section Clocks gives. The views must be timed under the block's 5% cell
