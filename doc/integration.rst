@@ -11,14 +11,16 @@ left free for the core's reconstruction bus. The behaviour at the ports is
 defined in "Bunchberry-RDO interface", which stays the reference wherever the
 two differ.
 
-Figures come from the routed top of run rate_est-route12 and the routed slice
-of rate_slice-route6, which release 1.0 (run release-3) built again with the
-same layouts and signed off under the release bars (rate_est-signoff4 and
-rate_slice-signoff9). Timing on that top comes from sign-off's timing group
-(rate_est-timing12, equal to rate_est-signoff4) and from flat timing over
-both levels (flat-8 to flat-11, equal to flat-16 to flat-19). Figures that
-rest on the memories' typical-only views, power and IR drop among them, are
-estimates.
+These notes describe release 1.1, closed at a ``clk`` period of 800 ps.
+Figures come from the routed top of run rate_est-route14 and the routed slice
+of rate_slice-route8. The slice went through a whole sign-off run
+(rate_slice-signoff10), and the top through sign-off's timing, power and IR
+run (rate_est-rec). Timing over both levels comes from flat timing of these
+layouts (flat-24 to flat-27). Release 1.1 will be built and signed off from a
+clean checkout by make release, in run release-4. Figures that are still
+those of release 1.0 (rate_est-route12 and rate_slice-route6, signed off in
+release-3) say so where they appear. Figures that rest on the memories'
+typical-only views, power and IR drop among them, are estimates.
 
 Outline
 -------
@@ -87,31 +89,30 @@ is a small rectangle that touches the edge (M3 0.018 by 0.037 um, M5 0.024 by
 apart, and none lies on a supply strap's track. Pin placement put each pin
 near the registers it serves, so the bits of a bus are not in order and are
 spread over all three layers. The table gives the extent of each group in the
-block's frame, from the DEF of rate_est-route12. Take the position of each
+block's frame, from the DEF of rate_est-route14. Take the position of each
 bit from that DEF, since the order changes with any new layout.
 
 =======================================  =====  ==================  ==========
 Pins                                     Count  x (um)              Layers
 =======================================  =====  ==================  ==========
-``lvl_data[255:0]`` (streams 0 to 7)     256    121.941 to 143.312  M3, M5, M7
-``lvl_valid[7:0]``                       8      143.829 to 144.336  M3, M5, M7
-``lvl_ready[7:0]``                       8      143.388 to 143.824  M3, M5, M7
+``lvl_data[255:0]`` (streams 0 to 7)     256    121.884 to 143.253  M3, M5, M7
+``lvl_valid[7:0]``                       8      143.824 to 144.261  M3, M5, M7
+``lvl_ready[7:0]``                       8      143.312 to 143.772  M3, M5, M7
 ``lvl_data[511:256]`` (streams 8 to 15)  256    149.445 to 165.840  M3, M5, M7
-``lvl_valid[15:8]``                      8      147.804 to 148.869  M3, M5, M7
+``lvl_valid[15:8]``                      8      148.432 to 148.869  M3, M5, M7
 ``lvl_ready[15:8]``                      8      148.944 to 149.340  M3, M5, M7
-``rate_data``, except bit 24             31     144.540 to 148.432  M3, M5, M7
-``rate_data[24]``                        1      121.884             M5
-``rate_valid``                           1      145.616             M7
-``rate_ready``                           1      145.557             M3
-``clk``                                  1      146.268             M5
-``rst_n``                                1      145.692             M5
-``pclk``                                 1      144.348             M5
-``presetn``                              1      144.405             M3
-APB, except ``apb_paddr[1:0]``           79     124.624 to 133.173  M3, M5, M7
-``apb_paddr[1:0]`` (not read)            2      146.421, 146.460    M3, M5
-``scan_en``                              1      146.128             M7
-``scan_in[3:0]``                         4      146.277 to 146.709  M3, M5
-``scan_out[3:0]``                        4      145.701 to 145.884  M3, M5, M7
+``rate_data[31:0]``                      32     144.405 to 146.460  M3, M5, M7
+``rate_valid``                           1      146.640             M7
+``rate_ready``                           1      146.565             M3
+``clk``                                  1      147.036             M5
+``rst_n``                                1      146.652             M5
+``pclk``                                 1      144.336             M7
+``presetn``                              1      144.348             M5
+APB, except ``apb_paddr[1:0]``           79     124.188 to 133.212  M3, M5, M7
+``apb_paddr[1:0]`` (not read)            2      147.228, 147.285    M3, M5
+``scan_en``                              1      146.997             M3
+``scan_in[3:0]``                         4      147.141 to 147.420  M3, M5, M7
+``scan_out[3:0]``                        4      146.709 to 146.896  M3, M5, M7
 ``scan_in[19:4]`` (west slices)          16     119.925 to 120.789  M3, M5, M7
 ``scan_out[19:4]``                       16     120.924 to 121.808  M3, M5, M7
 ``scan_in[35:20]`` (east slices)         16     166.864 to 167.772  M3, M5, M7
@@ -126,11 +127,11 @@ no pin on this edge (see Supply).
 Clocks
 ------
 
-``clk`` enters on M5 at x = 146.268 um, 2.4 um east of the spine's middle. A
+``clk`` enters on M5 at x = 147.036 um, 3.2 um east of the spine's middle. A
 trunk of LVT BUFx12f buffers runs north to the centre of the block, where it
 feeds the four slice pins over equal branches and the spine's own trees.
-``pclk`` enters at x = 144.348 um and has a small tree of its own. The two
-clocks are asynchronous to each other.
+``pclk`` enters on M7 at x = 144.336 um and has a small tree of its own. The
+two clocks are asynchronous to each other.
 
 The constraints drive both clock pins with a BUFx4, and the layout was timed
 with the slew that it gives. A slower edge at ``clk`` delays every sink alike,
@@ -142,31 +143,40 @@ give at most the slew in the table.
 Figure                                  SS             TT        FF
 ======================================  =============  ========  =============
 slew at the ``clk`` pin, BUFx4 driver   51 ps          34 ps     24 ps
-load on the ``clk`` pin                 10.4 fF        10.6 fF   10.9 fF
-mean arrival at the top's registers     438.3 ps       324.7 ps  260.7 ps
+load on the ``clk`` pin                 10.5 fF        10.7 fF   10.9 fF
+mean arrival at the top's registers     444.2 ps       329.2 ps  264.7 ps
 port registers, furthest from the mean  11.7 ps        11.9 ps   12.1 ps
-latest arrival over both levels         486.2 ps       364.0 ps  295.0 ps
-earliest arrival over both levels       395.3 ps       293.9 ps  235.1 ps
-skew over all 30,892 sinks              35.6 ps                  26.8 ps
-arrival at the slice ``clk`` pins       197 to 201 ps            121 to 124 ps
-mean arrival at the ``pclk`` registers  210.9 ps       163.5 ps  136.9 ps
+latest arrival over both levels         487.0 ps       364.0 ps  296.4 ps
+earliest arrival over both levels       394.5 ps       293.9 ps  237.1 ps
+skew over all 30,892 sinks              31.6 ps                  24.6 ps
+arrival at the slice ``clk`` pins       199 to 203 ps            122 to 125 ps
+mean arrival at the ``pclk`` registers  210.9 ps       164.2 ps  138.3 ps
 ======================================  =============  ========  =============
 
-Slew, load and the mean arrivals come from rate_est-timing12, which times the
-top with the slices' views. The latest and earliest arrivals, the skew and
-the slice pins come from flat timing (flat-8 at SS, flat-9 at FF), which times
-through the slices' own cells. At TT only the latest and earliest arrivals
-were timed flat, by the comparison of the views (viewcmp-3). The specification
-limits insertion from the port to 595 ps and skew to 100 ps.
+Slew, load, the mean arrivals and the port registers come from sign-off's
+timing of rate_est-route14 (rate_est-rec), which times the top with the
+slices' views. The latest and earliest arrivals, the skew and the slice pins
+come from flat timing (flat-24 at SS, flat-25 at FF), which times through the
+slices' own cells. At TT only the latest and earliest arrivals were timed
+flat, by the comparison of the views (viewcmp-3), and those two figures are
+of release 1.0's layout. The specification limits insertion from the port to
+595 ps and skew to 100 ps.
 
 The top's timing views give the insertion behind the ``clk`` pin as their
 clock tree paths, without the driver, and without the block's 5% derates,
 which the layout tool's timer leaves out of them and a parent does not add.
 Against flat timing from an ideal edge at the pin, at the slew in the table,
-the views agree within 0.2 ps without derates and read short by the figures
-below with them (viewcmp-3, both modes). The core should scale the view's
-``max_clock_tree_path`` by 1.05 and its ``min_clock_tree_path`` by 0.95, which
-gives flat timing's figures within 0.2 ps, or take them from the table.
+the views of release 1.0's layout agree within 0.2 ps without derates and read
+short by the figures below with them (viewcmp-3, both modes). The core should
+scale the view's ``max_clock_tree_path`` by 1.05 and its
+``min_clock_tree_path`` by 0.95, which gives flat timing's figures within
+0.2 ps.
+
+The table gives the figures of release 1.0's layout (rate_est-route12, views
+of rate_est-views2). The release run (release-4) writes the views again for
+the layout of release 1.1, and the comparison with flat timing runs again on
+that layout, so take the figures for release 1.1 from its views scaled as
+above.
 
 =========================================  ========  ========  ========
 Insertion behind the ``clk`` pin           SS        TT        FF
@@ -179,12 +189,12 @@ flat, earliest, with derates               379.1 ps  284.1 ps  228.4 ps
 left out by the view                       19.8 ps   14.8 ps   11.9 ps
 =========================================  ========  ========  ========
 
-The driver adds the rest of the arrivals in the first table, 19.0 ps at SS,
-11.5 ps at TT and 7.7 ps at FF for the latest sink.
+On release 1.0's layout the driver added the rest of the arrivals, 19.0 ps
+at SS, 11.5 ps at TT and 7.7 ps at FF for the latest sink.
 
 The core should balance its tree so that the registers on the other side of
 the stream and rate ports see ``clk`` at about the block's mean arrival, that
-is 438 ps after the edge at the ``clk`` pin at SS and 261 ps at FF. The port
+is 444 ps after the edge at the ``clk`` pin at SS and 265 ps at FF. The port
 budgets below assume exactly that.
 
 Resets
@@ -355,7 +365,8 @@ included. Minimum delays of 0 mean that the core's inputs must not change
 before the mean arrival, and that the block's outputs do not change before it
 either. Inputs were timed driven by a BUFx2 and outputs into 2 fF, so the core
 should put a buffer or its register close to each pin. The period is
-841.75 ps, with 30 ps of setup and 10 ps of hold uncertainty and 5% derates.
+800 ps, with 30 ps of setup and 10 ps of hold uncertainty and 5% derates.
+These budgets are the same in picoseconds as at release 1.0's 841.75 ps.
 
 .. list-table::
    :header-rows: 1
@@ -394,37 +405,48 @@ should put a buffer or its register close to each pin. The period is
      - 0
      - ``clk``, and ``pclk`` for chain 3
 
-For example, at SS a core register clocked 438 ps after the edge at the
+For example, at SS a core register clocked 444 ps after the edge at the
 ``clk`` pin launches a stream word, which must reach its ``lvl_data`` pin
-within 340 ps, by 778 ps after that edge. The same word must not change there
-before 438 ps, and at FF not before 261 ps.
+within 340 ps, by 784 ps after that edge. The same word must not change there
+before 444 ps, and at FF not before 265 ps.
+
+The block's own registers behind ``lvl_ready``, ``rate_valid`` and
+``rate_data`` stand in the rows just north of their pins, within 2.7 um of
+the south edge, so that the wire to the pin takes little of the 380 ps output
+budget.
 
 ``rst_n`` and ``presetn`` are asynchronous. The block bounds each from its
 pin to its synchronisers by one period of its own clock and checks no hold on
 them.
 
 The block meets its side of these budgets with the margins below. The
-thinnest are hold at the stream inputs at FF and setup at the ready and rate
-outputs in flat timing, so the core's side of those paths should keep its own
-margin and not lean on the block's.
+thinnest are setup at ``rate_ready`` and hold at the stream inputs at FF, so
+the core's side of those paths should keep its own margin and not lean on the
+block's. With their registers beside the pins, the ``lvl_ready`` and
+``rate_data`` outputs are no longer among the tight paths.
 
-=========================================  ==========  =================
-Path                                       Slack (ps)  Run
-=========================================  ==========  =================
-stream input to pin register, setup at SS  +56.9       flat-8
-stream input to pin register, hold at FF   +10.6       flat-9
-the same in sign-off                       +8.7        rate_est-timing12
-``lvl_ready`` output, setup at SS          +18.0       flat-8
-the same in sign-off                       +73.3       rate_est-timing12
-``lvl_ready`` output, hold at FF           +66.3       rate_est-timing12
-``rate_data`` output, setup at SS          +23.4       flat-8
-``rate_ready`` input, setup at SS          +72.0       rate_est-timing12
-``rate_ready`` input, hold at FF           +31.7       rate_est-timing12
-APB input, setup at SS                     +3,529      rate_est-timing12
-=========================================  ==========  =================
+=========================================  ===============  ===============
+Path, slack (ps)                           Flat timing      Sign-off
+=========================================  ===============  ===============
+stream input to pin register, setup at SS  at least +45.4   +54.5
+stream input to pin register, hold at FF   +20.0            +21.0
+``lvl_ready`` output, setup at SS          at least +45.4   +219.3
+``lvl_ready`` output, hold at FF           at least +19.7   +52.7
+``rate_data`` output, setup at SS          at least +45.4   +230.8
+``rate_data`` output, hold at FF           at least +19.7   +52.2
+``rate_ready`` input, setup at SS          +39.5            +31.1
+``rate_ready`` input, hold at FF           at least +20.0   +33.0
+APB input, setup at SS                     +3,562           +3,563
+=========================================  ===============  ===============
 
-Flat timing reads the output paths tighter than sign-off, so its figures are
-the ones to plan with.
+Flat timing figures come from flat-24 at SS and flat-25 at FF, and sign-off's
+from rate_est-rec. Flat timing reports the 20 worst setup paths of each clock
+and the 1,000 worst hold endpoints. In flat-24 the 20 worst setup paths of
+``clk`` lie between +39.5 and +45.4 ps and include no stream input and no
+ready or rate output. In flat-25 the 1,000 worst hold endpoints reach +19.7 ps
+without an output port, and the worst hold of any input port is the stream
+input's +20.0 ps. Those rows therefore give a bound. Where the two analyses
+differ, plan with the smaller figure.
 
 Supply
 ------
@@ -444,8 +466,9 @@ VDD  M8     66     y = 8.485 + 5.4k, k = 0 to 65  5.4
 ===  =====  =====  =============================  ==========
 
 Below M8 the grid has pairs of M7 straps every 1.728 um over the slices and
-every 10.8 um over the spine, M6 and M5 straps every 5.4 um, and rails on M1
-and M2 along every row ("Top floorplan", section Supply grid).
+every 10.8 um over the spine, M6 straps every 5.4 um, M5 straps every 2.7 um
+over the slices and every 5.4 um over the spine, and rails on M1 and M2 along
+every row ("Top floorplan", section Supply grid).
 
 Static IR drop is limited to 3% on each rail, shared as 1.5% for the slice
 and 1.5% for the top, because the two drops add. Sign-off took each M9 strap
@@ -517,11 +540,13 @@ and ``u_slice_nw`` (north), and 168.156 to 287.712 um for ``u_slice_se``
 mirrored slices keep them there.
 
 The layout check finds no M6 shape of either level in a band, with the slice's
-own shapes placed in every copy, on rate_est-route9 and on the DEF of
-rate_est-route12. In the DEFs of rate_est-route12 and rate_slice-route6 the
-nearest M6 of the block lies 0.08 um outside a band edge, so the core may use
-the full height of each band. The block has M5 and M7 wires and straps under
-and over the bands, so the bus cannot change layer over the block.
+own shapes placed in every copy. It passed on the layouts of release 1.0
+(rate_est-route12 with rate_slice-route6), and again, run by hand, on the DEFs
+of rate_est-route14 and rate_slice-route8. In these DEFs the nearest M6 of the
+block lies 0.08 um outside a band edge, as it did in release 1.0, so the core
+may use the full height of each band. The block has M5 and M7 wires and
+straps under and over the bands, so the bus cannot change layer over the
+block.
 
 Scan
 ----
@@ -542,14 +567,14 @@ Chains             Clock     Registers                 Flops per chain
 Slices are numbered 0 to 3 for ``u_slice_nw``, ``u_slice_sw``, ``u_slice_ne``
 and ``u_slice_se``, so chains 4 to 19 end on the west half of the pin edge and
 chains 20 to 35 on the east half. The top's chain lengths are those of
-rate_est-route12's placement, and the slice's those of rate_slice-route6. The
+rate_est-route14's placement, and the slice's those of rate_slice-route8. The
 synchroniser and reset synchroniser flops stay off the chains.
 
 In shift mode the scan ports have budgets of 5,000 ps in and out, counted from
-the mean arrival like the mission ports' budgets. Both levels passed timing in
-shift at SS, TT and FF (rate_est-signoff4 for the top, rate_slice-signoff9 for
-the slice), and flat timing in shift leaves +30.1 ps of hold on the shift
-paths at SS and +9.5 ps at FF (flat-18, flat-19). ``scan_en`` is held constant
+the mean arrival like the mission ports' budgets. Both levels meet setup and
+hold in shift at SS, TT and FF (rate_est-rec for the top, rate_slice-signoff10
+for the slice), and flat timing in shift leaves +36.5 ps of hold on the shift
+paths at SS and +9.7 ps at FF (flat-26, flat-27). ``scan_en`` is held constant
 in both modes, so its own tree was never timed. Until it is, the tester should
 switch it only while the clocks are stopped.
 
@@ -567,27 +592,37 @@ Not checked
   currents but judges none.
 - No crosstalk analysis, in the block or between the core's bus in the bands
   and the block's M5 and M7 below and above it.
-- The layouts of rate_est-route12 and rate_slice-route6 went through a whole
-  sign-off run of each level under the release bars in release 1.0
-  (rate_slice-signoff9, rate_est-signoff4), both SIGNOFF PASS, with flat
-  timing (flat-16 to flat-19) and every own check passing.
-- The DRC deck ran on a sample of windows (215 of the top's 1,073, 44 of the
-  slice's 216), and 411,157 markers of the top in 15 rules that stock blocks
-  also break were not judged. The memories are black boxes with their LEF pins
-  only. The kit has no antenna rules.
+- The top of release 1.1 has not yet been through a whole sign-off run. Its
+  timing, power and IR drop come from rate_est-rec, and its DRC, LVS,
+  simulations and own checks other than flat timing and the band check were
+  last run on release 1.0's layouts. Release-4 runs all of them on release
+  1.1 from a clean checkout. In release 1.0 the layouts of rate_est-route12
+  and rate_slice-route6 went through a whole sign-off run of each level under
+  the release bars (rate_slice-signoff9, rate_est-signoff4), both SIGNOFF
+  PASS, with flat timing (flat-16 to flat-19) and every own check passing.
+- Flat timing of release 1.1 meets setup and hold in both modes at SS and FF,
+  and every slice keeps to its budget's insertion, spread and windows. At FF
+  two slices see input edges of up to 66.0 ps, beyond the 60 ps that their
+  budget covers, so flat-25 and flat-27 fail on that condition ("Slice
+  budget", section In flat timing).
+- In release 1.0 the DRC deck ran on a sample of windows (215 of the top's
+  1,073, 44 of the slice's 216), and 411,157 markers of the top in 15 rules
+  that stock blocks also break were not judged. The memories are black boxes
+  with their LEF pins only. The kit has no antenna rules.
 - Flat timing ran at SS and FF, not TT, where only the clock arrivals and the
-  worst port paths were timed flat (viewcmp-3). It covers the skew and
-  insertion of ``clk`` but not of ``pclk``.
+  worst port paths were timed flat, on release 1.0's layout (viewcmp-3). It
+  covers the skew and insertion of ``clk`` but not of ``pclk``.
 - Scan shift was simulated without timing, and capture was not checked.
 - MX and every orientation other than R0 were not built or checked.
-- The top's LEF abstract and its Liberty views at SS, TT and FF come from
-  the same layout (rate_est-views1, and again in release-3). The Liberty
-  views were written again with the slices by their netlists
+- Release 1.0's LEF abstract of the top and its Liberty views at SS, TT and FF
+  come from the same layout (rate_est-views1, and again in release-3). The
+  Liberty views were written again with the slices by their netlists
   (rate_est-views2), which leaves their tree paths as they were. The abstract
-  was read back but never placed and routed in a parent design. The views
-  were compared with flat timing in both modes at SS, TT and FF (viewcmp-3, in
-  the record of the top's views). Input paths agree within 2.2 ps, and output
+  was read back but never placed and routed in a parent design. The views were
+  compared with flat timing in both modes at SS, TT and FF (viewcmp-3, in the
+  record of the top's views). Input paths agree within 2.2 ps, and output
   paths read 8 to 23 ps safe, of which all but 2.7 ps is flat timing's
   reconvergence credit. The clock tree paths leave out the derates, as the
   section Clocks gives. The views must be timed under the block's 5% cell
-  derates.
+  derates. For release 1.1, release-4 writes the abstract and the views from
+  the new layout and compares the views with flat timing again.
