@@ -112,3 +112,82 @@ Slice synthesized at 800 ps        the slice is built from the same RTL and scri
 No RTL changed. The egress register and each ``ready_q`` keep their cycle, and
 the cycle before each of them was judged with its port path in flat timing
 below.
+
+The slice
+---------
+
+Synthesized and laid out at 800 ps with the M5 straps of release 1.0
+(5.4 um), the slice met timing with +55.6 ps of setup, but its VSS rail
+dropped 1.98% at a clock buffer under the middle M6 band of the reconstruction
+bus (rate_slice-route7). Under the bands the rails reach M6 over M5 alone, and
+the clock buffers in the middle band draw the most. We halved the M5 strap
+pitch to 2.7 um (``flow/slice/pdn.tcl``) rather than touch the limit, and the
+next layout (rate_slice-route8) drops 1.11% on VDD and 1.24% on VSS at
+91.8 mW. Its whole sign-off run, rate_slice-signoff10, ends SIGNOFF PASS.
+
+The budget was then measured again on this slice at 800 ps. At FF the top
+drives the ``tbl_data`` inputs of both south slices at up to 66 ps, past the
+60 ps to which the FF windows had been measured, so the FF budget now covers
+input edges up to 80 ps.
+
+Results
+-------
+
+The top of rate_est-route14 was laid out at 800 ps on the slice of
+rate_slice-route8. Each ``lvl_ready`` and rate register now stands within
+4.6 um of its pin (median 2.6 um).
+
+==========================================  ================  ================
+Figure                                      Release 1.0       800 ps layouts
+                                            at 800 ps
+==========================================  ================  ================
+flat setup, func SS, worst                  -23.7 (flat-20)   +39.5 (flat-24)
+flat setup, top ports                       -23.7             +39.5
+flat setup, slice to spine                  +6.0              +52.1
+flat setup, spine to slice                  not listed        +79.1
+flat setup, memories                        not listed        +45.8
+top sign-off setup, SS                      -4.1 (retime1)    +31.1 (rate_est-rec)
+top sign-off hold, FF                       not run           +9.7
+slice sign-off setup and hold               +47.0, +11.5      +45.4, +15.1
+flat insertion and skew, SS                 not listed, 35.6  487.0, 31.6
+flat insertion and skew, FF                 not listed, 26.8  296.4, 24.6
+flat setup, shift SS and FF                 +242.3, pass      +286.0, +555.4
+slice IR drop, worse rail (estimate)        1.49%             1.24%
+slice power (estimate)                      92.0 mW           91.8 mW
+top HB cells, share of cell area            5.98%             3.97%
+==========================================  ================  ================
+
+Hold at FF by class, against release 1.0 at 841.75 ps:
+
+=====================  ======================  ======================
+Class                  flat-17 and flat-19     flat-25 and flat-27
+=====================  ======================  ======================
+top ports              +10.6                   +20.0
+spine to slice         +58.6                   +80.9
+slice to spine         +89.9                   +54.9
+memory inputs          +11.5                   +15.1
+scan shift             +9.5                    +9.7
+=====================  ======================  ======================
+
+Every class keeps at least its margin of release 1.0 except slice to spine,
+which gives up 35 ps. That margin was the hold padding behind the capped
+slice views, which the top no longer adds, and 54.9 ps is left.
+
+In the top's layout check the HB cells now fall in named classes (cells):
+memories 46, slice boundary 1,662, top ports 945, scan shift 741, registers
+inside the top 562, and 3 kit delay cells that repair used as buffers, down
+from 1,384 in release 1.0.
+
+Not checked
+-----------
+
+- The top of rate_est-route14 has not had a whole sign-off run. rate_est-rec
+  ran the size, placement, routing, power, IR, timing and goals groups, and
+  all passed but goals, which ended ERROR because the bench's figures are not
+  part of such a run. DRC, LVS, the netlist simulations, equivalence,
+  crossings and the level check were not run on this top.
+- The release run at 800 ps (``make release`` on a clean checkout) has not
+  been made, so release 1.1 does not yet exist and release 1.0 stays the
+  signed-off design.
+- The scan shift simulation, the four-state reset simulation of the netlist
+  and the summed IR check were not run on the 800 ps layouts.
