@@ -16,8 +16,9 @@ Figures come from the routed top of run rate_est-route14 and the routed slice
 of rate_slice-route8. The slice went through a whole sign-off run
 (rate_slice-signoff10), and the top through sign-off's timing, power and IR
 run (rate_est-rec). Timing over both levels comes from flat timing of these
-layouts (flat-24 to flat-27). Release 1.1 will be built and signed off from a
-clean checkout by make release, in run release-4. Figures that are still
+layouts (flat-24 to flat-27). Release 1.1 has not yet been built and signed
+off from a clean checkout by make release, so it is not yet a release, and
+release 1.0 stays the signed-off design at 841.75 ps. Figures that are still
 those of release 1.0 (rate_est-route12 and rate_slice-route6, signed off in
 release-3) say so where they appear. Figures that rest on the memories'
 typical-only views, power and IR drop among them, are estimates.
@@ -173,10 +174,10 @@ scale the view's ``max_clock_tree_path`` by 1.05 and its
 0.2 ps.
 
 The table gives the figures of release 1.0's layout (rate_est-route12, views
-of rate_est-views2). The release run (release-4) writes the views again for
+of rate_est-views2). The release run writes the views again for
 the layout of release 1.1, and the comparison with flat timing runs again on
-that layout, so take the figures for release 1.1 from its views scaled as
-above.
+that layout. That run has not been made yet, so take the figures for
+release 1.1 from its views scaled as above.
 
 =========================================  ========  ========  ========
 Insertion behind the ``clk`` pin           SS        TT        FF
@@ -595,16 +596,15 @@ Not checked
 - The top of release 1.1 has not yet been through a whole sign-off run. Its
   timing, power and IR drop come from rate_est-rec, and its DRC, LVS,
   simulations and own checks other than flat timing and the band check were
-  last run on release 1.0's layouts. Release-4 runs all of them on release
-  1.1 from a clean checkout. In release 1.0 the layouts of rate_est-route12
+  last run on release 1.0's layouts. The release run, which has not been
+  made yet, runs all of them on release 1.1 from a clean checkout. In release 1.0 the layouts of rate_est-route12
   and rate_slice-route6 went through a whole sign-off run of each level under
   the release bars (rate_slice-signoff9, rate_est-signoff4), both SIGNOFF
   PASS, with flat timing (flat-16 to flat-19) and every own check passing.
 - Flat timing of release 1.1 meets setup and hold in both modes at SS and FF,
-  and every slice keeps to its budget's insertion, spread and windows. At FF
-  two slices see input edges of up to 66.0 ps, beyond the 60 ps that their
-  budget covers, so flat-25 and flat-27 fail on that condition ("Slice
-  budget", section In flat timing).
+  and every slice keeps to its budget's insertion, spread and windows, once
+  the FF budget was measured for input edges up to 80 ps (two slices see up
+  to 66.0 ps, "Slice budget", section In flat timing).
 - In release 1.0 the DRC deck ran on a sample of windows (215 of the top's
   1,073, 44 of the slice's 216), and 411,157 markers of the top in 15 rules
   that stock blocks also break were not judged. The memories are black boxes
@@ -624,5 +624,6 @@ Not checked
   paths read 8 to 23 ps safe, of which all but 2.7 ps is flat timing's
   reconvergence credit. The clock tree paths leave out the derates, as the
   section Clocks gives. The views must be timed under the block's 5% cell
-  derates. For release 1.1, release-4 writes the abstract and the views from
-  the new layout and compares the views with flat timing again.
+  derates. For release 1.1, the release run will write the abstract and the
+  views from the new layout, and the views will be compared with flat timing
+  again. Neither has been done yet.

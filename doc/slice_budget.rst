@@ -28,14 +28,13 @@ both ends of the ranges below, with no driving cell on any input, and every
 window covers both ends. On the routed top of rate_est-route14 (flat-24 and
 flat-25), the slices see 9.3 to 9.6 ps at ``clk`` at SS and 5.6 to 5.7 ps at
 FF, 10.9 to 86.7 ps at the other inputs at SS and 5.3 to 66.0 ps at FF, and
-0.8 to 13.9 fF on the outputs. Two slices fall outside the FF range of the
-input slew (see In flat timing).
+0.8 to 13.9 fF on the outputs, all inside the ranges below.
 
 ==========================  ==========  ==========
 Condition                   SS          FF
 ==========================  ==========  ==========
 slew at ``clk`` (ps)        5 to 20     3 to 15
-slew at other inputs (ps)   5 to 100    3 to 60
+slew at other inputs (ps)   5 to 100    3 to 80
 load on each output (fF)    0.5 to 20   0.5 to 20
 ==========================  ==========  ==========
 
@@ -84,14 +83,14 @@ accepts with room on both sides.
 ==============  ========  ========  ========  ========
 Group           SS from   SS to     FF from   FF to
 ==============  ========  ========  ========  ========
-``lvl_valid``   -73       510       -24       638
-``lvl_data``    -128      554       -48       659
-``tbl_we``      -92       535       -30       655
-``tbl_addr``    -78       543       -27       655
-``tbl_data``    -122      548       -49       658
-``lane_hold``   -75       539       -21       659
-``rst_n``       -84       509       -29       647
-``scan_in``     -122      529       -48       655
+``lvl_valid``   -73       510       -24       635
+``lvl_data``    -128      554       -48       656
+``tbl_we``      -92       535       -30       652
+``tbl_addr``    -78       543       -27       650
+``tbl_data``    -122      548       -49       654
+``lane_hold``   -75       539       -21       655
+``rst_n``       -84       509       -29       642
+``scan_in``     -122      529       -48       652
 ==============  ========  ========  ========  ========
 
 Lane 3 takes 32x32 blocks, which have the default scan alone, so it never
@@ -156,11 +155,11 @@ Room (ps)       Inputs, SS   Outputs, SS  Inputs, FF   Outputs, FF
 ==============  ===========  ===========  ===========  ===========
 
 At FF the top drives some inputs of ``u_slice_sw`` and ``u_slice_se`` with
-edges of up to 66.0 and 65.3 ps, beyond the 60 ps at which the FF windows were
-measured, so flat-25 and flat-27 end CHECK FAIL on that condition alone. Flat
-timing times those pins through the slices' own cells, and every path through
-them meets setup and hold there, but the FF windows do not cover them. At SS
-every condition is kept, and flat-24 and flat-26 pass.
+edges of up to 66.0 and 65.3 ps. The FF windows were first measured up to
+60 ps, and flat-25 and flat-27 failed on that condition alone. The budget is
+now measured up to 80 ps at FF, about what a wire of 100 ps at SS gives there,
+which moves the late side of each FF input window 3 to 5 ps earlier, and both
+runs then passed. Every run of flat-24 to flat-27 ends CHECK PASS.
 
 None of these figures rests on the memories' typical-only timing, since no
 port path passes a memory. Paths inside the slice that start or end at a
