@@ -90,3 +90,4 @@ flat-24,2026-12-22,both,flat timing,39.5,0.0,,,,,,"rate_est-route14 with rate_sl
 flat-25,2026-12-22,both,flat timing,,,9.7,,,,,"func FF: first run failed on the south slices' tbl_data slew (66 ps against the budget's 60 ps); CHECK PASS once the budget was measured to 80 ps (9952a5a); hold top_ports 20.0, spine_to_slice 80.9, slice_to_spine 54.9, sram 15.1, scan_shift 9.7; skew 24.6 ps"
 flat-26,2026-12-22,both,flat timing,286.0,0.0,,,,,,"shift SS: CHECK PASS"
 flat-27,2026-12-22,both,flat timing,555.4,0.0,9.7,,,,,"shift FF: first run failed on the same slew as flat-25, CHECK PASS after 9952a5a"
+release-4,2026-12-22,both,sign-off,31.1,0.0,9.7,0,0,6546,34152,"release 1.1 at 800 ps: make release on a clean checkout of 0781837 at four threads, 81.6 min: SIGNOFF PASS under --release at both levels (slice 28 checks, top 29), record within 2% of runs/signoff.csv, 11 own checks CHECK PASS none failing; top power 393.1 mW, IR 1.00% (estimates), DRC 0, mutants 86.7% and 95%; layouts equal to rate_slice-route8 and rate_est-route14 (same pictures)"
