@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare rate_est's timing view with flat timing: the worst path of each port group and the clock tree paths at clk."""
+"""Compare rate_est's timing view with flat timing: the worst path of every port and the clock tree paths at clk."""
 
 import argparse
 import csv
@@ -19,7 +19,15 @@ def read_table(path, step):
             rows = list(csv.DictReader(source, delimiter="\t"))
     except OSError as error:
         fail(f"cannot read {path}: {error.strerror}")
-    found = {(row["check"], row["group"]): row for row in rows if row["step"] == step}
+    found = {}
+    for row in rows:
+        if row["step"] != step:
+            continue
+        port = row["startpoint"] if row["direction"] == "in" else row["endpoint"]
+        key = (row["check"], row["group"], port)
+        if key in found:
+            fail(f"{path} holds {row['check']} of {port} twice")
+        found[key] = row
     if not found:
         fail(f"{path} holds no {step} rows")
     return found
@@ -96,7 +104,9 @@ def main():
     flat = read_table(arguments.flat, "flat")
     view = read_table(arguments.view, "view")
     if set(flat) != set(view):
-        fail(f"port groups differ: flat {sorted(flat)}, view {sorted(view)}")
+        only_flat = sorted(f"{check} {port}" for check, _, port in set(flat) - set(view))
+        only_view = sorted(f"{check} {port}" for check, _, port in set(view) - set(flat))
+        fail(f"timed ports differ: flat alone {only_flat[:5]}, view alone {only_view[:5]}")
     for table in (flat, view):
         for row in table.values():
             if (row["corner"], row["mode"]) != (arguments.corner, arguments.mode):
@@ -106,25 +116,33 @@ def main():
     # The view counts a port's budget from the clk port, flat timing from its reference register, so
     # the view's slack is moved by the latency that flat timing reads there. Flat timing also takes
     # reconvergence credit on the trunk that the port's register shares with the reference register,
-    # which a view cannot carry, so only what lies beyond that credit is judged.
+    # which a view cannot carry, so only what lies beyond that credit is judged, port by port. Each
+    # group's line gives the port that lies furthest from flat timing.
     failures = []
-    print("corner\tmode\tcheck\tgroup\tport\tflat_ps\tview_ps\tview_minus_flat_ps\tflat_crpr_ps\tbeyond_crpr_ps")
-    for (check, group), row in sorted(flat.items(), key=lambda item: (item[0][0] != "setup", item[0][1])):
-        other = view[(check, group)]
+    groups = {}
+    for (check, group, port), row in flat.items():
+        other = view[(check, group, port)]
         launch = float(row["launch_latency_ps"])
         capture = float(row["capture_latency_ps"])
         shift = {("in", "setup"): -launch, ("in", "hold"): launch,
                  ("out", "setup"): capture, ("out", "hold"): -capture}[(row["direction"], check)]
         flat_slack = float(row["slack_ps"])
         view_slack = float(other["slack_ps"]) + shift
-        port = row["startpoint"] if row["direction"] == "in" else row["endpoint"]
         credit = abs(float(row["crpr_ps"]))
         beyond = view_slack - flat_slack + credit
-        print(f"{arguments.corner}\t{arguments.mode}\t{check}\t{group}\t{port}\t{flat_slack:.1f}\t{view_slack:.1f}\t"
-              f"{view_slack - flat_slack:+.1f}\t{credit:.1f}\t{beyond:+.1f}")
-        if abs(beyond) > arguments.tolerance:
-            failures.append(f"{check} {group}: the view lies {beyond:+.1f} ps from flat timing beyond its "
-                            f"{credit:.1f} ps of credit, over {arguments.tolerance:.1f}")
+        groups.setdefault((check, group), []).append((abs(beyond), port, flat_slack, view_slack, credit, beyond))
+    print("corner\tmode\tcheck\tgroup\tports\tport\tflat_ps\tview_ps\tview_minus_flat_ps\tflat_crpr_ps\tbeyond_crpr_ps"
+          "\tgroup_flat_worst_ps")
+    for (check, group), ports in sorted(groups.items(), key=lambda item: (item[0][0] != "setup", item[0][1])):
+        _, port, flat_slack, view_slack, credit, beyond = max(ports)
+        worst = min(entry[2] for entry in ports)
+        print(f"{arguments.corner}\t{arguments.mode}\t{check}\t{group}\t{len(ports)}\t{port}\t{flat_slack:.1f}\t"
+              f"{view_slack:.1f}\t{view_slack - flat_slack:+.1f}\t{credit:.1f}\t{beyond:+.1f}\t{worst:.1f}")
+        over = [entry for entry in ports if entry[0] > arguments.tolerance]
+        if over:
+            failures.append(f"{check} {group}: the view lies {beyond:+.1f} ps from flat timing at {port} beyond its "
+                            f"{credit:.1f} ps of credit, over {arguments.tolerance:.1f} at {len(over)} of "
+                            f"{len(ports)} ports")
 
     # Clock insertion from the clk pin: the view's tree paths at the slew that flat timing gives the
     # port, against the clock step's earliest and latest sink, without and with derates.

@@ -185,9 +185,10 @@ if {$step eq "clock"} {
     finish
 }
 
-# Worst path of each port group, with the clock latencies that the flat run reads at the launch and
-# capture ends. A port's budget counts from the reference register in flat timing, and from the clock
-# port through the view, and the comparison adds those latencies back.
+# Worst path of every port, with the clock latencies and the reconvergence credit that the flat run reads
+# at the launch and capture ends. A port's budget counts from the reference register in flat timing, and
+# from the clock port through the view, and the comparison adds those latencies back. The credit depends
+# on the port's own register, so the two steps are compared port by port and not by each group's worst.
 set groups {
     lvl_data    in  {lvl_data*}
     lvl_valid   in  {lvl_valid*}
@@ -211,27 +212,36 @@ foreach {group direction pattern} $groups {
     set side [expr {$direction eq "in" ? "-from" : "-to"}]
     foreach check {setup hold} {
         set delay [dict get {setup max hold min} $check]
-        with_output_to_variable text [list report_checks -path_delay $delay $side $ports -digits 3 -format full]
-        set file [open $reports/${step}_${check}_$group.rpt w]
-        puts $file $text
-        close $file
-        set latencies [regexp -all -inline -line {^\s+(-?[\d.]+)\s+-?[\d.]+\s+clock network delay} $text]
-        set slack ""
-        regexp -line {^\s+(-?[\d.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack
-        set crpr 0.0
-        regexp -line {^\s+(-?[\d.]+)\s+-?[\d.]+\s+clock reconvergence pessimism} $text -> crpr
-        set start ""
-        set end ""
-        regexp -line {^Startpoint: (\S+)} $text -> start
-        regexp -line {^Endpoint: (\S+)} $text -> end
-        if {$slack eq ""} {
+        set worst ""
+        foreach port $ports {
+            with_output_to_variable text [list report_checks -path_delay $delay $side $port -digits 3 -format full]
+            set slack ""
+            regexp -line {^\s+(-?[\d.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack
+            if {$slack eq ""} {
+                continue
+            }
+            set latencies [regexp -all -inline -line {^\s+(-?[\d.]+)\s+-?[\d.]+\s+clock network delay} $text]
+            set crpr 0.0
+            regexp -line {^\s+(-?[\d.]+)\s+-?[\d.]+\s+clock reconvergence pessimism} $text -> crpr
+            set start ""
+            set end ""
+            regexp -line {^Startpoint: (\S+)} $text -> start
+            regexp -line {^Endpoint: (\S+)} $text -> end
+            set launch [expr {[llength $latencies] >= 2 ? [lindex $latencies 1] : 0.0}]
+            set capture [expr {[llength $latencies] >= 4 ? [lindex $latencies 3] : 0.0}]
+            puts $table [join [list $step $corner $mode $check $group $direction $slack $launch $capture $crpr $start $end] \t]
+            if {$worst eq "" || $slack < [lindex $worst 0]} {
+                set worst [list $slack $text]
+            }
+        }
+        if {$worst eq ""} {
             fail "$check $group: no path found"
             continue
         }
-        set launch [expr {[llength $latencies] >= 2 ? [lindex $latencies 1] : 0.0}]
-        set capture [expr {[llength $latencies] >= 4 ? [lindex $latencies 3] : 0.0}]
-        puts $table [join [list $step $corner $mode $check $group $direction $slack $launch $capture $crpr $start $end] \t]
-        puts "FIGURE ${check}_${group}_slack_ps $slack"
+        set file [open $reports/${step}_${check}_$group.rpt w]
+        puts $file [lindex $worst 1]
+        close $file
+        puts "FIGURE ${check}_${group}_slack_ps [lindex $worst 0]"
     }
 }
 close $table

@@ -173,11 +173,12 @@ check-bad-inputs:
 	    REPORT_DIR=$(checks_bad)/views $(CHECKS_TIMER) scripts/views_compare.tcl)
 	grep -qx 'FAIL missing input $(checks_bad)/no_such.lib' $(checks_bad)/views.log
 
-# The top's timing view against flat timing, in both modes at SS, TT and FF: the worst path of each port
-# group through both, and the view's clock tree paths at clk against flat timing's clock arrivals at
-# every sink of both levels, timed in a step of their own from an ideal edge at the port. A view read in place of the top counts a port budget from the clk port, and
-# flat timing from the reference register, so the comparison adds the latency that flat timing reads there.
-# Flat timing's own runs stop at SS and FF, and the flat step of this comparison times TT too.
+# The top's timing view against flat timing, in both modes at SS, TT and FF: the worst path of every port
+# through both, judged port by port, and the view's clock tree paths at clk against flat timing's clock
+# arrivals at every sink of both levels, timed in a step of their own from an ideal edge at the port. A view
+# read in place of the top counts a port budget from the clk port, and flat timing from the reference
+# register, so the comparison adds the latency that flat timing reads there. Flat timing's own runs stop at
+# SS and FF, and the flat step of this comparison times TT too.
 views_compare_dir = $(CHECKS)/views
 TOP_VIEW_DIR ?= $(check_top)/views
 
