@@ -432,3 +432,82 @@ Not checked
   same.
 - TT rests on the flat step of this comparison alone. Flat timing's own check,
   with its budgets and skew, has not run at TT.
+
+Views of release 1.1 (viewcmp-4)
+================================
+
+Run viewcmp-4 was ``make compare-views`` on the build of release-5, the
+repeat of the release 1.1 run described in "Release run 4, release 1.1", so
+on the layouts of rate_slice-route8 and rate_est-route14 and on the views that
+the release run wrote from them at 800 ps. Both modes at the three corners
+took 69 s on four threads.
+
+Port by port
+------------
+
+The first comparison failed at SS on ``scan_out`` setup, where the view lay
+16.0 ps from flat timing beyond the credit. The script compared each group's
+worst path in flat timing (``scan_out[9]``) with the worst through the view
+(``scan_out[25]``), and charged the credit of the first to the second. Flat
+timing's reconvergence credit depends on the register that launches or
+captures at the port, and at ``scan_out[25]``, whose last flop sits in
+``u_slice_ne``, it is 41.3 ps, not 15.6 ps. Timed flat, ``scan_out[25]``
+arrives at 975.6 ps and through the view at 978.0 ps. The comparison now
+times every port in both steps and judges each port against its own flat
+path and credit, with the same 3 ps bound.
+
+Results
+-------
+
+The clock tree paths agree with flat timing without derates within 0.2 ps at
+every corner, in both modes, and the derates are again all that they leave
+out.
+
+======  =======  ========  ==========  ========  ========  ==========  ========
+Corner  Slew     View min  Flat least  Left out  View max  Flat most   Left out
+======  =======  ========  ==========  ========  ========  ==========  ========
+SS      51.3 ps  398.0     378.3       19.7      445.5     468.0       22.5
+TT      33.9 ps  300.4     285.5       14.9      336.3     353.3       16.9
+FF      24.2 ps  242.4     230.4       12.0      274.8     288.7       13.9
+======  =======  ========  ==========  ========  ========  ==========  ========
+
+Tree paths are in ps at the slew in the table. Flat figures are derated and
+start from an ideal edge at the pin. With the port's driving cell, flat timing's latest and earliest
+arrivals are 487.0 and 394.5 ps at SS, 364.8 and 295.4 ps at TT, and 296.4
+and 237.1 ps at FF.
+
+Beyond flat timing's credit, port by port, in ps (view less flat, so a
+negative setup or a positive hold figure is the view on the safe side):
+
+=======  ===========  ===========  ===========  ===========  ===============
+Corner   Inputs,      Inputs,      Outputs,     Outputs,     ``apb_pwdata``
+         setup        hold         setup        hold         setup, hold
+=======  ===========  ===========  ===========  ===========  ===============
+SS       -1.4, +1.2   -1.5, +1.5   -2.4, -0.7   -0.8, +1.2   -3.3, +3.1
+TT       -1.9, +1.2   -1.4, +1.9   -2.0, -0.6   -0.2, +1.2   -3.7, +3.9
+FF       -2.0, +1.3   -1.6, +1.7   -2.2, -0.5   -0.2, +1.1   -4.0, +3.5
+=======  ===========  ===========  ===========  ===========  ===============
+
+Every port lies within 3 ps of flat timing but a few bits of ``apb_pwdata``,
+so the comparison ends CHECK FAIL in all six runs: ``apb_pwdata[18]`` at
+every corner, ``apb_pwdata[8]`` at TT and FF, and ``apb_pwdata[5]`` and
+``[26]`` in setup at FF. These bits have the longest wires from the pin to the
+first buffer (10.3 fF on bits 18 and 8, against 2 to 9 fF on the others). The
+view gives each input pin the whole capacitance of its net, while flat timing
+drives the routed wire, whose resistance hides part of it from the driver.
+The driving cell of the constraints then takes 36.8 ps into the view's pin of
+``apb_pwdata[18]`` at SS and 32.1 ps into the wire. The view is on the safe
+side for setup and 3.1 to 3.9 ps optimistic for hold, on ports with 160 to
+406 ps of hold slack and 5 ns budgets. We leave the check failing on these
+bits, and the integration notes give the figure.
+
+``make compare-views-bad`` failed as it should, on the SS view without its
+``max_clock_tree_path`` and on a view table whose ``lvl_data`` setup slacks
+were moved by 10 ps (all 512 ports then fail).
+
+Not checked
+-----------
+
+- The tree paths were again compared on the rising edge at the slew that the
+  driving cell gives the pin, and not at their other entries.
+- The views' minimum periods were not compared with flat timing.
