@@ -11,14 +11,13 @@ left free for the core's reconstruction bus. The behaviour at the ports is
 defined in "Bunchberry-RDO interface", which stays the reference wherever the
 two differ.
 
-These notes describe release 1.1, closed at a ``clk`` period of 800 ps.
-Figures come from the routed top of run rate_est-route14 and the routed slice
-of rate_slice-route8. The slice went through a whole sign-off run
-(rate_slice-signoff10), and the top through sign-off's timing, power and IR
-run (rate_est-rec). Timing over both levels comes from flat timing of these
-layouts (flat-24 to flat-27). Release 1.1 has not yet been built and signed
-off from a clean checkout by make release, so it is not yet a release, and
-release 1.0 stays the signed-off design at 841.75 ps. Figures that are still
+These notes describe release 1.1, with ``clk`` at 800 ps (1.25 GHz). It was
+built from a clean checkout of commit 0781837 by ``make release`` (run
+release-4, repeated as release-5), in which both levels passed a whole
+sign-off run under the release bars and every own check passed. Its layouts
+are those of the routed top of rate_est-route14 and the routed slice of
+rate_slice-route8, so figures given for those runs, for rate_est-rec and for
+flat timing (flat-24 to flat-27) are the release's. Figures that are still
 those of release 1.0 (rate_est-route12 and rate_slice-route6, signed off in
 release-3) say so where they appear. Figures that rest on the memories'
 typical-only views, power and IR drop among them, are estimates.
@@ -147,8 +146,8 @@ slew at the ``clk`` pin, BUFx4 driver   51 ps          34 ps     24 ps
 load on the ``clk`` pin                 10.5 fF        10.7 fF   10.9 fF
 mean arrival at the top's registers     444.2 ps       329.2 ps  264.7 ps
 port registers, furthest from the mean  11.7 ps        11.9 ps   12.1 ps
-latest arrival over both levels         487.0 ps       364.0 ps  296.4 ps
-earliest arrival over both levels       394.5 ps       293.9 ps  237.1 ps
+latest arrival over both levels         487.0 ps       364.8 ps  296.4 ps
+earliest arrival over both levels       394.5 ps       295.4 ps  237.1 ps
 skew over all 30,892 sinks              31.6 ps                  24.6 ps
 arrival at the slice ``clk`` pins       199 to 203 ps            122 to 125 ps
 mean arrival at the ``pclk`` registers  210.9 ps       164.2 ps  138.3 ps
@@ -159,39 +158,40 @@ timing of rate_est-route14 (rate_est-rec), which times the top with the
 slices' views. The latest and earliest arrivals, the skew and the slice pins
 come from flat timing (flat-24 at SS, flat-25 at FF), which times through the
 slices' own cells. At TT only the latest and earliest arrivals were timed
-flat, by the comparison of the views (viewcmp-3), and those two figures are
-of release 1.0's layout. The specification limits insertion from the port to
+flat, by the comparison of the views (viewcmp-4). The specification limits insertion from the port to
 595 ps and skew to 100 ps.
 
 The top's timing views give the insertion behind the ``clk`` pin as their
 clock tree paths, without the driver, and without the block's 5% derates,
 which the layout tool's timer leaves out of them and a parent does not add.
 Against flat timing from an ideal edge at the pin, at the slew in the table,
-the views of release 1.0's layout agree within 0.2 ps without derates and read
-short by the figures below with them (viewcmp-3, both modes). The core should
+the views of release 1.1 agree within 0.2 ps without derates and read short
+by the figures below with them (viewcmp-4, both modes). The core should
 scale the view's ``max_clock_tree_path`` by 1.05 and its
 ``min_clock_tree_path`` by 0.95, which gives flat timing's figures within
 0.2 ps.
 
-The table gives the figures of release 1.0's layout (rate_est-route12, views
-of rate_est-views2). The release run writes the views again for
-the layout of release 1.1, and the comparison with flat timing runs again on
-that layout. That run has not been made yet, so take the figures for
-release 1.1 from its views scaled as above.
-
 =========================================  ========  ========  ========
 Insertion behind the ``clk`` pin           SS        TT        FF
 =========================================  ========  ========  ========
-view, ``max_clock_tree_path``              444.8 ps  335.6 ps  273.5 ps
-flat, latest, with derates                 467.2 ps  352.5 ps  287.3 ps
-left out by the view                       22.4 ps   16.9 ps   13.8 ps
-view, ``min_clock_tree_path``              398.9 ps  298.9 ps  240.3 ps
-flat, earliest, with derates               379.1 ps  284.1 ps  228.4 ps
-left out by the view                       19.8 ps   14.8 ps   11.9 ps
+view, ``max_clock_tree_path``              445.5 ps  336.3 ps  274.8 ps
+flat, latest, with derates                 468.0 ps  353.3 ps  288.7 ps
+left out by the view                       22.5 ps   16.9 ps   13.9 ps
+view, ``min_clock_tree_path``              398.0 ps  300.4 ps  242.4 ps
+flat, earliest, with derates               378.3 ps  285.5 ps  230.4 ps
+left out by the view                       19.7 ps   14.9 ps   12.0 ps
 =========================================  ========  ========  ========
 
-On release 1.0's layout the driver added the rest of the arrivals, 19.0 ps
-at SS, 11.5 ps at TT and 7.7 ps at FF for the latest sink.
+The driver adds the rest of the arrivals in the first table, 19.0 ps at SS,
+11.5 ps at TT and 7.7 ps at FF for the latest sink.
+
+The views' port paths agree with flat timing within 2.4 ps at every port,
+beyond the reconvergence credit that flat timing takes on the block's trunk,
+except four bits of ``apb_pwdata`` (viewcmp-4). The view gives each input pin
+its net's whole capacitance, and on the longest wires (``apb_pwdata[18]`` and
+``[8]``, 10.3 fF) the driver reads up to 4.7 ps slower into the view than into
+the routed wire. The view is then safe for setup and up to 3.9 ps optimistic
+for hold on those bits, which keep 160 ps of hold slack or more.
 
 The core should balance its tree so that the registers on the other side of
 the stream and rate ports see ``clk`` at about the block's mean arrival, that
@@ -482,15 +482,15 @@ that these figures do not contain.
 ====================  ==============  ==============  ===================
 Level                 VDD             VSS             Run
 ====================  ==============  ==============  ===================
-slice                 1.10%, 7.69 mV  1.41%, 9.89 mV  rate_slice-signoff9
-top, slices included  1.02%, 7.15 mV  0.97%, 6.79 mV  rate_est-signoff4
-sum, limit 3%         2.12%           2.38%           IR check, release-3
+slice                 1.11%, 7.77 mV  1.24%, 8.68 mV  release-5
+top, slices included  1.00%, 6.98 mV  0.96%, 6.72 mV  release-5
+sum, limit 3%         2.11%           2.20%           IR check, release-5
 ====================  ==============  ==============  ===================
 
-All of these are estimates. The power behind them is 379.1 mW per copy at TT
-on the testbench's ``workload`` run (rate_est-signoff4), with each slice
-counted at the 88.5 mW of the slice testbench's own workload run, about 0.54 A
-on each rail and about 3.0 W for eight copies.
+All of these are estimates. The power behind them is 393.1 mW per copy at TT
+on the testbench's ``workload`` run at 800 ps (release-5), with each slice
+counted at the 91.8 mW of the slice testbench's own workload run, about 0.56 A
+on each rail and about 3.1 W for eight copies.
 
 Metal and the reconstruction bus
 --------------------------------
@@ -541,10 +541,10 @@ and ``u_slice_nw`` (north), and 168.156 to 287.712 um for ``u_slice_se``
 mirrored slices keep them there.
 
 The layout check finds no M6 shape of either level in a band, with the slice's
-own shapes placed in every copy. It passed on the layouts of release 1.0
-(rate_est-route12 with rate_slice-route6), and again, run by hand, on the DEFs
-of rate_est-route14 and rate_slice-route8. In these DEFs the nearest M6 of the
-block lies 0.08 um outside a band edge, as it did in release 1.0, so the core
+own shapes placed in every copy. It passed on the layouts of release 1.1 in
+the release run (release-5), as it did on those of release 1.0. In the DEFs of
+release 1.1 the nearest M6 of the block lies 0.08 um outside a band edge, as
+it did in release 1.0, so the core
 may use the full height of each band. The block has M5 and M7 wires and
 straps under and over the bands, so the bus cannot change layer over the
 block.
@@ -593,37 +593,22 @@ Not checked
   currents but judges none.
 - No crosstalk analysis, in the block or between the core's bus in the bands
   and the block's M5 and M7 below and above it.
-- The top of release 1.1 has not yet been through a whole sign-off run. Its
-  timing, power and IR drop come from rate_est-rec, and its DRC, LVS,
-  simulations and own checks other than flat timing and the band check were
-  last run on release 1.0's layouts. The release run, which has not been
-  made yet, runs all of them on release 1.1 from a clean checkout. In release 1.0 the layouts of rate_est-route12
-  and rate_slice-route6 went through a whole sign-off run of each level under
-  the release bars (rate_slice-signoff9, rate_est-signoff4), both SIGNOFF
-  PASS, with flat timing (flat-16 to flat-19) and every own check passing.
-- Flat timing of release 1.1 meets setup and hold in both modes at SS and FF,
-  and every slice keeps to its budget's insertion, spread and windows, once
-  the FF budget was measured for input edges up to 80 ps (two slices see up
-  to 66.0 ps, "Slice budget", section In flat timing).
-- In release 1.0 the DRC deck ran on a sample of windows (215 of the top's
-  1,073, 44 of the slice's 216), and 411,157 markers of the top in 15 rules
-  that stock blocks also break were not judged. The memories are black boxes
-  with their LEF pins only. The kit has no antenna rules.
+- The DRC deck ran on a sample of windows (215 of the top's 1,073, 44 of the
+  slice's 216, release-5), and 421,736 markers of the top in 15 rules that
+  stock blocks also break were not judged. The memories are black boxes with
+  their LEF pins only. The kit has no antenna rules.
 - Flat timing ran at SS and FF, not TT, where only the clock arrivals and the
-  worst port paths were timed flat, on release 1.0's layout (viewcmp-3). It
-  covers the skew and insertion of ``clk`` but not of ``pclk``.
+  port paths were timed flat (viewcmp-4). It covers the skew and insertion of
+  ``clk`` but not of ``pclk``.
 - Scan shift was simulated without timing, and capture was not checked.
 - MX and every orientation other than R0 were not built or checked.
-- Release 1.0's LEF abstract of the top and its Liberty views at SS, TT and FF
-  come from the same layout (rate_est-views1, and again in release-3). The
-  Liberty views were written again with the slices by their netlists
-  (rate_est-views2), which leaves their tree paths as they were. The abstract
-  was read back but never placed and routed in a parent design. The views were
-  compared with flat timing in both modes at SS, TT and FF (viewcmp-3, in the
-  record of the top's views). Input paths agree within 2.2 ps, and output
-  paths read 8 to 23 ps safe, of which all but 2.7 ps is flat timing's
-  reconvergence credit. The clock tree paths leave out the derates, as the
-  section Clocks gives. The views must be timed under the block's 5% cell
-  derates. For release 1.1, the release run will write the abstract and the
-  views from the new layout, and the views will be compared with flat timing
-  again. Neither has been done yet.
+- The LEF abstract of the top and its Liberty views at SS, TT and FF were
+  written by the release run from release 1.1's layout, with the slices by
+  their netlists and parasitics. The abstract was read back but never placed
+  and routed in a parent design. The views were compared with flat timing
+  port by port in both modes at SS, TT and FF (viewcmp-4, in the record of the
+  top's views). Every port agrees within 2.4 ps beyond flat timing's
+  reconvergence credit but four bits of ``apb_pwdata``, which lie up to 4.0 ps
+  off, so that comparison ends CHECK FAIL. The clock tree paths leave out the
+  derates, as the section Clocks gives. The views must be timed under the
+  block's 5% cell derates.
