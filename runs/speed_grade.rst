@@ -178,16 +178,20 @@ memories 46, slice boundary 1,662, top ports 945, scan shift 741, registers
 inside the top 562, and 3 kit delay cells that repair used as buffers, down
 from 1,384 in release 1.0.
 
+Sign-off
+--------
+
+Before the release run the top of rate_est-route14 had no whole sign-off run.
+rate_est-rec ran the size, placement, routing, power, IR, timing and goals
+groups, and all passed but goals, which ended ERROR because the bench's
+figures are not part of such a run. The release run (record "Release run 4,
+release 1.1") then ran every check of both levels on these layouts, with the
+scan shift simulation, the four-state reset simulation of the netlist and the
+summed IR check (2.11% VDD, 2.20% VSS), and all passed.
+
 Not checked
 -----------
 
-- The top of rate_est-route14 has not had a whole sign-off run. rate_est-rec
-  ran the size, placement, routing, power, IR, timing and goals groups, and
-  all passed but goals, which ended ERROR because the bench's figures are not
-  part of such a run. DRC, LVS, the netlist simulations, equivalence,
-  crossings and the level check were not run on this top.
-- The release run at 800 ps (``make release`` on a clean checkout) has not
-  been made, so release 1.1 does not yet exist and release 1.0 stays the
-  signed-off design.
-- The scan shift simulation, the four-state reset simulation of the netlist
-  and the summed IR check were not run on the 800 ps layouts.
+- Flat timing with its budgets and skew ran at SS and FF only. At TT only the
+  clock arrivals and the port paths were timed flat (viewcmp-4).
+- DRC ran on a sample of the windows, as sign-off draws them.
