@@ -10,7 +10,8 @@ Findings 13 to 16 come from a second read of the same kind, and findings 17
 to 20 from a read of the stream pin register (commit b264a5c), which changed
 the ingress pipeline after RTL freeze. Findings 21 to 24 come from a read of the
 plan for the 800 ps speed grade (release 1.1) against the specification's
-limits and the run records of release 1.0. Bench runs are
+limits and the run records of release 1.0, and findings 25 to 27 from a read
+of release 1.0's hand-off views and README. Bench runs are
 named by their plusargs (``test=NAME``) in the top-level testbench.
 
 .. list-table::
@@ -259,6 +260,33 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
      - Slice power and IR at 800 ps (record "Speed grade at 800 ps": 1.49% on
        the slice of release 1.0, 1.98% on the slice synthesized at 800 ps,
        1.24% with the denser M5 straps).
+   * - 25
+     - medium
+     - The top's timing view gave the latest clock insertion at ``clk``
+       41.4 ps short of flat timing at SS (21.5 ps at FF), so a core that
+       balanced eight copies from it would spend most of the skew budget.
+     - The driving cell made 19.0 ps of the gap and the view's tree paths
+       carry no derates (22.4 ps). The views are written with the slices by
+       their netlists and parasitics, and the integration notes give what the
+       derates add. The comparison judges every port against its own flat
+       path and credit.
+     - ``make compare-views`` in both modes at SS, TT and FF: viewcmp-3 on
+       release 1.0, viewcmp-4 on release 1.1 (tree paths within 0.2 ps
+       without derates, four ``apb_pwdata`` bits up to 4.0 ps off).
+   * - 26
+     - low
+     - The README gave the release run's time at eight threads, while ``make``
+       pins four.
+     - The release run is made at the four threads that ``make`` pins.
+     - Release-4 at four threads, 82 minutes.
+   * - 27
+     - low
+     - The README's hold-buffer row led with the count of hold repair's cells
+       (4.3%), while the layout check found 5.98% over every HB cell, 2,878 of
+       them outside its classes.
+     - The row leads with the layout check's figure, and the check's classes
+       cover every HB cell.
+     - Layout check in release-4: 3.97%, of which 3 cells are repair buffers.
 
 Points of the stream pin register that the read worked through and found
 sound: every reachable control state of the stage (the skid count never
