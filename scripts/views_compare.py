@@ -98,7 +98,7 @@ def main():
     parser.add_argument("--library", required=True, help="the top's timing view of this corner")
     parser.add_argument("--tolerance", type=float, default=3.0,
                         help="most that a port path beyond flat timing's credit, or a tree path against flat "
-                             "timing without derates, may differ, in ps")
+                             "timing under the derates, may differ, in ps")
     arguments = parser.parse_args()
 
     flat = read_table(arguments.flat, "flat")
@@ -145,7 +145,7 @@ def main():
                             f"{len(ports)} ports")
 
     # Clock insertion from the clk pin: the view's tree paths at the slew that flat timing gives the
-    # port, against the clock step's earliest and latest sink, without and with derates.
+    # port, against the clock step's earliest and latest sink under the derates, which the view carries.
     slew = figure(arguments.flat_log, "clk_slew_ps")
     figure(arguments.view_log, "clk_slew_ps")
     if abs(figure(arguments.clock_log, "clk_slew_ps") - slew) > 0.1:
@@ -173,12 +173,12 @@ def main():
     print(f"FIGURE flat_insertion_max_ps {derated_max:.1f}")
     print(f"FIGURE flat_arrival_min_ps {driven_min:.1f}")
     print(f"FIGURE flat_arrival_max_ps {driven_max:.1f}")
-    print(f"FIGURE derates_left_out_min_ps {view_min - derated_min:.1f}")
-    print(f"FIGURE derates_left_out_max_ps {derated_max - view_max:.1f}")
-    for kind, written, timed in (("min", view_min, bare_min), ("max", view_max, bare_max)):
+    print(f"FIGURE view_minus_flat_min_ps {view_min - derated_min:+.1f}")
+    print(f"FIGURE view_minus_flat_max_ps {view_max - derated_max:+.1f}")
+    for kind, written, timed in (("min", view_min, derated_min), ("max", view_max, derated_max)):
         if abs(written - timed) > arguments.tolerance:
             failures.append(f"{kind}_clock_tree_path {written:.1f} ps lies {written - timed:+.1f} ps from flat timing "
-                            f"without derates, over {arguments.tolerance:.1f}")
+                            f"under the derates, over {arguments.tolerance:.1f}")
     for message in failures:
         print(f"FAIL {message}")
     print("CHECK FAIL" if failures else "CHECK PASS")

@@ -172,6 +172,9 @@ check-bad-inputs:
 	    SDC_MODE=func SDC=flow/constraints/rate_est.sdc TOP_NETLIST=$(flat_small)/rate_est.v VIEW_LIB=$(checks_bad)/no_such.lib \
 	    REPORT_DIR=$(checks_bad)/views $(CHECKS_TIMER) scripts/views_compare.tcl)
 	grep -qx 'FAIL missing input $(checks_bad)/no_such.lib' $(checks_bad)/views.log
+	! python3 flow/top/view_tree_paths.py --sdc flow/constraints/rate_slice.sdc $(checks_bad)/no_such.lib \
+	    2> $(checks_bad)/view_derates.log
+	grep -q 'has no global early derate for both cells and nets' $(checks_bad)/view_derates.log
 
 # The top's timing view against flat timing, in both modes at SS, TT and FF: the worst path of every port
 # through both, judged port by port, and the view's clock tree paths at clk against flat timing's clock

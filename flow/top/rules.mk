@@ -155,7 +155,11 @@ top_view_env = TOP_NETLIST=$(abspath $(TOP_SIGNOFF))/layout/final.v SLICE_NETLIS
     VIEW_SPEF=$(abspath $(TOP_SIGNOFF))/parasitics/$(1).spef SLICE_SPEF=$(abspath $(SLICE_SIGNOFF))/parasitics/$(1).spef \
     SDC=$(CURDIR)/$(TOP_SDC) SDC_SCAN_FREE=1 SDC_NO_DRIVER=1 CORNER=$(1)
 top_view_inputs = $(TOP_SIGNOFF)/layout/final.v $(SLICE_SIGNOFF)/layout/final.v $(TOP_SDC) flow/top/views.tcl \
-    flow/common/stage.tcl flow/common/kit.tcl
+    flow/common/stage.tcl flow/common/kit.tcl flow/top/view_tree_paths.py
+
+# The timer leaves the OCV derates out of the views' clock tree paths, which are then scaled by them.
+top_view_derates = python3 flow/top/view_tree_paths.py --sdc $(TOP_SDC) $@ || { rm -f $@; exit 1; }
+
 top_views = $(TOP)/views/rate_est.lef $(TOP)/views/rate_est_ss.lib $(TOP)/views/rate_est_tt.lib $(TOP)/views/rate_est_ff.lib
 
 .PHONY: top-views
@@ -166,12 +170,15 @@ $(TOP)/views/rate_est.lef: $(TOP)/final.odb $(TOP_SLICE_LEF) flow/top/abstract.t
 
 $(TOP)/views/rate_est_ss.lib: $(top_view_inputs) $(TOP_SIGNOFF)/parasitics/SS.spef $(SLICE_SIGNOFF)/parasitics/SS.spef
 	$(call layout,flow/top/views.tcl,$(TOP),views_ss,$(call top_view_env,SS))
+	$(top_view_derates)
 
 $(TOP)/views/rate_est_tt.lib: $(top_view_inputs) $(TOP_SIGNOFF)/parasitics/TT.spef $(SLICE_SIGNOFF)/parasitics/TT.spef
 	$(call layout,flow/top/views.tcl,$(TOP),views_tt,$(call top_view_env,TT))
+	$(top_view_derates)
 
 $(TOP)/views/rate_est_ff.lib: $(top_view_inputs) $(TOP_SIGNOFF)/parasitics/FF.spef $(SLICE_SIGNOFF)/parasitics/FF.spef
 	$(call layout,flow/top/views.tcl,$(TOP),views_ff,$(call top_view_env,FF))
+	$(top_view_derates)
 
 # Constraints of each mode as the timer resolves them on the routed top at each corner, for the hand-off.
 # The port budgets name a reference register, which the timer picks afresh at each corner.

@@ -41,7 +41,7 @@ read_wires
 report_parasitic_annotation
 
 # The timer writes the clock tree paths without the constraints' derates, and none of its settings puts
-# them in. The view's notes give what they leave out at each corner.
+# them in, so the make rule scales them afterwards (view_tree_paths.py).
 set views $::env(BUILD_DIR)/views
 file mkdir $views
 write_timing_model -library_name rate_est_[string tolower $corner] -cell_name rate_est \
