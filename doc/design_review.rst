@@ -265,14 +265,15 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
      - The top's timing view gave the latest clock insertion at ``clk``
        41.4 ps short of flat timing at SS (21.5 ps at FF), so a core that
        balanced eight copies from it would spend most of the skew budget.
-     - The driving cell made 19.0 ps of the gap and the view's tree paths
-       carry no derates (22.4 ps). The views are written with the slices by
-       their netlists and parasitics, and the integration notes give what the
-       derates add. The comparison judges every port against its own flat
-       path and credit.
+     - The driving cell made 19.0 ps of the gap and the timer writes the tree
+       paths without derates (22.4 ps). The views are written with the slices
+       by their netlists and parasitics, and their tree paths are scaled by
+       the constraints' derates. The comparison judges every port against its
+       own flat path and credit.
      - ``make compare-views`` in both modes at SS, TT and FF: viewcmp-3 on
-       release 1.0, viewcmp-4 on release 1.1 (tree paths within 0.2 ps
-       without derates, four ``apb_pwdata`` bits up to 4.0 ps off).
+       release 1.0, viewcmp-5 on release 1.1 (tree paths within 0.2 ps of
+       flat timing under the derates, four ``apb_pwdata`` bits up to 4.0 ps
+       off).
    * - 26
      - low
      - The README gave the release run's time at eight threads, while ``make``

@@ -158,28 +158,24 @@ timing of rate_est-route14 (rate_est-rec), which times the top with the
 slices' views. The latest and earliest arrivals, the skew and the slice pins
 come from flat timing (flat-24 at SS, flat-25 at FF), which times through the
 slices' own cells. At TT only the latest and earliest arrivals were timed
-flat, by the comparison of the views (viewcmp-4). The specification limits insertion from the port to
-595 ps and skew to 100 ps.
+flat, by the comparison of the views (viewcmp-4). The specification limits
+insertion from the port to 595 ps and skew to 100 ps.
 
 The top's timing views give the insertion behind the ``clk`` pin as their
-clock tree paths, without the driver, and without the block's 5% derates,
-which the layout tool's timer leaves out of them and a parent does not add.
-Against flat timing from an ideal edge at the pin, at the slew in the table,
-the views of release 1.1 agree within 0.2 ps without derates and read short
-by the figures below with them (viewcmp-4, both modes). The core should
-scale the view's ``max_clock_tree_path`` by 1.05 and its
-``min_clock_tree_path`` by 0.95, which gives flat timing's figures within
-0.2 ps.
+clock tree paths, without the driver and under the block's 5% derates. The
+timer writes them without derates and a parent's timer does not add them, so
+the build scales each ``max_clock_tree_path`` by 1.05 and each
+``min_clock_tree_path`` by 0.95, as the library's comment says. A parent must
+not derate them again. Against flat timing from an ideal edge at the pin, at
+the slew in the table, they agree within 0.2 ps in both modes (viewcmp-5).
 
 =========================================  ========  ========  ========
 Insertion behind the ``clk`` pin           SS        TT        FF
 =========================================  ========  ========  ========
-view, ``max_clock_tree_path``              445.5 ps  336.3 ps  274.8 ps
+view, ``max_clock_tree_path``              467.8 ps  353.1 ps  288.5 ps
 flat, latest, with derates                 468.0 ps  353.3 ps  288.7 ps
-left out by the view                       22.5 ps   16.9 ps   13.9 ps
-view, ``min_clock_tree_path``              398.0 ps  300.4 ps  242.4 ps
+view, ``min_clock_tree_path``              378.1 ps  285.4 ps  230.3 ps
 flat, earliest, with derates               378.3 ps  285.5 ps  230.4 ps
-left out by the view                       19.7 ps   14.9 ps   12.0 ps
 =========================================  ========  ========  ========
 
 The driver adds the rest of the arrivals in the first table, 19.0 ps at SS,
@@ -609,6 +605,6 @@ Not checked
   port by port in both modes at SS, TT and FF (viewcmp-4, in the record of the
   top's views). Every port agrees within 2.4 ps beyond flat timing's
   reconvergence credit but four bits of ``apb_pwdata``, which lie up to 4.0 ps
-  off, so that comparison ends CHECK FAIL. The clock tree paths leave out the
-  derates, as the section Clocks gives. The views must be timed under the
-  block's 5% cell derates.
+  off, so that comparison ends CHECK FAIL. The clock tree paths carry the
+  derates, as the section Clocks gives, and the other arcs do not, so the
+  views must be timed under the block's 5% cell and net derates.

@@ -461,7 +461,7 @@ Results
 
 The clock tree paths agree with flat timing without derates within 0.2 ps at
 every corner, in both modes, and the derates are again all that they leave
-out.
+out. The section "Derates in the tree paths" below puts them in.
 
 ======  =======  ========  ==========  ========  ========  ==========  ========
 Corner  Slew     View min  Flat least  Left out  View max  Flat most   Left out
@@ -505,9 +505,51 @@ bits, and the integration notes give the figure.
 ``max_clock_tree_path`` and on a view table whose ``lvl_data`` setup slacks
 were moved by 10 ps (all 512 ports then fail).
 
+Derates in the tree paths (viewcmp-5)
+-------------------------------------
+
+An integrator who balances eight copies from the view needs the block's
+insertion under its own derates, and the view gave it 12 to 22.5 ps short.
+No setting of the timer puts the derates into the tree paths, and a parent's
+timer does not apply them there (viewcmp-3). The constraints derate cells and
+nets alike, by 0.95 early and 1.05 late, and a derate changes no slew, so
+every clock path of the block scales by exactly that factor. ``make
+top-views`` therefore scales each view's ``min_clock_tree_path`` tables by
+the early derate and its ``max_clock_tree_path`` tables by the late one, for
+``clk`` and ``pclk``, once the timer has written the view
+(``flow/top/view_tree_paths.py``). The factors are read from the
+constraints, which must set them globally and equal for cells and nets. The
+library's comment says that the tree paths carry the derates and must not be
+derated again, and a view whose comment is already set is refused, so that
+no view is scaled twice. The comparison now holds the tree paths to flat
+timing under the derates.
+
+Run viewcmp-5 was ``make compare-views`` at commit 7922e13 on the same
+build, with the views written again by that commit. The port paths are those
+of viewcmp-4, unchanged, and the tree paths are:
+
+======  ========  ==========  ========  ========  ==========  ========
+Corner  View min  Flat least  View      View max  Flat most   View
+                              less                            less
+                              flat                            flat
+======  ========  ==========  ========  ========  ==========  ========
+SS      378.1     378.3       -0.2      467.8     468.0       -0.2
+TT      285.4     285.5       -0.1      353.1     353.3       -0.1
+FF      230.3     230.4       -0.1      288.5     288.7       -0.1
+======  ========  ==========  ========  ========  ==========  ========
+
+The figures are in ps, from an ideal edge at the pin of the slew that the
+driving cell gives it, the same in both modes. Every other line of the views
+is unchanged. The scaling was seen to refuse the slice's constraints, which
+set no separate cell and net derates, in the own checks on bad inputs.
+
 Not checked
 -----------
 
 - The tree paths were again compared on the rising edge at the slew that the
-  driving cell gives the pin, and not at their other entries.
+  driving cell gives the pin, and not at their other entries or on the
+  falling edge, which the same factor scales.
 - The views' minimum periods were not compared with flat timing.
+- No parent flow other than the open timer read the views. A timer that
+  derates a model's tree paths itself would count the derates twice, as the
+  library's comment warns.
