@@ -12,9 +12,10 @@ defined in "Bunchberry-RDO interface", which stays the reference wherever the
 two differ.
 
 These notes describe release 1.1, with ``clk`` at 800 ps (1.25 GHz). It was
-built from a clean checkout of commit 0781837 by ``make release`` (run
-release-4, repeated as release-5), in which both levels passed a whole
-sign-off run under the release bars and every own check passed. Its layouts
+built from a clean checkout of commit 7922e13 by ``make release`` (run
+release-6, with the same layouts and figures as release-4 and release-5), in
+which both levels passed a whole sign-off run under the release bars and
+every own check passed. Its layouts
 are those of the routed top of rate_est-route14 and the routed slice of
 rate_slice-route8, so figures given for those runs, for rate_est-rec and for
 flat timing (flat-24 to flat-27) are the release's. Figures that are still

@@ -4,9 +4,9 @@ Release run 4, release 1.1
 Run release-4 is ``make release`` on a clean checkout of commit 0781837, with
 an empty ``build/`` and the four threads that ``make`` pins for synthesis and
 layout. Its constraints and design descriptions give ``clk`` a period of
-800 ps (1.25 GHz). The run took 4,894 s (82 minutes), every step passed, and
-it is release 1.1. Release 1.0 (release-3, 841.75 ps) stays buildable from
-commit 735d992.
+800 ps (1.25 GHz). The run took 4,894 s (82 minutes) and every step passed.
+Release-6 repeated it on a later commit, as below, and is release 1.1.
+Release 1.0 (release-3, 841.75 ps) stays buildable from commit 735d992.
 
 Both levels came out with the layouts of rate_slice-route8 and
 rate_est-route14, whose routed pictures are the same byte for byte. Nothing
@@ -62,6 +62,20 @@ that the comparison of the views (viewcmp-4) read.
     FIGURE sum_VDD_drop_pct 2.107
     FIGURE sum_VSS_drop_pct 2.200
 
+Release run 6
+-------------
+
+Commit 7922e13 then scaled the clock tree paths of the top's timing views by
+the constraints' derates (record "Hand-off views of the top", section
+Derates in the tree paths), which changes the hand-off views and nothing
+else. Run release-6 was ``make release`` on a clean checkout of that commit,
+at four threads, and took 80 minutes and 41 seconds. Both levels passed
+(slice 28 checks, top 29, with the lock check not applicable in the clean
+checkout), every own check passed, and every figure equalled release-4's.
+The views in its hand-off folder carry the scaled tree paths, with the
+library comment that says so. Release 1.1 is commit 7922e13, built by this
+run.
+
 Figures
 -------
 
@@ -98,4 +112,5 @@ Not checked
   slice's 216, and 421,736 markers of the top in 15 rules that stock blocks
   also break were not judged.
 - The run does not compare the top's timing views with flat timing. That is
-  ``make compare-views`` (viewcmp-4, in the record of the top's views).
+  ``make compare-views`` (viewcmp-4 and viewcmp-5, in the record of the top's
+  views).

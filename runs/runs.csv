@@ -94,3 +94,4 @@ release-4,2026-12-22,both,sign-off,31.1,0.0,9.7,0,0,6546,34152,"release 1.1 at 8
 release-5,2026-12-22,both,sign-off,31.1,0.0,9.7,0,0,6546,34152,"repeat of release-4: make release on ce8aa63 (same flow and RTL as 0781837, documents only after it) in an empty build/ at four threads, 79.7 min: SIGNOFF PASS under --release at both levels (slice 29 checks, top 30, lock applicable in the working tree), 11 own checks CHECK PASS; every figure equal to release-4's; IR sums 2.107% VDD and 2.200% VSS (estimates)"
 viewcmp-4,2026-12-22,rate_est,view against flat timing,,,,,,,,"make compare-views at e4546dc (port by port) on the build of release-5, func and shift at SS TT FF, 69 s: tree paths within 0.2 ps of flat without derates, derates left out 19.7/22.5 ps (min/max) SS, 14.9/16.9 TT, 12.0/13.9 FF; every port within 2.4 ps beyond flat's credit but apb_pwdata bits 18, 8, 5, 26 (up to 4.0 ps, the view's lumped pin capacitance): CHECK FAIL in all six; group-worst comparison before e4546dc had failed scan_out setup at SS by 16.0 ps, a credit taken from another port"
 viewcmp-5,2026-12-22,rate_est,view against flat timing,,,,,,,,"make compare-views at 7922e13 on the build of release-5 with the views written again by 7922e13 (tree paths scaled by the constraints' 0.95 and 1.05 derates): tree paths within 0.2 ps of flat under the derates at SS TT FF in func and shift (max 467.8 against 468.0 at SS); port paths as in viewcmp-4, CHECK FAIL on the same apb_pwdata bits"
+release-6,2026-12-22,both,sign-off,31.1,0.0,9.7,0,0,6546,34152,"release 1.1: make release on a clean checkout of 7922e13 (top views' tree paths scaled by the derates) at four threads, 80.7 min: SIGNOFF PASS under --release at both levels (slice 28 checks, top 29), 11 own checks CHECK PASS; every figure equal to release-4's; hand-off views carry the derated tree paths"
