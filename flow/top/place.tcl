@@ -40,6 +40,28 @@ save_stage 3_1_global
 
 estimate_parasitics -placement
 buffer_ports
+
+# APB inputs keep their buffer at the pin
+# The placer puts each APB input's first buffer beside its loads, up to 55 um north of the pin, and a
+# timing view gives an input pin the whole capacitance of that M3 wire, while flat timing drives it as
+# a resistive wire. On those bits the view read up to 4 ps from flat timing. With the buffer held at
+# the pin, the wire lies behind it, inside the view's timing arcs.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || ![string match apb_* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {![llength $loads]} continue
+    set buffer [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
+        error "port [$bterm getName] has no single buffer"
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    $buffer setLocation [expr {$pin_x - [[$buffer getMaster] getWidth] / 2}] $row_height
+    set_dont_touch [$net getName]
+    set_dont_touch [$buffer getName]
+}
+
 repair_design
 save_stage 3_2_repair_design
 
