@@ -553,3 +553,73 @@ Not checked
 - No parent flow other than the open timer read the views. A timer that
   derates a model's tree paths itself would count the derates twice, as the
   library's comment warns.
+
+APB inputs at their pins (viewcmp-6)
+====================================
+
+Cause
+-----
+
+The four bits of ``apb_pwdata`` that failed the comparison had their first
+cell 31 to 55 um north of the pin, on M3 (``apb_pwdata[18]``: pin at x =
+131.6 um, buffer at 129.9, 43.2 um). The timing-driven placement had bought
+each APB input a buffer beside its loads, and the port buffering that
+follows added none on these nets. Every APB data bit, ``apb_psel``, ``apb_penable`` and ``apb_pwrite``
+looked like this, and only the address bits had their port buffer at the pin.
+A view cannot hold such a wire except as pin capacitance.
+
+Fix
+---
+
+Commit b136db5 puts each APB input's single buffer in the second row above
+its pin after the port buffers are added, and keeps the port net and the
+buffer from repair (``flow/top/place.tcl``). The placement stops with an
+error if an APB input drives anything but one buffer. In the routed top the
+buffers stand 0.8 to 1.1 um above their pins. The flow's timing of the routed
+top gave +37.0 ps of setup and +9.6 ps of hold, against +28.1 and +9.6 ps on
+the layout of the release 1.1 run, and the router ended with no violations.
+
+Run viewcmp-6 was the sign-off command's timing and electrical groups on that
+layout (both passed, +44.5 ps of setup and +9.2 ps of hold), the views written
+from its netlist and parasitics, and ``make compare-views`` on them. All six
+runs ended CHECK PASS.
+
+Beyond flat timing's credit, the least and most over the port groups, in ps:
+
+=======  ===========  ===========  ===========  ===========  ===============
+Corner   Inputs,      Inputs,      Outputs,     Outputs,     ``apb_pwdata``
+         setup        hold         setup        hold         setup, hold
+=======  ===========  ===========  ===========  ===========  ===============
+SS       -1.7, +1.3   -1.5, -1.4   -2.5, -0.4   -1.1, +1.3   -0.2, +0.1
+TT       -1.6, +1.2   -1.5, +1.7   -2.0, -0.4   -0.5, +1.2   -0.1, +0.0
+FF       -1.9, +1.3   -1.7, -1.6   -2.2, -0.2   -0.5, +1.2   -0.1, +0.0
+=======  ===========  ===========  ===========  ===========  ===============
+
+The tree paths, with the derates, in ps from an ideal edge at the pin:
+
+======  ========  ==========  ========  ==========
+Corner  View min  Flat least  View max  Flat most
+======  ========  ==========  ========  ==========
+SS      377.0     377.2       465.8     466.0
+TT      284.4     284.5       351.0     351.1
+FF      228.5     228.6       285.2     285.4
+======  ========  ==========  ========  ==========
+
+The clock tree was built again on the new placement, so its insertion moved
+by up to 2 ps. With the port's driving cell, flat timing's latest arrival is
+484.9 ps at SS, 362.6 ps at TT and 293.0 ps at FF.
+
+The release run of b136db5 (release-7, record "Release run 4, release 1.1")
+built the same layout, with byte-identical DEFs, and wrote the hand-off views
+from its own sign-off runs. Run viewcmp-7 was ``make compare-views`` on that
+build, and every figure above came out the same, with CHECK PASS in all six
+runs.
+
+Not checked
+-----------
+
+- The views were not read by a parent flow, as before.
+- Only the APB inputs were given a buffer held at the pin. The stream and
+  scan inputs also reach their first cell over 20 to 47 um of wire, but
+  they lie within 1.9 ps of flat timing, so they were left as they are. Why
+  their wires cost less than the APB bits' was not looked into.

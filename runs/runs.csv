@@ -95,3 +95,12 @@ release-5,2026-12-22,both,sign-off,31.1,0.0,9.7,0,0,6546,34152,"repeat of releas
 viewcmp-4,2026-12-22,rate_est,view against flat timing,,,,,,,,"make compare-views at e4546dc (port by port) on the build of release-5, func and shift at SS TT FF, 69 s: tree paths within 0.2 ps of flat without derates, derates left out 19.7/22.5 ps (min/max) SS, 14.9/16.9 TT, 12.0/13.9 FF; every port within 2.4 ps beyond flat's credit but apb_pwdata bits 18, 8, 5, 26 (up to 4.0 ps, the view's lumped pin capacitance): CHECK FAIL in all six; group-worst comparison before e4546dc had failed scan_out setup at SS by 16.0 ps, a credit taken from another port"
 viewcmp-5,2026-12-22,rate_est,view against flat timing,,,,,,,,"make compare-views at 7922e13 on the build of release-5 with the views written again by 7922e13 (tree paths scaled by the constraints' 0.95 and 1.05 derates): tree paths within 0.2 ps of flat under the derates at SS TT FF in func and shift (max 467.8 against 468.0 at SS); port paths as in viewcmp-4, CHECK FAIL on the same apb_pwdata bits"
 release-6,2026-12-22,both,sign-off,31.1,0.0,9.7,0,0,6546,34152,"release 1.1: make release on a clean checkout of 7922e13 (top views' tree paths scaled by the derates) at four threads, 80.7 min: SIGNOFF PASS under --release at both levels (slice 28 checks, top 29), 11 own checks CHECK PASS; every figure equal to release-4's; hand-off views carry the derated tree paths"
+rate_est-route15,2026-12-22,rate_est,route,37.0,0.0,9.6,0,0,6533,34152,"b136db5: rate_est-route14's flow with each APB input's first buffer held at its pin (0.8 to 1.1 um above it, was up to 55 um on M3); router 0 violations; layout check (release-7) util 90.51% channels 4.32 um SLVT 8.12% HB 3.45% (sram 44, slice_boundary 1655, top_ports 566, scan_shift 704, registers 421, repair_buffers 5)"
+rate_est-timing15,2026-12-22,rate_est,sign-off timing electrical,44.5,0.0,9.2,,,,,"--only timing,electrical on rate_est-route15: 8 checks pass"
+viewcmp-6,2026-12-22,rate_est,view against flat timing,,,,,,,,"make compare-views at b136db5 on views written from rate_est-timing15: CHECK PASS in all six (func and shift at SS TT FF); every port within 2.5 ps beyond flat's credit, apb_pwdata within 0.2 ps (was 4.0); tree paths within 0.2 ps of flat under the derates (max 465.8 against 466.0 at SS)"
+release-7,2026-12-22,both,sign-off,44.5,0.0,9.2,0,0,6533,34152,"release 1.1: make release on a clean checkout of b136db5 at four threads, 74.7 min: SIGNOFF PASS under --release at both levels (slice 28 checks, top 29), 11 own checks CHECK PASS; layouts rate_slice-route8 (unchanged) and rate_est-route15 (byte-identical DEFs); top power 393.3 mW, IR 1.00/0.95%, sums 2.11/2.19%; DRC 215 of 1073 windows, 425,793 stock markers not judged"
+flat-28,2026-12-22,both,flat timing,43.9,0.0,,,,,,"release-7, func SS: CHECK PASS; top_ports 59.4, spine_to_slice 75.5, slice_to_spine 71.9, sram 45.8; insertion 484.9 ps, skew 30.7 ps"
+flat-29,2026-12-22,both,flat timing,,,9.2,,,,,"release-7, func FF: CHECK PASS; hold top_ports 12.6, spine_to_slice 78.8, slice_to_spine 49.3, sram 15.1; insertion 293.0 ps, skew 23.5 ps"
+flat-30,2026-12-22,both,flat timing,284.1,0.0,,,,,,"release-7, shift SS: CHECK PASS"
+flat-31,2026-12-22,both,flat timing,543.5,0.0,9.2,,,,,"release-7, shift FF: CHECK PASS; hold scan_shift 9.2 (u_egress.main_q[11] to main_q[12] SI, two egress registers side by side at the rate pins)"
+viewcmp-7,2026-12-22,rate_est,view against flat timing,,,,,,,,"make compare-views on the build of release-7, 73 s: CHECK PASS in all six, every figure equal to viewcmp-6's"

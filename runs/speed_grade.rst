@@ -159,19 +159,27 @@ top HB cells, share of cell area            5.98%             3.97%
 
 Hold at FF by class, against release 1.0 at 841.75 ps:
 
-=====================  ======================  ======================
-Class                  flat-17 and flat-19     flat-25 and flat-27
-=====================  ======================  ======================
-top ports              +10.6                   +20.0
-spine to slice         +58.6                   +80.9
-slice to spine         +89.9                   +54.9
-memory inputs          +11.5                   +15.1
-scan shift             +9.5                    +9.7
-=====================  ======================  ======================
+=====================  ===================  ===================  ===================
+Class                  flat-17 and flat-19  flat-25 and flat-27  flat-29 and flat-31
+=====================  ===================  ===================  ===================
+top ports              +10.6                +20.0                +12.6
+spine to slice         +58.6                +80.9                +78.8
+slice to spine         +89.9                +54.9                +49.3
+memory inputs          +11.5                +15.1                +15.1
+scan shift             +9.5                 +9.7                 +9.2
+=====================  ===================  ===================  ===================
 
-Every class keeps at least its margin of release 1.0 except slice to spine,
-which gives up 35 ps. That margin was the hold padding behind the capped
-slice views, which the top no longer adds, and 54.9 ps is left.
+On the layout of rate_est-route14 (flat-25 and flat-27) every class keeps at
+least its margin of release 1.0 except slice to spine, which gives up 35 ps.
+That margin was the hold padding behind the capped slice views, which the top
+no longer adds, and 54.9 ps is left.
+
+The last column is release 1.1 as released (release-7), whose top holds its
+APB input buffers at their pins and was placed, clock-tree built and hold
+repaired afresh. There slice to spine keeps +49.3 ps, and scan shift ends
+0.3 ps under release 1.0, at +9.2 ps, on a step between two neighbouring
+egress registers that hold repair leaves because it meets the repair margins
+(record "Release run 4, release 1.1", section Release run 7).
 
 In the top's layout check the HB cells now fall in named classes (cells):
 memories 46, slice boundary 1,662, top ports 945, scan shift 741, registers
