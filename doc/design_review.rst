@@ -271,9 +271,10 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
        the constraints' derates. The comparison judges every port against its
        own flat path and credit.
      - ``make compare-views`` in both modes at SS, TT and FF: viewcmp-3 on
-       release 1.0, viewcmp-5 on release 1.1 (tree paths within 0.2 ps of
+       release 1.0, viewcmp-5 on release-6 (tree paths within 0.2 ps of
        flat timing under the derates, four ``apb_pwdata`` bits up to 4.0 ps
-       off).
+       off), viewcmp-7 on release-7 with each APB input's first buffer held
+       at its pin (every port within 2.5 ps).
    * - 26
      - low
      - The README gave the release run's time at eight threads, while ``make``
@@ -287,7 +288,8 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
        them outside its classes.
      - The row leads with the layout check's figure, and the check's classes
        cover every HB cell.
-     - Layout check in release-4: 3.97%, of which 3 cells are repair buffers.
+     - Layout check in release-4: 3.97%, of which 3 cells are repair buffers;
+       in release-7, 3.45%, of which 5 cells.
 
 Points of the stream pin register that the read worked through and found
 sound: every reachable control state of the stage (the skid count never

@@ -101,8 +101,8 @@ APB registers          198     296 to 323         310
 The stream pin registers of commit b264a5c came later and add 32 flops to
 each stream, 2,129 ingress flops in all. They are not in the table above.
 
-The egress registers settle beside ``rate_sum`` rather than at the pins,
-since their path to the rate ports keeps about 430 ps after the port budget.
+The egress registers and the ``ready_q`` register of each ingress stage are
+not in the table either, because they are placed at their pins (see Ports).
 The APB registers stay with the table control in the north, where their 5 ns
 budget allows the long way to the pins.
 
@@ -127,6 +127,16 @@ other edges and the slices' stretches of the south edge are closed to pins,
 and so is 0.3 um of the spine's edge beside each slice, where the via of a
 pin on the last track reached into the slice's M6. Pins avoid the tracks of
 the supply straps.
+
+Two kinds of cells are then placed against their pins and held there. The
+register behind each ``lvl_ready`` and rate output stands in the third row
+above its pin, with the buffers between them below it, because left to the
+placer it sat up to 290 um north, beside its logic, and the wire took most of
+the 380 ps output budget at 800 ps. Each APB input's first buffer is put in
+the second row above its pin, which legalization leaves within about 1 um of
+the pin, and is kept from repair, so the input's wire
+behind it lies inside the top's timing views instead of being lumped into the
+pin's capacitance (record "Hand-off views of the top").
 
 Bands for the reconstruction bus
 --------------------------------

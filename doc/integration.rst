@@ -12,13 +12,11 @@ defined in "Bunchberry-RDO interface", which stays the reference wherever the
 two differ.
 
 These notes describe release 1.1, with ``clk`` at 800 ps (1.25 GHz). It was
-built from a clean checkout of commit 7922e13 by ``make release`` (run
-release-6, with the same layouts and figures as release-4 and release-5), in
-which both levels passed a whole sign-off run under the release bars and
-every own check passed. Its layouts
-are those of the routed top of rate_est-route14 and the routed slice of
-rate_slice-route8, so figures given for those runs, for rate_est-rec and for
-flat timing (flat-24 to flat-27) are the release's. Figures that are still
+built from a clean checkout of commit b136db5 by ``make release`` (run
+release-7), in which both levels passed a whole sign-off run under the release
+bars and every own check passed. Its layouts are those of the routed top of
+rate_est-route15 and the routed slice of rate_slice-route8, so figures given
+for those runs and for flat timing (flat-28 to flat-31) are the release's. Figures that are still
 those of release 1.0 (rate_est-route12 and rate_slice-route6, signed off in
 release-3) say so where they appear. Figures that rest on the memories'
 typical-only views, power and IR drop among them, are estimates.
@@ -90,8 +88,9 @@ is a small rectangle that touches the edge (M3 0.018 by 0.037 um, M5 0.024 by
 apart, and none lies on a supply strap's track. Pin placement put each pin
 near the registers it serves, so the bits of a bus are not in order and are
 spread over all three layers. The table gives the extent of each group in the
-block's frame, from the DEF of rate_est-route14. Take the position of each
-bit from that DEF, since the order changes with any new layout.
+block's frame, from the DEF of rate_est-route14, whose pins rate_est-route15
+keeps exactly. Take the position of each bit from the hand-off DEF, since the
+order changes with any new placement of the ports.
 
 =======================================  =====  ==================  ==========
 Pins                                     Count  x (um)              Layers
@@ -145,21 +144,21 @@ Figure                                  SS             TT        FF
 ======================================  =============  ========  =============
 slew at the ``clk`` pin, BUFx4 driver   51 ps          34 ps     24 ps
 load on the ``clk`` pin                 10.5 fF        10.7 fF   10.9 fF
-mean arrival at the top's registers     444.2 ps       329.2 ps  264.7 ps
-port registers, furthest from the mean  11.7 ps        11.9 ps   12.1 ps
-latest arrival over both levels         487.0 ps       364.8 ps  296.4 ps
-earliest arrival over both levels       394.5 ps       295.4 ps  237.1 ps
-skew over all 30,892 sinks              31.6 ps                  24.6 ps
-arrival at the slice ``clk`` pins       199 to 203 ps            122 to 125 ps
-mean arrival at the ``pclk`` registers  210.9 ps       164.2 ps  138.3 ps
+mean arrival at the top's registers     443.3 ps       328.4 ps  263.3 ps
+port registers, furthest from the mean  10.4 ps        11.0 ps   11.4 ps
+latest arrival over both levels         484.9 ps       362.6 ps  293.0 ps
+earliest arrival over both levels       393.4 ps       294.4 ps  235.3 ps
+skew over all 30,892 sinks              30.7 ps                  23.5 ps
+arrival at the slice ``clk`` pins       198 to 203 ps            121 to 126 ps
+mean arrival at the ``pclk`` registers  212.1 ps       165.7 ps  139.2 ps
 ======================================  =============  ========  =============
 
-Slew, load, the mean arrivals and the port registers come from sign-off's
-timing of rate_est-route14 (rate_est-rec), which times the top with the
-slices' views. The latest and earliest arrivals, the skew and the slice pins
-come from flat timing (flat-24 at SS, flat-25 at FF), which times through the
-slices' own cells. At TT only the latest and earliest arrivals were timed
-flat, by the comparison of the views (viewcmp-4). The specification limits
+Slew, load, the mean arrivals and the port registers come from the top's
+sign-off run in release-7, which times the top with the slices' views. The
+latest and earliest arrivals, the skew and the slice pins come from flat
+timing of the release's build (flat-28 at SS, flat-29 at FF), which times
+through the slices' own cells. At TT only the latest and earliest arrivals
+were timed flat, by the comparison of the views (viewcmp-7). The specification limits
 insertion from the port to 595 ps and skew to 100 ps.
 
 The top's timing views give the insertion behind the ``clk`` pin as their
@@ -168,31 +167,29 @@ timer writes them without derates and a parent's timer does not add them, so
 the build scales each ``max_clock_tree_path`` by 1.05 and each
 ``min_clock_tree_path`` by 0.95, as the library's comment says. A parent must
 not derate them again. Against flat timing from an ideal edge at the pin, at
-the slew in the table, they agree within 0.2 ps in both modes (viewcmp-5).
+the slew in the table, they agree within 0.2 ps in both modes (viewcmp-7).
 
 =========================================  ========  ========  ========
 Insertion behind the ``clk`` pin           SS        TT        FF
 =========================================  ========  ========  ========
-view, ``max_clock_tree_path``              467.8 ps  353.1 ps  288.5 ps
-flat, latest, with derates                 468.0 ps  353.3 ps  288.7 ps
-view, ``min_clock_tree_path``              378.1 ps  285.4 ps  230.3 ps
-flat, earliest, with derates               378.3 ps  285.5 ps  230.4 ps
+view, ``max_clock_tree_path``              465.8 ps  351.0 ps  285.2 ps
+flat, latest, with derates                 466.0 ps  351.1 ps  285.4 ps
+view, ``min_clock_tree_path``              377.0 ps  284.4 ps  228.5 ps
+flat, earliest, with derates               377.2 ps  284.5 ps  228.6 ps
 =========================================  ========  ========  ========
 
-The driver adds the rest of the arrivals in the first table, 19.0 ps at SS,
-11.5 ps at TT and 7.7 ps at FF for the latest sink.
+The driver adds the rest of the arrivals in the first table, 19.1 ps at SS,
+11.6 ps at TT and 7.8 ps at FF for the latest sink.
 
-The views' port paths agree with flat timing within 2.4 ps at every port,
-beyond the reconvergence credit that flat timing takes on the block's trunk,
-except four bits of ``apb_pwdata`` (viewcmp-4). The view gives each input pin
-its net's whole capacitance, and on the longest wires (``apb_pwdata[18]`` and
-``[8]``, 10.3 fF) the driver reads up to 4.7 ps slower into the view than into
-the routed wire. The view is then safe for setup and up to 3.9 ps optimistic
-for hold on those bits, which keep 160 ps of hold slack or more.
+The views' port paths agree with flat timing within 2.5 ps at every port,
+beyond the reconvergence credit that flat timing takes on the block's trunk
+(viewcmp-7). A view gives each input pin its net's whole capacitance, so each
+APB input's first buffer is held at its pin, and the wire behind it is inside
+the view's arcs.
 
 The core should balance its tree so that the registers on the other side of
 the stream and rate ports see ``clk`` at about the block's mean arrival, that
-is 444 ps after the edge at the ``clk`` pin at SS and 265 ps at FF. The port
+is 443 ps after the edge at the ``clk`` pin at SS and 263 ps at FF. The port
 budgets below assume exactly that.
 
 Resets
@@ -403,48 +400,43 @@ These budgets are the same in picoseconds as at release 1.0's 841.75 ps.
      - 0
      - ``clk``, and ``pclk`` for chain 3
 
-For example, at SS a core register clocked 444 ps after the edge at the
+For example, at SS a core register clocked 443 ps after the edge at the
 ``clk`` pin launches a stream word, which must reach its ``lvl_data`` pin
-within 340 ps, by 784 ps after that edge. The same word must not change there
-before 444 ps, and at FF not before 265 ps.
+within 340 ps, by 783 ps after that edge. The same word must not change there
+before 443 ps, and at FF not before 263 ps.
 
 The block's own registers behind ``lvl_ready``, ``rate_valid`` and
 ``rate_data`` stand in the rows just north of their pins, within 2.7 um of
 the south edge, so that the wire to the pin takes little of the 380 ps output
-budget.
+budget. Each APB input drives a single buffer within about 1 um of its pin.
 
 ``rst_n`` and ``presetn`` are asynchronous. The block bounds each from its
 pin to its synchronisers by one period of its own clock and checks no hold on
 them.
 
-The block meets its side of these budgets with the margins below. The
-thinnest are setup at ``rate_ready`` and hold at the stream inputs at FF, so
-the core's side of those paths should keep its own margin and not lean on the
-block's. With their registers beside the pins, the ``lvl_ready`` and
-``rate_data`` outputs are no longer among the tight paths.
+The block meets its side of these budgets with the margins below, in
+``func``. The thinnest are hold at the stream inputs and at ``rate_ready`` at
+FF, so the core's side of those paths should keep its own margin and not lean
+on the block's. With their registers beside the pins, the ``lvl_ready`` and
+``rate_data`` outputs are not among the tight paths.
 
-=========================================  ===============  ===============
-Path, slack (ps)                           Flat timing      Sign-off
-=========================================  ===============  ===============
-stream input to pin register, setup at SS  at least +45.4   +54.5
-stream input to pin register, hold at FF   +20.0            +21.0
-``lvl_ready`` output, setup at SS          at least +45.4   +219.3
-``lvl_ready`` output, hold at FF           at least +19.7   +52.7
-``rate_data`` output, setup at SS          at least +45.4   +230.8
-``rate_data`` output, hold at FF           at least +19.7   +52.2
-``rate_ready`` input, setup at SS          +39.5            +31.1
-``rate_ready`` input, hold at FF           at least +20.0   +33.0
-APB input, setup at SS                     +3,562           +3,563
-=========================================  ===============  ===============
+=========================================  ===============
+Path, slack (ps)                           Flat timing
+=========================================  ===============
+stream input to pin register, setup at SS  +72.6
+stream input to pin register, hold at FF   +12.6
+``lvl_ready`` output, setup at SS          +202.0
+``lvl_ready`` output, hold at FF           +20.5
+``rate_data`` output, setup at SS          +220.0
+``rate_data`` output, hold at FF           +20.3
+``rate_ready`` input, setup at SS          +59.4
+``rate_ready`` input, hold at FF           +13.4
+APB input, setup at SS                     +3,787
+=========================================  ===============
 
-Flat timing figures come from flat-24 at SS and flat-25 at FF, and sign-off's
-from rate_est-rec. Flat timing reports the 20 worst setup paths of each clock
-and the 1,000 worst hold endpoints. In flat-24 the 20 worst setup paths of
-``clk`` lie between +39.5 and +45.4 ps and include no stream input and no
-ready or rate output. In flat-25 the 1,000 worst hold endpoints reach +19.7 ps
-without an output port, and the worst hold of any input port is the stream
-input's +20.0 ps. Those rows therefore give a bound. Where the two analyses
-differ, plan with the smaller figure.
+Each figure is the worst path of its ports in flat timing of the release's
+build, timed port by port in the flat step of the views' comparison
+(viewcmp-7), with the constraints' driving cells on the inputs.
 
 Supply
 ------
@@ -479,13 +471,13 @@ that these figures do not contain.
 ====================  ==============  ==============  ===================
 Level                 VDD             VSS             Run
 ====================  ==============  ==============  ===================
-slice                 1.11%, 7.77 mV  1.24%, 8.68 mV  release-5
-top, slices included  1.00%, 6.98 mV  0.96%, 6.72 mV  release-5
-sum, limit 3%         2.11%           2.20%           IR check, release-5
+slice                 1.11%, 7.77 mV  1.24%, 8.68 mV  release-7
+top, slices included  1.00%, 7.02 mV  0.95%, 6.62 mV  release-7
+sum, limit 3%         2.11%           2.19%           IR check, release-7
 ====================  ==============  ==============  ===================
 
-All of these are estimates. The power behind them is 393.1 mW per copy at TT
-on the testbench's ``workload`` run at 800 ps (release-5), with each slice
+All of these are estimates. The power behind them is 393.3 mW per copy at TT
+on the testbench's ``workload`` run at 800 ps (release-7), with each slice
 counted at the 91.8 mW of the slice testbench's own workload run, about 0.56 A
 on each rail and about 3.1 W for eight copies.
 
@@ -539,7 +531,7 @@ mirrored slices keep them there.
 
 The layout check finds no M6 shape of either level in a band, with the slice's
 own shapes placed in every copy. It passed on the layouts of release 1.1 in
-the release run (release-5), as it did on those of release 1.0. In the DEFs of
+the release run (release-7), as it did on those of release 1.0. In the DEFs of
 release 1.1 the nearest M6 of the block lies 0.08 um outside a band edge, as
 it did in release 1.0, so the core
 may use the full height of each band. The block has M5 and M7 wires and
@@ -565,14 +557,14 @@ Chains             Clock     Registers                 Flops per chain
 Slices are numbered 0 to 3 for ``u_slice_nw``, ``u_slice_sw``, ``u_slice_ne``
 and ``u_slice_se``, so chains 4 to 19 end on the west half of the pin edge and
 chains 20 to 35 on the east half. The top's chain lengths are those of
-rate_est-route14's placement, and the slice's those of rate_slice-route8. The
+rate_est-route15's placement, and the slice's those of rate_slice-route8. The
 synchroniser and reset synchroniser flops stay off the chains.
 
 In shift mode the scan ports have budgets of 5,000 ps in and out, counted from
 the mean arrival like the mission ports' budgets. Both levels meet setup and
-hold in shift at SS, TT and FF (rate_est-rec for the top, rate_slice-signoff10
-for the slice), and flat timing in shift leaves +36.5 ps of hold on the shift
-paths at SS and +9.7 ps at FF (flat-26, flat-27). ``scan_en`` is held constant
+hold in shift at SS, TT and FF (release-7), and flat timing in shift leaves
++31.9 ps of hold on the shift paths at SS and +9.2 ps at FF (flat-30,
+flat-31). ``scan_en`` is held constant
 in both modes, so its own tree was never timed. Until it is, the tester should
 switch it only while the clocks are stopped.
 
@@ -591,11 +583,11 @@ Not checked
 - No crosstalk analysis, in the block or between the core's bus in the bands
   and the block's M5 and M7 below and above it.
 - The DRC deck ran on a sample of windows (215 of the top's 1,073, 44 of the
-  slice's 216, release-5), and 421,736 markers of the top in 15 rules that
+  slice's 216, release-7), and 425,793 markers of the top in 15 rules that
   stock blocks also break were not judged. The memories are black boxes with
   their LEF pins only. The kit has no antenna rules.
 - Flat timing ran at SS and FF, not TT, where only the clock arrivals and the
-  port paths were timed flat (viewcmp-4). It covers the skew and insertion of
+  port paths were timed flat (viewcmp-7). It covers the skew and insertion of
   ``clk`` but not of ``pclk``.
 - Scan shift was simulated without timing, and capture was not checked.
 - MX and every orientation other than R0 were not built or checked.
@@ -603,9 +595,8 @@ Not checked
   written by the release run from release 1.1's layout, with the slices by
   their netlists and parasitics. The abstract was read back but never placed
   and routed in a parent design. The views were compared with flat timing
-  port by port in both modes at SS, TT and FF (viewcmp-4, in the record of the
-  top's views). Every port agrees within 2.4 ps beyond flat timing's
-  reconvergence credit but four bits of ``apb_pwdata``, which lie up to 4.0 ps
-  off, so that comparison ends CHECK FAIL. The clock tree paths carry the
+  port by port in both modes at SS, TT and FF (viewcmp-7, in the record of the
+  top's views), and every port agrees within 2.5 ps beyond flat timing's
+  reconvergence credit. The clock tree paths carry the
   derates, as the section Clocks gives, and the other arcs do not, so the
   views must be timed under the block's 5% cell and net derates.

@@ -133,25 +133,25 @@ budget.
 In flat timing
 --------------
 
-Flat timing of the release 1.1 layouts (the top of rate_est-route14 with four
-slices of rate_slice-route8, on the extraction of rate_est-rec and
-rate_slice-signoff10) ran in both modes at SS and FF (flat-24 to flat-27).
-Every slice's insertion lies inside the budget, 263.8 to 263.9 ps at SS and
-159.6 to 159.8 ps at FF, with a spread of 14.3 and 10.6 ps. Every input and
+Flat timing of the release 1.1 layouts (the top of rate_est-route15 with four
+slices of rate_slice-route8, on the extraction of the release run, release-7)
+ran in both modes at SS and FF (flat-28 to flat-31). Every slice's insertion
+lies inside the budget, 263.8 to 264.0 ps at SS and 159.6 to 159.8 ps at FF,
+with a spread of 14.3 and 10.6 ps. Every input and
 output group changes inside its window in mission mode. The table gives the
 least room that each slice keeps against its windows. For inputs this is the
 latest side at SS and the earliest side at FF. For outputs it is the earliest
 side at both corners, because the output windows start at the slice's own
 fastest clock-to-output, which flat timing reproduces. On their latest side
-the outputs keep 30.9 to 47.0 ps at SS and 18.1 to 21.7 ps at FF.
+the outputs keep 24.6 to 47.8 ps at SS and 15.1 to 22.4 ps at FF.
 
 ==============  ===========  ===========  ===========  ===========
 Room (ps)       Inputs, SS   Outputs, SS  Inputs, FF   Outputs, FF
 ==============  ===========  ===========  ===========  ===========
-``u_slice_nw``  98.6         0.6          87.5         0.1
-``u_slice_sw``  96.7         1.1          98.1         0.9
-``u_slice_ne``  94.7         1.3          92.2         2.3
-``u_slice_se``  95.0         1.8          96.9         0.9
+``u_slice_nw``  104.1        0.7          85.7         0.1
+``u_slice_sw``  74.5         1.4          93.1         1.0
+``u_slice_ne``  117.2        1.2          94.4         2.4
+``u_slice_se``  78.4         1.8          101.7        2.5
 ==============  ===========  ===========  ===========  ===========
 
 At FF the top drives some inputs of ``u_slice_sw`` and ``u_slice_se`` with
@@ -159,7 +159,8 @@ edges of up to 66.0 and 65.3 ps. The FF windows were first measured up to
 60 ps, and flat-25 and flat-27 failed on that condition alone. The budget is
 now measured up to 80 ps at FF, about what a wire of 100 ps at SS gives there,
 which moves the late side of each FF input window 3 to 5 ps earlier, and both
-runs then passed. Every run of flat-24 to flat-27 ends CHECK PASS.
+runs then passed. Every run of flat-24 to flat-27, and of flat-28 to
+flat-31 on the released layouts, ends CHECK PASS.
 
 None of these figures rests on the memories' typical-only timing, since no
 port path passes a memory. Paths inside the slice that start or end at a
