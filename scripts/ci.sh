@@ -29,9 +29,7 @@ install_packages() {
         apt-get update -q
         apt-get install -y -q --no-install-recommends "${missing[@]}"
     fi
-    for tool in signoff gatesyn laypnr eqcheck openroad; do
-        command -v "$tool" > /dev/null || { echo "missing tool: $tool"; return 1; }
-    done
+    bash tools/installed.sh
 }
 
 step "packages" install_packages
