@@ -82,8 +82,10 @@ word, so a block takes min(eob + 1, N) words. The word after a block's last
 word starts the next block, and so does the first word accepted after a core
 reset. The 32x32 lane reads the scan field as default whatever it holds.
 
-The last level of a block should be nonzero, as in VP9. If it is zero, the rate
-is still computed by the rule below, which then charges an EOB after a ZERO.
+The last level of a block should be nonzero, as in VP9, but a stream may also
+end a block with zero levels. These trailing zeros cost nothing: the block is
+charged as if its ``eob`` ended after its last nonzero level (see "Rate of a
+block").
 
 Level magnitudes above 16,450, the largest of VP9 profile 0, are read as
 16,450. The sign is the sign of the two's complement value.
@@ -240,11 +242,17 @@ Rate of a block
 ~~~~~~~~~~~~~~~
 
 For a block of size N, with plane type, reference, scan and position-0 context
-taken from its first word, and T its lane's cost table::
+taken from its first word, and T its lane's cost table, let L be one past the
+scan index of the block's last nonzero level, or 0 if no level is nonzero. The
+block is charged as a block whose ``eob`` is L. The levels at L and after cost
+nothing, and when L is below N one EOB is charged at position L, with the band
+of L and the context of position L. A block with no nonzero level therefore
+costs what a block with an ``eob`` of 0 and the same fields costs::
 
+    L = 1 + scan index of the last nonzero level, or 0 if there is none
     rate = 0
     previous_zero = false
-    for c in 0 .. eob-1:
+    for c in 0 .. L-1:
         ctx = ctx0 if c == 0 else (1 + e[a] + e[b]) >> 1
         w = T[plane, reference, band(c), ctx]
         if not previous_zero: rate += w.MORE
@@ -252,9 +260,21 @@ taken from its first word, and T its lane's cost table::
         if token != ZERO: rate += 8 + extra-bit cost
         e[position of c] = class(token)
         previous_zero = (token == ZERO)
-    if eob < N:
-        rate += T[plane, reference, band(eob), ctx of position eob].EOB
+    if L < N:
+        rate += T[plane, reference, band(L), ctx of position L].EOB
     block rate = min(rate, 2^23 - 1)
+
+Take a 4x4 block in the default scan with levels 3, 0, 1, 0, 0 and an EOB word
+(``eob`` 5). L is 3, so positions 0 to 2 are charged and one EOB at position 3,
+in band 2 with the context of position 3. A full 4x4 block whose last nonzero
+level lies at scan index 11 is charged an EOB at 12, in band 4. A full block
+whose last level is nonzero has no EOB.
+
+Release 1.1 charged the levels up to ``eob`` instead of L, so that a block with
+trailing zeros paid a ZERO token for each of them and then an EOB after a ZERO.
+The trimmed rule above holds from release 1.2 on, and the stream words, the
+words and cycles that a block takes and the block rate's format are the same
+in both.
 
 Probability and Pareto tables
 -----------------------------
