@@ -50,6 +50,7 @@ own-checks: check-flat check-scan check-reset-x check-layout check-ir
 # stage that FLAT_SLICE_STAGE and FLAT_TOP_STAGE name, and the run says so. FLAT_TREE=1 tells the
 # constraints that the clock trees are built.
 FLAT_PARASITICS ?= extracted
+FLAT_BUDGETS ?= flow/budgets/rate_slice
 FLAT_SLICE_STAGE ?= 3_place
 FLAT_TOP_STAGE ?= 3_place
 FLAT_TREE ?= $(if $(filter estimate,$(FLAT_PARASITICS)),0,1)
@@ -72,7 +73,7 @@ endif
 flat_timing = $(call check_run,$(checks_flat)/$(2)/$(1)/check.log,env FLOW_HOME=$(FLOW_HOME) THREADS=$(CHECKS_THREADS) \
     CORNER=$(1) SDC_MODE=$(2) PARASITICS=$(FLAT_PARASITICS) TREE_BUILT=$(FLAT_TREE) TOP_NETLIST=$(flat_top_netlist) \
     SLICE_NETLIST=$(flat_slice_netlist) TOP_SPEF=$(call flat_top_spef,$(1)) SLICE_SPEF=$(call flat_slice_spef,$(1)) \
-    SDC=flow/constraints/rate_est.sdc BUDGET=flow/budgets/rate_slice_$(1).budget REPORT_DIR=$(checks_flat)/$(2)/$(1) \
+    SDC=flow/constraints/rate_est.sdc BUDGET=$(FLAT_BUDGETS)_$(1).budget REPORT_DIR=$(checks_flat)/$(2)/$(1) \
     $(CHECKS_TIMER) scripts/flat_timing.tcl)
 
 check-flat: check-flat-ss check-flat-ff check-flat-ss-shift check-flat-ff-shift
