@@ -27,3 +27,16 @@ rate_slice,setup_slack_ns,0.045447
 rate_slice,synth_cells,23847
 rate_slice,timed_endpoints,26746
 rate_slice,wire_length_um,178252
+rate_slice_eco,bench_lane_occupancy_pct,100
+rate_slice_eco,cell_area_um2,4319.24
+rate_slice_eco,core_area_um2,20793.2
+rate_slice_eco,die_area_um2,21434
+rate_slice_eco,excepted_endpoints,0
+rate_slice_eco,exceptions,2
+rate_slice_eco,hold_slack_ns,0.014925
+rate_slice_eco,period_ns,0.8
+rate_slice_eco,power_mw,92.4425
+rate_slice_eco,setup_slack_ns,0.023665
+rate_slice_eco,synth_cells,24518
+rate_slice_eco,timed_endpoints,27450
+rate_slice_eco,wire_length_um,192665

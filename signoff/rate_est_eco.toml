@@ -82,10 +82,12 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 name = "fakeregfile_32x46"
 model = ["rtl/macros/fakeregfile_32x46.sv"]
 
+# The slice's own run is the ECO slice's, under its configuration's name
 [[macro]]
 name = "rate_slice"
 lef = "$slice_views/rate_slice.lef"
 gds = "$slice_gds"
+report = "build/signoff/rate_slice_eco/report.json"
 lib = { slow = "$slice_views/rate_slice_ss.lib", typical = "$slice_views/rate_slice_tt.lib", fast = "$slice_views/rate_slice_ff.lib" }
 
 # Resets
