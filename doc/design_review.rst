@@ -11,8 +11,13 @@ to 20 from a read of the stream pin register (commit b264a5c), which changed
 the ingress pipeline after RTL freeze. Findings 21 to 24 come from a read of the
 plan for the 800 ps speed grade (release 1.1) against the specification's
 limits and the run records of release 1.0, and findings 25 to 27 from a read
-of release 1.0's hand-off views and README. Bench runs are
-named by their plusargs (``test=NAME``) in the top-level testbench.
+of release 1.0's hand-off views and README. Findings 28 to 30 come from a
+read of the plan for the trailing-zero ECO (release 1.2) against the released
+design, the sign-off command's frozen and equivalence checks and the slice
+budget. That read also worked the new rate rule through the lane pipeline
+(position 0 zero, blocks with no nonzero level, a full block ending in zeros,
+an EOB word after zeros, back-to-back blocks) and found it sound. Bench runs
+are named by their plusargs (``test=NAME``) in the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -290,6 +295,34 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
        cover every HB cell.
      - Layout check in release-4: 3.97%, of which 3 cells are repair buffers;
        in release-7, 3.45%, of which 5 cells.
+   * - 28
+     - high
+     - The ECO slice's ``[frozen]`` table named fill in ``except``, but the
+       placement keep does not judge fill cells, and an ``except`` name that
+       matches no change fails, so every release run would end in FAIL.
+     - No fill entry. ``except`` is kept for start cells that really change,
+       each with its reason, and the ECO changes none.
+     - The ECO slice's sign-off, frozen group (trim-signoff-1, 5 of 5 items).
+   * - 29
+     - high
+     - The unchanged top's ``[frozen]`` start was its own routed DEF, which
+       equals the final layout, and the check cannot compare the two.
+     - The start is release 1.1's top netlist, with ports, netlist, logic and
+       clock tree kept. A top ECO on its routed DEF follows only if flat
+       timing shows a failure.
+     - The top's ECO sign-off, frozen group (trim-top-signoff-1, 4 of 4
+       items: ports, netlist, logic and clock tree).
+   * - 30
+     - medium
+     - The slice's output windows start at its fastest clock-to-output and
+       keep 0.1 to 2.5 ps of room. About 160 new flops on existing leaf
+       buffers would move the mean arrival later and take an unloaded output
+       flop out of its window at FF (an estimate).
+     - The new flops of each lane hang on a leaf buffer of their own, sized so
+       that their mean arrival matches the slice's. The budget is measured
+       again on the ECO slice, and flat timing is judged against it.
+     - ECO slice budget at SS and FF (trim-budget-1), flat timing in both modes
+       at SS and FF (flat-32 to flat-35).
 
 Points of the stream pin register that the read worked through and found
 sound: every reachable control state of the stage (the skid count never

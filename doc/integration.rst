@@ -11,15 +11,54 @@ left free for the core's reconstruction bus. The behaviour at the ports is
 defined in "Bunchberry-RDO interface", which stays the reference wherever the
 two differ.
 
-These notes describe release 1.1, with ``clk`` at 800 ps (1.25 GHz). It was
-built from a clean checkout of commit b136db5 by ``make release`` (run
-release-7), in which both levels passed a whole sign-off run under the release
-bars and every own check passed. Its layouts are those of the routed top of
+These notes describe release 1.2, with ``clk`` at 800 ps (1.25 GHz). Release
+1.2 is release 1.1 with one change of function in the slices, made as an ECO
+on the routed slice (section "Release 1.2" below). Where a figure is not
+given again there, it is release 1.1's. Release 1.1 was built from a clean
+checkout of commit b136db5 by ``make release`` (run release-7), in which both
+levels passed a whole sign-off run under the release bars and every own check
+passed. Its layouts are those of the routed top of
 rate_est-route15 and the routed slice of rate_slice-route8, so figures given
 for those runs and for flat timing (flat-28 to flat-31) are the release's. Figures that are still
 those of release 1.0 (rate_est-route12 and rate_slice-route6, signed off in
 release-3) say so where they appear. Figures that rest on the memories'
 typical-only views, power and IR drop among them, are estimates.
+
+Release 1.2
+-----------
+
+From release 1.2 a block's trailing zero levels cost nothing: a block is
+charged as if its ``eob`` ended after its last nonzero level, as "Rate of a
+block" in the interface specification gives it. Ports, pins, stream words,
+cycles, latency and the rate word's format are those of release 1.1, and so
+is the top, whose netlist, placement, routing and clock tree are unchanged.
+Only the slice changed, by an ECO on its routed layout that added 907 cells
+and moved none. Its outline, pins, grid and abstract are release 1.1's, and
+its LEF is byte for byte the same.
+
+The hand-off views of release 1.2 are those of the ECO design: the slice's
+GDS, LEF, Liberty at SS, TT and FF, netlist, parasitics and constraints, and
+the top's merged GDS, abstract, Liberty and flat reports. The slice budget was
+measured again on the ECO slice (run trim-budget-1) and is delivered as
+``rate_slice_SS.budget`` and ``rate_slice_FF.budget`` beside the views.
+
+====================================  ===============  ===============
+Slice budget at FF                    Release 1.1      Release 1.2
+====================================  ===============  ===============
+insertion, least and most             158 to 162 ps    159 to 163 ps
+spread of register arrivals           10.6 ps          13.8 ps
+earliest output change, ``blk_data``  54 ps            56 ps
+earliest output change, ``idle``      65 ps            64 ps
+====================================  ===============  ===============
+
+The slice's mean clock arrival is 1.3 ps later at SS and 0.8 ps later at FF
+than in release 1.1, because the new flops' leaf buffers joined four parent
+nets of the slice's tree. Flat timing of both levels with the ECO slices
+(flat-32 to flat-35) meets every limit against the new budget. Its hold
+margins by class at FF are those of release 1.1 within 1 ps, except the top's
+stream ports, at +8.7 ps instead of +12.6 ps, because the register that
+carries the mean arrival for the port budgets has an early arrival 3.9 ps
+sooner (record "Functional ECO, trailing zero levels").
 
 Outline
 -------
@@ -551,13 +590,14 @@ Chains             Clock     Registers                 Flops per chain
 =================  ========  ========================  ======================
 0 to 2             ``clk``   the top's ``clk`` flops   2,234, 2,235 and 2,235
 3                  ``pclk``  the top's ``pclk`` flops  188
-4 + 8s to 11 + 8s  ``clk``   slice s                   753 or 754
+4 + 8s to 11 + 8s  ``clk``   slice s                   775 or 776
 =================  ========  ========================  ======================
 
 Slices are numbered 0 to 3 for ``u_slice_nw``, ``u_slice_sw``, ``u_slice_ne``
 and ``u_slice_se``, so chains 4 to 19 end on the west half of the pin edge and
 chains 20 to 35 on the east half. The top's chain lengths are those of
-rate_est-route15's placement, and the slice's those of rate_slice-route8. The
+rate_est-route15's placement, and the slice's those of rate_slice-route8 with
+22 flops of the ECO spliced into each chain (753 or 754 in release 1.1). The
 synchroniser and reset synchroniser flops stay off the chains.
 
 In shift mode the scan ports have budgets of 5,000 ps in and out, counted from

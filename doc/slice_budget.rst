@@ -165,3 +165,48 @@ flat-31 on the released layouts, ends CHECK PASS.
 None of these figures rests on the memories' typical-only timing, since no
 port path passes a memory. Paths inside the slice that start or end at a
 memory do, and their slack is an estimate.
+
+Release 1.2
+-----------
+
+The trailing-zero ECO of release 1.2 adds 176 flops and 731 other cells to the
+routed slice and moves none of its cells (record "Functional ECO, trailing
+zero levels"). Its new flops hang on four leaf buffers of their own, sized so
+that each lane's new flops arrive within 3 ps of the slice's mean, but the
+four parent nets that feed them gained a branch, so the leaves below them now
+arrive up to 7.7 ps later. The budget was measured again on the ECO slice, in
+the same way and under the same conditions, on the extraction of its sign-off
+run trim-signoff-1 (run trim-budget-1), and flat timing of release 1.2 reads
+it from ``flow/budgets/rate_slice_eco_SS.budget`` and ``_FF``.
+
+==============  ===============  ===============  ===============
+Figure (ps)     Release 1.1 SS   Release 1.2 SS   Release 1.2 FF
+==============  ===============  ===============  ===============
+insertion       262 to 267       263 to 269       159 to 163
+spread, late    14.3             17.1             13.8
+==============  ===============  ===============  ===============
+
+==============  ========  ========  ========  ========
+Group           SS from   SS to     FF from   FF to
+==============  ========  ========  ========  ========
+``lvl_valid``   -74       505       -26       631
+``lvl_data``    -143      556       -58       655
+``tbl_we``      -100      534       -34       651
+``tbl_addr``    -79       543       -27       650
+``tbl_data``    -121      547       -49       653
+``lane_hold``   -76       539       -22       654
+``rst_n``       -85       509       -30       642
+``scan_in``     -138      531       -56       652
+``lvl_ready``   148       272       69        126
+``blk_valid``   167       274       75        123
+``blk_data``    117       247       56        111
+``idle``        132       227       64        104
+``scan_out``    145       288       71        134
+==============  ========  ========  ========  ========
+
+Every output's earliest change lies where release 1.1 had it or later, except
+``idle``, 1 ps earlier at SS and FF, so no release 1.1 window is left on its
+early side. The input windows reach earlier than in release 1.1, by up to 16
+ps for ``lvl_data`` and ``scan_in`` at SS, because the capture flops under the
+four parent nets now see their clock later. Flat timing with the ECO slices
+(flat-32 to flat-35) finds every slice inside this budget.

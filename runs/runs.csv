@@ -104,3 +104,11 @@ flat-29,2026-12-22,both,flat timing,,,9.2,,,,,"release-7, func FF: CHECK PASS; h
 flat-30,2026-12-22,both,flat timing,284.1,0.0,,,,,,"release-7, shift SS: CHECK PASS"
 flat-31,2026-12-22,both,flat timing,543.5,0.0,9.2,,,,,"release-7, shift FF: CHECK PASS; hold scan_shift 9.2 (u_egress.main_q[11] to main_q[12] SI, two egress registers side by side at the rate pins)"
 viewcmp-7,2026-12-22,rate_est,view against flat timing,,,,,,,,"make compare-views on the build of release-7, 73 s: CHECK PASS in all six, every figure equal to viewcmp-6's"
+trim-1,2026-12-23,rate_slice,functional ECO on the routed slice,23.7,0.0,14.9,0,0,4319,28249,"make slice-trim on the routed slice of release 1.1 (rate_slice-route8), 30 s at four threads: 907 cells added, none removed, resized or moved; new flops' mean clock arrival within 0.7 to 2.7 ps of the start's mean at SS; chains of 775 or 776; figures from trim-signoff-1; earlier tries failed on scan_en from the port net (-1021 ps), spread new cells (clock 27 ps late), repair moving 20 unlocked start cells, a slow synthesized adder (-259 ps) and a 330 ps slew at sign-off"
+trim-signoff-1,2026-12-23,rate_slice,sign-off,23.7,0.0,14.9,0,0,4319,28249,"whole run of signoff/rate_slice_eco.toml with --record on trim-1: SIGNOFF PASS, 29 checks, 15 min at -j 4; frozen 5 of 5 (ports, pins, pin order, outline, placement); equiv and rtl against the patched RTL; mutants 30 of 30 and 17 of 20; ir 1.11% VDD 1.24% VSS, power 92.4 mW (estimates)"
+trim-budget-1,2026-12-23,rate_slice,slice budget,,,,,,,,"make slice-trim-budget on trim-signoff-1's extraction: insertion 263 to 269 ps at SS and 159 to 163 ps at FF, spread 17.1 and 13.8 ps; every output's earliest change as in release 1.1 or later but idle's, 1 ps earlier"
+flat-32,2026-12-23,both,flat timing,23.4,0.0,,,,,,"release 1.2 layouts (trim-signoff-1 and trim-top-signoff-1 extraction), func SS, ECO budget: CHECK PASS; worst path the slices' new logic (sum to kept of lane 3); insertion 484.9 ps, skew 30.1 ps"
+flat-33,2026-12-23,both,flat timing,,,8.7,,,,,"release 1.2 layouts, func FF: CHECK PASS; hold top_ports 8.7 (reference register for the port budgets 3.9 ps earlier), spine_to_slice 78.6, slice_to_spine 50.1, sram 15.0; insertion 294.3 ps, skew 24.8 ps"
+flat-34,2026-12-23,both,flat timing,284.1,0.0,,,,,,"release 1.2 layouts, shift SS: CHECK PASS"
+flat-35,2026-12-23,both,flat timing,543.5,0.0,8.7,,,,,"release 1.2 layouts, shift FF: CHECK PASS; hold scan_shift 9.2, top_ports 8.7"
+trim-top-signoff-1,2026-12-23,rate_est,sign-off without DRC,44.5,0.0,9.2,0,,,,"signoff/rate_est_eco.toml with --record, every group but drc, on release 1.1's top with the trim-1 slices: 29 checks PASS; frozen 4 of 4 against the top netlist of release 1.1 (0 changes); levels from trim-signoff-1; mutants 26 of 30 and 19 of 20; ir 1.01% VDD 0.95% VSS, power 395.9 mW (estimates)"

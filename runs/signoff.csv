@@ -14,6 +14,21 @@ rate_est,setup_slack_ns,0.031131
 rate_est,synth_cells,34152
 rate_est,timed_endpoints,30486
 rate_est,wire_length_um,445570
+rate_est_eco,bench_lane_occupancy_pct,100
+rate_est_eco,bench_rate_latency_cycles,15
+rate_est_eco,cell_area_um2,6532.86
+rate_est_eco,core_area_um2,16068.3
+rate_est_eco,die_area_um2,104405
+rate_est_eco,excepted_endpoints,1464
+rate_est_eco,exceptions,10
+rate_est_eco,hold_slack_ns,0.009232
+rate_est_eco,max_delays_ns,10.8
+rate_est_eco,period_ns,0.8
+rate_est_eco,power_mw,395.936
+rate_est_eco,setup_slack_ns,0.044462
+rate_est_eco,synth_cells,34152
+rate_est_eco,timed_endpoints,30486
+rate_est_eco,wire_length_um,445433
 rate_slice,bench_lane_occupancy_pct,100
 rate_slice,cell_area_um2,4189.45
 rate_slice,core_area_um2,20793.2
