@@ -114,3 +114,5 @@ flat-35,2026-12-23,both,flat timing,543.5,0.0,8.7,,,,,"release 1.2 layouts, shif
 trim-top-signoff-1,2026-12-23,rate_est,sign-off without DRC,44.5,0.0,9.2,0,,,,"signoff/rate_est_eco.toml with --record, every group but drc, on release 1.1's top with the trim-1 slices: 29 checks PASS; frozen 4 of 4 against the top netlist of release 1.1 (0 changes); levels from trim-signoff-1; mutants 26 of 30 and 19 of 20; ir 1.01% VDD 0.95% VSS, power 395.9 mW (estimates)"
 checks-eco-1,2026-12-23,both,own checks,,,,,,,,"make own-checks-trim on the trim-signoff-1 and trim-top-signoff-1 runs: all 11 CHECK PASS; slice chains 775 or 776, same polarity; IR sums 2.12% VDD and 2.19% VSS (estimates); utilization 53.74%, HB 2.39% slice"
 viewcmp-8,2026-12-23,rate_est,view against flat timing,,,,,,,,"make compare-views-trim on the release 1.2 build (top views on the ECO slices), 2 min: CHECK PASS in all six; clock tree paths within 0.2 ps of flat timing"
+release-8,2026-12-23,both,release,23.7,0.0,8.7,0,0,,,"make release on a clean clone of 4d0adc9, 160 min at four threads: SIGNOFF PASS under --release for rate_slice (28), rate_est (29), rate_slice_eco (29) and rate_est_eco (30); every own check of both releases passes; DEFs identical to the working build (rate_slice-route8, trim-1, rate_est-route15); figures as in trim-signoff-1, trim-top-signoff-1 and flat-32 to flat-35"
+viewcmp-9,2026-12-23,rate_est,view against flat timing,,,,,,,,"make compare-views-trim in release-8: CHECK PASS in all six, figures equal to viewcmp-8's"

@@ -177,3 +177,28 @@ Not met or not checked
   README of the patched copy: few mutants land in ``lane_trim``, no level
   buffer fills with blocks that end in zeros, and saturation is never reached
   together with trimming.
+
+Release run 8, release 1.2
+--------------------------
+
+``make release`` ran on a clean checkout of commit 4d0adc9 with an empty
+``build`` at four threads, in 160 minutes. It built and signed off release 1.1
+first, then the ECO, its sign-off at both levels, the hand-off views and the
+own checks. Its layouts equal the working build's byte for byte (the routed
+slice, the ECO slice and the top's DEF), and every figure above is also the
+release run's. The verdicts, and the ECO runs' frozen and DRC lines:
+
+.. code-block:: text
+
+    SIGNOFF PASS rate_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rate_est: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS rate_slice_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rate_est_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    PASS  frozen       5 of 5 items passed, 153 s      (rate_slice_eco)
+    PASS  frozen       4 of 4 items passed, 72 s       (rate_est_eco)
+    PASS  drc          3 of 3 items passed, 4070 s     (rate_est_eco, 215 of 1,073 windows)
+
+The lock check has nothing to compare in a clean clone, and ``signoff lock``
+passes in the working tree. Every own check passed on both releases (46
+CHECK PASS lines, none failed), among them the views' comparison of release
+1.2 in all six runs (viewcmp-9).
