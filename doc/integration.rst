@@ -36,7 +36,10 @@ Only the slice changed, by an ECO on its routed layout that added 907 cells
 and moved none. Its outline, pins, grid and abstract are release 1.1's, and
 its LEF is byte for byte the same.
 
-The hand-off views of release 1.2 are those of the ECO design: the slice's
+Release 1.2 was built from a clean checkout of commit 4d0adc9 by ``make
+release`` (run release-8), which signs off release 1.1 and then the ECO at
+both levels, all four under the release bars, and runs every own check on
+both. The hand-off views of release 1.2 are those of the ECO design: the slice's
 GDS, LEF, Liberty at SS, TT and FF, netlist, parasitics and constraints, and
 the top's merged GDS, abstract, Liberty and flat reports. The slice budget was
 measured again on the ECO slice (run trim-budget-1) and is delivered as
