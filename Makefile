@@ -20,8 +20,6 @@ ci:
 # hand-off views and the own checks read the parasitics that the runs extract.
 # A failing verdict does not stop the hand-off and the own checks, which read
 # only the run's reports and parasitics, but it fails the target at the end.
-# Release 1.1 is built and signed off first, then release 1.2's ECO on its
-# routed slice, whose hand-off views and checks replace release 1.1's.
 SIGNOFF_FLAGS ?=
 SIGNOFF_RECORD ?= --record
 SIGNOFF_FAILED = build/signoff/failed
@@ -36,16 +34,6 @@ signoff:
 	$(MAKE) handoff
 	$(MAKE) -k own-checks
 	$(MAKE) handoff-flat
-	$(MAKE) eco-sources
-	$(MAKE) slice-trim slice-trim-gds slice-trim-views
-	$(MAKE) slice-trim-signoff || echo rate_slice_eco >> $(SIGNOFF_FAILED)
-	$(MAKE) slice-trim-budget
-	$(MAKE) top-trim
-	$(MAKE) top-trim-signoff || echo rate_est_eco >> $(SIGNOFF_FAILED)
-	$(MAKE) handoff-trim
-	$(MAKE) own-checks-trim
-	$(MAKE) compare-views-trim
-	$(MAKE) handoff-flat-trim
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "sign-off did not pass: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 
 # Release: the same run under the sign-off command's release bars, with nothing left open. A release
@@ -82,6 +70,15 @@ handoff-flat:
 	            $$reports/budget.tsv $$reports/clock_arrivals.tsv $(HANDOFF)/flat/$$mode/$$corner/ || exit 1; \
 	    done; \
 	done
+
+# Cases where the benches read them. Both benches open their case folders under build/eco/tests/cases,
+# where release 1.2 kept its patched copy, so every run of theirs needs tests/cases copied there first.
+BENCH_CASES := build/eco/tests/cases
+
+.PHONY: bench-cases
+bench-cases:
+	rm -rf $(BENCH_CASES) && mkdir -p $(dir $(BENCH_CASES))
+	cp -r tests/cases $(BENCH_CASES)
 
 # Unit testbenches. Each bench runs twice, once with every register unknown at the start and once
 # with the stage under test from random states. A run passes only if it exits 0 and its last line is

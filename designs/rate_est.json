@@ -14,6 +14,7 @@
     "rtl/lane_token.sv",
     "rtl/lane_energy_map.sv",
     "rtl/lane_extra_cost.sv",
+    "rtl/lane_trim.sv",
     "rtl/rate_lane.sv",
     "rtl/rate_slice.sv",
     "rtl/ingress_stage.sv",

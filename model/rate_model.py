@@ -278,11 +278,20 @@ def split_blocks(words, lane):
 
 # block and candidate rates
 
+def charged_length(levels):
+    """One past the scan index of the last nonzero level, or 0."""
+    for c in range(len(levels), 0, -1):
+        if magnitude(levels[c - 1]):
+            return c
+    return 0
+
+
 def block_rate(levels, lane, plane, reference, scan, ctx0, table):
     n = SIZES[lane]
     size = n * n
     if len(levels) > size:
         raise ValueError("block longer than its size")
+    levels = levels[:charged_length(levels)]
     scan = lane_scan(lane, scan)
     order = scan_order(n, scan)
     pairs = neighbour_table(n, scan)

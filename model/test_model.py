@@ -173,7 +173,8 @@ class BlockRates(unittest.TestCase):
         self.assertEqual(self.rate([1] * 16), 639)
 
     def test_zero_last_level(self):
-        self.assertEqual(self.rate([1, 0]), 153)
+        # 39 at position 0, then EOB at c1 band 1 ctx 1 instead of a ZERO there
+        self.assertEqual(self.rate([1, 0]), 150)
 
     def test_empty_block(self):
         self.assertEqual(self.rate([], ctx0=2), 102)
@@ -190,6 +191,77 @@ class BlockRates(unittest.TestCase):
         table = [dear] * 256
         rate = m.block_rate([16450] * 1024, 3, 0, 0, 0, 0, table)
         self.assertEqual(rate, 1024 * 850)
+
+
+class TrailingZeros(unittest.TestCase):
+    table = marked_table()
+
+    def rate(self, levels, lane=0, scan=0, ctx0=0, plane=0, reference=0):
+        return m.block_rate([level & 0xFFFF for level in levels], lane, plane, reference, scan, ctx0,
+                            self.table)
+
+    def test_charged_length(self):
+        self.assertEqual(m.charged_length([3, 0, 1, 0, 0]), 3)
+        self.assertEqual(m.charged_length([0, 0, 0]), 0)
+        self.assertEqual(m.charged_length([]), 0)
+        self.assertEqual(m.charged_length([0, 0, 2]), 3)
+        self.assertEqual(m.charged_length([1, 0x8000, 0]), 2)
+
+    def test_short_block(self):
+        # c0 ctx 0 THREE 59, c1 ctx 3 ZERO 3, c2 ctx 3 ONE after ZERO 41,
+        # EOB at (0,2) band 2, left is (0,1) of class 0: ctx 0, 120
+        self.assertEqual(self.rate([3, 0, 1, 0, 0]), 223)
+        self.assertEqual(self.rate([3, 0, 1]), 223)
+
+    def test_full_block_ending_in_zeros(self):
+        # 39 at position 0, 11 x 40, then EOB at c12 = (3,1) band 4 ctx 1, 141
+        self.assertEqual(self.rate([1] * 12 + [0] * 4), 620)
+        self.assertEqual(self.rate([1] * 12), 620)
+
+    def test_full_block_ending_nonzero(self):
+        self.assertEqual(self.rate([1] * 16), 639)
+        # -32768 reads as 16,450 and is charged as CAT6 at c15: MORE 1 + 120 + 8 + 394
+        self.assertEqual(self.rate([1] * 15 + [-32768]), 639 - 40 + 523)
+
+    def test_zero_first(self):
+        # c0 ctx 1 ZERO 3, c1 ctx 0 ONE after ZERO 38, c2 ctx 0 ZERO 3,
+        # c3 ctx 1 TWO after ZERO 49, EOB at (1,1) band 2 ctx 1, 121
+        self.assertEqual(self.rate([0, 1, 0, 2, 0, 0], ctx0=1), 214)
+        self.assertEqual(self.rate([0, 1, 0, 2], ctx0=1), 214)
+
+    def test_zeros_cost_an_empty_block(self):
+        for lane in range(4):
+            size = m.SIZES[lane] ** 2
+            for count in sorted({1, 2, 5, size - 1, size}):
+                for scan in range(4):
+                    for ctx0 in range(4):
+                        fields = dict(lane=lane, scan=scan, ctx0=ctx0, plane=lane % 2, reference=scan % 2)
+                        self.assertEqual(self.rate([0] * count, **fields), self.rate([], **fields),
+                                         "lane %d, %d zeros" % (lane, count))
+        # EOB at band 0 context 2
+        self.assertEqual(self.rate([0] * 16, ctx0=2), 102)
+        self.assertEqual(self.rate([0] * 1024, lane=3, ctx0=3), 102)
+
+    def test_trailing_zeros_change_nothing(self):
+        levels = [5, -1, 0, 2, 0, 0, 1, 3, 0, 1, -2, 0, 0, 7, 1]
+        for lane in range(4):
+            room = m.SIZES[lane] ** 2 - len(levels)
+            for scan in range(3):
+                for extra in (1, 2, 9, room):
+                    if extra <= room:
+                        self.assertEqual(self.rate(levels + [0] * extra, lane=lane, scan=scan),
+                                         self.rate(levels, lane=lane, scan=scan))
+
+    def test_case_with_trailing_zero(self):
+        table_prob = [0x80808080808080808080808080808080] * 256
+        pareto = [0x8080808080808080] * 256
+        head = (1 << 17) | (0b0001 << 22)
+        streams = [[] for _ in range(16)]
+        cids = [[] for _ in range(16)]
+        # MORE 8 + ONE 16 + sign 8, EOB at c1 8; the zero level and its EOB word cost nothing
+        streams[0] = [head | 1, 0, m.EOB_BIT]
+        cids[0] = [0, 0, 0]
+        self.assertEqual(m.case_rates(streams, cids, 1, table_prob, pareto, 0), [40])
 
 
 class Saturation(unittest.TestCase):

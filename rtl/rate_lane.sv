@@ -4,7 +4,8 @@
 // take them straight from the input register. F issues one step a cycle, a
 // level or a block's EOB, at the position the scan walker gives, and each step
 // runs through P (energy map), C (cost address), R (cost table), A (step cost)
-// and S (block sum). A block's rate leaves through the output register.
+// and S (block sum). A block's rate leaves through the output register, cut
+// back to its last nonzero level when it ends in zeros.
 
 module rate_lane #(
     parameter int SIZE_LOG2 = 2,
@@ -567,6 +568,26 @@ module rate_lane #(
         end
     end
 
+    // trailing zeros
+    logic                trimmed;
+    logic [SUM_BITS-1:0] kept;
+
+    lane_trim #(
+        .SUM_BITS(SUM_BITS)
+    ) u_trim (
+        .clk     (clk),
+        .c_more  (c_more),
+        .c_eob   (c_eob),
+        .c_zero  (c_token[0]),
+        .eob_cost(cost_word[8:0]),
+        .a_valid (a_valid),
+        .a_first (a_first),
+        .a_last  (a_last),
+        .sum     (sum),
+        .trimmed (trimmed),
+        .kept    (kept)
+    );
+
     // output register
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -578,7 +599,7 @@ module rate_lane #(
 
     always_ff @(posedge clk) begin
         if (sum_done) begin
-            blk_data <= {sum_label.tag, sum_label.mask, sum_label.last, 23'(sum)};
+            blk_data <= {sum_label.tag, sum_label.mask, sum_label.last, 23'(trimmed ? kept : sum)};
         end
     end
 

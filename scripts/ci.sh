@@ -22,7 +22,7 @@ step() {
 # packages of the scripts; the flow's tools are installed on the machine
 install_packages() {
     local missing=()
-    for package in make python3 git patch rsync; do
+    for package in make python3 git; do
         dpkg -s "$package" > /dev/null 2>&1 || missing+=("$package")
     done
     if [ ${#missing[@]} -gt 0 ]; then
@@ -32,35 +32,13 @@ install_packages() {
     bash tools/installed.sh
 }
 
-# Release 1.2's function checks run beside the rest, each level in its own folder, and are waited for at
-# the end.
-eco_function() {
-    local name=$1
-    signoff run "signoff/$name.toml" -j 4 --only lock,design,bench,coverage,mutants --out "$CI_BUILD/signoff/$name" \
-        > "$CI_BUILD/$name.log" 2>&1
-}
-
-eco_wait() {
-    local status=0
-    for name in rate_slice_eco rate_est_eco; do
-        wait "${eco_jobs[$name]}" || status=1
-        grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF ' "$CI_BUILD/$name.log" || tail -20 "$CI_BUILD/$name.log"
-    done
-    return $status
-}
-
 step "packages" install_packages
 step "sign-off lock" signoff lock
+step "cases for the benches" make bench-cases
 step "design, bench, coverage and mutants" signoff run signoff/rate_est.toml --only lock,design,bench,coverage,mutants
 # Its own folder keeps the slice's whole sign-off report, which the top's level check reads.
 step "slice design, bench, coverage and mutants" signoff run signoff/rate_slice.toml --only lock,design,bench,coverage,mutants \
     --out "$CI_BUILD/signoff/rate_slice"
-step "release 1.2 sources" make eco-sources
-declare -A eco_jobs
-for name in rate_slice_eco rate_est_eco; do
-    eco_function "$name" &
-    eco_jobs[$name]=$!
-done
 step "own checks on bad inputs" make check-bad-inputs
 step "four-state reset of the RTL" make check-reset-x-rtl
 step "unit testbenches" make unit-benches
@@ -73,7 +51,6 @@ step "slice views" make slice-views SLICE=$CI_BUILD/rate_slice
 step "slice early sign-off" make slice-early SLICE=$CI_BUILD/rate_slice
 step "top early sign-off" make top-early TOP=$CI_BUILD/rate_est SLICE_VIEWS=$CI_BUILD/rate_slice/views
 step "slice floorplan check" make slice-check SLICE=$CI_BUILD/rate_slice
-step "release 1.2 design, bench, coverage and mutants of both levels" eco_wait
 
 echo
 echo "CI passed"

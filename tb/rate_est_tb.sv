@@ -313,7 +313,7 @@ module rate_est_tb;
         int last_of_key [KEYS];
 
         case_name = name;
-        folder = {"tests/cases/", name};
+        folder = {"build/eco/tests/cases/", name};
         candidates = 0;
 
         if (!check_file({folder, "/counts.hex"}, 18)) begin
@@ -1164,39 +1164,52 @@ module rate_est_tb;
         play_case();
     endtask
 
-    task automatic run_workload();
+    // Lowest share of cycles with a transfer over the busy streams, in
+    // hundredths of a percent, or -1 if no stream moved
+    function automatic int lowest_share();
         int lowest;
-        int lowest_stream;
         int share;
-        power_up();
-        prepare_case("workload");
-        play_case();
-        lowest = 10001;
-        lowest_stream = -1;
+        lowest = -1;
         for (int s = 0; s < STREAMS; s++) begin
             if (transfer_count[s] > 0) begin
                 share = int'((longint'(transfer_count[s]) * 10000) / (last_transfer[s] - first_transfer[s] + 1));
-                $display("INFO stream %0d: %0d words in %0d cycles", s, transfer_count[s],
+                $display("INFO case %s stream %0d: %0d words in %0d cycles", case_name, s, transfer_count[s],
                          last_transfer[s] - first_transfer[s] + 1);
-                if (share < lowest) begin
+                if (lowest < 0 || share < lowest)
                     lowest = share;
-                    lowest_stream = s;
-                end
             end
         end
-        if (lowest_stream < 0)
-            fail("no stream transferred a word");
-        else
+        if (lowest < 0)
+            fail($sformatf("case %s: no stream transferred a word", case_name));
+        return lowest;
+    endfunction
+
+    task automatic run_workload();
+        int lowest;
+        int trailing;
+        power_up();
+        prepare_case("workload");
+        play_case();
+        lowest = lowest_share();
+
+        prepare_case("trim_workload");
+        play_case();
+        trailing = lowest_share();
+        if (lowest >= 0 && trailing >= 0) begin
+            $display("INFO lowest occupancy %0d.%02d%% in workload, %0d.%02d%% in trim_workload", lowest / 100,
+                     lowest % 100, trailing / 100, trailing % 100);
+            if (trailing < lowest)
+                lowest = trailing;
             $display("FIGURE lane_occupancy_pct %0d.%02d", lowest / 100, lowest % 100);
+        end
     endtask
 
-    task automatic run_isolated();
-        power_up();
-        load_case("isolated");
+    task automatic play_isolated(input string name);
+        load_case(name);
         for (int s = 0; s < STREAMS; s++)
             for (int p = 1; p < stream_count[s]; p++)
                 if (stream_cid[s * MAX_WORDS + p] < stream_cid[s * MAX_WORDS + p - 1])
-                    fail($sformatf("case isolated: stream %0d goes back to candidate %0d at word %0d", s,
+                    fail($sformatf("case %s: stream %0d goes back to candidate %0d at word %0d", name, s,
                                    stream_cid[s * MAX_WORDS + p], p));
         load_tables(case_frame);
         expand_ok(case_frame);
@@ -1204,10 +1217,21 @@ module rate_est_tb;
         play_case();
         isolated_mode = 0;
         if (max_latency < 0)
-            fail("no latency measured");
-        else
-            $display("FIGURE rate_latency_cycles %0d", max_latency);
-        $display("INFO largest latency from candidate %0d", max_latency_candidate);
+            fail($sformatf("case %s: no latency measured", name));
+        $display("INFO case %s: largest latency %0d cycles, from candidate %0d", name, max_latency,
+                 max_latency_candidate);
+    endtask
+
+    task automatic run_isolated();
+        int latency;
+        power_up();
+        play_isolated("isolated");
+        latency = max_latency;
+        play_isolated("trim_isolated");
+        if (max_latency > latency)
+            latency = max_latency;
+        if (latency >= 0)
+            $display("FIGURE rate_latency_cycles %0d", latency);
     endtask
 
     task automatic run_backpressure();
@@ -1232,10 +1256,20 @@ module rate_est_tb;
                  turn_counted, turn_most);
     endtask
 
+    task automatic run_neighbours();
+        run_plain("neighbours");
+        prepare_case("trim_neighbours");
+        play_case();
+        prepare_case("trim_blocks");
+        play_case();
+    endtask
+
     task automatic run_source_gaps();
         gap_percent = 30;
         ready_mode = READY_RANDOM;
         run_plain("neighbours");
+        prepare_case("trim_blocks");
+        play_case();
         gap_percent = 0;
         ready_mode = READY_HIGH;
     endtask
@@ -1299,6 +1333,8 @@ module rate_est_tb;
     task automatic run_eob_one();
         strict_ready = 1;
         run_plain("eob_one");
+        prepare_case("trim_short");
+        play_case();
         strict_ready = 0;
     endtask
 
@@ -1348,6 +1384,19 @@ module rate_est_tb;
         load_case("eob_one");
         if (case_frame != 0)
             fail("case eob_one does not use frame 0");
+        arm_play();
+        clk_cycles(30);
+        for (int i = 0; i < 3; i++) begin
+            expand(1, 1'b0, waits);
+            clk_cycles(5 + 11 * i);
+        end
+        wait_play_done();
+        expect_status(3'b010, 3'b111);
+
+        // The same with blocks that end in zeros
+        load_case("trim_short");
+        if (case_frame != 0)
+            fail("case trim_short does not use frame 0");
         arm_play();
         clk_cycles(30);
         for (int i = 0; i < 3; i++) begin
@@ -1906,7 +1955,7 @@ module rate_est_tb;
             "workload": run_workload();
             "isolated": run_isolated();
             "backpressure": run_backpressure();
-            "neighbours": run_plain("neighbours");
+            "neighbours": run_neighbours();
             "source_gaps": run_source_gaps();
             "maxlevels": run_maxlevels();
             "expansion": run_expansion();

@@ -191,7 +191,7 @@ module rate_slice_tb;
         logic [31:0] rate;
 
         case_name = name;
-        folder = {"tests/cases/", name};
+        folder = {"build/eco/tests/cases/", name};
         for (int l = 0; l < LANES; l++) begin
             position[l] = 0;
             settled[l] = 0;
@@ -658,22 +658,34 @@ module rate_slice_tb;
         play_case();
     endtask
 
-    task automatic run_workload();
+    // Lowest share of cycles with a transfer, in hundredths of a percent
+    function automatic int lowest_share();
         int lowest;
-        int lowest_lane;
         int share;
-        run_plain("slice_workload");
         lowest = 10001;
-        lowest_lane = -1;
         for (int l = 0; l < LANES; l++) begin
             share = int'((longint'(transfer_count[l]) * 10000) / (last_transfer[l] - first_transfer[l] + 1));
-            $display("INFO lane %0d: %0d words in %0d cycles", l, transfer_count[l],
+            $display("INFO case %s lane %0d: %0d words in %0d cycles", case_name, l, transfer_count[l],
                      last_transfer[l] - first_transfer[l] + 1);
-            if (share < lowest) begin
+            if (share < lowest)
                 lowest = share;
-                lowest_lane = l;
-            end
         end
+        return lowest;
+    endfunction
+
+    task automatic run_workload();
+        int lowest;
+        int trailing;
+        run_plain("slice_workload");
+        lowest = lowest_share();
+
+        prepare_case("slice_trim_workload", 1'b1);
+        play_case();
+        trailing = lowest_share();
+        $display("INFO lowest occupancy %0d.%02d%% in slice_workload, %0d.%02d%% in slice_trim_workload",
+                 lowest / 100, lowest % 100, trailing / 100, trailing % 100);
+        if (trailing < lowest)
+            lowest = trailing;
         $display("FIGURE lane_occupancy_pct %0d.%02d", lowest / 100, lowest % 100);
     endtask
 
@@ -781,6 +793,15 @@ module rate_slice_tb;
         for (int episode = 0; episode < 4; episode++)
             stop_inside_block();
         wait_play_done(400);
+
+        // short blocks that end in zeros
+        prepare_case("slice_trim_short", 1'b1);
+        arm_play();
+        for (int episode = 0; episode < 16; episode++) begin
+            clk_cycles($urandom_range(30));
+            catch_words(9);
+        end
+        wait_play_done(400);
         $display("INFO longest refusal after a hold, per lane: %0d %0d %0d %0d", release_worst[0], release_worst[1],
                  release_worst[2], release_worst[3]);
     endtask
@@ -840,6 +861,16 @@ module rate_slice_tb;
         wait_play_done(400);
     endtask
 
+    task automatic run_scans();
+        run_plain("slice_scans");
+        prepare_case("slice_trim_blocks", 1'b1);
+        play_case();
+        prepare_case("slice_trim_neighbours", 1'b1);
+        play_case();
+        prepare_case("slice_trim_short", 1'b1);
+        play_case();
+    endtask
+
     task automatic run_maxlevels();
         run_plain("slice_maxlevels");
         prepare_case("slice_dear", 1'b1);
@@ -871,6 +902,8 @@ module rate_slice_tb;
         latency_check = 1;
         gap_percent = 30;
         prepare_case("slice_scans", 1'b0);
+        play_case();
+        prepare_case("slice_trim_blocks", 1'b1);
         play_case();
         gap_percent = 0;
     endtask
@@ -915,10 +948,8 @@ module rate_slice_tb;
     endtask
 
     // Short holds at random while every stream runs with gaps
-    task automatic run_hold_pulses();
-        power_up();
-        gap_percent = 10;
-        prepare_case("slice_workload", 1'b0);
+    task automatic play_hold_pulses(input string name);
+        prepare_case(name, 1'b1);
         arm_play();
         while (!play_done()) begin
             clk_cycles($urandom_range(60, 1));
@@ -927,6 +958,13 @@ module rate_slice_tb;
             release_hold();
         end
         wait_play_done(400);
+    endtask
+
+    task automatic run_hold_pulses();
+        power_up();
+        gap_percent = 10;
+        play_hold_pulses("slice_workload");
+        play_hold_pulses("slice_trim_workload");
         gap_percent = 0;
     endtask
 
@@ -980,7 +1018,7 @@ module rate_slice_tb;
             "holds": run_holds();
             "catches": run_catches();
             "idle": run_idle();
-            "scans": run_plain("slice_scans");
+            "scans": run_scans();
             "maxlevels": run_maxlevels();
             "tables": run_tables();
             "source_gaps": run_source_gaps();

@@ -133,7 +133,7 @@ $(SLICE)/budget_%.txt: $(SLICE)/6_final.odb $(SLICE_SIGNOFF)/parasitics/%.spef f
 
 # Sign-off of the routed slice, whole; SIGNOFF_ONLY runs some groups into a folder of their own.
 SIGNOFF_ONLY ?=
-slice-signoff: $(SLICE)/6_final.gds
+slice-signoff: $(SLICE)/6_final.gds bench-cases
 	signoff run signoff/rate_slice.toml -j 4 $(SIGNOFF_FLAGS) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY) \
 		--out build/signoff/rate_slice-$(subst $(comma),-,$(SIGNOFF_ONLY)),$(SIGNOFF_RECORD))
 

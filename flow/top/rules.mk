@@ -144,7 +144,7 @@ top-logic: $(TOP)/final.gds
 top-layout: $(TOP)/final.gds
 	signoff run signoff/rate_est.toml -j 4 --only layout --out build/signoff/rate_est_layout -D top_build=$(TOP)
 
-top-signoff: $(TOP)/final.gds
+top-signoff: $(TOP)/final.gds bench-cases
 	signoff run signoff/rate_est.toml -j 4 $(SIGNOFF_FLAGS) -D top_build=$(TOP) $(SIGNOFF_RECORD)
 
 # Views for the encoder core. Each corner's timing view is written in a session of its own, from the
