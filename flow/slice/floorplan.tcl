@@ -44,6 +44,7 @@ tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_mast
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 source $::env(FLOW_DIR)/slice/pdn.tcl
+source $::env(FLOW_DIR)/slice/spares.tcl
 
 source $::env(FLOW_DIR)/common/checks.tcl
 check_supply $::env(BUILD_DIR)/2_floorplan_supply.rpt

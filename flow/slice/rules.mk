@@ -21,7 +21,8 @@ $(SLICE)/synth.v: $(SLICE_DESIGN) $(slice_files) $(SLICE_SDC) tools/synth.tcl
 	cat $(SLICE)/synth_cells.txt
 
 $(SLICE)/2_floorplan.odb: $(SLICE)/synth.v flow/slice/floorplan.tcl flow/slice/settings.tcl flow/slice/macros.tcl \
-		flow/slice/pins.tcl flow/slice/pdn.tcl flow/common/scan_swap.tcl flow/common/checks.tcl flow/common/kit.tcl \
+		flow/slice/pins.tcl flow/slice/pdn.tcl flow/slice/spares.tcl flow/common/spares.tcl flow/common/scan_swap.tcl \
+		flow/common/checks.tcl flow/common/kit.tcl \
 		flow/common/stage.tcl
 	$(call layout,flow/slice/floorplan.tcl,$(SLICE),2_floorplan,$(slice_layout_env))
 
@@ -64,6 +65,13 @@ $(SLICE)/6_final.odb $(SLICE)/6_final.def $(SLICE)/6_final.v $(SLICE)/6_final.sp
 		flow/slice/settings.tcl flow/common/eco.tcl flow/common/checks.tcl
 	$(call layout,flow/slice/eco.tcl,$(SLICE),6_eco,$(slice_repair_env))
 	grep -E '^(eco|Design area)' $(SLICE)/6_eco.log
+
+# Spare map of the routed slice: island, instance, cell and place of every spare cell
+.PHONY: slice-spare-map
+slice-spare-map: $(SLICE)/spare_map.tsv
+
+$(SLICE)/spare_map.tsv: $(SLICE)/6_final.odb flow/common/spare_map.tcl flow/common/spares.tcl
+	$(call layout,flow/common/spare_map.tcl,$(SLICE),spare_map,SPARE_DB=$(abspath $(SLICE))/6_final.odb SPARE_MAP=$(abspath $@))
 
 # global routing of the placement, for congestion
 slice-congestion: $(SLICE)/3_place.odb flow/slice/congestion.tcl

@@ -10,6 +10,12 @@ set tap_distance 25
 set scan_chains 8
 set signal_layers M2-M6
 set place_density 0.62
+# Spare islands: rows of the grid, the narrowest field of rows that takes a column, the room kept clear
+# of the pin edge, and how far an island may move from its grid point to find free rows
+set spare_grid_rows 8
+set spare_field_least 10.0
+set spare_pin_keepout 5.0
+set spare_reach 5.0
 set dont_use {DFFHQx4* DFFASR* DFFL* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # clock tree
