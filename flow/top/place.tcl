@@ -17,18 +17,14 @@ set slices [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] eq "ra
 set spine_left [tcl::mathfunc::min {*}[lmap inst $slices { expr {[[$inst getBBox] xMax] / double($dbu)} }]]
 set spine_right [tcl::mathfunc::max {*}[lmap inst $slices { expr {[[$inst getBBox] xMin] / double($dbu)} }]]
 
-# A first placement without ports tells where each port's logic sits.
+# A first placement without ports, for the port registers' neighbours and the scan order
 global_placement -skip_io -density $place_density
 
-# Every port at the south end of the spine, on the vertical layers up to M7. Pins keep clear of the
-# slices' corners, since a via on the last track inside the spine reaches into a slice's M6.
-set pins_left [expr {$spine_left + $pin_margin}]
-set pins_right [expr {$spine_right - $pin_margin}]
-place_pins -hor_layers M4 -ver_layers {M3 M5 M7} -min_distance $pin_tracks -min_distance_in_tracks \
-    -exclude left:* -exclude right:* -exclude top:* \
-    -exclude bottom:0-$pins_left -exclude bottom:$pins_right-$die_width
+# Every port at the south end of the spine, on the vertical layers up to M7, as release 1.2 placed them
+source $::env(FLOW_DIR)/top/pins.tcl
 source $::env(FLOW_DIR)/top/supply_pins.tcl
 source $::env(FLOW_DIR)/top/port_registers.tcl
+source $::env(FLOW_DIR)/top/spares.tcl
 
 source $::env(FLOW_DIR)/top/scan_stitch.tcl
 

@@ -20,9 +20,9 @@ top_slice_libs = $(foreach corner,ss tt ff,$(TOP_VIEWS)/budget/rate_slice_$(corn
 # after the least insertion, in ps. The mean and the least output change come from the routed slice's
 # budget (flow/budgets), the least and most insertion from the plan's 30 ps spread, and the output
 # change keeps 15 ps under the budget's. TT lies between SS and FF.
-slice_budget_ss := --insertion 247 262 277 --output-after 101
-slice_budget_tt := --insertion 195 210 225 --output-after 70
-slice_budget_ff := --insertion 143 158 173 --output-after 39
+slice_budget_ss := --insertion 235 250 265 --output-after 101
+slice_budget_tt := --insertion 186 201 216 --output-after 71
+slice_budget_ff := --insertion 138 153 168 --output-after 41
 slice_ideal = $(if $(wildcard $(SLICE_VIEWS)/ROUTED),,--ideal-clock)
 
 top_layout_env = NETLIST=$(abspath $(TOP))/synth.v SDC=$(CURDIR)/$(TOP_SDC) SDC_SCAN_FREE=1 \
@@ -76,7 +76,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/synth.v $(TOP_SLICE_LEF) $(top_common) flow/top/f
 	$(call layout,flow/top/floorplan.tcl,$(TOP),2_floorplan,$(top_layout_env))
 
 $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(top_common) flow/top/place.tcl flow/top/supply_pins.tcl \
-		flow/top/port_registers.tcl flow/top/scan_stitch.tcl
+		flow/top/pins.tcl flow/top/pin_order.tsv flow/top/port_registers.tcl flow/top/spares.tcl flow/common/spares.tcl flow/top/scan_stitch.tcl
 	$(call layout,flow/top/place.tcl,$(TOP),3_place,$(top_layout_env))
 	python3 flow/common/paths_by_unit.py $(TOP)/3_place_endpoints.rpt 50 > $(TOP)/3_place_units.txt
 	python3 flow/common/cell_report.py $(TOP)/3_place.v > $(TOP)/3_place_cells.txt
@@ -117,6 +117,13 @@ $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/5_r
 	$(call layout,flow/top/final.tcl,$(TOP),6_final,$(top_layout_env))
 	python3 flow/common/cell_report.py $(TOP)/final.v > $(TOP)/final_cells.txt
 	grep -E '^(clock|worst slack|tns|violations|Design area)' $(TOP)/6_final.log
+
+# Spare map of the routed top
+.PHONY: top-spare-map
+top-spare-map: $(TOP)/spare_map.tsv
+
+$(TOP)/spare_map.tsv: $(TOP)/final.odb flow/common/spare_map.tcl flow/common/spares.tcl
+	$(call layout,flow/common/spare_map.tcl,$(TOP),spare_map,$(top_layout_env) SPARE_DB=$(abspath $(TOP))/final.odb SPARE_MAP=$(abspath $@))
 
 # The slice's GDS goes in as it is, once the slice is routed.
 $(TOP)/final.gds: $(TOP)/final.def flow/top/merge_gds.py

@@ -8,11 +8,15 @@ set row_nm 270
 set m4_pitch_nm 48
 set macro_halo 2.16
 set band_count 3
-set pin_tracks 4
-set pin_margin 0.3
 set tap_distance 25
 set clk_chains 3
 set place_density 0.6
+
+# Spare islands: rows of the grid along the spine, the rows at the south edge kept for the port
+# registers, and how far an island may move from its grid point to find free rows
+set spare_grid_rows 12
+set spare_port_rows 8
+set spare_reach 12.0
 
 # Hold repair margins at the tree and at global routing
 set hold_margin_cts 10

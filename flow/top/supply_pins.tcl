@@ -1,5 +1,4 @@
-# Supply pins on M9 alone. The grid also leaves pin shapes where M6 and M8 straps meet the die edge,
-# and port placement gives each supply net a pin of its own on the south edge.
+# Supply pins on M9 alone. The grid also leaves pin shapes where M6 and M8 straps meet the die edge.
 
 foreach net {VDD VSS} {
     foreach bpin [[[ord::get_db_block] findBTerm $net] getBPins] {
