@@ -2,6 +2,7 @@
 """Holds a placed or routed level to the layout targets that sign-off does not judge."""
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -29,6 +30,31 @@ HOLD_NAME = re.compile(r"(^|/)hold\d+$")
 # Port buffers from buffer_ports stand for their port.
 PORT_BUFFER = re.compile(r"(^|/)(input|output)\d+$")
 HOLD_CLASSES = ("sram_inputs", "slice_boundary", "top_ports", "scan_shift", "registers", "repair_buffers")
+
+# spare islands
+SPARE_MIX = Counter({"INVx2": 2, "BUFx4": 1, "NAND2x1": 2, "NOR2x1": 2, "AND2x2": 1, "OR2x2": 1, "AOI22x1": 1,
+                     "OAI22x1": 1, "XOR2x1": 1, "HB1xp67": 2, "SDFHx1": 2, "TIELOx1": 1})
+SPARE_SUFFIX = "_ASAP7_75t_R"
+SPARE_FLOP = "SDFHx1"
+SPARE_TIE = "TIELOx1"
+SPARE_NAME = re.compile(r"^spare_([a-z]\d\d)_(\d+)_([A-Za-z0-9]+)$")
+SPARE_PREFIX = {"rate_slice": "s", "rate_est": "t"}
+SPARE_SETTINGS = {
+    "rate_slice": ("core_margin", "macro_halo", "spare_grid_rows", "spare_field_least", "spare_pin_keepout",
+                   "spare_reach"),
+    "rate_est": ("macro_halo", "spare_grid_rows", "spare_port_rows", "spare_reach"),
+}
+SPARE_LANE_LEAST = 3
+SPARE_PORT_SIDE_LEAST = 1
+TOP_REGIONS = ("south", "middle", "north")
+SCAN_FLOP = re.compile(r"^SDFH")
+SCAN_IN = re.compile(r"^scan_in(\[\d+\])?$")
+SCAN_OUT = re.compile(r"^scan_out(\[\d+\])?$")
+# cells that a scan, scan enable or clock path passes through on its way to its port or flop
+PASS_SCAN = re.compile(r"^(BUF|HB|INV)")
+PASS_CLOCK = re.compile(r"^(BUF|INV|CKINV)")
+INVERTING = re.compile(r"^(INV|CKINV)")
+TRACE_DEPTH = 64
 
 
 class CheckError(Exception):
@@ -269,9 +295,10 @@ def read_def(path, masters, layers, lef_vias, sites):
 
     # rows
     rows = []
-    for match in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+    row_orients = []
+    for match in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+(\S+)\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
                              text, re.M):
-        site, x, y, count_x, count_y, step_x, step_y = match.groups()
+        site, x, y, orient, count_x, count_y, step_x, step_y = match.groups()
         if site not in sites:
             raise CheckError(f"row of site {site}, which no LEF gives")
         site_width, site_height = sites[site]
@@ -279,7 +306,10 @@ def read_def(path, masters, layers, lef_vias, sites):
         width = (int(count_x) - 1) * float(step_x) / units + site_width
         height = (int(count_y) - 1) * float(step_y) / units + site_height
         rows.append((x, y, x + width, y + height))
+        row_orients.append((x, y, x + width, orient))
+        design["row_height"] = site_height
     design["rows"] = rows
+    design["row_orients"] = row_orients
 
     # components
     body = section(text, "COMPONENTS")
@@ -295,11 +325,11 @@ def read_def(path, masters, layers, lef_vias, sites):
         name, master, rest = match.groups()
         if master not in masters:
             raise CheckError(f"component {name} of {master}, which no LEF gives")
-        place = re.search(r"\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
         if not place:
             raise CheckError(f"component {name} is not placed")
-        components[name] = {"master": master, "x": float(place.group(1)) / units, "y": float(place.group(2)) / units,
-                            "orient": place.group(3)}
+        components[name] = {"master": master, "x": float(place.group(2)) / units, "y": float(place.group(3)) / units,
+                            "orient": place.group(4), "status": place.group(1)}
     design["components"] = components
 
     # pins
@@ -437,8 +467,9 @@ def band_metal(shapes, bands):
 def classify_hold_buffers(design, masters, level):
     """Each hold buffer, or chain of them, goes by what it feeds at its far end and what feeds it."""
     components = design["components"]
-    holds = {name for name, component in components.items()
-             if HOLD_NAME.search(name) or component["master"].startswith("HB")}
+    # The spare islands' HB1xp67 are spare gates, not hold buffers.
+    holds = {name for name, component in components.items() if not name.startswith("spare_")
+             and (HOLD_NAME.search(name) or component["master"].startswith("HB"))}
     driver_of = {}
     loads_of = {}
     net_of_pin = {}
@@ -524,6 +555,459 @@ def classify_hold_buffers(design, masters, level):
     return counts, areas
 
 
+# spare islands
+
+def read_settings(path, names):
+    """Numeric settings of a level, as its settings file sets them"""
+    values = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"\s*set\s+(\w+)\s+(-?\d+(?:\.\d*)?)\s*$", line)
+        if match:
+            values[match.group(1)] = float(match.group(2))
+    missing = [name for name in names if name not in values]
+    if missing:
+        raise CheckError(f"{path} sets no {', '.join(missing)}")
+    return values
+
+
+class Wiring:
+    """Drivers and loads of every signal net, and the net of every connected pin"""
+
+    def __init__(self, design, masters):
+        components = design["components"]
+        self.masters = masters
+        self.components = components
+        self.net_of = {}
+        self.drivers = defaultdict(list)
+        self.loads = defaultdict(list)
+        for net, connections in design["nets"].items():
+            for instance, pin in connections:
+                if instance == "PIN":
+                    driving = design["pins"].get(pin, {}).get("direction") == "INPUT"
+                elif instance in components:
+                    driving = masters[components[instance]["master"]]["pins"].get(pin) == "OUTPUT"
+                else:
+                    raise CheckError(f"net {net} reaches {instance}, which is not placed")
+                self.net_of[(instance, pin)] = net
+                (self.drivers if driving else self.loads)[net].append((instance, pin))
+
+    def pins(self, instance, direction):
+        master = self.masters[self.components[instance]["master"]]
+        return [pin for pin, kind in master["pins"].items() if kind == direction]
+
+    def passes(self, instance, kinds):
+        """A one-input cell of the given kinds that is not a spare, which a path may run through"""
+        return (not instance.startswith("spare_") and kinds.match(self.components[instance]["master"]) is not None
+                and len(self.pins(instance, "INPUT")) == 1 and len(self.pins(instance, "OUTPUT")) == 1)
+
+    def source(self, net, kinds):
+        """The far driver of a net through cells of the given kinds, and the inversions on the way"""
+        if net is None:
+            return None, 0, "no net"
+        inversions = 0
+        for _ in range(TRACE_DEPTH):
+            drivers = self.drivers.get(net, [])
+            if len(drivers) != 1:
+                return None, inversions, f"net {net} has {len(drivers)} drivers"
+            instance, pin = drivers[0]
+            if instance == "PIN" or not self.passes(instance, kinds):
+                return drivers[0], inversions, None
+            inversions += INVERTING.match(self.components[instance]["master"]) is not None
+            pin = self.pins(instance, "INPUT")[0]
+            net = self.net_of.get((instance, pin))
+            if net is None:
+                return None, inversions, f"{instance} {pin} is open"
+        raise CheckError(f"the path back from net {net} is more than {TRACE_DEPTH} cells deep")
+
+    def sink(self, net, kinds):
+        """The one far load of a net through cells of the given kinds. Every net on the way must have
+        exactly one load, so that nothing else reads the path."""
+        for _ in range(TRACE_DEPTH):
+            loads = self.loads.get(net, [])
+            if len(loads) != 1:
+                return None, f"net {net} has {len(loads)} loads, not one"
+            instance, pin = loads[0]
+            if instance == "PIN" or not self.passes(instance, kinds):
+                return loads[0], None
+            pin = self.pins(instance, "OUTPUT")[0]
+            net = self.net_of.get((instance, pin))
+            if net is None:
+                return None, f"{instance} {pin} is open"
+        raise CheckError(f"the path on from net {net} is more than {TRACE_DEPTH} cells deep")
+
+
+def named(end):
+    return f"port {end[1]}" if end[0] == "PIN" else f"{end[0]} {end[1]}"
+
+
+def slice_grid(design, masters, settings):
+    """Grid points of the slice, each with its column and field"""
+    left, bottom, right, top = design["die"]
+    margin = settings["core_margin"]
+    core = (left + margin, bottom + margin, right - margin, top - margin)
+    halo = settings["macro_halo"]
+    least = settings["spare_field_least"]
+    covered = sorted((box[0] - halo, box[2] + halo) for box in
+                     (footprint(component, masters) for component in design["components"].values()
+                      if masters[component["master"]]["class"] == "BLOCK"))
+    fields = []
+    x = core[0]
+    for low, high in covered:
+        if low > x + least:
+            fields.append((x, low))
+        x = max(x, high)
+    if core[2] > x + least:
+        fields.append((x, core[2]))
+    if len(fields) != 2:
+        raise CheckError(f"the memories leave {len(fields)} fields of rows clear over the whole height, "
+                         "not the channel and the east field")
+    channel, east = fields
+    east = (east[0], east[1] - settings["spare_pin_keepout"])
+    east_width = east[1] - east[0]
+    rows = int(settings["spare_grid_rows"])
+    columns = (("channel", (channel[0] + channel[1]) / 2, range(rows), channel),
+               ("east_inner", east[0] + east_width / 4, range(0, rows, 2), east),
+               ("east_outer", east[0] + 3 * east_width / 4, range(1, rows, 2), east))
+    points = []
+    for column, x, indices, field in columns:
+        for index in indices:
+            y = core[1] + (index + 0.5) * (core[3] - core[1]) / rows
+            points.append({"name": f"{column} row {index}", "x": x, "y": y, "field": field})
+    return points, {"channel": channel, "east": east, "middle": (core[1] + core[3]) / 2}
+
+
+def top_grid(design, masters, settings):
+    """Grid points of the top along the spine, each with the spine as its field"""
+    slices = [footprint(component, masters) for component in design["components"].values()
+              if component["master"] == SLICE_MASTER]
+    if len(slices) != 4:
+        raise CheckError(f"{len(slices)} slices placed, not 4")
+    spine = (min(box[2] for box in slices), max(box[0] for box in slices))
+    bottom, top = design["die"][1], design["die"][3]
+    rows = int(settings["spare_grid_rows"])
+    points = []
+    for index in range(rows):
+        y = bottom + (index + 0.5) * (top - bottom) / rows
+        for fraction in (0.25, 0.75):
+            x = spine[0] + fraction * (spine[1] - spine[0])
+            points.append({"name": f"row {index} at {fraction} of the spine", "x": x, "y": y, "field": spine})
+    return points
+
+
+def spare_islands(components, masters, prefix, count):
+    """Spare cells by island and index, held to the names and the mix"""
+    failures = []
+    islands = defaultdict(dict)
+    for name, component in sorted(components.items()):
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(name)
+        if not match or not match.group(1).startswith(prefix):
+            failures.append(f"spare instance {name} is not named spare_{prefix}NN_<index>_<cell>")
+            continue
+        island, index, cell = match.groups()
+        if component["master"] != cell + SPARE_SUFFIX:
+            failures.append(f"{name} is {component['master']}, not {cell}{SPARE_SUFFIX}")
+        if int(index) in islands[island]:
+            failures.append(f"{name} and {islands[island][int(index)]} take the same index")
+        islands[island][int(index)] = name
+
+    expected = [f"{prefix}{number:02d}" for number in range(count)]
+    if len(islands) != count:
+        failures.append(f"{len(islands)} spare islands, not {count}")
+    for island in expected:
+        if island not in islands:
+            failures.append(f"spare island {island} is missing")
+    for island in sorted(set(islands) - set(expected)):
+        failures.append(f"spare island {island} is not one of {expected[0]} to {expected[-1]}")
+
+    size = sum(SPARE_MIX.values())
+    for island, cells in sorted(islands.items()):
+        mix = Counter(SPARE_NAME.match(name).group(3) for name in cells.values())
+        if mix != SPARE_MIX:
+            missing = ", ".join(f"{number} {cell}" for cell, number in (SPARE_MIX - mix).items())
+            extra = ", ".join(f"{number} {cell}" for cell, number in (mix - SPARE_MIX).items())
+            failures.append(f"island {island} lacks {missing or 'nothing'} and has {extra or 'nothing'} over the mix")
+        if set(cells) != set(range(size)):
+            failures.append(f"island {island} has indices {sorted(cells)}, not 0 to {size - 1}")
+
+    area = 0.0
+    for cells in islands.values():
+        for name in cells.values():
+            width, height = masters[components[name]["master"]]["size"]
+            area += width * height
+    figure("spare_islands", len(islands))
+    figure("spare_cells", sum(len(cells) for cells in islands.values()))
+    figure("spare_flops", sum(components[name]["master"] == SPARE_FLOP + SPARE_SUFFIX
+                              for cells in islands.values() for name in cells.values()))
+    figure("spare_area_um2", f"{area:.2f}")
+    return islands, failures
+
+
+def spare_boxes(design, masters, islands, halo):
+    """Outline of each island, which must be two abutting rows of fixed cells in rows of their own
+    orientation, clear of every memory's halo"""
+    failures = []
+    components = design["components"]
+    row_height = design["row_height"]
+    macros = [(name, footprint(component, masters)) for name, component in components.items()
+              if masters[component["master"]]["class"] == "BLOCK"]
+    boxes = {}
+    for island, cells in sorted(islands.items()):
+        placed = []
+        loose = []
+        outside = []
+        for name in cells.values():
+            component = components[name]
+            width, height = masters[component["master"]]["size"]
+            placed.append((component["y"], component["x"], width, height, name))
+            if component["status"] != "FIXED":
+                loose.append(f"{name} {component['status']}")
+            if not any(abs(row_y - component["y"]) < EDGE and row_left - EDGE <= component["x"]
+                       and component["x"] + width <= row_right + EDGE and orient == component["orient"]
+                       for row_left, row_y, row_right, orient in design["row_orients"]):
+                outside.append(f"{name} at ({component['x']:.3f}, {component['y']:.3f}) {component['orient']}")
+        if loose:
+            failures.append(f"island {island} has {len(loose)} cells not fixed, such as {loose[0]}")
+        if outside:
+            failures.append(f"island {island} has {len(outside)} cells in no row of their orientation, such as "
+                            f"{outside[0]}")
+
+        heights = sorted({round(item[0], 3) for item in placed})
+        if len(heights) != 2 or abs(heights[1] - heights[0] - row_height) > EDGE:
+            failures.append(f"island {island} stands at y {heights}, not in two abutting rows")
+        starts = set()
+        for height in heights:
+            row = sorted(item for item in placed if round(item[0], 3) == height)
+            starts.add(round(row[0][1], 3))
+            for before, after in zip(row, row[1:]):
+                gap = after[1] - before[1] - before[2]
+                if abs(gap) > EDGE:
+                    failures.append(f"island {island} has a gap of {gap:.3f} um before {after[4]}")
+        if len(starts) > 1:
+            failures.append(f"the rows of island {island} start at x {sorted(starts)}")
+
+        box = (min(item[1] for item in placed), min(item[0] for item in placed),
+               max(item[1] + item[2] for item in placed), max(item[0] + item[3] for item in placed))
+        boxes[island] = box
+        for macro, outline in macros:
+            if (box[0] < outline[2] + halo - EDGE and outline[0] - halo + EDGE < box[2]
+                    and box[1] < outline[3] + halo - EDGE and outline[1] - halo + EDGE < box[3]):
+                failures.append(f"island {island} lies in the halo of {macro}")
+    return boxes, failures
+
+
+def spare_places(boxes, points, reach, row_height):
+    """Each island against its grid point, nearest first, and inside that point's field"""
+    failures = []
+    # The flow snaps its search to whole sites and rows, so each direction allows a row height more
+    # than spare_reach.
+    tolerance = reach + row_height
+    candidates = []
+    for island, box in boxes.items():
+        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        for number, point in enumerate(points):
+            dx, dy = centre[0] - point["x"], centre[1] - point["y"]
+            if abs(dx) <= tolerance and abs(dy) <= tolerance:
+                candidates.append((math.hypot(dx, dy), island, number, max(abs(dx), abs(dy))))
+    matched = {}
+    moves = []
+    for _, island, number, move in sorted(candidates):
+        if island not in matched and number not in matched.values():
+            matched[island] = number
+            moves.append(move)
+    figure("spare_move_most_um", f"{max(moves):.3f}" if moves else "none")
+
+    for island, box in sorted(boxes.items()):
+        if island not in matched:
+            failures.append(f"island {island} at ({(box[0] + box[2]) / 2:.3f}, {(box[1] + box[3]) / 2:.3f}) is more "
+                            f"than {reach} um from every free grid point")
+            continue
+        low, high = points[matched[island]]["field"]
+        if box[0] < low - EDGE or box[2] > high + EDGE:
+            failures.append(f"island {island} spans x {box[0]:.3f} to {box[2]:.3f}, outside its field {low:.3f} "
+                            f"to {high:.3f}")
+    for number, point in enumerate(points):
+        if number not in matched.values():
+            failures.append(f"grid point {point['name']} ({point['x']:.3f}, {point['y']:.3f}) has no island "
+                            f"within {reach} um")
+    return failures
+
+
+def slice_regions(boxes, frame):
+    """Islands of each lane's region and beside the port registers, by where each island stands"""
+    failures = []
+    lanes = Counter()
+    port_side = 0
+    channel, east = frame["channel"], frame["east"]
+    for box in boxes.values():
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        south = y < frame["middle"]
+        if channel[0] <= x <= channel[1]:
+            lanes[2 if south else 3] += 1
+        elif east[0] <= x <= east[1]:
+            lanes[0 if south else 1] += 1
+            port_side += x >= (east[0] + east[1]) / 2
+    for lane in range(4):
+        figure(f"spare_islands_lane{lane}", lanes[lane])
+        if lanes[lane] < SPARE_LANE_LEAST:
+            failures.append(f"lane {lane}'s region holds {lanes[lane]} spare islands, fewer than {SPARE_LANE_LEAST}")
+    figure("spare_islands_port_side", port_side)
+    if port_side < SPARE_PORT_SIDE_LEAST:
+        failures.append(f"{port_side} spare islands beside the port registers, fewer than {SPARE_PORT_SIDE_LEAST}")
+    return failures
+
+
+def top_regions(design, boxes, port_rows):
+    """Islands of each third of the spine, and none in the port registers' rows"""
+    failures = []
+    regions = Counter()
+    bottom, top = design["die"][1], design["die"][3]
+    lowest = min(row[1] for row in design["row_orients"]) + port_rows * design["row_height"]
+    in_port_rows = 0
+    for island, box in sorted(boxes.items()):
+        third = min(2, int(3 * ((box[1] + box[3]) / 2 - bottom) / (top - bottom)))
+        regions[TOP_REGIONS[third]] += 1
+        if box[1] < lowest - EDGE:
+            in_port_rows += 1
+            failures.append(f"island {island} stands at y {box[1]:.3f}, in the port registers' rows under "
+                            f"{lowest:.3f}")
+    for region in TOP_REGIONS:
+        figure(f"spare_islands_{region}", regions[region])
+    figure("spare_port_rows_top_um", f"{lowest:.3f}")
+    figure("spare_islands_in_port_rows", in_port_rows)
+    return failures
+
+
+def spare_flop(wiring, name, tie_net, stage):
+    """Failures of one spare flop, and whether its clock and its place in a chain are sound"""
+    failures = []
+    components = wiring.components
+    net = wiring.net_of.get((name, "D"))
+    if net != tie_net:
+        failures.append(f"spare flop {name} D is {'open' if net is None else 'on ' + net}, not on {tie_net}")
+
+    end, inversions, problem = wiring.source(wiring.net_of.get((name, "SE")), PASS_SCAN)
+    if problem:
+        failures.append(f"spare flop {name} SE does not trace back to scan_en ({problem})")
+    elif end != ("PIN", "scan_en") or inversions % 2:
+        failures.append(f"spare flop {name} SE comes from {named(end)}"
+                        f"{' through an odd number of inverters' if inversions % 2 else ''}, not from scan_en")
+
+    # clock: the port's own net when placed, a clock tree net from the port when routed
+    net = wiring.net_of.get((name, "CLK"))
+    drivers = wiring.drivers.get(net, [])
+    clocked = False
+    if net is None:
+        failures.append(f"spare flop {name} CLK is open")
+    elif stage == "placed":
+        clocked = drivers == [("PIN", "clk")]
+        if not clocked:
+            failures.append(f"spare flop {name} CLK is on {net}, not on the net of the clk port")
+    elif drivers == [("PIN", "clk")]:
+        failures.append(f"spare flop {name} CLK is on the clk port's own net, not on the clock tree")
+    else:
+        end, inversions, problem = wiring.source(net, PASS_CLOCK)
+        clocked = (not problem and end == ("PIN", "clk") and inversions % 2 == 0
+                   and wiring.passes(drivers[0][0], PASS_CLOCK))
+        if not clocked:
+            failures.append(f"spare flop {name} CLK is on {net}, which does not come from clk through clock tree "
+                            f"buffers ({problem or 'it comes from ' + named(end)})")
+
+    # chains
+    end, _, problem = wiring.source(wiring.net_of.get((name, "SI")), PASS_SCAN)
+    from_chain = not problem and (
+        (end[0] == "PIN" and SCAN_IN.match(end[1]) is not None)
+        or (end[0] != "PIN" and end[1] == "QN" and SCAN_FLOP.match(components[end[0]]["master"]) is not None))
+    if problem:
+        failures.append(f"spare flop {name} SI does not trace back to a scan flop or scan_in ({problem})")
+    elif not from_chain:
+        failures.append(f"spare flop {name} SI comes from {named(end)}, not from a scan flop or scan_in")
+    net = wiring.net_of.get((name, "QN"))
+    end, problem = wiring.sink(net, PASS_SCAN) if net else (None, "QN is open")
+    to_chain = not problem and (
+        (end[0] == "PIN" and SCAN_OUT.match(end[1]) is not None)
+        or (end[0] != "PIN" and end[1] == "SI" and SCAN_FLOP.match(components[end[0]]["master"]) is not None))
+    if problem:
+        failures.append(f"spare flop {name} QN does not reach a scan flop's SI or scan_out alone ({problem})")
+    elif not to_chain:
+        failures.append(f"spare flop {name} QN goes to {named(end)}, not to a scan flop's SI or scan_out")
+    return failures, clocked, from_chain and to_chain
+
+
+def spare_connections(design, masters, islands, stage):
+    """Tie nets, gate inputs and outputs, and the spare flops"""
+    failures = []
+    components = design["components"]
+    wiring = Wiring(design, masters)
+    tied = opened = clocked = chained = 0
+    for island, cells in sorted(islands.items()):
+        members = set(cells.values())
+        tie_net = f"spare_{island}_tie"
+        ties = [name for name in members if components[name]["master"] == SPARE_TIE + SPARE_SUFFIX]
+        if tie_net not in design["nets"]:
+            failures.append(f"island {island} has no tie net {tie_net}")
+        else:
+            drivers = wiring.drivers.get(tie_net, [])
+            if len(ties) != 1 or drivers != [(ties[0], "L")]:
+                failures.append(f"{tie_net} is driven by {', '.join(map(named, drivers)) or 'nothing'}, "
+                                f"not by its island's {SPARE_TIE} alone")
+            outside = [end for end in drivers + wiring.loads.get(tie_net, []) if end[0] not in members]
+            if outside:
+                failures.append(f"{tie_net} reaches {', '.join(map(named, outside[:3]))} outside its island")
+
+        for name in sorted(members):
+            master = components[name]["master"]
+            if master == SPARE_TIE + SPARE_SUFFIX:
+                continue
+            if master == SPARE_FLOP + SPARE_SUFFIX:
+                flop_failures, flop_clocked, flop_chained = spare_flop(wiring, name, tie_net, stage)
+                failures += flop_failures
+                clocked += flop_clocked
+                chained += flop_chained
+                continue
+            for pin in wiring.pins(name, "INPUT"):
+                net = wiring.net_of.get((name, pin))
+                if net == tie_net:
+                    tied += 1
+                else:
+                    failures.append(f"spare input {name} {pin} is {'open' if net is None else 'on ' + net}, "
+                                    f"not on {tie_net}")
+            for pin in wiring.pins(name, "OUTPUT"):
+                net = wiring.net_of.get((name, pin))
+                if net is None:
+                    opened += 1
+                else:
+                    failures.append(f"spare output {name} {pin} is on net {net}, not left open")
+    figure("spare_inputs_tied", tied)
+    figure("spare_outputs_open", opened)
+    figure("spare_flops_clocked", clocked)
+    figure("spare_flops_in_chains", chained)
+    return failures
+
+
+def check_spares(design, masters, settings, level, stage):
+    if design.get("row_height") is None:
+        raise CheckError("the DEF has no rows")
+    if level == "rate_slice":
+        points, frame = slice_grid(design, masters, settings)
+    else:
+        points = top_grid(design, masters, settings)
+    figure("spare_grid_points", len(points))
+    if not points:
+        raise CheckError("the settings give no spare grid points")
+    islands, failures = spare_islands(design["components"], masters, SPARE_PREFIX[level], len(points))
+    boxes, more = spare_boxes(design, masters, islands, settings["macro_halo"])
+    failures += more
+    failures += spare_places(boxes, points, settings["spare_reach"], design["row_height"])
+    if level == "rate_slice":
+        failures += slice_regions(boxes, frame)
+    else:
+        failures += top_regions(design, boxes, settings["spare_port_rows"])
+    failures += spare_connections(design, masters, islands, stage)
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", choices=("rate_slice", "rate_est"), required=True)
@@ -531,15 +1015,17 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="append", default=[], help="more LEF, such as the slice's abstract")
     parser.add_argument("--slice-def", help="the slice's DEF, whose metal the top's bands must also be free of")
+    parser.add_argument("--settings", required=True, help="the level's settings, which give its spare grid")
     arguments = parser.parse_args()
 
     failures = []
     try:
         kit = Path(os.environ.get("FLOW_HOME", "")) / "platforms" / "asap7" / "lef"
         lefs = [kit / name for name in KIT_LEFS] + [Path(path) for path in arguments.lef]
-        for path in lefs + [Path(arguments.def_path)]:
+        for path in lefs + [Path(arguments.def_path), Path(arguments.settings)]:
             if not path.is_file():
                 raise CheckError(f"missing input {path}")
+        settings = read_settings(arguments.settings, SPARE_SETTINGS[arguments.level])
         masters, layers, lef_vias, sites = read_lefs(lefs)
         design = read_def(arguments.def_path, masters, layers, lef_vias, sites)
         components = design["components"]
@@ -679,6 +1165,9 @@ def main():
             examples = "; ".join(f"band {index} {owner} at {box[0]:.3f},{box[1]:.3f}"
                                  for index, owner, box in found[:3])
             failures.append(f"{len(found)} M6 shapes lie in the bands, such as {examples}")
+
+        # spare islands
+        failures += check_spares(design, masters, settings, arguments.level, arguments.stage)
     except (CheckError, OSError, ValueError, KeyError, IndexError) as error:
         failures.append(f"{type(error).__name__}: {error}" if not isinstance(error, CheckError) else str(error))
 

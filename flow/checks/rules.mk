@@ -41,9 +41,10 @@ expect_fail = if ( $(call check_run,$(1),$(2)) ); then echo "$(1): a bad input p
 
 .PHONY: own-checks check-flat check-flat-ss check-flat-ff check-flat-ss-shift check-flat-ff-shift flat-estimate \
     check-scan check-scan-slice check-scan-top check-reset-x check-reset-x-rtl check-reset-x-netlist \
-    check-layout check-layout-slice check-layout-top check-ir check-bad-inputs
+    check-layout check-layout-slice check-layout-top check-pins check-ir check-bad-inputs check-spares-bad \
+    check-pins-bad pin-order-list
 
-own-checks: check-flat check-scan check-reset-x check-layout check-ir
+own-checks: check-flat check-scan check-reset-x check-layout check-pins check-ir
 
 # Flat timing: both netlists linked flat, the slice's parasitics read once for each copy, in both modes
 # at SS and FF. With FLAT_PARASITICS=estimate the wires of each level are estimated from the DEF of the
@@ -131,11 +132,26 @@ check-layout: check-layout-slice check-layout-top
 
 check-layout-slice:
 	@$(call check_run,$(CHECKS)/layout/rate_slice.log,python3 scripts/layout_targets.py --level rate_slice \
-	    --stage $(CHECK_STAGE) --def $(check_slice_def))
+	    --stage $(CHECK_STAGE) --def $(check_slice_def) --settings flow/slice/settings.tcl)
 
 check-layout-top:
 	@$(call check_run,$(CHECKS)/layout/rate_est.log,python3 scripts/layout_targets.py --level rate_est \
-	    --stage $(CHECK_STAGE) --def $(check_top_def) --lef $(check_slice_lef) --slice-def $(check_slice_def))
+	    --stage $(CHECK_STAGE) --def $(check_top_def) --lef $(check_slice_lef) --slice-def $(check_slice_def) \
+	    --settings flow/top/settings.tcl)
+
+# The top's pins against release 1.2's, which release 2.0 must keep exactly
+pin_order_list = flow/top/pin_order.tsv
+pin_order = python3 scripts/pin_order.py
+check-pins:
+	@$(call check_run,$(CHECKS)/pins/rate_est.log,$(pin_order) compare --list $(pin_order_list) --def $(check_top_def))
+
+# Writes the list again from release 1.2's routed top, which RELEASE_TOP_DEF names in a build of
+# commit 4d0adc9. CI never runs this.
+RELEASE_TOP_DEF ?=
+pin-order-list:
+	@test -n "$(RELEASE_TOP_DEF)" || { echo "RELEASE_TOP_DEF must name release 1.2's routed top DEF"; exit 1; }
+	$(pin_order) write --def $(RELEASE_TOP_DEF) --out $(pin_order_list) --command "make pin-order-list" \
+	    --origin "release 1.2's top layout (commit 4d0adc9, the routed DEF of its release run)"
 
 # IR drop of both levels, from their sign-off runs
 check-ir:
@@ -166,7 +182,7 @@ check-bad-inputs:
 	@$(call expect_fail,$(checks_bad)/reset_x.log,$(reset_xcheck) --view rtl --swap rtl/rate_slice.sv=$(checks_bad)/rate_slice.sv \
 	    --build $(checks_bad)/reset_x)
 	@$(call expect_fail,$(checks_bad)/layout.log,python3 scripts/layout_targets.py --level rate_slice --stage routed \
-	    --def tests/cases/checks/layout_bad_slice.def)
+	    --def tests/cases/checks/layout_bad_slice.def --settings flow/slice/settings.tcl)
 	@$(call expect_fail,$(checks_bad)/ir.log,python3 scripts/ir_sum.py --slice-report tests/cases/checks/ir_over/rate_slice.json \
 	    --top-report tests/cases/checks/ir_over/rate_est.json)
 	@$(call expect_fail,$(checks_bad)/views.log,env FLOW_HOME=$(FLOW_HOME) THREADS=$(CHECKS_THREADS) VIEW_STEP=view CORNER=SS \
@@ -176,6 +192,46 @@ check-bad-inputs:
 	! python3 flow/top/view_tree_paths.py --sdc flow/constraints/rate_slice.sdc $(checks_bad)/no_such.lib \
 	    2> $(checks_bad)/view_derates.log
 	grep -q 'has no global early derate for both cells and nets' $(checks_bad)/view_derates.log
+
+# A placed slice without island s05, and one whose XOR2x1 in s05 has an open input, must each fail the
+# layout check for that reason alone. CI passes its own placed slice as SPARES_BAD_DEF.
+spares_bad = $(CHECKS)/spares_bad
+SPARES_BAD_DEF ?= $(check_slice)/3_place.def
+spares_check = python3 scripts/layout_targets.py --level rate_slice --stage placed --settings flow/slice/settings.tcl
+check-spares-bad:
+	mkdir -p $(spares_bad)
+	sed -E '/^COMPONENTS /,/^END COMPONENTS/{/^ *- spare_s05_/d}; s/ \( spare_s05_[0-9]+_[A-Za-z0-9]+ [A-Z0-9]+ \)//g' \
+	    $(SPARES_BAD_DEF) > $(spares_bad)/no_island.def
+	! cmp -s $(SPARES_BAD_DEF) $(spares_bad)/no_island.def
+	@$(call expect_fail,$(spares_bad)/no_island.log,$(spares_check) --def $(spares_bad)/no_island.def)
+	grep -qx 'FAIL 15 spare islands, not 16' $(spares_bad)/no_island.log
+	grep -qx 'FAIL spare island s05 is missing' $(spares_bad)/no_island.log
+	sed 's/ ( spare_s05_7_XOR2x1 B )//' $(SPARES_BAD_DEF) > $(spares_bad)/open_input.def
+	! cmp -s $(SPARES_BAD_DEF) $(spares_bad)/open_input.def
+	@$(call expect_fail,$(spares_bad)/open_input.log,$(spares_check) --def $(spares_bad)/open_input.def)
+	grep -qx 'FAIL spare input spare_s05_7_XOR2x1 B is open, not on spare_s05_tie' $(spares_bad)/open_input.log
+	test "$$(grep -c '^FAIL ' $(spares_bad)/open_input.log)" -eq 1
+
+# Two pins of a placed top trade places, and the comparison with the list of that same DEF's pins must
+# fail on those two pins alone. CI passes its own placed top as PINS_BAD_DEF.
+pins_bad = $(CHECKS)/pins_bad
+PINS_BAD_DEF ?= $(check_top)/3_place.def
+check-pins-bad:
+	mkdir -p $(pins_bad)
+	$(pin_order) write --def $(PINS_BAD_DEF) --out $(pins_bad)/pin_order.tsv --command "make check-pins-bad" \
+	    --origin $(PINS_BAD_DEF)
+	@$(call check_run,$(pins_bad)/same.log,$(pin_order) compare --list $(pins_bad)/pin_order.tsv --def $(PINS_BAD_DEF))
+	awk -v first='apb_paddr[0]' -v second='apb_paddr[1]' 'FNR == 1 { pass++ } /^PINS /{ pins = 1 } /^END PINS/{ pins = 0 } \
+	    pins && $$1 == "-" { pin = $$2 } \
+	    pins && /^ *\+ (PLACED|FIXED) \(/ && (pin == first || pin == second) { if (pass == 1) { place[pin] = $$0; next } \
+	        $$0 = place[pin == first ? second : first] } \
+	    pass == 2' $(PINS_BAD_DEF) $(PINS_BAD_DEF) > $(pins_bad)/swapped.def
+	! cmp -s $(PINS_BAD_DEF) $(pins_bad)/swapped.def
+	@$(call expect_fail,$(pins_bad)/swapped.log,$(pin_order) compare --list $(pins_bad)/pin_order.tsv \
+	    --def $(pins_bad)/swapped.def)
+	grep -q '^FAIL pin apb_paddr\[0\] moved from' $(pins_bad)/swapped.log
+	grep -q '^FAIL pin apb_paddr\[1\] moved from' $(pins_bad)/swapped.log
+	! grep '^FAIL ' $(pins_bad)/swapped.log | grep -v '^FAIL pin apb_paddr\[[01]\] '
 
 # The top's timing view against flat timing, in both modes at SS, TT and FF: the worst path of every port
 # through both, judged port by port, and the view's clock tree paths at clk against flat timing's clock
