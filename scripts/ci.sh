@@ -46,10 +46,16 @@ step "unit testbenches on bad inputs" make unit-benches-bad
 step "slice synthesis" make slice-synth SLICE=$CI_BUILD/rate_slice
 step "slice floorplan" make slice-floorplan SLICE=$CI_BUILD/rate_slice
 step "slice placement" make slice-place SLICE=$CI_BUILD/rate_slice
+step "slice layout targets, placed" make check-layout-slice CHECK_STAGE=placed SLICE=$CI_BUILD/rate_slice CHECKS=$CI_BUILD/checks
+step "slice spare islands on bad inputs" make check-spares-bad SLICE=$CI_BUILD/rate_slice CHECKS=$CI_BUILD/checks
 step "slice equivalence" make slice-equivalence SLICE=$CI_BUILD/rate_slice
 step "slice views" make slice-views SLICE=$CI_BUILD/rate_slice
 step "slice early sign-off" make slice-early SLICE=$CI_BUILD/rate_slice
 step "top early sign-off" make top-early TOP=$CI_BUILD/rate_est SLICE_VIEWS=$CI_BUILD/rate_slice/views
+step "top layout targets, placed" make check-layout-top CHECK_STAGE=placed TOP=$CI_BUILD/rate_est SLICE=$CI_BUILD/rate_slice \
+    SLICE_VIEWS=$CI_BUILD/rate_slice/views CHECKS=$CI_BUILD/checks
+step "top pins against release 1.2" make check-pins CHECK_STAGE=placed TOP=$CI_BUILD/rate_est CHECKS=$CI_BUILD/checks
+step "top pins on a bad input" make check-pins-bad TOP=$CI_BUILD/rate_est CHECKS=$CI_BUILD/checks
 step "slice floorplan check" make slice-check SLICE=$CI_BUILD/rate_slice
 
 echo
