@@ -48,12 +48,12 @@ release:
 HANDOFF ?= build/handoff
 
 .PHONY: handoff
-handoff: slice-gds slice-views slice-sdc top-gds top-views top-sdc
+handoff: slice-gds slice-views slice-sdc slice-spare-map top-gds top-views top-sdc top-spare-map
 	mkdir -p $(HANDOFF)/rate_slice $(HANDOFF)/rate_est
-	cp $(SLICE)/6_final.gds $(SLICE)/6_final.v $(HANDOFF)/rate_slice/
+	cp $(SLICE)/6_final.gds $(SLICE)/6_final.v $(SLICE)/spare_map.tsv $(HANDOFF)/rate_slice/
 	cp $(SLICE)/views/rate_slice.lef $(SLICE)/views/rate_slice_*.lib $(HANDOFF)/rate_slice/
 	cp $(slice_sdc_files) doc/slice_budget.rst flow/budgets/rate_slice_*.budget $(HANDOFF)/rate_slice/
-	cp $(TOP)/final.gds $(TOP)/final.v $(top_views) $(top_sdc_files) $(HANDOFF)/rate_est/
+	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/spare_map.tsv $(top_views) $(top_sdc_files) $(HANDOFF)/rate_est/
 	for corner in SS TT FF; do \
 	    cp $(SLICE_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF)/rate_slice/rate_slice.$$corner.spef && \
 	    cp $(TOP_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF)/rate_est/rate_est.$$corner.spef || exit 1; \
