@@ -16,8 +16,15 @@ read of the plan for the trailing-zero ECO (release 1.2) against the released
 design, the sign-off command's frozen and equivalence checks and the slice
 budget. That read also worked the new rate rule through the lane pipeline
 (position 0 zero, blocks with no nonzero level, a full block ending in zeros,
-an EOB word after zeros, back-to-back blocks) and found it sound. Bench runs
-are named by their plusargs (``test=NAME``) in the top-level testbench.
+an EOB word after zeros, back-to-back blocks) and found it sound. Findings 31
+to 36 come from two reads of the plan for the full-layer revision with spare
+cells (release 2.0) against the released design's scan, floorplan and pin
+scripts, their checks and the sign-off command's settings. Both reads found
+the spare flops' clocking sound, because a tie cell's output is a constant to
+the timer and leaves no pin unclocked, and found the plan's spare area of
+about 34 um2 (0.16% of the slice's core) right. Five of these findings changed
+the plan, and finding 36 stands with its reason. Bench runs are named by their
+plusargs (``test=NAME``) in the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -323,6 +330,79 @@ are named by their plusargs (``test=NAME``) in the top-level testbench.
        again on the ECO slice, and flat timing is judged against it.
      - ECO slice budget at SS and FF (trim-budget-1), flat timing in both modes
        at SS and FF (flat-32 to flat-35).
+   * - 31
+     - high
+     - The stitchers of both levels take every SDFH flop, the spares among
+       them. A spare stitched with SE tied low would load its D in shift, so
+       its chain would shift out a constant and the scan shift check would
+       fail. A spare left out of the chains fails the floorplan check in CI
+       ("6236 scan flops, 6204 in chains") and the scan check's count.
+     - Spare flops are stitched like every other scan flop, with SE on
+       ``scan_en``, D tied low and CLK on the clock tree as an ordinary sink.
+       A change that uses one moves only its D.
+     - The floorplan check in CI on the placed slice, and the scan shift check
+       of both levels.
+   * - 32
+     - high
+     - The placed slice of release 1.1 filled about 52.9% of the 20,793 um2
+       core. The folded trailing-zero logic (about 120 um2) and the spares
+       (about 34 um2) would bring it near 53.7%, over the 53.0% that the
+       floorplan check in CI allows, and dropping islands would win back 0.16
+       point at most. All four figures are estimates from cell areas.
+     - ``LEVEL_FIFO_DEPTH``, accepted from 32 to 96 with no change in
+       throughput, is set to the largest depth at which the placed slice
+       stays at or under 53.0%, with the routed slice nearest 53%. A level of
+       depth is worth about 17.6 um2. Dropping islands is no longer a
+       fallback.
+     - ``rev2-depth``, the placed and routed utilization by depth. The
+       floorplan check in CI on the placed slice, the layout check on the
+       routed slice and the lane occupancy of ``test=workload``.
+   * - 33
+     - medium
+     - The top's 736 pins are placed after a first global placement. Islands
+       fixed before it would change that placement, the pins would come out in
+       another order, and chip integration would have to route to them again.
+     - The top's islands go in after its pins and port registers and before
+       timing-driven placement, and never in the rows that hold the port
+       registers. The pin order is compared with release 1.2's. The first
+       2.0 top still moved 415 pins, because the first placement follows a
+       netlist that synthesis changed with the new slice view, so the pins
+       are now placed from release 1.2's list.
+     - ``rev2-pins``, the pin-order comparison of the 2.0 top DEF with
+       release 1.2's.
+   * - 34
+     - medium
+     - Release 1.2's change took 762 cells of lane logic a slice, 176 of them
+       flops, while the three islands planned for a lane hold about six flops
+       and 36 gates. No island held a hold delay cell, although the slice uses
+       about 1,500.
+     - The plan states what the spares can take, about two flops and a dozen
+       gates an island and six flops and 36 gates a lane, and that a larger
+       change stays a placement ECO. Every island holds two HB1xp67, and each
+       lane's region now holds four islands.
+     - The spare map in the hand-off. No metal-only change has been made yet,
+       so the capacity rests on the plan alone.
+   * - 35
+     - low
+     - The sign-off configuration's ``[[inserted]]`` table takes hold values,
+       ports, a stage and a reason but no instance names, so it cannot list
+       spare registers if the equivalence check reports them.
+     - Spares that the structure check reports go under ``[[allow]]`` with the
+       reason "spare cells for metal-only changes, inputs tied low, outputs
+       open". The equivalence and RTL checks run on the first slice with
+       islands before anything relies on their passing.
+     - ``rev2-equiv``, ``signoff run --only equiv,rtl,structure`` on the
+       first slice with islands.
+   * - 36
+     - medium
+     - The requirements ask that every cell serve the function, and no spare
+       output ever feeds it (272 cells in each slice and 408 in the top).
+     - None, the spares are kept. They serve the block's metal-only fix path,
+       which a production block carries. They are about 1% of the cells, are
+       named ``spare_``, stay outside the synthesized size and were not added
+       to reach one, and the plan and floorplan documents give their reason.
+     - The plan and floorplan documents, the spare map in the hand-off and
+       the layout check's spare items.
 
 Points of the stream pin register that the read worked through and found
 sound: every reachable control state of the stage (the skid count never

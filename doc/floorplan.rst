@@ -210,6 +210,83 @@ shifts as the chain is long. The chains are listed in order in the build's
 ``scan_chains.txt``. Port buffering and electrical repair give ``scan_en`` a
 buffer tree.
 
+Spare cells
+-----------
+
+The floorplan places 16 spare islands after the taps and the grid and before
+any placement, and fixes them there. The plan gives their cells and wiring
+(section Spare cells). Their grid has eight rows over the core's height,
+centred at y = 12.15 + 22.14k um, and its columns stand in the two fields of
+rows that run the whole height between the memories. The channel of lanes 2
+and 3 takes an island in every row. The east field of lanes 0 and 1, taken
+to 5 um short of the core's east edge to keep clear of the pins, has two
+columns at a quarter and three quarters of its width, which take alternate
+rows, so that the outer column stands beside the port registers. The south
+half of the grid is lane 0's and lane 2's, the north half lane 1's and lane
+3's.
+
+==================  ==========  =========  ===========  ====
+Column              x (um)      Grid rows  Islands      Lane
+==================  ==========  =========  ===========  ====
+channel             30.041      0 to 3     s00 to s03   2
+channel             30.041      4 to 7     s04 to s07   3
+east field, inner   82.138      0, 2       s08, s09     0
+east field, inner   82.138      4, 6       s10, s11     1
+east field, outer   103.030     1, 3       s12, s13     0
+east field, outer   103.030     5, 7       s14, s15     1
+==================  ==========  =========  ===========  ====
+
+Every lane region thus holds four islands, 8 in the channel and 4 in each
+column of the east field. The columns follow from the memory places and the
+outline, so a moved memory moves them too. An island is centred on its grid
+point. Where a tap, a memory's keep-out or the end of a row is in the way, it
+takes the nearest two free rows within 5 um, and a point with no such place
+stops the floorplan. The islands are
+fixed, and their gates and tie cells are also kept from repair, while the
+flops stay open to the stitcher and the tree builder. The floorplan writes
+the grid points to ``spare_grid.tsv`` and the spare map (island, instance,
+cell and lower left corner of every spare) to ``spare_map_floorplan.tsv`` in
+the build folder.
+
+The islands hold 33.6 um2 of cells, 0.16% of the core. The outline stays as
+it is, and the level FIFO depth makes room for them and for the folded
+trailing-zero logic (plan, section Sizes). Their 32 flops join the eight
+chains with the others, about four to a chain.
+
+A metal-only change
+~~~~~~~~~~~~~~~~~~~
+
+Say a fix in lane 0 must register the AND of two one-bit status terms ``a``
+and ``b`` and feed it to one input pin of an existing gate ``g``, in place of
+the net that the pin reads now. One gate and one flop will do, both from the
+island nearest ``g``, for instance ``s08`` at the south end of lane 0's inner
+column. The cells and nets change as follows.
+
+=======================  ====================================================
+Cell                     Change
+=======================  ====================================================
+``spare_s08_5_NAND2x1``  A and B are cut from ``spare_s08_tie`` and joined to
+                         ``a`` and ``b``. Y, open until now, drives a new
+                         net.
+``spare_s08_0_SDFHx1``   D is cut from ``spare_s08_tie`` and joined to the
+                         new net. CLK, SE and SI keep their nets.
+``g``                    The input pin is cut from its old net and joined to
+                         the flop's QN net, which still feeds the next SI of
+                         its chain.
+=======================  ====================================================
+
+SDFH has only QN, which gives the inverse of D, so the NAND2 gives ``a & b``
+at QN one cycle later without an inverter. The other polarity takes the
+island's AND2x2 in place of the NAND2. The flop has no reset pin, as no scan
+flop of the kit has, and a registered copy of a combinational term needs
+none, because it follows its inputs one cycle later. Of the flop's pins only D moves
+off the tie net, so the chain keeps its length and order and the clock tree
+its sinks. No cell is added, moved or resized, and the router changes only
+the metal and vias of ``a``, ``b``, the new net, the QN net, the pin's old net
+and the tie net. The changed slice must then be timed on extracted wires and
+signed off again, and the island's HB1xp67 are at hand if the new path needs
+hold delay.
+
 Cell count
 ----------
 

@@ -121,12 +121,17 @@ Pareto table        fakeram_256x64     135.496, 230.064     west
 Ports
 -----
 
-Ports are placed after a first global placement without them, so that each
-pin lands near the logic it serves, and only on the spine's south edge. The
-other edges and the slices' stretches of the south edge are closed to pins,
-and so is 0.3 um of the spine's edge beside each slice, where the via of a
-pin on the last track reached into the slice's M6. Pins avoid the tracks of
-the supply straps.
+Release 1.0 placed the ports after a first global placement without them, so
+that each pin landed near the logic it serves, and only on the spine's south
+edge. The other edges and the slices' stretches of the south edge were closed
+to pins, and so was 0.3 um of the spine's edge beside each slice, where the
+via of a pin on the last track reached into the slice's M6. Pins avoid the
+tracks of the supply straps. Chip integration routes to those pins, so from
+release 2.0 the top takes every pin's layer, place and shapes from the list
+of release 1.2's pins in ``flow/top/pin_order.tsv``, which
+``scripts/pin_order.py`` wrote from release 1.2's routed top. Placed after a
+first placement, 415 of the 738 pins moved once synthesis read the 2.0 slice's
+view. The layout check compares the routed top's pins with the same list.
 
 Two kinds of cells are then placed against their pins and held there. The
 register behind each ``lvl_ready`` and rate output stands in the third row
@@ -137,6 +142,34 @@ the second row above its pin, which legalization leaves within about 1 um of
 the pin, and is kept from repair, so the input's wire
 behind it lies inside the top's timing views instead of being lumped into the
 pin's capacitance (record "Hand-off views of the top").
+
+Spare cells
+-----------
+
+The top carries 24 spare islands, with the cells and wiring that the plan
+gives (section Spare cells), on a grid of 12 rows by 2 columns along the
+spine. The columns stand at a quarter and three quarters of the spine's width
+(x = 131.706 and 156.006 um), and the rows are spread evenly over the die's
+height, centred at y = 15.12 + 30.24k um. Each third of the grid takes 8
+islands, numbered from the south with the west island of a row first.
+
+======  =========  ===========  ==============================================
+Region  Grid rows  Islands      Beside
+======  =========  ===========  ==============================================
+south   0 to 3     t00 to t07   the ingress and egress registers
+middle  4 to 7     t08 to t15   ``rate_sum`` and the table bus drivers
+north   8 to 11    t16 to t23   the table store and ``cost_expand``
+======  =========  ===========  ==============================================
+
+The islands go in during placement, after the pins and the port registers
+and before the chains are stitched and timing-driven placement runs, so that
+neither the pins nor the port registers move for them. The lowest 8 rows (2.16 um),
+which hold the port registers and the buffers below them, take no island, and
+placement stops if one would land there. An island whose grid point falls on
+a table memory or its halo takes the nearest two free rows within 12 um. The
+islands are fixed as in the slice, their 48 flops join the ``clk`` chains 0
+to 2, and placement writes the spare map to ``spare_map_placement.tsv`` in
+the build folder. The islands hold 50.4 um2 of cells.
 
 Bands for the reconstruction bus
 --------------------------------

@@ -83,9 +83,9 @@ word starts the next block, and so does the first word accepted after a core
 reset. The 32x32 lane reads the scan field as default whatever it holds.
 
 The last level of a block should be nonzero, as in VP9, but a stream may also
-end a block with zero levels. These trailing zeros cost nothing: the block is
-charged as if its ``eob`` ended after its last nonzero level (see "Rate of a
-block").
+end a block with zero levels. These trailing zeros cost nothing, because the
+block is charged as if its ``eob`` were one past its last nonzero level (see
+"Rate of a block").
 
 Level magnitudes above 16,450, the largest of VP9 profile 0, are read as
 16,450. The sign is the sign of the two's complement value.
@@ -247,7 +247,7 @@ scan index of the block's last nonzero level, or 0 if no level is nonzero. The
 block is charged as a block whose ``eob`` is L. The levels at L and after cost
 nothing, and when L is below N one EOB is charged at position L, with the band
 of L and the context of position L. A block with no nonzero level therefore
-costs what a block with an ``eob`` of 0 and the same fields costs::
+costs exactly what a block with an ``eob`` of 0 and the same fields costs::
 
     L = 1 + scan index of the last nonzero level, or 0 if there is none
     rate = 0
@@ -270,11 +270,8 @@ in band 2 with the context of position 3. A full 4x4 block whose last nonzero
 level lies at scan index 11 is charged an EOB at 12, in band 4. A full block
 whose last level is nonzero has no EOB.
 
-Release 1.1 charged the levels up to ``eob`` instead of L, so that a block with
-trailing zeros paid a ZERO token for each of them and then an EOB after a ZERO.
-The trimmed rule above holds from release 1.2 on, and the stream words, the
-words and cycles that a block takes and the block rate's format are the same
-in both.
+Releases 1.0 and 1.1 charged every level up to the EOB word, or up to the
+last position of a full block.
 
 Probability and Pareto tables
 -----------------------------

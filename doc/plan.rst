@@ -33,7 +33,8 @@ APB clock and reset                        ``pclk`` at 100 MHz, ``presetn``,
 Modes                                      ``func``, and ``shift`` (scan shift
                                            with ``clk`` and ``pclk`` at 100 MHz)
 Sizing parameter                           ``LEVEL_FIFO_DEPTH`` of ``rate_slice``,
-                                           32 to 96 levels, 64 planned
+                                           32 to 96 levels, set as under Sizes
+Spare cells                                ``spare_<island>_<index>_<cell>``
 =========================================  ======================================
 
 Data flow
@@ -209,6 +210,74 @@ the spine holds the pins and the ingress and egress registers, the middle holds
 ``rate_sum`` and the ``tbl_`` drivers, and the north half holds the table store
 and ``cost_expand``. The top routes to M7, with its supply on M5 to M9.
 
+Both levels carry islands of spare cells on a grid over their rows (see
+Spare cells).
+
+Spare cells
+-----------
+
+Spare cells let a small change to the function be made in metal alone, on
+the same base layers. They stand in islands of 17 cells, two rows tall and
+4.05 um wide, with 2.10 um2 of cells.
+
+=========  =====  ====================================================
+Cell       Count  Use
+=========  =====  ====================================================
+SDFHx1     2      registers, the scan flop of both levels
+NAND2x1    2      logic
+NOR2x1     2      logic
+AND2x2     1      logic
+OR2x2      1      logic
+AOI22x1    1      logic
+OAI22x1    1      logic
+XOR2x1     1      logic
+INVx2      2      polarity
+BUFx4      1      drive
+HB1xp67    2      hold delay
+TIELOx1    1      constant for every spare input of the island
+=========  =====  ====================================================
+
+The gates are the kinds that a typical logic fix needs, and the inverters and
+the buffer set its polarity and drive. Every island holds two hold delay cells
+because the slice uses about 1,500 of them, so a new short path can be padded
+in metal too. All spare cells are RVT.
+
+Every spare gate input is tied to the island's TIELO, and every spare output
+is left open. A spare flop has D tied low, SE and SI stitched into the chains
+like every scan flop, and CLK on the clock tree as an ordinary sink. A spare
+flop is thus clocked and scanned like the others, so the timer finds no
+unclocked register, the scan checks see whole chains, and a change that uses
+the flop moves only its D. Instances are named
+``spare_<island>_<index>_<cell>`` (``spare_s08_5_NAND2x1``), and each island's
+tie net ``spare_<island>_tie``. The scripts find the spares by that prefix.
+
+=====  ===========  =====  ==========  ===================================
+Level  Islands      Cells  Area (um2)  Grid
+=====  ===========  =====  ==========  ===================================
+slice  16, s00-s15  272    33.6        8 rows, in the lane regions
+top    24, t00-t23  408    50.4        12 rows by 2 columns along the spine
+=====  ===========  =====  ==========  ===================================
+
+The floorplan documents give each grid and its regions. Spares count in the
+placed cells, the utilization, the hold-buffer and SLVT shares and the power,
+and never in the synthesized cell count. In the hold-buffer share the spare
+HB1xp67 count as cells and not as hold buffers, since no path runs through
+them. The spares are about 1% of each level's cells (272 against the 27,342
+placed cells of release 1.1's slice in release-7, and 408 against the 38,711
+of its placed top in release-8).
+
+The requirements ask that every cell serve the function, and no spare output
+feeds it. We keep the spares because they serve the block's metal-only fix
+path, which a production block carries. They are not added to reach a cell
+count, and they stay outside the synthesized size (design review, finding
+36).
+
+An island can take a change of about two flops and a dozen gates. Each lane
+region of the slice holds four islands, and a change inside one lane should
+count on the three nearest its logic, about six flops and 36 gates. A larger
+change stays a placement ECO. Release 1.2's trailing-zero change would be
+one, with 762 cells of lane logic a slice, 176 of them flops.
+
 Power
 -----
 
@@ -231,8 +300,11 @@ The top's estimate is its synthesized size on the RTL of the second freeze,
 corrected from the first plan's 16,000. ``rate_sum`` takes the four block rates
 of every slice in each cycle (design review, finding 15), so each of the 16
 tags of each slice has its own saturating accumulator, and these make up most
-of the difference. Nothing was padded or cut to meet either figure.
+of the difference. Nothing was padded or cut to meet either figure, and
+neither counts the spare cells.
 
-``LEVEL_FIFO_DEPTH`` moves the slice's size most, and is set within 32 to 96 to
-come nearest the estimate. It changes no throughput, because a stream runs at
-its lane's rate and the buffer only absorbs a hold at block boundaries.
+``LEVEL_FIFO_DEPTH`` moves the slice's size most and is the sizing parameter.
+It is set to the largest depth at which the placed slice, spares included,
+stays at or under the 53.0% of the floorplan check, with the routed slice
+nearest 53%. It changes no throughput, because a stream runs at its lane's
+rate and the buffer only absorbs a hold at block boundaries.

@@ -37,3 +37,19 @@ which filled 51.45% of its core (see the slice outline record). The die areas
 of both outlines are goals in the sign-off limits. Coverage in CI is held to
 90% of lines and branches from the first freeze on, and a later change to the
 RTL goes through an ECO on the frozen design.
+
+Change for release 2.0
+----------------------
+
+The RTL changed after the second freeze for release 2.0, which lays out
+both levels again on every layer. Release 1.2 had made the trailing-zero rule
+(the interface specification, "Rate of a block") by an ECO on the routed
+slice of release 1.1, and kept the RTL change as a patch beside the frozen
+sources. Release 2.0 folds that change into the sources as release 1.2's
+patched copy has it. ``rtl/lane_trim.sv`` is new, and ``rtl/rate_lane.sv``
+uses it in stage S to keep the sum before each MORE step together with its
+EOB cost. The only other change is the default of ``LEVEL_FIFO_DEPTH`` in
+``rtl/rate_slice.sv``, set to the depth at which the slice with the folded
+logic and its spare cells fits the frozen outline (see the run record
+"Full-layer revision with spare cells"). No other function, port, slice pin,
+APB register or table changed.

@@ -75,7 +75,9 @@ It takes 30 seconds at four threads and repeats exactly.
 Cells: 907 added (762 of the four lanes' logic, 136 tap buffers, four scan
 enable buffers, four clock buffers and one slew repair buffer), none removed,
 resized or moved. The sign-off's frozen group passes all five items against
-the start's DEF.
+the start's DEF. The ECO's own targets, cells added within twice the estimate
+(907 against 1,342) and no start cell moved, were held in this record alone,
+because the ECO configuration carried no goal for them.
 
 What went wrong on the way
 --------------------------
