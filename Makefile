@@ -33,6 +33,7 @@ signoff:
 	$(MAKE) top-signoff || echo rate_est >> $(SIGNOFF_FAILED)
 	$(MAKE) handoff
 	$(MAKE) -k own-checks
+	$(MAKE) compare-views
 	$(MAKE) handoff-flat
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "sign-off did not pass: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 
