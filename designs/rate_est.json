@@ -67,17 +67,17 @@
     "seconds": 60,
     "plusargs": [
       "+test=workload",
-      "+test=isolated",
-      "+test=backpressure",
-      "+test=neighbours",
-      "+test=source_gaps",
-      "+test=maxlevels",
-      "+test=expansion",
+      "+test=isolated +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=backpressure +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=neighbours +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=source_gaps +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=maxlevels +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=expansion +verilator+rand+reset+2 +verilator+seed+8",
       "+test=core_reset +verilator+rand+reset+2 +verilator+seed+1",
       "+test=apb_reset +verilator+rand+reset+2 +verilator+seed+2",
-      "+test=apb_errors",
-      "+test=eob_one",
-      "+test=fields"
+      "+test=apb_errors +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=eob_one +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=fields +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
   "spec": "doc/interface.rst",
