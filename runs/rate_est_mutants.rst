@@ -70,3 +70,38 @@ control logic (bar 14)   19 of 20        19 of 20
 The four other survivors stay, with their reasons in the testbench notes.
 Only these two runs start from random values, each from one seed, so a fault
 that shows from a few start states alone can still pass them.
+
+More random starts (top-function-2)
+-----------------------------------
+
+Release 2.0 sets the slice's level FIFO depth to 87, and the design's state
+grows and shifts with it, so the random values that seeds 1 and 2 give land on
+other registers. CI's draw on the 2.0 RTL caught 25 of 30, with the gate
+mutant (number 19) among the survivors::
+
+    FAIL  mutants      1 of 2 items passed, 414 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught
+
+The mutants' bench was run by hand on all twelve runs from random power-ups,
+three seeds a run, with and without the mutant. Every run passed without it,
+and about half of the runs and seeds caught it, from every kind of run. So the
+mutant needs a random start with ``cost_expand`` busy and ``expand_clock``
+low, which any run can give, and picking two seeds again would hold only until
+the state moves next. Nine more runs now power up from random values, each
+with the next seed in the run list (3 to 11), and ``workload`` keeps the
+default start for the power figure. With these seeds ``isolated``,
+``expansion`` and ``fields`` catch the mutant. Sign-off's function group on
+the 2.0 RTL then passed (``signoff run signoff/rate_est.toml --only
+lock,design,bench,coverage,mutants``)::
+
+    PASS  bench        16 of 16 items passed, 56 s
+    PASS  mutants      2 of 2 items passed, 708 s
+
+=======================  ==============  ==============
+Draw                     CI on 2.0 RTL   top-function-2
+=======================  ==============  ==============
+all modules (bar 26)     25 of 30        26 of 30
+control logic (bar 14)   19 of 20        19 of 20
+=======================  ==============  ==============
+
+The same four survivors as before remain in the draw over all modules.
