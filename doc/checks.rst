@@ -21,10 +21,15 @@ Target                     Script                          Judges
 ``check-flat``             the four above
 ``check-scan``             ``scripts/scan_shift.py``       every chain shifts a pattern in its own length
 ``check-reset-x``          ``scripts/reset_xcheck.py``     no control output is unknown after reset
-``check-layout``           ``scripts/layout_targets.py``   outline, utilization, channels, SLVT, hold buffers, M6
+``check-layout``           ``scripts/layout_targets.py``   outline, utilization, channels, SLVT, hold buffers, M6,
+                                                           spare islands
+``check-pins``             ``scripts/pin_order.py``        the top's pins against release 1.2's list
 ``check-ir``               ``scripts/ir_sum.py``           the IR drop of both levels added on each rail
 ``own-checks``             all of the above
 ``check-bad-inputs``       each script once                a bad input, which each must fail
+``check-spares-bad``       ``scripts/layout_targets.py``   a placed slice with an island missing, and one with a
+                                                           spare input open
+``check-pins-bad``         ``scripts/pin_order.py``        a placed top with two pins swapped
 =========================  ==============================  ========================================================
 
 The checks read the routed levels as sign-off exports them
@@ -227,6 +232,27 @@ fill, and memory metal from its LEF. At the top, ``--slice-def`` brings the
 slice's own M6 shapes into each placed copy. The slice's abstract closes its
 whole area as an obstruction, which is no metal and is not counted.
 
+Each level is also held to its spare islands. The script computes the grid
+again from the DEF and the level's settings (``--settings``), the same rule as
+the floorplan scripts but written apart from them, and takes the islands from
+the instance names. It fails unless every grid point has exactly one island
+within the settings' reach, each island holds the plan's 17 cells in two
+abutting fixed rows clear of memory keep-outs, every spare gate input is on
+its island's tie net and driven by that island's TIELO, every spare output is
+open, and every spare flop has D on the tie net, SE on ``scan_en``, CLK on the
+clock (through the tree once it is built) and its SI and QN in a chain. In the
+slice each lane region must hold at least three islands and the outer column
+of the east field at least one, and in the top no island may stand in the
+port registers' rows. Spare HB1xp67 cells count as cells, not as hold buffers.
+"Beside the port registers" is judged by the column, not by a distance.
+
+``scripts/pin_order.py`` compares the top's pins, in DEF order, with
+``flow/top/pin_order.tsv``, the list that it wrote from release 1.2's routed
+top (``make pin-order-list``, never run by CI). A pin that is missing, extra,
+moved, on another layer, of another shape or out of order fails. Placement
+takes the top's pins from the same list, so the check shows that nothing
+moved them afterwards.
+
 The placed-slice floorplan check in CI (``scripts/check_floorplan.py``) holds
 the placed slice to its floorplan and scan targets. This check takes the same
 ideas to the routed slice and to the top.
@@ -265,3 +291,10 @@ IR drop        ``tests/cases/checks/ir_over``: 3.1% on ``VDD``
 =============  ======================================================================
 
 ``tests/cases/checks/ir_within`` is the passing counterpart of the IR case.
+
+``make check-spares-bad`` and ``make check-pins-bad`` make their bad inputs
+from a placed level at run time, which CI passes from its own build: the
+slice without island s05, the slice with input B of s05's XOR2x1 open, and
+the top with the places of ``apb_paddr[0]`` and ``apb_paddr[1]`` swapped.
+Each must fail with its own FAIL line, and the open input with that line
+alone.

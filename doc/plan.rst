@@ -262,9 +262,9 @@ The floorplan documents give each grid and its regions. Spares count in the
 placed cells, the utilization, the hold-buffer and SLVT shares and the power,
 and never in the synthesized cell count. In the hold-buffer share the spare
 HB1xp67 count as cells and not as hold buffers, since no path runs through
-them. The spares are about 1% of each level's cells (272 against the 27,342
-placed cells of release 1.1's slice in release-7, and 408 against the 38,711
-of its placed top in release-8).
+them. The spares are about 1% of each level's cells (272 of the 27,158 cells of
+the routed 2.0 slice, rev2-slice-1, and 408 of the 48,254 of the routed top,
+rev2-top-2).
 
 The requirements ask that every cell serve the function, and no spare output
 feeds it. We keep the spares because they serve the block's metal-only fix
@@ -306,5 +306,5 @@ neither counts the spare cells.
 ``LEVEL_FIFO_DEPTH`` moves the slice's size most and is the sizing parameter.
 It is set to the largest depth at which the placed slice, spares included,
 stays at or under the 53.0% of the floorplan check, with the routed slice
-nearest 53%. It changes no throughput, because a stream runs at its lane's
+nearest 53%. Release 2.0 takes 87, whose slice routes at 52.89%. It changes no throughput, because a stream runs at its lane's
 rate and the buffer only absorbs a hold at block boundaries.
