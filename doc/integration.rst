@@ -11,57 +11,69 @@ left free for the core's reconstruction bus. The behaviour at the ports is
 defined in "Bunchberry-RDO interface", which stays the reference wherever the
 two differ.
 
-These notes describe release 1.2, with ``clk`` at 800 ps (1.25 GHz). Release
-1.2 is release 1.1 with one change of function in the slices, made as an ECO
-on the routed slice (section "Release 1.2" below). Where a figure is not
-given again there, it is release 1.1's. Release 1.1 was built from a clean
-checkout of commit b136db5 by ``make release`` (run release-7), in which both
-levels passed a whole sign-off run under the release bars and every own check
-passed. Its layouts are those of the routed top of
-rate_est-route15 and the routed slice of rate_slice-route8, so figures given
-for those runs and for flat timing (flat-28 to flat-31) are the release's. Figures that are still
-those of release 1.0 (rate_est-route12 and rate_slice-route6, signed off in
-release-3) say so where they appear. Figures that rest on the memories'
-typical-only views, power and IR drop among them, are estimates.
+These notes describe release 2.0, with ``clk`` at 800 ps (1.25 GHz). Release
+2.0 keeps release 1.2's function, ports, pins, outline and floorplans, and
+lays both levels out again on every layer, with spare cells for metal-only
+changes (section "Release 2.0" below). It was built from a clean checkout of
+commit 4d0219e by ``make release`` (run release-9), in which both levels
+passed a whole sign-off run under the release bars and every own check
+passed. Its layouts are those of the routed slice of rev2-slice-1 and the
+routed top of rev2-top-2, and flat timing is flat-36 to flat-39. Figures are
+release 2.0's unless they name an earlier run. Figures that rest on the
+memories' typical-only views, power and IR drop among them, are estimates.
 
-Release 1.2
+Release 2.0
 -----------
 
-From release 1.2 a block's trailing zero levels cost nothing: a block is
-charged as if its ``eob`` ended after its last nonzero level, as "Rate of a
-block" in the interface specification gives it. Ports, pins, stream words,
-cycles, latency and the rate word's format are those of release 1.1, and so
-is the top, whose netlist, placement, routing and clock tree are unchanged.
-Only the slice changed, by an ECO on its routed layout that added 907 cells
-and moved none. Its outline, pins, grid and abstract are release 1.1's, and
-its LEF is byte for byte the same.
+A block is charged up to its last nonzero level, as "Rate of a block" in the
+interface specification gives it, as in release 1.2. Release 1.2 made that
+change by an ECO on the routed slice of release 1.1, and release 2.0 has it in
+the sources. Ports, pins and their order, stream words, cycles, latency, the
+rate word's format, the APB registers and tables, the outline, the slice's
+pins and the grid are those of release 1.2. The top's 736 signal pins are
+placed from a list of release 1.2's pins and match them in layer, place and
+shape. The slice's LEF has the same outline and pins as before.
 
-Release 1.2 was built from a clean checkout of commit 4d0adc9 by ``make
-release`` (run release-8), which signs off release 1.1 and then the ECO at
-both levels, all four under the release bars, and runs every own check on
-both. The hand-off views of release 1.2 are those of the ECO design: the slice's
-GDS, LEF, Liberty at SS, TT and FF, netlist, parasitics and constraints, and
-the top's merged GDS, abstract, Liberty and flat reports. The slice budget was
-measured again on the ECO slice (run trim-budget-1) and is delivered as
-``rate_slice_SS.budget`` and ``rate_slice_FF.budget`` beside the views.
+What changed inside the block:
+
+- The slice's level FIFO depth (``LEVEL_FIFO_DEPTH``, the 4x4 and 8x8 lanes)
+  is 87, down from 96, so that the slice with its spares fits its frozen
+  outline at 53% (placed 52.22%, routed 52.89%). The depth changes no
+  throughput. The sustained workload keeps every lane busy 100% of the time,
+  and a rate still leaves 15 cycles after its candidate's last level.
+- Each slice holds 16 spare islands and the top 24, each of two SDFHx1, two
+  INVx2, a BUFx4, two NAND2x1, two NOR2x1, an AND2x2, an OR2x2, an AOI22x1,
+  an OAI22x1, an XOR2x1, two HB1xp67 and a TIELOx1. Every spare gate input is
+  tied low by its island's TIELO and every spare output is open. The spare
+  flops take D from the tie cell, are clocked by ``clk`` as ordinary sinks
+  and sit in the scan chains, so they shift like any other flop and capture 0.
+  Every spare instance name begins with ``spare_``. The hand-off carries a
+  spare map of each level (``spare_map.tsv``: island, instance, cell and lower
+  left corner in um), and the plan's section Spare cells says what a
+  metal-only change can take.
+- The slice's tree is 12 ps shorter at SS than release 1.1's, and the slice
+  budget was measured again on the 2.0 slice (run rev2-budget-1). It is
+  delivered as ``rate_slice_SS.budget`` and ``rate_slice_FF.budget`` beside
+  the views.
 
 ====================================  ===============  ===============
-Slice budget at FF                    Release 1.1      Release 1.2
+Slice budget                          Release 1.2      Release 2.0
 ====================================  ===============  ===============
-insertion, least and most             158 to 162 ps    159 to 163 ps
-spread of register arrivals           10.6 ps          13.8 ps
-earliest output change, ``blk_data``  54 ps            56 ps
-earliest output change, ``idle``      65 ps            64 ps
+insertion at SS, least and most       263 to 269 ps    249 to 255 ps
+insertion at FF, least and most       159 to 163 ps    152 to 156 ps
+spread of register arrivals, SS, FF   17.1, 13.8 ps    15.1, 12.9 ps
+earliest output change at FF          56 ps            56 ps
 ====================================  ===============  ===============
 
-The slice's mean clock arrival is 1.3 ps later at SS and 0.8 ps later at FF
-than in release 1.1, because the new flops' leaf buffers joined four parent
-nets of the slice's tree. Flat timing of both levels with the ECO slices
-(flat-32 to flat-35) meets every limit against the new budget. Its hold
-margins by class at FF are those of release 1.1 within 1 ps, except the top's
-stream ports, at +8.7 ps instead of +12.6 ps, because the register that
-carries the mean arrival for the port budgets has an early arrival 3.9 ps
-sooner (record "Functional ECO, trailing zero levels").
+Flat timing of both levels (flat-36 to flat-39) meets every limit against
+the new budget. Its hold margins at FF by class are +8.0 ps at the top's
+stream ports, +78.3 ps from spine to slice, +54.2 ps from slice to spine,
++17.1 ps at the memories and +9.7 ps in scan shift (release 1.2: +8.7, +78.6,
++50.1, +15.0 and +9.2 ps). The record "Full-layer revision with spare cells"
+gives the figures of both releases side by side.
+
+Release 1.2, built from commit 4d0adc9 (run release-8), and release 1.1, from
+commit b136db5 (run release-7), each build by their own ``make release``.
 
 Outline
 -------
@@ -184,24 +196,24 @@ give at most the slew in the table.
 ======================================  =============  ========  =============
 Figure                                  SS             TT        FF
 ======================================  =============  ========  =============
-slew at the ``clk`` pin, BUFx4 driver   51 ps          34 ps     24 ps
-load on the ``clk`` pin                 10.5 fF        10.7 fF   10.9 fF
-mean arrival at the top's registers     443.3 ps       328.4 ps  263.3 ps
-port registers, furthest from the mean  10.4 ps        11.0 ps   11.4 ps
-latest arrival over both levels         484.9 ps       362.6 ps  293.0 ps
-earliest arrival over both levels       393.4 ps       294.4 ps  235.3 ps
-skew over all 30,892 sinks              30.7 ps                  23.5 ps
+slew at the ``clk`` pin, BUFx4 driver   50 ps          33 ps     24 ps
+mean arrival at the top's registers     435.5 ps       323.4 ps  260.1 ps
+port registers, furthest from the mean  9.9 ps         9.9 ps    10.7 ps
+latest arrival over both levels         478.6 ps                 289.2 ps
+earliest arrival over both levels       382.3 ps                 229.9 ps
+skew over all 30,692 sinks              36.9 ps                  28.7 ps
 arrival at the slice ``clk`` pins       198 to 203 ps            121 to 126 ps
-mean arrival at the ``pclk`` registers  212.1 ps       165.7 ps  139.2 ps
+mean arrival at the ``pclk`` registers  204.8 ps       158.1 ps  131.7 ps
 ======================================  =============  ========  =============
 
-Slew, load, the mean arrivals and the port registers come from the top's
-sign-off run in release-7, which times the top with the slices' views. The
-latest and earliest arrivals, the skew and the slice pins come from flat
-timing of the release's build (flat-28 at SS, flat-29 at FF), which times
-through the slices' own cells. At TT only the latest and earliest arrivals
-were timed flat, by the comparison of the views (viewcmp-7). The specification limits
-insertion from the port to 595 ps and skew to 100 ps.
+The mean arrivals and the port registers come from the top's sign-off run
+(rev2-top-signoff-1, repeated in release-9), which times the top with the
+slices' views. The slew, the latest and earliest arrivals, the skew and the
+slice pins come from flat timing of the release's build (flat-36 at SS,
+flat-37 at FF, and the views' comparison viewcmp-10 for the slew), which
+times through the slices' own cells. At TT the arrivals were timed flat only
+behind the pin, in the table below. The specification limits insertion from
+the port to 595 ps and skew to 100 ps.
 
 The top's timing views give the insertion behind the ``clk`` pin as their
 clock tree paths, without the driver and under the block's 5% derates. The
@@ -209,29 +221,29 @@ timer writes them without derates and a parent's timer does not add them, so
 the build scales each ``max_clock_tree_path`` by 1.05 and each
 ``min_clock_tree_path`` by 0.95, as the library's comment says. A parent must
 not derate them again. Against flat timing from an ideal edge at the pin, at
-the slew in the table, they agree within 0.2 ps in both modes (viewcmp-7).
+the slew in the table, they agree within 0.2 ps in both modes (viewcmp-10).
 
 =========================================  ========  ========  ========
 Insertion behind the ``clk`` pin           SS        TT        FF
 =========================================  ========  ========  ========
-view, ``max_clock_tree_path``              465.8 ps  351.0 ps  285.2 ps
-flat, latest, with derates                 466.0 ps  351.1 ps  285.4 ps
-view, ``min_clock_tree_path``              377.0 ps  284.4 ps  228.5 ps
-flat, earliest, with derates               377.2 ps  284.5 ps  228.6 ps
+view, ``max_clock_tree_path``              459.8 ps  345.3 ps  281.5 ps
+flat, latest, with derates                 459.9 ps  345.5 ps  281.7 ps
+view, ``min_clock_tree_path``              366.3 ps  278.0 ps  223.2 ps
+flat, earliest, with derates               366.4 ps  278.1 ps  223.3 ps
 =========================================  ========  ========  ========
 
-The driver adds the rest of the arrivals in the first table, 19.1 ps at SS,
-11.6 ps at TT and 7.8 ps at FF for the latest sink.
+The driver adds the rest of the arrivals in the first table, 18.7 ps at SS
+and 7.5 ps at FF for the latest sink.
 
-The views' port paths agree with flat timing within 2.5 ps at every port,
+The views' port paths agree with flat timing within 2.6 ps at every port,
 beyond the reconvergence credit that flat timing takes on the block's trunk
-(viewcmp-7). A view gives each input pin its net's whole capacitance, so each
+(viewcmp-10). A view gives each input pin its net's whole capacitance, so each
 APB input's first buffer is held at its pin, and the wire behind it is inside
 the view's arcs.
 
 The core should balance its tree so that the registers on the other side of
 the stream and rate ports see ``clk`` at about the block's mean arrival, that
-is 443 ps after the edge at the ``clk`` pin at SS and 263 ps at FF. The port
+is 436 ps after the edge at the ``clk`` pin at SS and 260 ps at FF. The port
 budgets below assume exactly that.
 
 Resets
@@ -442,10 +454,10 @@ These budgets are the same in picoseconds as at release 1.0's 841.75 ps.
      - 0
      - ``clk``, and ``pclk`` for chain 3
 
-For example, at SS a core register clocked 443 ps after the edge at the
+For example, at SS a core register clocked 436 ps after the edge at the
 ``clk`` pin launches a stream word, which must reach its ``lvl_data`` pin
-within 340 ps, by 783 ps after that edge. The same word must not change there
-before 443 ps, and at FF not before 263 ps.
+within 340 ps, by 776 ps after that edge. The same word must not change there
+before 436 ps, and at FF not before 260 ps.
 
 The block's own registers behind ``lvl_ready``, ``rate_valid`` and
 ``rate_data`` stand in the rows just north of their pins, within 2.7 um of
@@ -465,20 +477,20 @@ on the block's. With their registers beside the pins, the ``lvl_ready`` and
 =========================================  ===============
 Path, slack (ps)                           Flat timing
 =========================================  ===============
-stream input to pin register, setup at SS  +72.6
-stream input to pin register, hold at FF   +12.6
-``lvl_ready`` output, setup at SS          +202.0
-``lvl_ready`` output, hold at FF           +20.5
-``rate_data`` output, setup at SS          +220.0
-``rate_data`` output, hold at FF           +20.3
-``rate_ready`` input, setup at SS          +59.4
-``rate_ready`` input, hold at FF           +13.4
-APB input, setup at SS                     +3,787
+stream input to pin register, setup at SS  +75.5
+stream input to pin register, hold at FF   +8.0
+``lvl_ready`` output, setup at SS          +149.7
+``lvl_ready`` output, hold at FF           +38.8
+``rate_data`` output, setup at SS          +185.7
+``rate_data`` output, hold at FF           +37.5
+``rate_ready`` input, setup at SS          +58.9
+``rate_ready`` input, hold at FF           +20.9
+APB input, setup at SS                     +3,766
 =========================================  ===============
 
 Each figure is the worst path of its ports in flat timing of the release's
 build, timed port by port in the flat step of the views' comparison
-(viewcmp-7), with the constraints' driving cells on the inputs.
+(viewcmp-10), with the constraints' driving cells on the inputs.
 
 Supply
 ------
@@ -510,18 +522,18 @@ of the chip's budget, which the core sets. A grid that feeds the straps at a
 few points only, and not along their length, also adds drop inside the block
 that these figures do not contain.
 
-====================  ==============  ==============  ===================
+====================  ==============  ==============  =====================
 Level                 VDD             VSS             Run
-====================  ==============  ==============  ===================
-slice                 1.11%, 7.77 mV  1.24%, 8.68 mV  release-7
-top, slices included  1.00%, 7.02 mV  0.95%, 6.62 mV  release-7
-sum, limit 3%         2.11%           2.19%           IR check, release-7
-====================  ==============  ==============  ===================
+====================  ==============  ==============  =====================
+slice                 1.11%           1.24%           rev2-slice-signoff-1
+top, slices included  1.09%           1.03%           rev2-top-signoff-1
+sum, limit 3%         2.20%           2.27%           IR check, checks-rev2-1
+====================  ==============  ==============  =====================
 
-All of these are estimates. The power behind them is 393.3 mW per copy at TT
-on the testbench's ``workload`` run at 800 ps (release-7), with each slice
-counted at the 91.8 mW of the slice testbench's own workload run, about 0.56 A
-on each rail and about 3.1 W for eight copies.
+All of these are estimates. The power behind them is 394.4 mW per copy at TT
+on the testbench's ``workload`` run at 800 ps (rev2-top-signoff-1), with each
+slice counted at the 92.1 mW of the slice testbench's own workload run, about
+0.56 A on each rail and about 3.2 W for eight copies.
 
 Metal and the reconstruction bus
 --------------------------------
@@ -572,11 +584,11 @@ and ``u_slice_nw`` (north), and 168.156 to 287.712 um for ``u_slice_se``
 mirrored slices keep them there.
 
 The layout check finds no M6 shape of either level in a band, with the slice's
-own shapes placed in every copy. It passed on the layouts of release 1.1 in
-the release run (release-7), as it did on those of release 1.0. In the DEFs of
-release 1.1 the nearest M6 of the block lies 0.08 um outside a band edge, as
-it did in release 1.0, so the core
-may use the full height of each band. The block has M5 and M7 wires and
+own shapes placed in every copy. It passed on the layouts of release 2.0 (checks-rev2-1, and again in
+release-9), as it did on those of earlier releases. In the DEFs of release 1.1
+the nearest M6 of the block lay 0.08 um outside a band edge. Release 2.0's
+nearest distance was not measured, but no M6 shape of either level lies in a
+band, so the core may use the full height of each band. The block has M5 and M7 wires and
 straps under and over the bands, so the bus cannot change layer over the
 block.
 
@@ -591,23 +603,23 @@ same polarity. In mission mode ``scan_en`` is low and ``scan_in`` is ignored.
 =================  ========  ========================  ======================
 Chains             Clock     Registers                 Flops per chain
 =================  ========  ========================  ======================
-0 to 2             ``clk``   the top's ``clk`` flops   2,234, 2,235 and 2,235
+0 to 2             ``clk``   the top's ``clk`` flops   2,250, 2,251 and 2,251
 3                  ``pclk``  the top's ``pclk`` flops  188
-4 + 8s to 11 + 8s  ``clk``   slice s                   775 or 776
+4 + 8s to 11 + 8s  ``clk``   slice s                   745 or 746
 =================  ========  ========================  ======================
 
 Slices are numbered 0 to 3 for ``u_slice_nw``, ``u_slice_sw``, ``u_slice_ne``
 and ``u_slice_se``, so chains 4 to 19 end on the west half of the pin edge and
-chains 20 to 35 on the east half. The top's chain lengths are those of
-rate_est-route15's placement, and the slice's those of rate_slice-route8 with
-22 flops of the ECO spliced into each chain (753 or 754 in release 1.1). The
+chains 20 to 35 on the east half. The chain lengths are those of the 2.0
+layouts, with the spare flops in them (16 in each of the top's chains 0 to 2,
+four in each slice chain). The
 synchroniser and reset synchroniser flops stay off the chains.
 
 In shift mode the scan ports have budgets of 5,000 ps in and out, counted from
 the mean arrival like the mission ports' budgets. Both levels meet setup and
-hold in shift at SS, TT and FF (release-7), and flat timing in shift leaves
-+31.9 ps of hold on the shift paths at SS and +9.2 ps at FF (flat-30,
-flat-31). ``scan_en`` is held constant
+hold in shift at SS, TT and FF (rev2-slice-signoff-1, rev2-top-signoff-1),
+and flat timing in shift leaves +31.0 ps of hold on the shift paths at SS and
++9.7 ps at FF (flat-38, flat-39). ``scan_en`` is held constant
 in both modes, so its own tree was never timed. Until it is, the tester should
 switch it only while the clocks are stopped.
 
@@ -626,20 +638,20 @@ Not checked
 - No crosstalk analysis, in the block or between the core's bus in the bands
   and the block's M5 and M7 below and above it.
 - The DRC deck ran on a sample of windows (215 of the top's 1,073, 44 of the
-  slice's 216, release-7), and 425,793 markers of the top in 15 rules that
+  slice's 216, rev2-top-signoff-1 and rev2-slice-signoff-1), and 419,837 markers of the top in 16 rules that
   stock blocks also break were not judged. The memories are black boxes with
   their LEF pins only. The kit has no antenna rules.
 - Flat timing ran at SS and FF, not TT, where only the clock arrivals and the
-  port paths were timed flat (viewcmp-7). It covers the skew and insertion of
+  port paths were timed flat (viewcmp-10). It covers the skew and insertion of
   ``clk`` but not of ``pclk``.
 - Scan shift was simulated without timing, and capture was not checked.
 - MX and every orientation other than R0 were not built or checked.
 - The LEF abstract of the top and its Liberty views at SS, TT and FF were
-  written by the release run from release 1.1's layout, with the slices by
+  written by the release run from release 2.0's layout, with the slices by
   their netlists and parasitics. The abstract was read back but never placed
   and routed in a parent design. The views were compared with flat timing
-  port by port in both modes at SS, TT and FF (viewcmp-7, in the record of the
-  top's views), and every port agrees within 2.5 ps beyond flat timing's
+  port by port in both modes at SS, TT and FF (viewcmp-10, as in the record of the
+  top's views), and every port agrees within 2.6 ps beyond flat timing's
   reconvergence credit. The clock tree paths carry the
   derates, as the section Clocks gives, and the other arcs do not, so the
   views must be timed under the block's 5% cell and net derates.

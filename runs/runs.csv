@@ -116,3 +116,22 @@ checks-eco-1,2026-12-23,both,own checks,,,,,,,,"make own-checks-trim on the trim
 viewcmp-8,2026-12-23,rate_est,view against flat timing,,,,,,,,"make compare-views-trim on the release 1.2 build (top views on the ECO slices), 2 min: CHECK PASS in all six; clock tree paths within 0.2 ps of flat timing"
 release-8,2026-12-23,both,release,23.7,0.0,8.7,0,0,,,"make release on a clean clone of 4d0adc9, 160 min at four threads: SIGNOFF PASS under --release for rate_slice (28), rate_est (29), rate_slice_eco (29) and rate_est_eco (30); every own check of both releases passes; DEFs identical to the working build (rate_slice-route8, trim-1, rate_est-route15); figures as in trim-signoff-1, trim-top-signoff-1 and flat-32 to flat-35"
 viewcmp-9,2026-12-23,rate_est,view against flat timing,,,,,,,,"make compare-views-trim in release-8: CHECK PASS in all six, figures equal to viewcmp-8's"
+rev2-depth,2026-12-23,rate_slice,routing,,,,,,,,"LEVEL_FIFO_DEPTH survey with the 16 spare islands, each depth synthesized and laid out by the same scripts at four threads: placed 53.20% at 96, 53.09% at 94, 52.93% at 93, 52.22% at 87; routed 53.56% at 93, 53.42% at 92, 53.25% at 90, 53.19% at 89, 53.32% at 88, 52.89% at 87, 52.88% at 86; depth set to 87, nearest 53% routed"
+rev2-slice-1,2026-12-23,rate_slice,post-route ECO,24.6,0.0,10.0,0,0,4144,27158,"make slice on the folded RTL at depth 87 with 16 spare islands (272 cells), release 1.1 scripts, 64 s at four threads; router violations 0, ECO stage found nothing to repair; placed 52.22%, routed 52.89%; 23,356 cells synthesized"
+rev2-equiv,2026-12-23,rate_slice,sign-off (equiv rtl structure),,,,,,,,"signoff run --only equiv,rtl,structure on rev2-slice-1, the first slice with islands: all three PASS; the structure check reports no spare cell, so no [[allow]] entry; the flow's own equivalence of the placed slice passes too"
+rev2-slice-signoff-1,2026-12-23,rate_slice,sign-off,30.6,0.0,10.0,0,0,4144,27158,"whole run of signoff/rate_slice.toml with --record on rev2-slice-1: SIGNOFF PASS, 28 checks, 15 min at -j 4; slice mutants 30 of 30 and 17 of 20, coverage 100%, occupancy 100%; power 92.06 mW, IR 1.11% VDD and 1.24% VSS (estimates)"
+rev2-budget-1,2026-12-23,rate_slice,slice budget,,,,,,,,"make slice-budget on rev2-slice-signoff-1's extraction, installed: insertion 249 to 255 ps at SS and 152 to 156 ps at FF, spread 15.1 and 12.9 ps; top's slice views now 250/201/153 ps at SS/TT/FF"
+rev2-top-1,2026-12-23,rate_est,placement,31.8,0.0,,,,,39219,"first top with 24 spare islands, pins placed after a first global placement as in release 1.1: 415 of 738 pins moved against release 1.2 (304 to another layer), because synthesis read the 2.0 slice view and the first placement changed; pins now come from release 1.2's list"
+rev2-pins,2026-12-23,rate_est,pin comparison,,,,,,,,"scripts/pin_order.py compare of the 2.0 top (placed and routed) with flow/top/pin_order.tsv from release 1.2's routed top: 738 pins, none missing, moved, on another layer or out of order; fails on a top with two pins swapped (check-pins-bad)"
+rev2-top-2,2026-12-23,rate_est,post-route ECO,36.7,0.0,10.0,0,,6567,48254,"make top with the rev2-slice-1 views, pins from the list and 24 islands (408 cells), 2 min 12 s at four threads; ECO stage found nothing to repair; skew over both levels 28.7/26.6 ps in the flow's report, spine registers 14.1 ps after the slices' mean at SS"
+ci-rev2-1,2026-12-23,both,CI,,,,,,,,"CI on a clean clone before the bench change: top mutants FAIL, 25 of 30 against 26; the expansion gate's inverted reset term survived both seeded random starts at depth 87"
+top-function-2,2026-12-23,rate_est,sign-off (function),,,,,,,,"signoff --only lock,design,bench,coverage,mutants with nine more runs from random power-ups (seeds 3 to 11): mutants 26 of 30 and 19 of 20; the gate mutant caught by isolated, expansion and fields"
+rev2-top-signoff-1,2026-12-23,rate_est,sign-off,43.6,0.0,8.8,0,0,6567,48254,"whole run of signoff/rate_est.toml with --record on rev2-top-2: SIGNOFF PASS, 29 checks, 61 min at -j 4 beside CI; least hold lvl_data[200] to its pin register at FF; power 394.4 mW, IR 1.09% VDD and 1.03% VSS (estimates)"
+flat-36,2026-12-23,both,flat timing,30.6,0.0,31.0,,,,,"release 2.0 layouts (rev2-slice-signoff-1 and rev2-top-signoff-1 extraction), func SS, 2.0 budget: CHECK PASS; insertion 478.6 ps, skew 36.9 ps"
+flat-37,2026-12-23,both,flat timing,205.0,0.0,8.0,,,,,"release 2.0 layouts, func FF: CHECK PASS; hold top_ports 8.0, spine_to_slice 78.3, slice_to_spine 54.2, sram 17.1; insertion 289.2 ps, skew 28.7 ps; least output room 0.3 ps (lvl_ready of u_slice_ne)"
+flat-38,2026-12-23,both,flat timing,241.8,0.0,31.0,,,,,"release 2.0 layouts, shift SS: CHECK PASS"
+flat-39,2026-12-23,both,flat timing,517.9,0.0,8.0,,,,,"release 2.0 layouts, shift FF: CHECK PASS; hold scan_shift 9.7, top_ports 8.0"
+checks-rev2-1,2026-12-23,both,own checks,,,,,,,,"make own-checks on rev2-slice-signoff-1 and rev2-top-signoff-1: all 12 CHECK PASS (flat x4, scan x2, reset x2, layout x2 with the spare items, pins, IR); slice chains 745 or 746 with the 32 spare flops, IR sums 2.20% VDD and 2.27% VSS (estimates); utilization 52.89%, HB 2.76% and 3.41%, SLVT 4.08% and 8.65%"
+viewcmp-10,2026-12-23,rate_est,view against flat timing,,,,,,,,"make compare-views on the 2.0 build: CHECK PASS in all six"
+ci-rev2-2,2026-12-23,both,CI,,,,,,,,"CI on a clean clone of the commit with the new runs, empty HOME: passed in 12 min 20 s beside a top sign-off run"
+release-9,2026-12-23,both,release,30.6,0.0,8.0,0,0,,,"make release on a clean clone of 4d0219e, 78 min at four threads: SIGNOFF PASS under --release for rate_slice (28) and rate_est (29); all 36 own checks and view comparisons pass; hand-off with spare maps; routed DEFs byte-identical to the working build"
