@@ -235,7 +235,7 @@ its scan index c:
 Band        0      1      2      3       4        5
 ==========  =====  =====  =====  ======  =======  =====
 4x4         0      1-2    3-5    6-9     10-12    13-15
-8x8 and up  0      1-2    3-5    6-9     10-14    15 on
+8x8 and up  0      1-2    3-5    6-9     10-20    21 on
 ==========  =====  =====  =====  ======  =======  =====
 
 Rate of a block

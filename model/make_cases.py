@@ -697,7 +697,7 @@ def band_edges(lane):
     if size == 16:
         edges |= {12, 13}
     else:
-        edges |= {14, 15, size // 2}
+        edges |= {20, 21, size // 2}
     return sorted(edges)
 
 

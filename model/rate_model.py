@@ -154,7 +154,7 @@ def band(n, c):
         return 3
     if n == 4:
         return 4 if c <= 12 else 5
-    return 4 if c <= 14 else 5
+    return 4 if c <= 20 else 5
 
 
 # probability and Pareto tables

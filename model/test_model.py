@@ -98,8 +98,9 @@ class Scans(unittest.TestCase):
     def test_bands(self):
         self.assertEqual([m.band(4, c) for c in range(16)],
                          [0, 1, 1, 2, 2, 2, 3, 3, 3, 3, 4, 4, 4, 5, 5, 5])
-        self.assertEqual(m.band(8, 14), 4)
-        self.assertEqual(m.band(8, 15), 5)
+        for n in (8, 16, 32):
+            self.assertEqual([m.band(n, c) for c in range(24)],
+                             [0, 1, 1, 2, 2, 2, 3, 3, 3, 3] + [4] * 11 + [5] * 3)
         self.assertEqual(m.band(32, 1000), 5)
 
     def test_lane_scan(self):

@@ -31,7 +31,7 @@ module rate_lane #(
     localparam int BUFFER_DEPTH = (SIZE_LOG2 < 4) ? LEVEL_FIFO_DEPTH : 512 * BUFFER_MEMORIES;
     localparam int QUEUE_DEPTH = 4;
     localparam logic [INDEX_BITS-1:0] LAST_INDEX = INDEX_BITS'(CELLS - 1);
-    localparam logic [INDEX_BITS-1:0] BAND4_END = INDEX_BITS'((SIZE_LOG2 == 2) ? 12 : 14);
+    localparam logic [INDEX_BITS-1:0] BAND4_END = INDEX_BITS'((SIZE_LOG2 == 2) ? 12 : 20);
     localparam logic [15:0] MAX_LEVEL = 16'd16450;
 
     // A step costs at most 1,424 (two table costs of 511, the sign and 394 of
