@@ -19,10 +19,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The kit's SRAM models come with a single Liberty view, so they carry twice
-# the derate of the cells, which have one view per corner.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_*]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_*]
+# The kit's memory models come with a single Liberty view, so they carry twice
+# the derate of the cells, which have one view per corner. The pattern takes
+# every memory whose view the run has read: the top's SRAMs in its own runs,
+# and the slices' register files as well where the slices are timed flat.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fake*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fake*]
 
 # Scan enable
 if {$mode eq "shift"} {
