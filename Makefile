@@ -81,29 +81,42 @@ bench-cases:
 	rm -rf $(BENCH_CASES) && mkdir -p $(dir $(BENCH_CASES))
 	cp -r tests/cases $(BENCH_CASES)
 
-# Unit testbenches. Each bench runs twice, once with every register unknown at the start and once
-# with the stage under test from random states. A run passes only if it exits 0 and its last line is
-# UNIT PASS.
+# Unit testbenches. A run passes only if it exits 0 and its last line is UNIT PASS. The ingress
+# stage's bench runs twice, once with every register unknown at the start and once with the stage
+# under test from random states. The STATUS bench builds the whole estimator around a synchroniser
+# model that may pass each change a pclk cycle late, and runs from three seeds.
 UNIT ?= build/unit
 UNIT_TIMEOUT ?= 300
 
-# $(call unit_run,folder,rtl files,seed,module started at random)
-unit_run = mkdir -p $(1) && printf '%s\n' $(abspath tb/ingress_stage_tb.sv $(2)) > $(1)/files.f && \
-    { timeout $(UNIT_TIMEOUT) $(call simulate,$(1)/files.f,ingress_stage_tb,$(3),$(4)) > $(1)/bench.log 2> $(1)/simulator.log; \
+# $(call unit_run,folder,bench top,bench and rtl files,seed,module started at random,first summary line)
+unit_run = mkdir -p $(1) && printf '%s\n' $(abspath $(3)) > $(1)/files.f && \
+    { timeout $(UNIT_TIMEOUT) $(call simulate,$(1)/files.f,$(2),$(4),$(5)) > $(1)/bench.log 2> $(1)/simulator.log; \
     status=$$?; verdict=$$(tail -n 1 $(1)/bench.log); \
-    grep -E '^FAIL ' $(1)/bench.log | head -10; sed -n '/^words accepted/,$$p' $(1)/bench.log; \
+    grep -E '^FAIL ' $(1)/bench.log | head -10; sed -n '/^$(6)/,$$p' $(1)/bench.log; \
     if [ $$status -ne 0 ]; then tail -10 $(1)/simulator.log; fi; \
     echo "$(1): exit $$status, last line: $${verdict:-none}"; \
     [ $$status -eq 0 ] && [ "$$verdict" = "UNIT PASS" ]; }
 
+design_files = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' designs/$(1).json)
+macro_models = $(wildcard rtl/macros/*.sv)
+ingress_files = tb/ingress_stage_tb.sv rtl/ingress_stage.sv
+status_files = tb/status_sync_tb.sv tb/sync_2ff_skew.sv $(filter-out rtl/sync_2ff.sv,$(call design_files,rate_est)) \
+    $(macro_models)
+
 .PHONY: unit-benches unit-benches-bad
 unit-benches:
-	@$(call unit_run,$(UNIT)/ingress_stage/four_state,rtl/ingress_stage.sv,1,)
-	@$(call unit_run,$(UNIT)/ingress_stage/random_start,rtl/ingress_stage.sv,2,ingress_stage)
+	@$(call unit_run,$(UNIT)/ingress_stage/four_state,ingress_stage_tb,$(ingress_files),1,,words accepted)
+	@$(call unit_run,$(UNIT)/ingress_stage/random_start,ingress_stage_tb,$(ingress_files),2,ingress_stage,words accepted)
+	@$(call unit_run,$(UNIT)/status_sync/seed_1,status_sync_tb,$(status_files),1,,status reads)
+	@$(call unit_run,$(UNIT)/status_sync/seed_2,status_sync_tb,$(status_files),2,,status reads)
+	@$(call unit_run,$(UNIT)/status_sync/seed_3,status_sync_tb,$(status_files),3,,status reads)
 
-# The bench on two broken copies of the stage, each of which must end in UNIT FAIL by the check named.
-# With held missing its skid term the stage differs only from states that no reset leads to, so only
-# the run from random states can show it.
+# The ingress bench on two broken copies of the stage, each of which must end in UNIT FAIL by the
+# check named. With held missing its skid term the stage differs only from states that no reset leads
+# to, so only the run from random states can show it.
+# table_write_tb writes a cost table into a slice while a lane is inside a block. Its last line is
+# UNIT PASS once the stimulus has been applied, so a failed run means that the simulator failed it,
+# and the log must name the slice's table write assertion.
 unit_bad = $(UNIT)/bad
 unit-benches-bad:
 	mkdir -p $(unit_bad)
@@ -111,9 +124,13 @@ unit-benches-bad:
 	! cmp -s rtl/ingress_stage.sv $(unit_bad)/skid_second.sv
 	sed "/assign held/s/ | skid_count_q != 2'd0//" rtl/ingress_stage.sv > $(unit_bad)/held.sv
 	! cmp -s rtl/ingress_stage.sv $(unit_bad)/held.sv
-	@! ( $(call unit_run,$(unit_bad)/skid_second,$(unit_bad)/skid_second.sv,1,) )
+	@! ( $(call unit_run,$(unit_bad)/skid_second,ingress_stage_tb,tb/ingress_stage_tb.sv $(unit_bad)/skid_second.sv,1,,words accepted) )
 	tail -n 1 $(unit_bad)/skid_second/bench.log | grep -qx 'UNIT FAIL'
 	grep -q '^FAIL order ' $(unit_bad)/skid_second/bench.log
-	@! ( $(call unit_run,$(unit_bad)/held,$(unit_bad)/held.sv,2,ingress_stage) )
+	@! ( $(call unit_run,$(unit_bad)/held,ingress_stage_tb,tb/ingress_stage_tb.sv $(unit_bad)/held.sv,2,ingress_stage,words accepted) )
 	tail -n 1 $(unit_bad)/held/bench.log | grep -qx 'UNIT FAIL'
 	grep -q '^FAIL held ' $(unit_bad)/held/bench.log
+	@! ( $(call unit_run,$(unit_bad)/table_write,table_write_tb,tb/table_write_tb.sv $(call design_files,rate_slice) \
+	    $(macro_models),1,,table word written) )
+	tail -n 1 $(unit_bad)/table_write/bench.log | grep -qx 'UNIT PASS'
+	grep -q 'table_write_while_busy' $(unit_bad)/table_write/bench.log $(unit_bad)/table_write/simulator.log

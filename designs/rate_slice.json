@@ -46,7 +46,8 @@
       "+test=tables",
       "+test=source_gaps",
       "+test=core_reset",
-      "+test=hold_pulses"
+      "+test=hold_pulses",
+      "+test=backlog"
     ]
   },
   "spec": "doc/interface.rst",

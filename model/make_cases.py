@@ -1220,6 +1220,26 @@ def slice_trim_workload(tables):
     return case
 
 
+def small_level(rng):
+    return rng.choice((1, -1, 2, -2, 3, -3))
+
+
+def slice_backlog(tables):
+    rng = random.Random(1491)
+    case = SliceCase("slice_backlog", lane_tables(tables, 0, rng), "frame 0",
+                     "full blocks of levels 1 to 3 and empty ones in turn (0 to 2 levels on the 32x32 lane), "
+                     "played on at once after a hold", 1492)
+    for lane in range(model.LANES):
+        size = model.SIZES[lane] ** 2
+        while len(case.streams[lane]) < 7200:
+            case.add(lane, Block([small_level(rng) for _ in range(size)], rng.randrange(2), rng.randrange(2),
+                                 rng.randrange(3), rng.randrange(3)))
+            short = rng.randint(0, 2) if lane == 3 else 0
+            case.add(lane, Block([small_level(rng) for _ in range(short)], rng.randrange(2), rng.randrange(2),
+                                 rng.randrange(3), rng.randrange(3)))
+    return case
+
+
 SLICE_BUILDERS = {
     "slice_workload": slice_workload,
     "slice_scans": slice_scans,
@@ -1232,6 +1252,7 @@ SLICE_BUILDERS = {
     "slice_trim_neighbours": slice_trim_neighbours,
     "slice_trim_short": slice_trim_short,
     "slice_trim_workload": slice_trim_workload,
+    "slice_backlog": slice_backlog,
 }
 
 

@@ -59,6 +59,8 @@ module apb_regs (
         .q  ({acknowledge_seen, busy_seen})
     );
 
+    // The bits resolve apart, which is safe because the core changes one of
+    // them an edge at most.
     sync_2ff #(.WIDTH(3)) u_status_sync (
         .clk(pclk),
         .d  ({core_down, tables_valid, frame}),

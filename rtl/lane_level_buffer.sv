@@ -1,10 +1,11 @@
 // Level magnitudes waiting for a lane's stage F
 //
 // The buffer is DEPTH flops, or one or two 128x64 register files holding four
-// levels a word and written one level at a time through the mask. A register
-// file word is fetched a cycle ahead and held at the memory output. A fetch
-// never reads the word being written in that cycle and hands out only the
-// levels written before it, so a partly filled word is fetched again.
+// levels a word and written one level at a time through the mask. The word of
+// the read pointer stays at the memory output, read once as the pointer enters
+// it, and levels written into that word from then on are kept in patch flops
+// beside it. The head is thus ready in the cycle after its level is written,
+// and stage F never waits on a non-empty buffer.
 
 module lane_level_buffer #(
     parameter int DEPTH = 64,
@@ -17,8 +18,8 @@ module lane_level_buffer #(
     input  logic [14:0] arrive_level,
     input  logic        pop,
     output logic        empty,
-    output logic        head_valid,
     output logic [14:0] head_level,
+    output logic [$clog2(DEPTH):0] level_count,
     output logic        room
 );
 
@@ -44,6 +45,7 @@ module lane_level_buffer #(
     end
 
     assign empty = count == '0;
+    assign level_count = count;
 
     assign room = count <= (POINTER_BITS + 1)'(DEPTH - 3);
 
@@ -75,8 +77,6 @@ module lane_level_buffer #(
             end
         end
 
-        assign head_valid = !empty;
-
         // DEPTH need not be a power of two, so the head is picked entry by entry.
         always_comb begin
             head_level = '0;
@@ -91,13 +91,15 @@ module lane_level_buffer #(
 
         localparam int WORD_BITS = POINTER_BITS - 2;
 
-        logic [WORD_BITS-1:0]    write_word;
-        logic [POINTER_BITS-1:0] following;
-        logic [2:0]              limit;
-        logic                    keep;
-        logic                    fetch;
-        logic [WORD_BITS-1:0]    fetch_word;
-        logic [2:0]              fetch_limit;
+        logic [WORD_BITS-1:0] write_word;
+        logic [1:0]           write_field;
+        logic [WORD_BITS-1:0] read_word;
+        logic [1:0]           read_field;
+        logic [WORD_BITS-1:0] next_word;
+        logic                 crossing;
+        logic                 fetch;
+        logic                 patch;
+        logic                 store;
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
@@ -108,52 +110,43 @@ module lane_level_buffer #(
                     write_pointer <= write_pointer + 1'b1;
                 end
                 if (pop) begin
-                    read_pointer <= following;
+                    read_pointer <= read_pointer + 1'b1;
                 end
             end
         end
 
         assign write_word = write_pointer[POINTER_BITS-1:2];
-        assign following = read_pointer + 1'b1;
+        assign write_field = write_pointer[1:0];
+        assign read_word = read_pointer[POINTER_BITS-1:2];
+        assign read_field = read_pointer[1:0];
+        assign next_word = read_word + 1'b1;
 
-        // The fetch is worked out with and without a pop, and the pop picks one
-        // late. While levels wait here nothing bypasses, so an arriving level
-        // is a write.
-        // fields already written in the word of a read pointer
-        function automatic logic [2:0] written_fields(input logic [POINTER_BITS-1:0] pointer,
-                                                      input logic [POINTER_BITS-1:0] written);
-            return (written[POINTER_BITS-1:2] == pointer[POINTER_BITS-1:2] && written[1:0] > pointer[1:0])
-                 ? {1'b0, written[1:0]} : 3'd4;
-        endfunction
+        // The memory cannot read a word in the cycle it is written. A pop into
+        // the next word reads what was written of it before this cycle, and a
+        // level arriving for that word in the same cycle goes to the patch
+        // alone.
+        assign crossing = pop && read_field == 2'd3;
+        assign fetch = crossing && count > (POINTER_BITS + 1)'(1);
+        assign patch = push && (crossing ? write_word == next_word : write_word == read_word);
+        assign store = push && !(fetch && patch);
 
-        logic stay_keep;
-        logic stay_fetch;
-        logic move_keep;
-        logic move_fetch;
-
-        assign stay_keep = head_valid;
-        assign stay_fetch = !head_valid && count != '0 && !(arrive && write_word == read_pointer[POINTER_BITS-1:2]);
-        assign move_keep = head_valid && read_pointer[1:0] != 2'd3 && {1'b0, read_pointer[1:0]} + 3'd1 != limit;
-        assign move_fetch = !move_keep && count > (POINTER_BITS + 1)'(1)
-                         && !(arrive && write_word == following[POINTER_BITS-1:2]);
-
-        assign keep = pop ? move_keep : stay_keep;
-        assign fetch = pop ? move_fetch : stay_fetch;
-        assign fetch_word = pop ? following[POINTER_BITS-1:2] : read_pointer[POINTER_BITS-1:2];
-        assign fetch_limit = pop ? written_fields(following, write_pointer)
-                                 : written_fields(read_pointer, write_pointer);
+        // patch of the held word
+        logic [3:0]  patch_valid;
+        logic [14:0] patch_levels [4];
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
-                head_valid <= 1'b0;
-            end else begin
-                head_valid <= fetch || keep;
+                patch_valid <= '0;
+            end else if (crossing) begin
+                patch_valid <= patch ? 4'b0001 << write_field : 4'b0000;
+            end else if (patch) begin
+                patch_valid[write_field] <= 1'b1;
             end
         end
 
         always_ff @(posedge clk) begin
-            if (fetch) begin
-                limit <= fetch_limit;
+            if (patch) begin
+                patch_levels[write_field] <= arrive_level;
             end
         end
 
@@ -164,7 +157,7 @@ module lane_level_buffer #(
         logic [63:0] head_word;
 
         assign write_data = {4{1'b0, arrive_level}};
-        assign write_mask = {49'd0, 15'h7fff} << (16 * write_pointer[1:0]);
+        assign write_mask = {49'd0, 15'h7fff} << (16 * write_field);
 
         for (genvar m = 0; m < MEMORIES; m++) begin : g_memory
             logic selected_write;
@@ -175,17 +168,17 @@ module lane_level_buffer #(
                 assign selected_read = 1'b1;
             end else begin : g_pair
                 assign selected_write = write_word[WORD_BITS-1] == 1'(m);
-                assign selected_read = fetch_word[WORD_BITS-1] == 1'(m);
+                assign selected_read = next_word[WORD_BITS-1] == 1'(m);
             end
 
             regfile_128x64 u_memory (
                 .clk          (clk),
-                .write        (push && selected_write),
+                .write        (store && selected_write),
                 .write_address(write_word[6:0]),
                 .write_data   (write_data),
                 .write_mask   (write_mask),
                 .read         (fetch && selected_read),
-                .read_address (fetch_word[6:0]),
+                .read_address (next_word[6:0]),
                 .read_data    (read_data[m])
             );
         end
@@ -197,13 +190,14 @@ module lane_level_buffer #(
 
             always_ff @(posedge clk) begin
                 if (fetch) begin
-                    bank <= fetch_word[WORD_BITS-1];
+                    bank <= next_word[WORD_BITS-1];
                 end
             end
 
             assign head_word = read_data[bank];
         end
-        assign head_level = head_word[16 * read_pointer[1:0] +: 15];
+
+        assign head_level = patch_valid[read_field] ? patch_levels[read_field] : head_word[16 * read_field +: 15];
 
     end
 

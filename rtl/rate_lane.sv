@@ -29,6 +29,7 @@ module rate_lane #(
     localparam int INDEX_BITS = 2 * SIZE_LOG2;
     localparam int BUFFER_MEMORIES = (SIZE_LOG2 < 4) ? 0 : SIZE_LOG2 - 3;
     localparam int BUFFER_DEPTH = (SIZE_LOG2 < 4) ? LEVEL_FIFO_DEPTH : 512 * BUFFER_MEMORIES;
+    localparam int COUNT_BITS = $clog2(BUFFER_DEPTH) + 1;
     localparam int QUEUE_DEPTH = 4;
     localparam logic [INDEX_BITS-1:0] LAST_INDEX = INDEX_BITS'(CELLS - 1);
     localparam logic [INDEX_BITS-1:0] BAND4_END = INDEX_BITS'((SIZE_LOG2 == 2) ? 12 : 20);
@@ -145,8 +146,8 @@ module rate_lane #(
     logic [INDEX_BITS-1:0] index;
     logic                  previous_zero;
     logic                  buffer_empty;
-    logic                  buffer_head_valid;
     logic [14:0]           buffer_head_level;
+    logic [COUNT_BITS-1:0] buffer_count;
     logic                  buffer_room;
     logic                  buffer_pop;
     logic                  starting;
@@ -171,7 +172,7 @@ module rate_lane #(
 
     assign starting = !in_block && !hold && (!queue_empty || first_word);
     assign active = in_block || starting;
-    assign level_ready = buffer_empty ? level_word : buffer_head_valid;
+    assign level_ready = !buffer_empty || level_word;
     assign eob_step = in_block ? current_eob_step : starting && head_eob_step;
     assign level_step = active && !eob_step && level_ready;
     assign step = eob_step || level_step;
@@ -249,10 +250,43 @@ module rate_lane #(
         .arrive_level(input_magnitude),
         .pop         (buffer_pop),
         .empty       (buffer_empty),
-        .head_valid  (buffer_head_valid),
         .head_level  (buffer_head_level),
+        .level_count (buffer_count),
         .room        (buffer_room)
     );
+
+    // EOB words taken and not yet stepped
+    logic [2:0] eob_count;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            eob_count <= '0;
+        end else begin
+            eob_count <= eob_count + 3'(eob_word) - 3'(eob_step);
+        end
+    end
+
+    // Backlog of stage F: buffered levels, stored EOB words and the input
+    // register. Every word is one step, and F steps in every cycle while the
+    // backlog is not empty and no hold stops it at a block boundary.
+    logic       backlog_small;
+    logic [3:0] backlog_low;
+
+    assign backlog_small = buffer_count <= COUNT_BITS'(2);
+    assign backlog_low = 4'(buffer_count[1:0]) + 4'(eob_count) + 4'(input_valid);
+
+    // Outside a hold, ready rises only when a word taken in the next cycle
+    // would find F with nothing before it, so words caught under a hold are
+    // worked off before new ones come in. Both cases of this cycle's transfer
+    // are worked out from registers, and lvl_valid, a late input, only picks
+    // one of them.
+    logic room_ready;
+    logic ready_if_idle;
+    logic ready_if_taken;
+
+    assign room_ready = buffer_room && queue_count <= 3'(QUEUE_DEPTH - 3);
+    assign ready_if_idle = room_ready && (hold || (backlog_small && backlog_low <= 4'd2));
+    assign ready_if_taken = room_ready && (hold || (backlog_small && backlog_low <= 4'd1));
 
     // Ready is a register, so both buffers keep room for the word in the input
     // register, the one crossing the port and one more before ready falls.
@@ -260,7 +294,7 @@ module rate_lane #(
         if (!rst_n) begin
             lvl_ready <= 1'b0;
         end else begin
-            lvl_ready <= buffer_room && queue_count <= 3'(QUEUE_DEPTH - 3);
+            lvl_ready <= (lvl_valid && lvl_ready) ? ready_if_taken : ready_if_idle;
         end
     end
 

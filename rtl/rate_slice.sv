@@ -133,6 +133,29 @@ module rate_slice #(
         .drained  (drained[3])
     );
 
+    // Assertion only. The check starts once rst_n_q has been low for four
+    // edges in a row. Power-up values of the top's reset synchroniser and
+    // tree can pulse rst_n_q low for up to three edges while the table bus
+    // still carries random writes, and that must not count as a reset.
+    /* verilator lint_off PROCASSINIT */
+    logic [1:0] reset_edges = 2'd0;
+    logic       reset_seen = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge clk) begin
+        if (rst_n_q) begin
+            reset_edges <= 2'd0;
+        end else if (reset_edges != 2'd3) begin
+            reset_edges <= reset_edges + 2'd1;
+        end else begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    // Expansion may rewrite a cost table only while every lane is held and empty
+    table_write_while_busy: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n_q)
+        (|tbl_we_q) |-> (hold_q && (&drained)));
+
     // Chains are stitched in the layout
     assign scan_out = '0;
 

@@ -145,8 +145,6 @@ module table_ctrl (
             timer <= 6'd0;
             lane_hold <= 1'b0;
             streams_open <= 1'b0;
-            tables_valid <= 1'b0;
-            frame <= 1'b0;
             expand_clock <= 1'b0;
             expand_start <= 1'b0;
         end else begin
@@ -208,8 +206,6 @@ module table_ctrl (
 
                 SETTLE: begin
                     if (expand_ok) begin
-                        tables_valid <= 1'b0;
-                        frame <= command_address[0];
                         expand_clock <= 1'b1;
                         expand_start <= 1'b1;
                         state <= WRITE;
@@ -229,7 +225,6 @@ module table_ctrl (
                     if (drained) begin
                         lane_hold <= 1'b0;
                         streams_open <= 1'b1;
-                        tables_valid <= 1'b1;
                         expand_clock <= 1'b0;
                         acknowledge <= 1'b1;
                         state <= RESPOND;
@@ -254,6 +249,34 @@ module table_ctrl (
                 streams_open <= tables_valid;
                 acknowledge <= 1'b1;
                 state <= RESPOND;
+            end
+        end
+    end
+
+    // STATUS bits. Each reaches pclk through a synchroniser flop of its own,
+    // so an edge changes one of them at most, and pclk never reads a state
+    // that the core did not have. After a reset core_down rises first, then
+    // tables_valid and frame clear while core_down stays up. An expansion
+    // lowers tables_valid as it starts, and once the tables are written sets
+    // frame, then raises tables_valid on the next edge. cost_expand reads its
+    // frame from the command itself.
+    logic frame_written;
+
+    always_ff @(posedge clk) begin
+        if (core_down) begin
+            tables_valid <= 1'b0;
+            frame_written <= 1'b0;
+            if (!tables_valid) begin
+                frame <= 1'b0;
+            end
+        end else if (rst_n) begin
+            frame_written <= drained;
+            if (expand_ok) begin
+                tables_valid <= 1'b0;
+            end else if (drained) begin
+                frame <= command_address[0];
+            end else if (frame_written) begin
+                tables_valid <= 1'b1;
             end
         end
     end

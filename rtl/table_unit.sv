@@ -146,7 +146,7 @@ module table_unit (
         .clk           (expand_clk),
         .rst_n         (rst_n),
         .start         (expand_start),
-        .frame         (frame),
+        .frame         (command_address[0]),
         .prob_read     (expand_prob),
         .prob_address  (expand_prob_address),
         .prob_data     (prob_data),

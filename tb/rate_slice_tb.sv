@@ -96,6 +96,11 @@ module rate_slice_tb;
     int release_caught [LANES];
     int release_worst [LANES];
     int release_cycle;
+    bit release_every_lane;
+
+    // Refusals once a stream has gone on after a hold
+    bit steady_watch [LANES];
+    int steady_refused [LANES];
 
     // Monitor state
     bit checks_on;
@@ -306,11 +311,13 @@ module rate_slice_tb;
     // stream for one cycle less than it caught before it takes a word again,
     // counted from the third edge after the hold drops, when lvl_ready can
     // first follow the drop through the hold's input register and its own.
+    // A word taken before that edge was let in under the hold.
     function automatic void end_release_watch(input int l);
         release_watch[l] = 0;
         if (release_refused[l] > release_worst[l])
             release_worst[l] = release_refused[l];
-        if (l >= 2 && release_caught[l] >= 2 && release_caught[l] <= 5 && release_refused[l] > release_caught[l] - 1)
+        if ((l >= 2 || release_every_lane) && release_caught[l] >= 2 && release_caught[l] <= 5
+            && release_refused[l] > release_caught[l] - 1)
             fail($sformatf("lane %0d refused its stream for %0d cycles after a hold that caught %0d words", l,
                            release_refused[l], release_caught[l]));
     endfunction
@@ -334,12 +341,23 @@ module rate_slice_tb;
         end
     endfunction
 
+    // A netlist has no RTL assertions, so the table write rule is also held
+    // here at the ports.
+    tbl_we_only_while_idle: assert property (@(posedge clk) disable iff (!checks_on)
+                                             tbl_we !== 4'h0 |-> idle === 1'b1)
+        else fail($sformatf("tbl_we %b while idle is %b", tbl_we, idle));
+
     always @(posedge clk) begin
         logic [3:0] next_valid;
         logic [127:0] next_data;
         int taken_before [LANES];
 
         cycle = cycle + 1;
+
+        // A hold ends the watch for refusals after the one before
+        if (lane_hold)
+            for (int l = 0; l < LANES; l++)
+                steady_watch[l] = 0;
 
         // Reset
         if (!rst_n)
@@ -381,12 +399,16 @@ module rate_slice_tb;
                 transfer_count[l] = transfer_count[l] + 1;
                 position[l] = position[l] + 1;
                 refused_run[l] = 0;
-                if (release_watch[l])
+                if (release_watch[l] && cycle >= release_cycle + 3)
                     end_release_watch(l);
             end else if (lvl_valid[l]) begin
                 refused_run[l] = refused_run[l] + 1;
                 if (release_watch[l] && cycle >= release_cycle + 3)
                     release_refused[l] = release_refused[l] + 1;
+                if (steady_watch[l] && !release_watch[l]) begin
+                    steady_refused[l] = steady_refused[l] + 1;
+                    fail($sformatf("lane %0d refused word %0d after it had gone on from a hold", l, position[l]));
+                end
                 if (strict_ready && rst_n && transfer_count[l] > 0)
                     fail($sformatf("lane %0d refused word %0d with no hold", l, position[l]));
             end
@@ -522,6 +544,7 @@ module rate_slice_tb;
             refused_run[l] = 0;
             max_latency[l] = -1;
             release_watch[l] = 0;
+            steady_watch[l] = 0;
         end
         play_active = 1;
     endtask
@@ -743,6 +766,7 @@ module rate_slice_tb;
             release_caught[l] = position[l] - boundary[l];
             release_watch[l] = 1;
             release_refused[l] = 0;
+            steady_watch[l] = 1;
         end
         release_cycle = cycle;
         release_hold();
@@ -919,6 +943,7 @@ module rate_slice_tb;
             settled[l] = 0;
             rated[l] = 0;
             release_watch[l] = 0;
+            steady_watch[l] = 0;
         end
         rst_n = 1'b1;
         clk_cycles(1);
@@ -968,6 +993,87 @@ module rate_slice_tb;
         gap_percent = 0;
     endtask
 
+    // Index of the first full block that starts at or after word p
+    function automatic int full_block_from(input int l, input int p);
+        int size;
+        int b;
+        size = 16 << (2 * l);
+        b = p > 0 ? word_block[l * MAX_WORDS + p - 1] + 1 : 0;
+        while (b < blocks[l]) begin
+            p = b > 0 ? block_last[l * MAX_BLOCKS + b - 1] + 1 : 0;
+            if (block_last[l * MAX_BLOCKS + b] - p + 1 == size)
+                return p;
+            b = b + 1;
+        end
+        return words[l];
+    endfunction
+
+    // Every lane empty and held, then a few words of a full block caught on
+    // each, and the streams go on without a gap from the cycle after the hold
+    // drops until they reach stop.
+    task automatic catch_backlog(input int caught, input int stop [LANES]);
+        int waited;
+        int boundary [LANES];
+        hold_until_idle("before the backlog");
+        for (int l = 0; l < LANES; l++) begin
+            boundary[l] = position[l];
+            limit[l] = position[l] + caught;
+        end
+        waited = 0;
+        while (!lanes_at_limit() && waited < WAIT_LIMIT) begin
+            @(negedge clk);
+            waited = waited + 1;
+        end
+        clk_cycles(4 + $urandom_range(8));
+        if (idle !== 1'b0)
+            fail("idle high with words caught under the hold");
+        for (int l = 0; l < LANES; l++) begin
+            release_caught[l] = position[l] - boundary[l];
+            release_watch[l] = 1;
+            release_refused[l] = 0;
+            steady_watch[l] = 1;
+            limit[l] = stop[l];
+        end
+        release_cycle = cycle;
+        release_hold();
+    endtask
+
+    task automatic run_backlog();
+        int middle [LANES];
+        int finish [LANES];
+        int waited;
+        power_up();
+        release_every_lane = 1;
+        prepare_case("slice_backlog", 1'b0);
+        arm_play();
+        for (int l = 0; l < LANES; l++) begin
+            limit[l] = 0;
+            middle[l] = full_block_from(l, words[l] / 2);
+            finish[l] = words[l];
+        end
+
+        // first half, then the lanes empty before the second hold
+        catch_backlog(3, middle);
+        waited = 0;
+        while (!lanes_at_limit() && waited < 4 * MAX_WORDS) begin
+            @(negedge clk);
+            waited = waited + 1;
+        end
+        $display("INFO first half: refused %0d %0d %0d %0d cycles after the hold, %0d %0d %0d %0d later",
+                 release_refused[0], release_refused[1], release_refused[2], release_refused[3],
+                 steady_refused[0], steady_refused[1], steady_refused[2], steady_refused[3]);
+        for (int l = 0; l < LANES; l++)
+            if (release_watch[l])
+                end_release_watch(l);
+        drain_lanes();
+
+        catch_backlog(3, finish);
+        wait_play_done(400);
+        $display("INFO whole case: longest refusal after a hold %0d %0d %0d %0d, refusals later %0d %0d %0d %0d",
+                 release_worst[0], release_worst[1], release_worst[2], release_worst[3],
+                 steady_refused[0], steady_refused[1], steady_refused[2], steady_refused[3]);
+    endtask
+
     // Netlist runs fill every variable at random, so the bench sets its own
     // state before the first edge.
     task automatic clear_state();
@@ -983,6 +1089,7 @@ module rate_slice_tb;
         gap_percent = 0;
         idle_high_cycles = 0;
         release_cycle = 0;
+        release_every_lane = 0;
         for (int l = 0; l < LANES; l++) begin
             words[l] = 0;
             blocks[l] = 0;
@@ -1000,6 +1107,8 @@ module rate_slice_tb;
             release_refused[l] = 0;
             release_caught[l] = 0;
             release_worst[l] = 0;
+            steady_watch[l] = 0;
+            steady_refused[l] = 0;
         end
     endtask
 
@@ -1024,6 +1133,7 @@ module rate_slice_tb;
             "source_gaps": run_source_gaps();
             "core_reset": run_core_reset();
             "hold_pulses": run_hold_pulses();
+            "backlog": run_backlog();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
