@@ -53,10 +53,14 @@ plusargs (``test=NAME``) in the top-level testbench.
      - ``idle`` is the registered hold and drained state together, and
        expansion waits for it. Ingress also closes in the cycle the command is
        taken.
-     - ``test=expansion`` races expansions against the next candidate's first
-       word, and ``test=fields`` aims refused expansions at every stream's next
-       two words. Every rate is checked, so a table written under a busy lane
-       shows as a wrong rate.
+     - The slice's assertion ``table_write_while_busy`` (no cost-table write
+       unless every lane is held and drained, from the first reset on) runs
+       in every RTL run of both testbenches, and the slice testbench's
+       ``tbl_we_only_while_idle`` checks the port rule in its netlist runs
+       too. ``test=expansion`` races expansions against the next candidate's
+       first word, and ``test=fields`` aims refused expansions at every
+       stream's next two words. ``make unit-benches-bad`` shows the assertion
+       failing on a write into a busy lane.
    * - 3
      - high
      - A core reset with 16 tags open and a 32x32 block half sent left those

@@ -275,8 +275,8 @@ other's reset through a synchroniser.
      - the tables and the streams
    * - first access after it
      - ``lvl_ready`` stays low until an EXPAND completes. An APB command ends
-       with PSLVERR until STATUS bit 0 reads 0, a few ``pclk`` cycles after
-       the release. Register accesses work throughout.
+       with PSLVERR until STATUS bit 0 reads 0, which "Bunchberry-RDO
+       interface" bounds in section Resets. Register accesses work throughout.
      - An access that starts early waits with ``apb_pready`` low until the
        APB side leaves reset. A command then waits for any earlier one to
        finish in the core, so no write is lost.
@@ -328,8 +328,8 @@ Opcode  Command       Action
 ======  ============  =======================================================
 
 STAGE and CMD have no reset value, so every write command should follow a
-full load of the words it uses. STATUS passes through synchronisers and lags
-the core by a few ``pclk`` cycles.
+full load of the words it uses. STATUS passes through synchronisers, and
+"Bunchberry-RDO interface" bounds its lag in section APB registers.
 
 A probability word address is {frame, size[1:0], plane, reference,
 word[2:0]}, that is frame x 128 + size x 32 + plane x 16 + reference x 8 +
@@ -365,8 +365,7 @@ Step  Access   Data        Meaning
 ====  =======  ==========  ================================================
 
 A whole frame is 128 such words, and the Pareto table 255 rows. Frame 1 lives
-at addresses 0x80 to 0xFF and is expanded with CMD = 0x00000105. Step 11 may
-read 0 for a few ``pclk`` cycles after step 10 ends, while STATUS catches up.
+at addresses 0x80 to 0xFF and is expanded with CMD = 0x00000105.
 
 Errors
 ~~~~~~
@@ -377,14 +376,14 @@ when a command starts while STATUS bit 0 is 1, or when an EXPAND finds traffic
 in flight. A read that ends in error returns 0.
 
 An EXPAND lowers every ``lvl_ready`` and raises the hold to the slices, which
-close their lanes at block boundaries. If a slice is still busy 64 cycles
-later, or a word waits in ingress, or a candidate is still open in
-``rate_sum``, the command fails and the streams reopen. Software should
-therefore issue EXPAND only once mode decision has stopped between
-candidates, and retry it if it fails. Otherwise the 576 cost words are
-written, one a cycle, and the streams reopen. After the hold drops, each
-stream may be refused for one cycle at most. Table writes are allowed while
-streams run, because the lanes only see them at the next EXPAND.
+close their lanes at block boundaries. The command fails, and the streams
+reopen, in the cases that "Bunchberry-RDO interface" lists in section
+Expansion command. Software should therefore issue EXPAND only once mode
+decision has stopped between candidates, and retry it if it fails. Otherwise
+the 576 cost words are written, one a cycle, and the streams reopen. After
+the hold drops, each stream may be refused for one cycle at most. Table
+writes are allowed while streams run, because the lanes only see them at the
+next EXPAND.
 
 Streams and rates
 -----------------
@@ -397,11 +396,10 @@ a cycle while the block is in service. It is refused only from a reset until
 the first EXPAND after it, and during an EXPAND and for at most one cycle
 after it. ``rate_valid`` stays high with its word until ``rate_ready`` takes
 it. Rates may leave out of order and are named by {slice, tag} in bits 31 to
-26. A candidate's rate leaves at most 18 cycles after its last level when
-``rate_ready`` is high and no other rate waits, and the testbench's
-``isolated`` run measured 15. A tag is reused only after its rate has left.
-Word formats and the candidate rules are in "Bunchberry-RDO interface",
-sections Level streams and Rate word.
+26. A tag is reused only after its rate has left. Word formats, the candidate
+rules and the latency limit are in "Bunchberry-RDO interface", sections Level
+streams and Rate word, and the testbench's ``isolated`` run measured a
+latency of 15 cycles.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -125,14 +125,16 @@ service and the source keeps valid high. A candidate's rate leaves at most
 18 ``clk`` cycles after its last level is transferred, counting the cycle of
 that transfer as cycle 0, when ``rate_ready`` is high and no other rate is
 waiting. Where an empty block on another lane is transferred after that level,
-against the rule above, the count starts at that block's word instead.
+against the rule above, the count starts at that block's word instead. When a
+block's EOB word comes later than the cycle after its last level, the count
+starts one cycle before that word.
 
 When complete candidates of several slices wait, the slices take turns. After
 a rate of slice s, the next rate comes from the first of slices s+1, s+2, s+3
 and s (modulo 4) that has one waiting. Egress chooses up to three rates ahead
-of the port, and those leave first. After them, a waiting rate is passed by at
-most three rates of other slices. The order among one slice's candidates is
-free.
+of the port, the one on ``rate_data`` included, and those leave first. After
+them, while a slice has a rate waiting, at most three rates of other slices
+leave before one of its rates. The order among one slice's candidates is free.
 
 Block rate
 ----------
@@ -306,23 +308,31 @@ The APB side is APB3 with 12-bit byte addresses. Bits 1 and 0 of the address
 are ignored. Register accesses complete without wait states, and command writes
 hold ``apb_pready`` low until the command has finished in the core. A source
 must accept any number of wait states. ``apb_pready`` and ``apb_pslverr`` are
-high only in the access phase of a transfer.
+high only in the access phase of a transfer. ``pclk`` may stop between APB
+transfers.
 
 ======  ========  ======  ======================================================
 Offset  Name      Access  Contents
 ======  ========  ======  ======================================================
 0x000   STATUS    RO      bit 0 core in reset, bit 1 tables valid, bit 2 frame of
-                          the last expansion, other bits 0
+                          the last expansion, other bits 0. A core reset raises
+                          bit 0, then clears bit 1 and then bit 2, one ``clk``
+                          edge apart. While an EXPAND writes the tables, bit 1
+                          reads 0 and bit 2 the previous frame. Bit 2 takes the
+                          new frame as the hold drops, and bit 1 rises one
+                          ``clk`` cycle later.
 0x010   STAGE0    RW      staging bits 31:0
 0x014   STAGE1    RW      staging bits 63:32
 0x018   STAGE2    RW      staging bits 95:64
 0x01C   STAGE3    RW      staging bits 127:96
-0x020   CMD       RW      bits 2:0 opcode, bits 15:8 address; a write runs the
-                          command, a read returns the last command written
+0x020   CMD       RW      bits 2:0 opcode, bits 15:8 address. A write runs the
+                          command. A read returns bits 2:0 and 15:8 of the last
+                          command that ended without error, and 0 in the other
+                          bits.
 ======  ========  ======  ======================================================
 
 STAGE and CMD have no reset value. STATUS bits come from the core through
-synchronisers and lag its state by a few ``pclk`` cycles.
+synchronisers and lag its state by at most four ``pclk`` cycles.
 
 ======  ============  ==========================================================
 Opcode  Command       Action
@@ -356,7 +366,8 @@ checks that the ingress stages are empty and that ``rate_sum`` has no open
 candidate. If a slice is still busy after the 64 cycles, or either check fails,
 the command ends with PSLVERR, the hold drops and nothing else changes. A
 sender that stops in mid-block therefore makes expansion fail and never holds
-the APB.
+the APB. An EXPAND also fails when the first word of a block crossed the pins
+in either of the last two cycles before ``lvl_ready`` fell.
 
 Otherwise the 576 words are written, the tables become valid, STATUS records
 the frame, the hold drops and ``lvl_ready`` returns.
@@ -384,9 +395,10 @@ Core reset alone (``rst_n`` low)
   ``lvl_ready`` stays low after the reset until an expansion completes. The
   probability and Pareto tables keep their contents. An APB command that starts
   while STATUS bit 0 is 1, or that is waiting when the core enters reset, ends
-  with PSLVERR. STATUS bit 0 falls a few ``pclk`` cycles after the core leaves
-  reset, so a command in the first cycle after ``rst_n`` rises ends with
-  PSLVERR. Register accesses are not affected.
+  with PSLVERR. STATUS bit 0 falls at most seven ``pclk`` cycles after
+  ``rst_n`` rises (after ``presetn`` rises, if that is later), and a command in
+  the first cycle after ``rst_n`` rises ends with PSLVERR. Register accesses
+  are not affected.
 
 APB reset alone (``presetn`` low)
   While ``presetn`` is low, ``apb_pready`` is low and the core ignores the
@@ -432,20 +444,24 @@ Port           Dir  Width  Use
 ``lvl_ready``  out  4      lane word ready
 ``blk_valid``  out  4      block rate valid
 ``blk_data``   out  128    block rates, lane l in bits 32l+31 to 32l
-``tbl_we``     in   4      cost table write, one bit per lane
+``tbl_we``     in   4      cost table write, one bit per lane, only while
+                           ``idle`` is high
 ``tbl_addr``   in   8      cost table address
 ``tbl_data``   in   128    cost table word
 ``lane_hold``  in   1      close lanes at block boundaries
-``idle``       out  1      registered: hold seen and every lane drained
+``idle``       out  1      registered: hold seen, and no word in any lane
+                           (words caught under the hold included) and no block
+                           rate still to send
 ``scan_en``    in   1      scan shift enable
 ``scan_in``    in   8      scan chain inputs
 ``scan_out``   out  8      scan chain outputs
 =============  ===  =====  =====================================================
 
 A block rate is {tag[3:0], lane mask[3:0], last, rate[22:0]}, and
-``blk_valid`` is high for one cycle per block. Block rates have no ready,
-because ``rate_sum`` keeps an accumulator for every tag and takes all four
-lanes' block rates every cycle.
+``blk_valid`` is high for one cycle per block. A block rate leaves at most 9
+cycles after the block's last word is transferred, unless a hold delays the
+block. Block rates have no ready, because ``rate_sum`` keeps an accumulator for
+every tag and takes all four lanes' block rates every cycle.
 
 The lane streams follow the same valid/ready rule as the top's streams. Because
 the slice registers its inputs, its ``lvl_ready`` leaves room in the lane for
@@ -453,7 +469,7 @@ the word that the input register still holds.
 
 Words that reach a lane while ``lane_hold`` is high wait in its level buffer.
 Once the hold drops, the lane works them off before it takes new words, so a
-16x16 or 32x32 lane whose stream goes on at once refuses it for one to four
-cycles when two to five words were caught. In the top at most two words are
+lane whose stream goes on at once refuses it for at most one cycle fewer than
+the words it caught, and not again until the next hold. In the top at most two words are
 caught, and a new word reaches a lane two cycles after the lane sees the
 hold drop, by which time the caught words are gone.
