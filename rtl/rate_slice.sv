@@ -1,7 +1,7 @@
 // One slice of the estimator: the four lanes of one group of streams
 
 module rate_slice #(
-    parameter int LEVEL_FIFO_DEPTH = 87
+    parameter int LEVEL_FIFO_DEPTH = 82
 ) (
     input  logic         clk,
     input  logic         rst_n,
