@@ -20,9 +20,9 @@ top_slice_libs = $(foreach corner,ss tt ff,$(TOP_VIEWS)/budget/rate_slice_$(corn
 # after the least insertion, in ps. The mean and the least output change come from the routed slice's
 # budget (flow/budgets), the least and most insertion from the plan's 30 ps spread, and the output
 # change keeps 15 ps under the budget's. TT lies between SS and FF.
-slice_budget_ss := --insertion 235 250 265 --output-after 101
-slice_budget_tt := --insertion 186 201 216 --output-after 71
-slice_budget_ff := --insertion 138 153 168 --output-after 41
+slice_budget_ss := --insertion 225 240 255 --output-after 89
+slice_budget_tt := --insertion 179 194 209 --output-after 65
+slice_budget_ff := --insertion 133 148 163 --output-after 41
 slice_ideal = $(if $(wildcard $(SLICE_VIEWS)/ROUTED),,--ideal-clock)
 
 top_layout_env = NETLIST=$(abspath $(TOP))/synth.v SDC=$(CURDIR)/$(TOP_SDC) SDC_SCAN_FREE=1 \
