@@ -202,8 +202,8 @@ Scan
 After the floorplan every DFFHQN becomes the SDFH of the same drive and
 threshold, under its own name, with SE on ``scan_en``. After a first,
 wirelength-only global placement the scan flops are ordered in a serpentine
-over stripes 5.4 um tall and cut into eight chains of equal length (745 or
-746 flops at a depth of 87, the 32 spare flops among them). SDFH stores the inverse of SI and has only QN, so
+over stripes 5.4 um tall and cut into eight chains of equal length (743 or
+744 flops at a depth of 82, the 32 spare flops among them). SDFH stores the inverse of SI and has only QN, so
 every flop inverts. A chain of odd length ends in an inverter before its
 ``scan_out``, so that every ``scan_out`` shows its ``scan_in`` after as many
 shifts as the chain is long. The chains are listed in order in the build's
@@ -307,11 +307,11 @@ accepted depth is 96, and the outline above is sized for it.
 
 Release 2.0 folds the trailing-zero logic into the lanes and adds 16 spare
 islands, and the outline stays frozen, so the depth became the sizing
-parameter that makes room for both. At 96 the placed slice reached 53.20%,
-over the floorplan check's 53.0%, and at 87 it places at 52.22% and routes at
-52.89%, the nearest to 53% of the depths tried. Synthesis gives 23,356 cells
-at 87 and 24,518 at 96, without the spares (record "Full-layer revision with
-spare cells", run rev2-depth).
+parameter that makes room for both. With the lanes' rule for caught words and
+the level buffers' patch flops the slice routes nearest 53% at a depth of 82
+(52.98%, placed 52.45%), of the depths from 78 to 89 that were laid out.
+Synthesis gives 23,307 cells at 82, without the spares (record "Repairs of
+release 2.0", run rep-depth).
 
 Placement
 ---------

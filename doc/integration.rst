@@ -11,16 +11,22 @@ left free for the core's reconstruction bus. The behaviour at the ports is
 defined in "Bunchberry-RDO interface", which stays the reference wherever the
 two differ.
 
-These notes describe release 2.0, with ``clk`` at 800 ps (1.25 GHz). Release
-2.0 keeps release 1.2's function, ports, pins, outline and floorplans, and
-lays both levels out again on every layer, with spare cells for metal-only
-changes (section "Release 2.0" below). It was built from a clean checkout of
-commit 4d0219e by ``make release`` (run release-9), in which both levels
-passed a whole sign-off run under the release bars and every own check
-passed. Its layouts are those of the routed slice of rev2-slice-1 and the
-routed top of rev2-top-2, and flat timing is flat-36 to flat-39. Figures are
-release 2.0's unless they name an earlier run. Figures that rest on the
-memories' typical-only views, power and IR drop among them, are estimates.
+These notes describe the repaired release 2.0, with ``clk`` at 800 ps (1.25
+GHz). Release 2.0 keeps release 1.2's function, ports, pins, outline and
+floorplans, and lays both levels out again on every layer, with spare cells
+for metal-only changes (section "Release 2.0" below). The repairs after it
+(section "Repairs of release 2.0") change rates, STATUS and the slice's
+clock tree, and both levels were laid out again. The repaired slice passes a
+whole sign-off run, and the top passes every check but its mutant draw, so
+the repaired design is not a release. Release 2.0 itself was built from a
+clean checkout of commit 4d0219e by ``make release`` (run release-9). The
+repaired layouts are those of rep-slice-1 and rep-top-2, and flat timing is
+flat-40 to flat-43. A figure below is release 2.0's where it names a run of
+release 2.0 (rev2-*, flat-36 to flat-39, release-9), and the repaired
+design's where it names a repaired run (rep-*, flat-40 to flat-43); the
+record "Repairs of release 2.0" gives both side by side. Figures that rest on
+the memories' typical-only views, power and IR drop among them, are
+estimates.
 
 Release 2.0
 -----------
@@ -51,26 +57,42 @@ What changed inside the block:
   spare map of each level (``spare_map.tsv``: island, instance, cell and lower
   left corner in um), and the plan's section Spare cells says what a
   metal-only change can take.
-- The slice's tree is 12 ps shorter at SS than release 1.1's, and the slice
-  budget was measured again on the 2.0 slice (run rev2-budget-1). It is
-  delivered as ``rate_slice_SS.budget`` and ``rate_slice_FF.budget`` beside
-  the views.
+- The slice budget was measured again on each new slice (runs rev2-budget-1
+  and rep-budget-1). It is delivered as ``rate_slice_SS.budget`` and
+  ``rate_slice_FF.budget`` beside the views.
 
-====================================  ===============  ===============
-Slice budget                          Release 1.2      Release 2.0
-====================================  ===============  ===============
-insertion at SS, least and most       263 to 269 ps    249 to 255 ps
-insertion at FF, least and most       159 to 163 ps    152 to 156 ps
-spread of register arrivals, SS, FF   17.1, 13.8 ps    15.1, 12.9 ps
-earliest output change at FF          56 ps            56 ps
-====================================  ===============  ===============
+====================================  ===============  ===============  ===============
+Slice budget                          Release 1.2      Release 2.0      Repaired 2.0
+====================================  ===============  ===============  ===============
+insertion at SS, least and most       263 to 269 ps    249 to 255 ps    239 to 245 ps
+insertion at FF, least and most       159 to 163 ps    152 to 156 ps    147 to 151 ps
+spread of register arrivals, SS, FF   17.1, 13.8 ps    15.1, 12.9 ps    14.2, 8.2 ps
+earliest output change at FF          56 ps            56 ps            56 ps
+====================================  ===============  ===============  ===============
 
-Flat timing of both levels (flat-36 to flat-39) meets every limit against
-the new budget. Its hold margins at FF by class are +8.0 ps at the top's
-stream ports, +78.3 ps from spine to slice, +54.2 ps from slice to spine,
-+17.1 ps at the memories and +9.7 ps in scan shift (release 1.2: +8.7, +78.6,
-+50.1, +15.0 and +9.2 ps). The record "Full-layer revision with spare cells"
-gives the figures of both releases side by side.
+Flat timing of the repaired levels (flat-40 to flat-43) meets every limit
+against their budget, with every memory that it links derated by 10%. Its
+hold margins at FF by class are +9.7 ps at the top's stream ports, +80.5 ps
+from spine to slice, +46.1 ps from slice to spine, +17.9 ps at the memories
+and +10.2 ps in scan shift (release 2.0: +8.0, +78.3, +54.2, +17.1 and +9.7
+ps, with the slices' register files under 5%). The records "Full-layer
+revision with spare cells" and "Repairs of release 2.0" give the figures side
+by side.
+
+Repairs of release 2.0
+----------------------
+
+- Positions 15 to 20 of 8x8, 16x16 and 32x32 blocks are costed from band 4,
+  as VP9 has it, so the rates of most blocks of those lanes differ from
+  release 2.0's (interface specification, band table).
+- STATUS bits change one ``clk`` edge apart, and bit 2 keeps the previous
+  frame while an EXPAND writes the tables (interface specification, APB
+  registers). A polled STATUS never shows a state that the core did not have.
+- A lane that caught words under a hold works them off before it takes new
+  words, which the top's streams do not see.
+- The slice's level FIFO depth is 82 (placed 52.45%, routed 52.98%), and its
+  tree is 10 ps shorter at SS than release 2.0's. Pins, outline, grid and the top's floorplan are
+  unchanged.
 
 Release 1.2, built from commit 4d0adc9 (run release-8), and release 1.1, from
 commit b136db5 (run release-7), each build by their own ``make release``.
@@ -603,7 +625,7 @@ Chains             Clock     Registers                 Flops per chain
 =================  ========  ========================  ======================
 0 to 2             ``clk``   the top's ``clk`` flops   2,250, 2,251 and 2,251
 3                  ``pclk``  the top's ``pclk`` flops  188
-4 + 8s to 11 + 8s  ``clk``   slice s                   745 or 746
+4 + 8s to 11 + 8s  ``clk``   slice s                   743 or 744
 =================  ========  ========================  ======================
 
 Slices are numbered 0 to 3 for ``u_slice_nw``, ``u_slice_sw``, ``u_slice_ne``

@@ -306,5 +306,6 @@ neither counts the spare cells.
 ``LEVEL_FIFO_DEPTH`` moves the slice's size most and is the sizing parameter.
 It is set to the largest depth at which the placed slice, spares included,
 stays at or under the 53.0% of the floorplan check, with the routed slice
-nearest 53%. Release 2.0 takes 87, whose slice routes at 52.89%. It changes no throughput, because a stream runs at its lane's
+nearest 53%. The depth is 82, whose slice places at 52.45% and routes at
+52.98%. It changes no throughput, because a stream runs at its lane's
 rate and the buffer only absorbs a hold at block boundaries.

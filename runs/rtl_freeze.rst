@@ -53,3 +53,15 @@ EOB cost. The only other change is the default of ``LEVEL_FIFO_DEPTH`` in
 logic and its spare cells fits the frozen outline (see the run record
 "Full-layer revision with spare cells"). No other function, port, slice pin,
 APB register or table changed.
+
+Repairs of release 2.0
+----------------------
+
+The RTL changed again to mend faults found after release 2.0 (record "Repairs
+of release 2.0"): ``BAND4_END`` in ``rtl/rate_lane.sv`` for 8x8 and larger
+blocks, the lanes' ready rule for words caught under a hold and the
+register-file level buffer in ``rtl/lane_level_buffer.sv``, the order of the
+STATUS bits in ``rtl/table_ctrl.sv`` with ``cost_expand`` taking its frame
+from the command in ``rtl/table_unit.sv``, the slice's table-write assertion
+in ``rtl/rate_slice.sv``, and ``LEVEL_FIFO_DEPTH``, now 82. No port, slice
+pin, APB register or table changed.

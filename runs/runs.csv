@@ -135,3 +135,21 @@ checks-rev2-1,2026-12-23,both,own checks,,,,,,,,"make own-checks on rev2-slice-s
 viewcmp-10,2026-12-23,rate_est,view against flat timing,,,,,,,,"make compare-views on the 2.0 build: CHECK PASS in all six"
 ci-rev2-2,2026-12-23,both,CI,,,,,,,,"CI on a clean clone of the commit with the new runs, empty HOME: passed in 12 min 20 s beside a top sign-off run"
 release-9,2026-12-23,both,release,30.6,0.0,8.0,0,0,,,"make release on a clean clone of 4d0219e, 78 min at four threads: SIGNOFF PASS under --release for rate_slice (28) and rate_est (29); all 36 own checks and view comparisons pass; hand-off with spare maps; routed DEFs byte-identical to the working build"
+rep-function-1,2026-12-23,both,sign-off (function),,,,,,,,"signoff --only lock,design,bench,coverage,mutants on the repaired RTL at depth 87: slice 14 of 14 bench items, coverage 100% (384 lines, 218 branches), mutants 30 of 30 and 19 of 20; top 16 of 16 bench items, mutants 25 of 30 and 19 of 20 (FAIL, five survivors none of which reaches a top port)"
+rep-mut-p10,2026-12-23,rate_est,sign-off (mutants),,,,,,,,"top's mutant draw at patience 10 instead of 3: 25 of 30, the same five survivors, no proof decided"
+rep-slice-0,2026-12-23,rate_slice,post-route ECO,39.5,0.0,13.9,0,0,4231,27829,"make slice on the repaired RTL at depth 87: routed 53.31%, placed 52.72%; 23,952 cells synthesized; sign-off run stopped once the depth survey chose 82"
+rep-depth,2026-12-23,rate_slice,post-route ECO,,,,,,,,"LEVEL_FIFO_DEPTH survey of the repaired slice, 78 to 89, each synthesized and laid out by the same scripts: routed 52.67% at 78, 52.81% at 79, 52.88% at 80, 53.06% at 81, 52.98% at 82, 53.27% at 83, 53.15% at 84, 53.35% at 85, 53.31% at 86 and 87, 53.60% at 88, 53.63% at 89; placed at most 52.89%; depth set to 82"
+rep-top-function-2,2026-12-23,rate_est,sign-off (function),,,,,,,,"signoff --only lock,design,bench,coverage,mutants on the repaired RTL at depth 82: bench 16 of 16, coverage 949 of 952 lines and 421 of 423 branches, mutants 25 of 30 and 19 of 20, the same five survivors"
+rep-slice-1,2026-12-23,rate_slice,post-route ECO,42.4,0.0,17.4,0,0,4162,27294,"make slice at depth 82, 54 s at four threads: ECO stage added 50 hold cells and resized 12, router violations 0; placed 52.45%, routed 52.98%; 23,307 cells synthesized"
+rep-slice-signoff-1,2026-12-23,rate_slice,sign-off,53.5,0.0,17.2,0,0,4162,27294,"whole run of signoff/rate_slice.toml with --record on rep-slice-1: SIGNOFF PASS, 28 checks, 13 min at -j 4; mutants 30 of 30 and 19 of 20, coverage 100%; power 91.81 mW, IR 1.11% VDD and 1.24% VSS (estimates)"
+rep-budget-1,2026-12-23,rate_slice,slice budget,,,,,,,,"make slice-budget on rep-slice-signoff-1's extraction, installed: insertion 239 to 245 ps at SS and 147 to 151 ps at FF, spread 14.2 and 8.2 ps; top's slice views now 240/194/148 ps at SS/TT/FF, earliest output 89/65/41 ps"
+rep-top-1,2026-12-23,rate_est,post-route ECO,30.2,0.0,10.1,0,,,48982,"make top with the rep-slice-1 views and release 2.0's slice view means (250/201/153 ps): skew over both levels 23.8/16.0 ps in the flow's report; replaced by rep-top-2"
+rep-top-2,2026-12-23,rate_est,post-route ECO,32.3,0.0,9.7,0,,6589,48337,"make top with the rep-budget-1 means, 2 min 24 s at four threads; ECO stage found nothing to repair; skew 23.9/16.5 ps in the flow's report"
+rep-top-signoff-1,2026-12-24,rate_est,sign-off,38.1,0.0,9.8,0,0,6589,48337,"whole run of signoff/rate_est.toml with --record on rep-top-2: SIGNOFF OPEN, 28 checks pass, mutants 25 of 30 open in tb/pending; 55 min at -j 4; power 393.6 mW (estimate)"
+flat-40,2026-12-24,both,flat timing,32.2,0.0,25.0,,,,,"repaired layouts (rep-slice-signoff-1 and rep-top-signoff-1 extraction), func SS, every memory derated 10%: CHECK PASS; insertion 455.3 ps, skew 25.9 ps; spine 1.3 ps after the slices' mean"
+flat-41,2026-12-24,both,flat timing,194.0,0.0,9.7,,,,,"repaired layouts, func FF: CHECK PASS; hold top_ports 9.7, spine_to_slice 80.5, slice_to_spine 46.1, sram 17.9; insertion 277.1 ps, skew 16.0 ps; least output room 0.4 ps (blk_data of u_slice_se)"
+flat-42,2026-12-24,both,flat timing,299.3,0.0,25.0,,,,,"repaired layouts, shift SS: CHECK PASS"
+flat-43,2026-12-24,both,flat timing,548.3,0.0,9.7,,,,,"repaired layouts, shift FF: CHECK PASS; hold scan_shift 10.2, top_ports 9.7"
+flat-probe-1,2026-12-24,both,flat timing (probe),,,,,,,,"worst paths from the 24 register files on the repaired layouts, top constraints before and after the 10% memory derate: setup at SS +128.7 to +117.8 ps, hold at FF +227.0 to +216.1 ps"
+checks-rep-1,2026-12-24,both,own checks,,,,,,,,"make own-checks on rep-slice-signoff-1 and rep-top-signoff-1: all 12 CHECK PASS; slice chains 743 or 744, top 2251/2251/2251/188; IR sums 2.37% VDD and 2.47% VSS (estimates); utilization 52.98%, HB 2.42% and 3.41%, SLVT 4.59% and 7.33%"
+viewcmp-11,2026-12-24,rate_est,view against flat timing,,,,,,,,"make compare-views on the repaired build: CHECK FAIL in four of six (func SS scan_out[19] 3.1 ps beyond credit; shift SS, TT, FF scan_in of chain 4 of each slice 9.2, 6.6, 6.4 ps), the views pessimistic; func TT and FF pass"
