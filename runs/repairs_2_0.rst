@@ -232,7 +232,8 @@ Views' comparison
 -----------------
 
 ``make compare-views`` (viewcmp-11) fails in four of its six runs. The clock
-tree paths agree within 0.3 ps, and so does every port group but two:
+tree paths agree within 0.3 ps, and every port group but two stays within
+the check's 3.0 ps beyond flat timing's reconvergence credit:
 
 ==========  ==================  =====================================  ============
 Run         Port                View minus flat, beyond the credit     Ports over
@@ -244,9 +245,15 @@ shift, FF   ``scan_in[24]``     -6.4 ps                                4 of 36
 ==========  ==================  =====================================  ============
 
 The four ``scan_in`` ports (8, 16, 24 and 32) are chain 4 of each slice,
-which starts at the spare flop ``spare_s13_0_SDFHx1`` behind an HB4xp67 hold
-buffer. In each case the view gives less slack than flat timing, so a parent
-that times the view is pessimistic there. The cause has not been found, and
+which starts at the spare flop ``spare_s13_0_SDFHx1``, whose D is tied low,
+behind an HB4xp67 hold buffer. Every other ``scan_in`` port agrees within 1.5
+ps. In each case the view gives less slack than flat timing, so a parent
+that times the view is pessimistic there. The views are written with
+``scan_en`` free, so that one view per corner serves both modes. A probe view
+written at SS with ``scan_en`` held high, as shift mode holds it (viewcmp-12),
+agrees with flat timing at those four ports within 1.5 ps, so the four come
+from that choice. ``scan_out[19]`` stays at 3.1 ps, 0.1 ps over the bound,
+while the other output ports keep 2.1 to 2.5 ps, and its cause is not known.
 ``make signoff`` fails at this step.
 
 Figures

@@ -153,3 +153,5 @@ flat-43,2026-12-24,both,flat timing,548.3,0.0,9.7,,,,,"repaired layouts, shift F
 flat-probe-1,2026-12-24,both,flat timing (probe),,,,,,,,"worst paths from the 24 register files on the repaired layouts, top constraints before and after the 10% memory derate: setup at SS +128.7 to +117.8 ps, hold at FF +227.0 to +216.1 ps"
 checks-rep-1,2026-12-24,both,own checks,,,,,,,,"make own-checks on rep-slice-signoff-1 and rep-top-signoff-1: all 12 CHECK PASS; slice chains 743 or 744, top 2251/2251/2251/188; IR sums 2.37% VDD and 2.47% VSS (estimates); utilization 52.98%, HB 2.42% and 3.41%, SLVT 4.59% and 7.33%"
 viewcmp-11,2026-12-24,rate_est,view against flat timing,,,,,,,,"make compare-views on the repaired build: CHECK FAIL in four of six (func SS scan_out[19] 3.1 ps beyond credit; shift SS, TT, FF scan_in of chain 4 of each slice 9.2, 6.6, 6.4 ps), the views pessimistic; func TT and FF pass"
+ci-rep-1,2026-12-24,both,CI,,,,,,,,"CI on a clean clone of abed7be, empty HOME: passed in 10 min 13 s; top draw OPEN at 25 of 30 as tb/pending lists it"
+viewcmp-12,2026-12-24,rate_est,view against flat timing (probe),,,,,,,,"a top view written at SS with scan_en held high instead of free, compared in shift mode: the four scan_in ports of the chains that start at a spare flop agree within 1.5 ps (against 6.4 to 9.2 ps with the hand-off view); scan_out[19] stays 3.1 ps beyond credit"
