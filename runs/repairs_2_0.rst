@@ -7,7 +7,11 @@ They were mended together, with a test for each that fails on the release 2.0
 RTL and passes on the repaired one, and both levels were laid out again once.
 The slice signs off. The top passes every check but its mutant draw, which
 the repaired lanes moved to 25 of 30 against the bar of 26 (below), so the
-repaired design is not a release.
+repaired design is not a release. The changes were laid out by new full
+layouts of both levels rather than by an ECO on release 2.0's routed
+databases, because the lane and buffer changes add some 600 cells a slice,
+far beyond what its spare islands hold, so no ECO script or patch was
+written.
 
 Bands of 8x8 and larger blocks
 ------------------------------
