@@ -324,3 +324,18 @@ What went unchecked
 - The refusal right after a hold is bounded only for two to five caught
   words.
 - No release run was made, since the release bars allow no open item.
+
+Rebuild from a clean checkout (rebuild-rep-1)
+---------------------------------------------
+
+``make signoff`` ran on a clean clone of commit 9a0b556 with an empty
+``build/``, at four threads, in 77 minutes::
+
+    SIGNOFF PASS rate_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN rate_est (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The lock is not applicable in a clone, and ``signoff lock`` passes in the
+working tree. All 12 own checks passed, and the run stopped at the views'
+comparison of ``func`` at SS, as above. The routed DEFs of both levels are
+byte for byte those of the working build, so every figure above is also the
+clean build's.

@@ -155,3 +155,4 @@ checks-rep-1,2026-12-24,both,own checks,,,,,,,,"make own-checks on rep-slice-sig
 viewcmp-11,2026-12-24,rate_est,view against flat timing,,,,,,,,"make compare-views on the repaired build: CHECK FAIL in four of six (func SS scan_out[19] 3.1 ps beyond credit; shift SS, TT, FF scan_in of chain 4 of each slice 9.2, 6.6, 6.4 ps), the views pessimistic; func TT and FF pass"
 ci-rep-1,2026-12-24,both,CI,,,,,,,,"CI on a clean clone of abed7be, empty HOME: passed in 10 min 13 s; top draw OPEN at 25 of 30 as tb/pending lists it"
 viewcmp-12,2026-12-24,rate_est,view against flat timing (probe),,,,,,,,"a top view written at SS with scan_en held high instead of free, compared in shift mode: the four scan_in ports of the chains that start at a spare flop agree within 1.5 ps (against 6.4 to 9.2 ps with the hand-off view); scan_out[19] stays 3.1 ps beyond credit"
+rebuild-rep-1,2026-12-24,both,sign-off,53.5,0.0,9.8,0,0,,,"make signoff on a clean clone of 9a0b556 with an empty build/, four threads, 77 min: rate_slice SIGNOFF PASS (27, lock N/A in a clone), rate_est SIGNOFF OPEN on mutants alone; all 12 own checks pass; stops at the views' comparison (func SS, scan_out[19] 3.1 ps); routed DEFs of both levels byte-identical to the working build's"
