@@ -467,9 +467,26 @@ The lane streams follow the same valid/ready rule as the top's streams. Because
 the slice registers its inputs, its ``lvl_ready`` leaves room in the lane for
 the word that the input register still holds.
 
-Words that reach a lane while ``lane_hold`` is high wait in its level buffer.
-Once the hold drops, the lane works them off before it takes new words, so a
-lane whose stream goes on at once refuses it for at most one cycle fewer than
-the words it caught, and not again until the next hold. In the top at most two words are
-caught, and a new word reaches a lane two cycles after the lane sees the
-hold drop, by which time the caught words are gone.
+Words that reach a lane while ``lane_hold`` is high wait in its level buffer,
+and once the hold drops the lane works them off before it takes new words. The
+words a lane caught are those it took on ``clk`` edges with ``lane_hold`` high,
+together with any words of an earlier hold that it had not yet worked off when
+this one rose. A lane whose stream offers a word on every edge from the first
+one with ``lane_hold`` low refuses it, in one run of cycles, for at most one
+cycle more than the words it caught, and not again until the next hold. Because
+``lvl_ready`` follows the hold through the hold's input register and its own,
+the lane may take up to two words on the first two of those edges before the
+run begins. After a hold that rose while such words were still waiting, the run
+may be split in two by one word taken as the hold drops, and the bound holds
+for both parts together.
+
+For example, an empty 4x4 lane under a hold takes five words: a block of one
+level (its level word and its EOB word) and a block of two levels. Both blocks
+then wait in its block queue, so ``lvl_ready`` falls. When the stream goes on
+with a full block from the first edge with ``lane_hold`` low, the lane refuses
+it on five edges and takes the word on the sixth. The other lanes do the same
+with such blocks.
+
+In the top at most two words are caught, and a new word reaches a lane two
+cycles after the lane sees the hold drop, by which time the caught words are
+gone.

@@ -156,3 +156,4 @@ viewcmp-11,2026-12-24,rate_est,view against flat timing,,,,,,,,"make compare-vie
 ci-rep-1,2026-12-24,both,CI,,,,,,,,"CI on a clean clone of abed7be, empty HOME: passed in 10 min 13 s; top draw OPEN at 25 of 30 as tb/pending lists it"
 viewcmp-12,2026-12-24,rate_est,view against flat timing (probe),,,,,,,,"a top view written at SS with scan_en held high instead of free, compared in shift mode: the four scan_in ports of the chains that start at a spare flop agree within 1.5 ps (against 6.4 to 9.2 ps with the hand-off view); scan_out[19] stays 3.1 ps beyond credit"
 rebuild-rep-1,2026-12-24,both,sign-off,53.5,0.0,9.8,0,0,,,"make signoff on a clean clone of 9a0b556 with an empty build/, four threads, 77 min: rate_slice SIGNOFF PASS (27, lock N/A in a clone), rate_est SIGNOFF OPEN on mutants alone; all 12 own checks pass; stops at the views' comparison (func SS, scan_out[19] 3.1 ps); routed DEFs of both levels byte-identical to the working build's"
+refusal-probe-1,2026-12-24,rate_slice,RTL simulation (probe),,,,,,,,"a slice bench outside the repository at LEVEL_FIFO_DEPTH 82, not kept: 1,200 holds on four empty lanes (600 with streams going on at the first and 600 at the second edge with lane_hold low) and 18,000 holds of 1 to 40 edges at random in traffic over 6 seeds; the refusals after each hold never passed the words caught, counting words still waiting from an earlier hold, plus one, and reached that bound; they came in one run except after a hold that rose while words were still waiting, where one word split them in two; with streams going on at the first edge the slice testbench's bound was passed on most holds of two to five words; the 4x4 case of five words in two short blocks refused on five edges on every lane"
