@@ -134,7 +134,14 @@ a rate of slice s, the next rate comes from the first of slices s+1, s+2, s+3
 and s (modulo 4) that has one waiting. Egress chooses up to three rates ahead
 of the port, the one on ``rate_data`` included, and those leave first. After
 them, while a slice has a rate waiting, at most three rates of other slices
-leave before one of its rates. The order among one slice's candidates is free.
+leave before one of its rates.
+
+Within a slice the tags take turns in the same way, from the tag after the
+one last taken. When a slice's rates are chosen back to back, though, the
+turn moves on one rate late, so a tag can come round twice before a later one.
+After the rates that egress has already chosen, at most 29 rates of a slice's
+other candidates leave while one of its candidates is complete and waits.
+Beyond these two rules the order is free.
 
 Block rate
 ----------
@@ -418,8 +425,8 @@ Two lanes of a slice finish blocks of the    both are added to the candidate in
 same candidate in one cycle                  the same cycle
 All four lanes of a slice finish a block     all four are taken; no lane waits
 every cycle
-Several candidates complete together         their rates leave one a cycle, in a
-                                             free order
+Several candidates complete together         their rates leave one a cycle, in
+                                             turns by slice and by tag
 Table read or write during expansion         cannot happen: APB runs one command
                                              at a time
 PROB_WRITE while streams run                 allowed; lane tables change only at

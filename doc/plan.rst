@@ -134,6 +134,26 @@ egress register                                 1
 
 The testbench measures the figure on isolated candidates of every lane size.
 
+Egress order
+------------
+
+``rate_sum`` chooses each rate before the port. Its grant register holds the
+choice until the egress register has room, so up to three rates are chosen
+ahead of ``rate_data``. The slices take turns by one round-robin pointer, and
+the 16 tags of each slice by a pointer of their own that moves to the tag
+after the one taken. When a slice's grant is taken in the same cycle in which
+its next grant is chosen, that choice still sees the pointer after the tag
+taken before, and only the granted tag is left out. So each choice lies after
+the tag taken two choices earlier, and after the one taken last whenever
+another slice's rate came between them.
+
+Count the positions of the other 15 tags from just after a tag whose candidate
+waits complete. Under these two rules the lower of the last two positions
+chosen rises at least every second choice, and a search over every sequence of
+positions that the rules allow finds at most 29 other choices before the
+waiting tag. The interface specification gives that bound. The testbench sees
+at most 14 (run tag-turns-1).
+
 Clocks
 ------
 
