@@ -84,7 +84,8 @@ bench-cases:
 # Unit testbenches. A run passes only if it exits 0 and its last line is UNIT PASS. The ingress
 # stage's bench runs twice, once with every register unknown at the start and once with the stage
 # under test from random states. The STATUS bench builds the whole estimator around a synchroniser
-# model that may pass each change a pclk cycle late, and runs from three seeds.
+# model that may pass each change a pclk cycle late, and runs from three seeds. The candidate sums'
+# bench runs twice, the second time with rate_sum from random states.
 UNIT ?= build/unit
 UNIT_TIMEOUT ?= 300
 
@@ -102,6 +103,7 @@ macro_models = $(wildcard rtl/macros/*.sv)
 ingress_files = tb/ingress_stage_tb.sv rtl/ingress_stage.sv
 status_files = tb/status_sync_tb.sv tb/sync_2ff_skew.sv $(filter-out rtl/sync_2ff.sv,$(call design_files,rate_est)) \
     $(macro_models)
+rate_sum_files = tb/rate_sum_tb.sv rtl/rate_sum.sv rtl/rate_sum_slice.sv rtl/egress.sv
 
 .PHONY: unit-benches unit-benches-bad
 unit-benches:
@@ -110,6 +112,8 @@ unit-benches:
 	@$(call unit_run,$(UNIT)/status_sync/seed_1,status_sync_tb,$(status_files),1,,status reads)
 	@$(call unit_run,$(UNIT)/status_sync/seed_2,status_sync_tb,$(status_files),2,,status reads)
 	@$(call unit_run,$(UNIT)/status_sync/seed_3,status_sync_tb,$(status_files),3,,status reads)
+	@$(call unit_run,$(UNIT)/rate_sum/four_state,rate_sum_tb,$(rate_sum_files),1,,INFO rates)
+	@$(call unit_run,$(UNIT)/rate_sum/random_start,rate_sum_tb,$(rate_sum_files),2,rate_sum,INFO rates)
 
 # The ingress bench on two broken copies of the stage, each of which must end in UNIT FAIL by the
 # check named. With held missing its skid term the stage differs only from states that no reset leads
@@ -117,6 +121,8 @@ unit-benches:
 # table_write_tb writes a cost table into a slice while a lane is inside a block. Its last line is
 # UNIT PASS once the stimulus has been applied, so a failed run means that the simulator failed it,
 # and the log must name the slice's table write assertion.
+# The candidate sums' bench on a slice sum whose tag pointer never leaves its reset value, so the
+# lowest complete tag always leaves first, must fail the tags' turns check.
 unit_bad = $(UNIT)/bad
 unit-benches-bad:
 	mkdir -p $(unit_bad)
@@ -134,3 +140,9 @@ unit-benches-bad:
 	    $(macro_models),1,,table word written) )
 	tail -n 1 $(unit_bad)/table_write/bench.log | grep -qx 'UNIT PASS'
 	grep -q 'table_write_while_busy' $(unit_bad)/table_write/bench.log $(unit_bad)/table_write/simulator.log
+	sed '242s/if (!rst_n) begin/if (!(!rst_n)) begin/' rtl/rate_sum_slice.sv > $(unit_bad)/tag_pointer.sv
+	! cmp -s rtl/rate_sum_slice.sv $(unit_bad)/tag_pointer.sv
+	@! ( $(call unit_run,$(unit_bad)/tag_pointer,rate_sum_tb,tb/rate_sum_tb.sv rtl/rate_sum.sv $(unit_bad)/tag_pointer.sv \
+	    rtl/egress.sv,1,,INFO rates) )
+	tail -n 1 $(unit_bad)/tag_pointer/bench.log | grep -qx 'UNIT FAIL'
+	grep -q '^FAIL tag_turns ' $(unit_bad)/tag_pointer/bench.log
