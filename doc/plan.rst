@@ -151,8 +151,9 @@ Count the positions of the other 15 tags from just after a tag whose candidate
 waits complete. Under these two rules the lower of the last two positions
 chosen rises at least every second choice, and a search over every sequence of
 positions that the rules allow finds at most 29 other choices before the
-waiting tag. The interface specification gives that bound. The testbench sees
-at most 14 (run tag-turns-1).
+waiting tag. The interface specification gives that bound. The candidate
+sums' testbench reaches 22 where one slice's rates follow each other, and 15
+elsewhere (run rate-sum-bench-1).
 
 Clocks
 ------

@@ -157,3 +157,6 @@ ci-rep-1,2026-12-24,both,CI,,,,,,,,"CI on a clean clone of abed7be, empty HOME: 
 viewcmp-12,2026-12-24,rate_est,view against flat timing (probe),,,,,,,,"a top view written at SS with scan_en held high instead of free, compared in shift mode: the four scan_in ports of the chains that start at a spare flop agree within 1.5 ps (against 6.4 to 9.2 ps with the hand-off view); scan_out[19] stays 3.1 ps beyond credit"
 rebuild-rep-1,2026-12-24,both,sign-off,53.5,0.0,9.8,0,0,,,"make signoff on a clean clone of 9a0b556 with an empty build/, four threads, 77 min: rate_slice SIGNOFF PASS (27, lock N/A in a clone), rate_est SIGNOFF OPEN on mutants alone; all 12 own checks pass; stops at the views' comparison (func SS, scan_out[19] 3.1 ps); routed DEFs of both levels byte-identical to the working build's"
 refusal-probe-1,2026-12-24,rate_slice,RTL simulation (probe),,,,,,,,"a slice bench outside the repository at LEVEL_FIFO_DEPTH 82, not kept: 1,200 holds on four empty lanes (600 with streams going on at the first and 600 at the second edge with lane_hold low) and 18,000 holds of 1 to 40 edges at random in traffic over 6 seeds; the refusals after each hold never passed the words caught, counting words still waiting from an earlier hold, plus one, and reached that bound; they came in one run except after a hold that rose while words were still waiting, where one word split them in two; with streams going on at the first edge the slice testbench's bound was passed on most holds of two to five words; the 4x4 case of five words in two short blocks refused on five edges on every lane"
+tag-turns-1,2026-12-24,rate_est,RTL simulation (probe),,,,,,,,"a working copy of the top-level testbench with a count of the tags' turns within a slice (bound 29) and a tag_turns case, not kept because the top-level testbench is locked: every run passed on the RTL (sign-off design and bench groups PASS, 12 runs); largest counts 14 (backpressure, turns) and 12 (tag_turns); a copy of the RTL with the tag pointer's reset condition inverted (rate_sum_slice line 242), which the locked testbench passes in all twelve runs, failed backpressure with 21 errors, all in tag_turns, where tag 15 waited through 77 rates"
+rate-sum-bench-1,2026-12-24,rate_est,RTL simulation,,,,,,,,"candidate sums' unit testbench (rate_sum and egress), make unit-benches: four_state and random_start runs pass, 9,187 and 9,055 rates, isolated latency 4 cycles (limit 7), slices' turns 3 (limit 3), tags' turns 22 in the starvation phase and 15 elsewhere (limit 29), up to 16 complete candidates of one slice waiting; make unit-benches-bad: the copy with the tag pointer's reset condition inverted ends UNIT FAIL on tag_turns at cycle 2531 with 30 passes, largest count 742"
+rate-sum-seeds-1,2026-12-24,rate_est,RTL simulation,,,,,,,,"candidate sums' unit testbench from seeds 1 to 30, with every register unknown and from random states: every run passes on the RTL with at most 22 passes of a candidate, 3 of a slice and a latency of 4 cycles; the copy with the tag pointer's reset condition inverted fails tag_turns first on all 30 seeds, between cycles 2,411 and 2,922, with largest counts of 599 to 859"
